@@ -1,0 +1,484 @@
+Chengdu-HDRF specification
+==========================
+
+Chengdu-HDRF sits on the logic die of a stacked event-frame sensor. It fuses the
+short and long exposures of each image row into 20-bit linear HDR pixels, and it
+uses the sensor's events to find moving 2x2-pixel cells, so that the blend takes
+less of the long exposure where the scene moves. The pixel die sends each
+960-column quadrant of the image over its own double-data-rate port. Each
+quadrant is handled by one hardened partition (``hdrf_quad``), placed four
+times. The top (``hdrf_top``) holds the per-tile threshold estimator, the
+AHB-Lite register block and the four AXI4-Stream outputs.
+
+The design is built in ASAP7. Setup is signed off at SS (0.63 V, 100 C) with
+5% OCV, and hold at SS and FF.
+
+Levels and sizes
+----------------
+
+=========  ============  =====================  =========================================
+Level      Module        Instances              Macros
+=========  ============  =====================  =========================================
+partition  ``hdrf_quad`` ``u_quad0``-``u_quad3`` 8 x ``fakeram7_256x32``, 3 x ``fakeram_256x128``
+top        ``hdrf_top``                          4 x ``fakeram7_2048x39``
+=========  ============  =====================  =========================================
+
+``hdrf_quad`` has one parameter, ``LANES`` (L), which is 4. The motion band
+layout below is written for L = 4, the only value that gives 11 macros a
+partition and 48 in all, and the RTL stops at elaboration for any other value.
+The planned sizes were 68,000 cells a partition and 26,000 for the top's own
+logic. The measured counts are recorded in ``runs/`` and in the README.
+
+Clocks, modes and resets
+------------------------
+
+============  =========  ======================  ========  ==========
+Clock         Level      Source                  func      shift
+============  =========  ======================  ========  ==========
+``core_clk``  both       SoC PLL                 709.2 ps  10 ns
+``rx_clk0-3`` top        pixel die, one a port   1.25 ns   10 ns
+``rx_clk``    partition  its port's ``rx_clk``   1.25 ns   10 ns
+``hclk``      top        fabric                  4 ns      10 ns
+============  =========  ======================  ========  ==========
+
+All clocks are asynchronous to each other in both modes. The sensor port uses
+both edges of ``rx_clk``. In ``func`` both ``scan_en`` and ``test_mode`` are
+0. In ``shift`` both are 1, every clock runs at 100 MHz and the chains shift.
+
+Resets are active low and every flop takes its reset synchronously, because the
+ASAP7 scan flop has no asynchronous reset. Each reset input is brought into
+each domain that it clears through its own two-flop synchronizer, so that both
+its assertion and its release are synchronous in that domain. In
+``test_mode`` the synchronizers are bypassed and the reset input drives the
+domain directly. ``hresetn`` is already synchronous to ``hclk`` (AHB requires
+it) and is used directly, so an AHB transfer in the first cycle after its
+release is served.
+
+=============  ==================================  =======================
+Reset          Clears                              Minimum assertion
+=============  ==================================  =======================
+``rx_rst_n<N>`` port N's capture row and FIFO,      64 ``rx_clk`` cycles
+               both sides of its FIFO               (80 ns)
+``core_rst_n`` all ``core_clk`` logic, both sides   200 ``core_clk`` cycles
+               of every FIFO and handshake          (141.8 ns)
+``hresetn``    the register block and the hclk      32 ``hclk`` cycles
+               side of every handshake              (128 ns)
+=============  ==================================  =======================
+
+Every clock runs during every reset. The minimum lengths cover the two-flop
+synchronizers, the stop-then-clear sequence of the FIFOs below, and the
+handshakes in both directions, with margin for the slowest clock involved.
+
+Crossings
+~~~~~~~~~
+
+Each sensor port's capture FIFO and each handshake between ``hclk`` and
+``core_clk`` is reset on both sides when either side's reset is asserted. A
+side that sees the other side's reset (through a synchronizer) first stops:
+the FIFO's write side accepts nothing, the read side reads nothing, and a
+handshake side drops its request. It then waits a fixed time before it clears
+its own pointers, so that the other side has stopped too and never sees a
+pointer move by more than one Gray step while it is running. The write side of
+a capture FIFO waits 8 ``rx_clk`` cycles and the read side 16 ``core_clk``
+cycles. Both wait times exceed three cycles of the other side's clock.
+
+Effect of each reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rx_rst_n<N>`` alone
+   Port N's capture flops, FIFO and its drop counters (counters 0 to 2 below)
+   are cleared. The other ports and the core carry on. After the release the
+   pixel die sends idle words for at least 64 ``rx_clk`` cycles (the quiet
+   time), and dispatch of port N discards every word until the next start of
+   frame. A row that was in flight is cut short: it is padded and flagged as
+   in `Dispatch`_, and the frame is counted as broken.
+
+``core_rst_n`` alone
+   Every core-side unit is cleared, the motion band included, and every
+   partition waits for a start of frame. The register block keeps its values.
+   When the reset ends the core asks the register block for the whole
+   configuration, which is sent again and applied at each partition's next
+   start of frame, whatever frame number it carries. ``STATUS.CORE_RESET`` is
+   set. Outputs that were in flight are lost. An AXI beat that was presented
+   is withdrawn with ``tvalid`` low, so a row can end without ``tlast``.
+
+``hresetn`` alone
+   The register block returns to its defaults. The core is not reset. When the
+   reset ends the register block sends its (default) configuration, which is
+   applied at each partition's next start of frame. A transfer in the first
+   cycle after release is served.
+
+While the logic behind a port is in reset, that port accepts nothing: the
+sensor port drops every word, the AXI outputs hold ``tvalid`` low, and the AHB
+port answers with ``hreadyout`` high and no effect only while ``hresetn`` is
+low (as AHB defines). An AHB access that needs the core (a counter, the
+estimator RAM, a commit) while ``core_rst_n`` is asserted waits until the core
+is out of reset and its handshake is running again.
+
+Sensor port
+-----------
+
+Each port carries 32 data bits (``rx_data``) and 2 tag bits (``rx_tag``) on
+both edges of ``rx_clk``, center-aligned: data is valid from 180 ps before to
+180 ps after each edge at the block pins. One 34-bit word arrives on each
+edge. The word on the rising edge comes first.
+
+======  =======  =====================================================
+Tag     Kind     Data
+======  =======  =====================================================
+0       idle     ignored
+1       event    [31:22] x (0-959), [21:10] y, [9] polarity (1 = on),
+                 [8:0] timestamp in row times, modulo 512
+2       pixels   [11:0] pixel of the even column, [23:12] pixel of the
+                 odd column, [31:24] zero
+3       control  [31:28] opcode, the rest by opcode
+======  =======  =====================================================
+
+=======  ===================  =========================================
+Opcode   Meaning              Fields
+=======  ===================  =========================================
+1        start of frame       [15:0] frame number
+2        start of short row   [11:0] row index y, [20:12] row time
+3        start of long row    [11:0] row index y, [20:12] row time
+4        end of frame         none
+other    ignored              none
+=======  ===================  =========================================
+
+A row is 480 pixel words (960 pixels) and follows its start-of-row word. A
+frame has ``FRAME.ROWS`` rows, a multiple of 64 from 64 to 2176. Row y's short
+row is sent one to eight row times before its long row. Within one row time
+the long row is sent before the short row. Idle and event words may come
+between any two words. The pixel die sends the frame number of each frame in
+its start-of-frame word, and the four ports' frames start at unrelated times.
+
+Quadrant pipeline
+-----------------
+
+Capture
+~~~~~~~
+
+Every data and tag bit passes one input buffer and is captured by a
+rising-edge flop and a falling-edge flop in the capture row behind the pins.
+The falling-edge word is retimed to the next rising edge, and each rising
+edge writes one entry (two words, earlier word in the low half) into a 16-entry
+asynchronous FIFO with Gray pointers, read in ``core_clk``.
+
+An entry holds 69 bits: the two words and a ``lost`` bit. Words are admitted by
+kind against the fill level that the write side sees:
+
+====================  ============================================
+Fill (entries)        Admitted
+====================  ============================================
+0 to 11               every word
+12 and 13             pixel and control words; events are dropped
+14 and 15             control words only; events and pixels dropped
+16 (full)             nothing
+====================  ============================================
+
+A dropped word becomes idle within its entry, and an entry with no word left
+is not written. Idle words are never written. Each dropped event, pixel and
+control word increments its own counter (counters 0, 1 and 2), which is
+Gray-coded and read in ``core_clk`` through a synchronizer. When a control word
+is dropped the next written entry carries ``lost`` = 1.
+
+Dispatch
+~~~~~~~~
+
+Dispatch reads one FIFO entry a cycle and decodes both of its words in that
+cycle, earlier word first. It stalls only when a lane or the aligner cannot
+take a word, which happens only when the output is held by ``tready``. Events
+never stall it.
+
+After any reset, and after an entry with ``lost`` set, dispatch discards every
+word until a start-of-frame word. A frame during which ``lost`` was seen, or
+that is cut by ``rx_rst_n``, is counted as broken (counter 10).
+
+Control words:
+
+* Start of frame records the frame number, applies a pending configuration
+  whose frame has come (see `Configuration`_), and clears the motion band if a
+  reset or a broken frame came since the last start of frame.
+* Start of row sets the row kind, index and row time. The row time is the
+  current time for the event age check.
+* Every control word ends the row in progress. If that row had fewer than 480
+  pixel words, dispatch pads it with zero pixels to 480 words (counter 8).
+  Pixel words beyond the 480th, and pixel words outside a row, are discarded.
+
+Pixel words of a short row go to the aligner. Pixel words of a long row go to
+the lanes, word w of the row to lane w mod 4, each with the short pixels that
+the aligner holds for it.
+
+Event words are checked in this order, and the first failing check discards
+the event by rule (counter 6):
+
+1. polarity: an event whose polarity bit is not set in ``EVENT.POL_MASK``
+   (bit 0 for polarity 0, bit 1 for polarity 1);
+2. age: (row time - timestamp) mod 512 > ``EVENT.MAX_AGE``;
+3. range: x > 959 or y >= ``FRAME.ROWS``;
+4. band: the event's cell row is not in the motion band, or is the row being
+   cleared.
+
+Every event that reaches these checks counts as accepted (counter 4). An event
+that passes is queued at its bank (see below). If that bank's queue is full the
+event is dropped (counter 3) and nothing stalls.
+
+Motion band
+~~~~~~~~~~~
+
+The image is divided into 2x2-pixel cells: cell column c = x / 2 (0-479) and
+cell row r = y / 2. Each cell has a 4-bit motion count, which saturates at 15.
+The band holds 32 consecutive cell rows (64 pixel rows), counted cyclically
+through the frame's ``FRAME.ROWS / 2`` cell rows and on into the next frame.
+Its oldest row is the head, h. A cell row r lives in slot r mod 32.
+
+Lane k owns the cells with c mod 4 = k. With j = c / 4 (0-119), the count of
+cell (c, r) is nibble j mod 8 of lane word m = (r mod 32) x 15 + j / 8 (0-479).
+Lane word m is in bank m mod 2 of the lane, at address m / 2 (0-239). Each
+bank is one ``fakeram7_256x32``. Besides the RAM, every bank word has two
+flags in flops: ``live`` and ``gen``. A word whose ``live`` flag is 0 reads as
+zero whatever the RAM holds.
+
+An event for cell row r is in band when (r - h) mod (ROWS/2) < 32 and r is not
+the row being cleared. It carries the generation bit of its slot, which
+dispatch toggles each time the slot's row leaves the band.
+
+A cell row leaves the band when its second long row (y odd) starts. From then
+on events for it are discarded, and the lanes read its words with clearing
+reads, which return the count, set ``live`` to 0 and toggle ``gen``. When every
+lane has made its last clearing read of the row, the head advances by one row,
+and the row 32 ahead of the old head enters the band in the freed slot. If
+the second long row that starts is not the head's, the band is reset: every
+queue is flushed (counter 6 counts the flushed events), every ``live`` and
+``gen`` flag is cleared, and the head is set to that row (counter 12).
+
+Rows are counted on across the end of a frame, so the first 32 cell rows of
+the next frame collect their events while the last 32 of this frame are
+merged. Start of frame clears the band (all flags at once, in one cycle, after
+the bank pipelines drain) only after a reset or a broken frame, and then sets
+the head to 0.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+Each bank runs a fixed four-cycle schedule of two read slots followed by two
+write slots. An operation issued into read slot i (i = 0, 1) drives the macro
+pins from the issue register at edge E0, is read at E1, has its read data
+registered at E2, and writes at E3 in write slot i: issue to write is three
+cycles. The read slots go first to the lane's motion reads and then to the
+head of the event queue (eight entries, two pushes and one pop a cycle).
+
+An event operation reads its word, adds 1 to its nibble with saturation at 15
+(a word with ``live`` = 0 counts as zero), and writes the word back with
+``live`` = 1. If the word's ``gen`` flag differs from the event's, the row the
+event was meant for has been cleared: nothing is written and the event is
+discarded by rule (counter 6). Otherwise it is applied (counter 5).
+
+A read of a word that the other operation of the same four-cycle frame writes
+later sees the new value: the data, ``live`` and ``gen`` all come through the
+bypass mux from the write register. Reads in later frames find the write done.
+An assertion in the RTL checks that every read returns the last value
+written to its word.
+
+Aligner
+~~~~~~~
+
+Three ``fakeram_256x128`` banks, taken as one store of 768 words, hold eight
+short rows. Each word holds 10 pixels (pixel i in bits 12i+11:12i), so a row
+is 96 words, and slot s (s = y mod 8) is words 96s to 96s+95. Each slot has a
+12-bit row tag and a valid bit in flops.
+
+When a short row starts, its slot's valid bit is cleared and its tag set to
+the row index. The row's pixels are written as they come, and the valid bit is
+set when the row ends. A long row y reads slot y mod 8. If the slot is valid
+and its tag is y, every long pixel is merged with its short pixel. Otherwise
+the whole long row is output from its long pixels alone (counter 9, and bit 61
+of its beats). The long row clears the slot's valid bit when it ends.
+
+Merge lanes
+~~~~~~~~~~~
+
+Each lane takes one pixel pair (two adjacent columns of one cell) a cycle, and
+for each pixel computes, with l the long pixel and s the short pixel:
+
+=============  ======================================================
+Quantity       Definition
+=============  ======================================================
+s_g            (s x ``GAIN``) >> 4, with ``GAIN`` in 8.4 fixed point
+               (20 bits, at most 1,048,065)
+drop           ((l - ``KNEE.LO``) x ``KNEE.SLOPE``) >> 8 when l >
+               ``KNEE.LO``, else 0
+w              256 - min(drop, 256)
+motion         the cell's count >= the tile's threshold, and
+               ``MOTION.EN``
+w_m            min(w, ``MOTION.CAP``) if motion, else w
+hdr            s_g + floor((l - s_g) x w_m / 256), 20 bits
+=============  ======================================================
+
+The product (l - s_g) x w_m is signed, and the division rounds toward minus
+infinity (an arithmetic shift). hdr always lies between l and s_g. A long row
+without its short row gives hdr = l. A padded word gives hdr = 0.
+
+Each lane reads one bank word per eight pixel pairs. In a cell row's first
+long row (y even) the read leaves the word as it is. In its second long row
+(y odd) the read is a clearing read.
+
+Contrast
+~~~~~~~~
+
+Tiles are 32 x 32 pixels: tile column x / 32 (0-29) and tile row y / 32. For
+every long pixel word each lane adds |l0 - l1| (the difference of the word's
+two long pixels) to its partial sum for the word's tile. At the end of each
+tile row's last long row (y mod 32 = 31, or the frame's last row) the four
+lanes' partial sums are added, and the 30 tile sums (21 bits each) are sent to
+the estimator in tile order. The partial sums are then cleared.
+
+Output
+~~~~~~
+
+Lane results are put back in column order and packed three pixels to a 64-bit
+beat, pixel 3b+i in bits 20i+19:20i of beat b, so a row is 320 beats. Bit 60
+is set on a beat that holds padding, bit 61 on every beat of a row output from
+its long pixels alone, and bits 63:62 are zero. ``tlast`` marks each row's last
+beat, and ``tuser`` the first beat of the first row after a start of frame. A
+32-beat FIFO absorbs ``tready`` low. When it is full the lanes stall, then
+dispatch, and the capture FIFO fills. Pixel words are then kept by the
+reserve until the FIFO is full, and then dropped and counted.
+
+Configuration
+-------------
+
+Software writes the configuration registers and then ``COMMIT`` with a frame
+number F. The register block sends a snapshot of every configuration register
+with F to the core through a request and acknowledge handshake. Each partition
+holds the latest snapshot as pending, and applies it at its first start of
+frame whose number n satisfies (n - F) mod 65536 < 32768. So each port
+switches at its own start of frame F, and no frame mixes settings. A second
+commit that arrives before the first is applied replaces it. A snapshot sent
+after a reset (``NOW`` set) applies at the next start of frame whatever its
+number.
+
+Estimator
+---------
+
+The top has one estimator engine and one ``fakeram7_2048x39`` for each
+partition. A frame has at most 68 tile rows of 30 tiles, and tile (t, i) uses
+word 30t + i. A word holds:
+
+========  ===============================================
+Bits      Field
+========  ===============================================
+38        valid
+37:34     threshold
+33:10     contrast average, unsigned with 3 fraction bits
+9:0       low bits of the frame number of the last update
+========  ===============================================
+
+At the start of tile row t (its first long row) a partition asks for tile row
+t + 1's thresholds (and for tile row 0 at start of frame). The engine reads
+the 30 words and returns each threshold, or ``EST.BASE`` for a word that is not
+valid. The partition keeps two sets of 30 thresholds. A threshold that has not
+arrived when its tile row starts reads as 15.
+
+After tile row t the engine updates each word from its new sum S:
+
+* if the word is valid and its frame field equals the previous frame's number
+  (mod 1024), avg' = avg + ((8S - avg) >>> ``EST.K``), else avg' = 8S;
+* threshold' = min(15, ``EST.BASE`` + (avg' >> ``EST.SHIFT``));
+* the word becomes {1, threshold', avg', frame mod 1024}.
+
+So the thresholds used in frame F come from frame F-1's contrast.
+
+Register block
+--------------
+
+The register map, the counters and the outcome of every access that can meet
+the core's own use of a resource are in the interface document.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2.2:1, about 610 x 277 um at first, and is
+set at RTL freeze from the synthesized area at 62% utilization. A TSV field is
+a keep-out on all layers, centered on the south edge: one fifth of the width,
+one sixth of the height. The south edge is five columns: P0, P1, the
+keep-out, P2 and P3. Each partition is one column wide, with its south edge on
+the core's south edge, and its neighbours at most 12 um away. P0 and P1 are
+placed R0, P2 and P3 mirrored about the vertical axis (MY), so that each
+partition's interface corner faces the center. The estimator and register
+block stand in the center column above the keep-out, with the four 2048x39
+RAMs upright in facing pairs. A strip of top-level rows along the north edge
+carries the top's east-west signals, because M7 is vertical and is the only
+top signal layer over the partitions.
+
+==========  ====================================================
+Edge        Pins
+==========  ====================================================
+south       the four sensor ports, each below its partition,
+            split by the keep-out
+north       the four ISP outputs, each above its partition
+west        AHB-Lite, ``core_clk``, ``hclk``, resets, scan
+==========  ====================================================
+
+Partition pins are on M5: the sensor port in one group centered on the
+partition's south edge with ``rx_clk`` in its middle, every other pin on the
+north edge. Inside a partition data flows from south to north: capture row,
+FIFO and dispatch along the south edge, the eight event banks above them in
+four facing pairs under their lanes, the lanes and contrast sums in the
+middle, the aligner banks at the west and east edges with their pins facing
+the lanes, and the output packer and interface registers along the north edge.
+
+Clocking and power
+------------------
+
+``core_clk`` enters at the north end of the west edge and runs as a balanced
+trunk along the north strip on M6, with a double-width rule and LVT repeaters,
+to each partition's ``core_clk`` pin in the middle of its north edge, and to
+the center column. Each partition builds its own tree from its pin. The
+budget is 300 ps for the trunk and 330 ps inside a partition, within the 650 ps
+insertion and 120 ps skew targets. Each ``rx_clk`` feeds one short tree to its
+capture row and FIFO write side, within 380 ps insertion and 60 ps skew.
+Macro clock pins are clocked 20 to 40 ps ahead of their flops, and hold
+buffers at their pins make up the rest of the macros' 50 ps hold.
+
+Partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins on
+M6. The top adds M7 straps to the partitions' M6 pins and an M8 and M9 mesh,
+fed at one VDD and one VSS bump every 50 um each way. The static drop limit of
+2.5% is shared as 1.0% inside each partition and 1.5% at the top.
+
+Timing budgets
+--------------
+
+The period is 709.2 ps. Less 20 ps of uncertainty, the flop's clock-to-output
+and setup, and a 5% derate, a stage has about 550 ps, about 18 LVT gate levels
+at SS. The RTL is pipelined for 16. LVT is the main threshold flavour, SLVT is
+used only where a path needs it (35% of cells at most), and RVT where slack
+allows. The SRAM views are typical only, so they take a 10% derate. SRAM read
+data (218 ps) goes straight to a flop, and address and control come from a
+flop beside the macro. The accumulate loop (read register, nibble select,
+saturating add, bypass mux, 50 ps ``wd_in`` setup) fits in one cycle with
+about 250 ps to spare.
+
+The sensor data is valid 180 ps either side of each edge, so its input delay
+against the opposite edge is 180 ps (min) and 445 ps (max). With a clock
+insertion C and a data path D at a capture flop, setup slack is about
+180 + C - D - setup - 30 ps and hold slack about 180 + D - C - hold - 8 ps.
+The capture row keeps D within 30 ps of C on every bit, and the top's stubs
+from the die pins to the four partitions are identical.
+
+Port budgets at the top count from the mean clock arrival at the registers,
+except the sensor port, which counts from its own clock pin. AXI4-Stream data
+and valid have a 300 ps output delay and ``tready`` a 330 ps input delay. AHB
+has 1.8 ns each way. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs
+load 10 fF. In ``shift`` every port has 2.5 ns each way.
+
+Test
+----
+
+No chain mixes clock domains or edges without a lockup latch, and no chain
+holds more than 2,000 flops. Each partition has eight ``core_clk`` chains and
+one ``rx_clk`` chain (rising-edge flops first, then the falling-edge ones),
+on ``scan_in[8:0]`` and ``scan_out[8:0]``. The top brings the 36 partition
+chains and its own three ``core_clk`` chains and one ``hclk`` chain to
+``scan_in[39:0]`` and ``scan_out[39:0]``. Clock gates take ``test_mode`` as
+their test enable. The scan ports stand in the RTL with outputs tied low until
+the flow stitches the chains.
