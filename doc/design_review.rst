@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, apart
+from its writing, in two rounds. Each round worked concrete cases through the
+plan and reported only the faults that it could show. Every fault
+below was accepted and the plan, now the specification, was changed as stated.
+No requirement was eased. The last column names the bench run (``+test=...``)
+or the flow run that covers the case.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At a stagger of 8, short row t and long row t-8 share aligner slot
+       t mod 8. If short row t is written first, long row t-8 blends with the
+       wrong short pixels. A stagger of 9 or a lost short row reads a stale
+       slot unnoticed.
+     - serious
+     - The long row is sent before the short row within a row time. Each slot
+       keeps its row tag and a valid bit, and a long row whose slot holds
+       another row is output from its long pixels alone and counted.
+     - ``stagger``
+   * - 2
+     - A cell row's words are cleared while the row is still in the band, so
+       an event for that row lands in a word that now belongs to the row 32
+       ahead.
+     - serious
+     - A cell row leaves the band when its second long row starts. The row 32
+       ahead enters only when the clear has finished. Events in between are
+       discarded and counted.
+     - ``band``
+   * - 3
+     - Drops ignore the word's kind. A flood on one word stalls dispatch, the
+       FIFO fills and start-of-row words are lost, so rows merge and the
+       framing slips. Long ``tready`` low or an rx reset in mid-row does the
+       same.
+     - serious
+     - A full bank queue drops the event and never stalls pixels. The capture
+       FIFO keeps a reserve for pixel and control words. Every control word
+       re-aligns the stream, and a short row is padded to 480 words and
+       flagged. Event and pixel drops are counted apart.
+     - ``overload``, ``rx_reset``
+   * - 4
+     - With ``hresetn`` through a synchronizer, a transfer in the first cycles
+       after release is ignored but completes OKAY. The sensor port loses its
+       first words after ``rx_rst_n`` the same way.
+     - serious
+     - ``hresetn`` is used directly. After ``rx_rst_n`` the pixel die sends
+       idle for a quiet time, and dispatch waits for a start of frame.
+     - ``ahb_reset``, ``rx_reset``
+   * - 5
+     - ``core_rst_n`` alone returns the core's configuration to its defaults
+       while the register block still reads back the programmed values.
+     - serious
+     - After a core reset the core asks for the whole configuration again and
+       applies it at the next start of frame. A sticky status bit records the
+       reset.
+     - ``core_reset``
+   * - 6
+     - One configuration copy applied at one start of frame switches the other
+       three ports in mid-frame, since their frames start at unrelated times.
+     - serious
+     - Each commit names the frame from which it applies, and each partition
+       applies it at its own start of that frame.
+     - ``commit``
+   * - 7
+     - ``core_clk`` from a west-edge pin to the far registers of P3 is about
+       840 um, which needs about 920 ps with the platform's clock wire RC,
+       against a 650 ps limit.
+     - serious
+     - The clock enters at the north end of the west edge and runs as a trunk
+       along the north strip on M6 with a double-width rule and repeaters,
+       with 300 ps for the trunk and 330 ps inside a partition.
+     - clock-tree trial of both levels (open)
+   * - 8
+     - Counted from the clock pin, an AXI output carries the whole clock
+       insertion and misses its budget by about 385 ps.
+     - serious
+     - Port budgets, inputs and outputs, count from the mean clock arrival.
+     - top constraints, ``signoff run --early``
+   * - 9
+     - At RVT, 20 gate levels take about 740 ps, more than the period.
+     - serious
+     - LVT is the main threshold flavour, SLVT only where needed (35% at most),
+       and the RTL is pipelined for 16 levels.
+     - placed timing of both levels, SLVT share
+   * - 10
+     - The rule that every macro input passes at most two gates contradicts
+       the accumulate loop, and the macros' 50 ps hold fails at FF on many
+       pins.
+     - minor
+     - The two-gate rule is a setup budget and ``wd_in`` has its own. Macro
+       clock pins arrive 20 to 40 ps early, and hold buffers make up the rest.
+     - partition hold at FF after the clock tree (open)
+   * - 11
+     - Counting only applied events, the flood rate is about 0.06 a rx cycle,
+       because most flood addresses fall outside the band.
+     - minor
+     - The rate counts every event that dispatch accepts, applied or
+       discarded by rule, and the flood's addresses lie inside the band.
+     - ``workload``
+   * - 12
+     - The lane count L was loosely stated, and the plan's claim that events
+       back up at L = 2 was wrong.
+     - minor
+     - L = 4, the only value with 11 macros a partition. It moves only for
+       the sign-off command's capacity.
+     - first synthesis cell count in the run records
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Clearing the band at start of frame takes 240 cycles a bank, during
+       which a flood that follows at once overflows the bank queues.
+     - serious
+     - Each bank word has a ``live`` flag in flops, and a clear resets every
+       flag in one cycle. A word whose flag is clear reads as zero.
+     - ``frame_flood``
+   * - 14
+     - An event queued just before its row's second long row starts can be
+       applied after the clearing read, and so land in the row 32 ahead. At
+       the other end, with ``tready`` low, events for the entering row can be
+       admitted while the clearing reads are still pending, and are then read
+       as the old row's motion and cleared.
+     - serious
+     - Each bank word and each slot carry a generation bit. An event that
+       reaches its word after the word's clearing read no longer matches, and
+       is discarded and counted, never added to another row. The row 32 ahead
+       enters the band only when every lane has made its last clearing read.
+     - ``band``, ``forward``
+   * - 15
+     - With the FIFO full, pixel words can take the whole reserve and a
+       control word is lost. Dispatch then takes long pixels as the end of a
+       short row, and the long row is never output.
+     - serious
+     - The last two FIFO entries take control words only. If a control word
+       is still lost, the next entry carries a ``lost`` bit, and dispatch
+       discards every word until a start of frame and counts the frame as
+       broken.
+     - ``overload``
+   * - 16
+     - A reset asserted asynchronously reaches synchronous-reset flops of a
+       domain that is still running, so a FIFO's pointers can clear in
+       different cycles and the running side reads a stale entry.
+     - serious
+     - Every reset is synchronized in each domain on assertion and release.
+       A side that sees the other side's reset stops first and clears its
+       pointers only after a wait longer than three of the other side's clock
+       cycles. The minimum reset lengths include this time.
+     - ``rx_reset``, ``core_reset``, ``reset_mix``
+   * - 17
+     - Each partition counts frames from its own reset, so after a core reset
+       between the ports' frame starts the partitions disagree on the frame
+       number, and commits apply to different frames.
+     - serious
+     - The start-of-frame word carries the pixel die's frame number, and
+       commits are compared with that number.
+     - ``commit``
+   * - 18
+     - The band was cleared at every start of frame, so the first 64 rows of
+       every frame lost the motion collected before their long rows.
+     - serious
+     - The frame height is configured and the band runs on across the end of
+       a frame. The band is cleared at start of frame only after a reset or a
+       broken frame.
+     - ``band``
