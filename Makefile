@@ -1,0 +1,169 @@
+# Implementation flow of Chengdu-HDRF, partition and top. The tools and their command
+# lines are in tools/flow.mk.
+
+NUM_THREADS ?= 8
+ifneq ($(filter-out 1 2 3 4 5 6 7 8,$(NUM_THREADS)),)
+  $(error NUM_THREADS is $(NUM_THREADS); the machine is shared, so runs take 8 threads at most)
+endif
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+B := build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# Kit views. Setup is timed at SS, with every threshold flavour offered and LVT first.
+VTS := LVT RVT SLVT
+kit_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBS_SS := $(call kit_libs,SS)
+LIBS_TT := $(call kit_libs,TT)
+LIBS_FF := $(call kit_libs,FF)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Flops stay LVT and need a scan twin. The platform's small *xp* and *x1p* cells crowd
+# the pins and are left out, as in its own flow.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* \
+  $(foreach vt,R SL,DFF*_ASAP7_75t_$(vt) SDF*_ASAP7_75t_$(vt) DHL*_ASAP7_75t_$(vt) \
+    DLL*_ASAP7_75t_$(vt) ICG*_ASAP7_75t_$(vt))
+
+# Design sources and constraints
+RTL_FILES := rtl/hdrf_pkg.sv $(filter-out rtl/hdrf_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(EXTRA_RTL)
+QUAD_SDC ?= constraints/hdrf_quad.func.sdc
+TOP_SDC ?= constraints/hdrf_top.func.sdc
+
+LEVELS := quad top
+DESIGN_quad := hdrf_quad
+DESIGN_top := hdrf_top
+SDC_quad := $(QUAD_SDC)
+SDC_top := $(TOP_SDC)
+
+# Unconstrained endpoints and constraints that match nothing fail a stage once the
+# project's own constraints are in use.
+strict_sdc = $(if $(filter constraints/%,$(SDC_$(1))),1,0)
+QUAD_VIEWS := $(B)/quad/abstract
+MACROS_quad := fakeram7_256x32 fakeram_256x128
+MACROS_top := fakeram7_2048x39
+MACRO_LIBS_quad := $(foreach m,$(MACROS_quad),$(LIB_DIR)/$(m).lib)
+MACRO_LIBS_top := $(foreach m,$(MACROS_top),$(LIB_DIR)/$(m).lib) $(QUAD_VIEWS)/hdrf_quad_SS.lib
+LEFS_quad := $(KIT_LEFS) $(foreach m,$(MACROS_quad),$(PLATFORM_DIR)/lef/$(m).lef)
+LEFS_top := $(KIT_LEFS) $(foreach m,$(MACROS_top),$(PLATFORM_DIR)/lef/$(m).lef) $(QUAD_VIEWS)/hdrf_quad.lef
+
+include tools/flow.mk
+
+# Stage scripts, by level
+STAGES_quad := floorplan macros pins pdn scan place
+STAGES_top := floorplan macros pins pdn scan place
+SCRIPT_floorplan = flow/$(1)/floorplan.tcl
+SCRIPT_macros = flow/$(1)/macros.tcl
+SCRIPT_pins = flow/$(1)/pins.tcl
+SCRIPT_pdn = flow/$(1)/pdn.tcl
+SCRIPT_scan = flow/common/scan.tcl
+SCRIPT_place = flow/common/place.tcl
+
+# What every stage session gets from make
+stage_env = FLOW_DIR=flow LEVEL=$(1) DESIGN=$(DESIGN_$(1)) RESULTS=$(B)/$(1) STAGE=$(2) \
+  STAGE_INPUT=$(3) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(4) LIB_FILES="$(5)" \
+  LEF_FILES="$(LEFS_$(1))" DONT_USE="$(DONT_USE)" STRICT_SDC=$(call strict_sdc,$(1))
+
+# Content stamps. A .sum holds the hash of a stage's inputs, with the hash of the stage
+# before it, and is rewritten only when that changes, so make sees content, not dates.
+FORCE:
+define update_sum
+	@mkdir -p $(dir $(1))
+	@{ for f in $(2); do test -f $$f || { echo "missing input: $$f" >&2; exit 1; }; done; \
+	   sha256sum $(2); echo "$(3)"; } | sha256sum | cut -d' ' -f1 > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
+SETTINGS_quad := flow/top/settings.tcl flow/quad/settings.tcl
+SETTINGS_top := flow/top/settings.tcl
+
+# Synthesis
+$(B)/quad/synth.sum: FORCE
+	$(call update_sum,$@,$(RTL_FILES) $(QUAD_SDC) tools/synth.tcl tools/flow.mk Makefile,$(DONT_USE))
+$(B)/top/synth.sum: FORCE $(B)/quad/abstract.sum
+	$(call update_sum,$@,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl tools/flow.mk Makefile $(B)/quad/abstract.sum,$(DONT_USE))
+
+$(B)/quad/synth.done: $(B)/quad/synth.sum
+	$(call run_synth,quad)
+	@touch $@
+$(B)/top/synth.done: $(B)/top/synth.sum | $(B)/quad/abstract.done
+	$(call run_synth,top)
+	@touch $@
+
+# Layout stages: $(1) level, $(2) stage, $(3) stage before, $(4) its database
+define layout_stage
+$(B)/$(1)/$(2).sum: FORCE $(B)/$(1)/$(3).sum
+	$$(call update_sum,$$@,$(B)/$(1)/$(3).sum $(call SCRIPT_$(2),$(1)) $(COMMON_TCL) $(SETTINGS_$(1)) $(SDC_$(1)) tools/flow.mk,$(DONT_USE))
+$(B)/$(1)/$(2).done: $(B)/$(1)/$(2).sum | $(B)/$(1)/$(3).done
+	$$(call run_pnr,$(1),$(call SCRIPT_$(2),$(1)),$(2),$$(call stage_env,$(1),$(2),$(4),$(SDC_$(1)),$(LIBS_SS) $(MACRO_LIBS_$(1))))
+	@touch $$@
+endef
+
+$(eval $(call layout_stage,quad,floorplan,synth,$(B)/quad/synth/hdrf_quad.v))
+$(eval $(call layout_stage,top,floorplan,synth,$(B)/top/synth/hdrf_top.v))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),macros,floorplan,$(B)/$(level)/floorplan.odb)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),pins,macros,$(B)/$(level)/macros.odb)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),pdn,pins,$(B)/$(level)/pins.odb)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),scan,pdn,$(B)/$(level)/pdn.odb)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),place,scan,$(B)/$(level)/scan.odb)))
+
+# Partition abstract: the LEF, and one timing view a corner, each in a session of its own
+# with only that corner's libraries. The views are written from constraints without the
+# driving cells, which would count the slow library into every arc.
+CORNERS := SS TT FF
+$(B)/quad/abstract.sum: FORCE $(B)/quad/place.sum
+	$(call update_sum,$@,$(B)/quad/place.sum flow/quad/abstract_lef.tcl flow/quad/timing_view.tcl $(COMMON_TCL) $(QUAD_SDC) tools/flow.mk)
+$(B)/quad/abstract.done: $(B)/quad/abstract.sum | $(B)/quad/place.done
+	@mkdir -p $(QUAD_VIEWS)
+	@grep -v -E '^\s*set_driving_cell' $(QUAD_SDC) > $(QUAD_VIEWS)/views.sdc
+	$(call run_pnr,quad,flow/quad/abstract_lef.tcl,abstract_lef,$(call stage_env,quad,abstract,$(B)/quad/place.odb,$(QUAD_SDC),$(LIBS_SS) $(MACRO_LIBS_quad)))
+	$(call run_pnr,quad,flow/quad/timing_view.tcl,view_SS,CORNER=SS $(call view_env,SS))
+	$(call run_pnr,quad,flow/quad/timing_view.tcl,view_TT,CORNER=TT $(call view_env,TT))
+	$(call run_pnr,quad,flow/quad/timing_view.tcl,view_FF,CORNER=FF $(call view_env,FF))
+	@touch $@
+view_env = $(call stage_env,quad,abstract,$(B)/quad/place.odb,$(QUAD_VIEWS)/views.sdc,$(LIBS_$(1)) $(MACRO_LIBS_quad))
+
+# Targets
+.PHONY: synth floorplan place abstract ci-flow images check-floorplan check-floorplan-quad check-floorplan-top clean-flow
+synth: $(B)/quad/synth.done $(B)/top/synth.done
+floorplan: $(B)/quad/pdn.done $(B)/top/pdn.done
+place: $(B)/quad/place.done $(B)/top/place.done
+abstract: $(B)/quad/abstract.done
+$(foreach level,$(LEVELS),$(foreach stage,synth $(STAGES_$(level)),\
+  $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(B)/$(level)/$(stage).done)))
+quad-abstract: $(B)/quad/abstract.done
+.PHONY: quad-abstract
+
+ci-flow: place check-floorplan
+
+# Pictures of the placed levels, from the open tools
+images: $(B)/quad/place.png $(B)/top/place.png
+$(B)/%/place.png: $(B)/%/place.done flow/common/image.tcl
+	@LEF_FILES="$(LEFS_$*)" DEF_FILE=$(B)/$*/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/common/image.tcl > $(B)/$*/logs/image.log 2>&1
+
+# Floorplan and scan targets held against the placed levels
+check-floorplan: check-floorplan-quad check-floorplan-top
+define check_rule
+check-floorplan-$(1): $(B)/$(1)/place.done
+	@echo "floorplan check of $(1)"
+	@LEVEL=$(1) FLOW_DIR=flow LEF_FILES="$(LEFS_$(1))" FLOORPLAN_DEF=$(B)/$(1)/pdn.def \
+	  PLACED_DEF=$(B)/$(1)/place.def CHAINS=$(B)/$(1)/scan_chains.txt \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(B)/$(1)/logs/check_floorplan.log 2>&1 \
+	  && status=0 || status=$$$$?; grep -E "^(PASS|FAIL)|floorplan check" $(B)/$(1)/logs/check_floorplan.log \
+	    | tee $(B)/$(1)/reports/check_floorplan.rpt; exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
+
+clean-flow:
+	rm -rf $(foreach level,$(LEVELS),$(B)/$(level))
