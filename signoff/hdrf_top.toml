@@ -1,0 +1,105 @@
+# Chengdu-HDRF top level
+include = "signoff/hdrf_top.limits.toml"
+design = "design.json"
+patience = 3
+
+# Partition abstract (-D quad_views=DIR for another set of views)
+[vars]
+quad_views = "build/quad/abstract"
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hdrf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hdrf_top.shift.sdc"]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Macros
+[[macro]]
+name = "hdrf_quad"
+lef = "$quad_views/hdrf_quad.lef"
+gds = "build/quad/final.gds"
+lib = { SS = "$quad_views/hdrf_quad_SS.lib", TT = "$quad_views/hdrf_quad_TT.lib", FF = "$quad_views/hdrf_quad_FF.lib" }
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "core reset pin, taken into core_clk and hclk by hdrf_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+reason = "sensor port reset pins, wired straight to their partitions, whose own run checks the synchronizers behind each pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["*u_hreset_core*"]
+reason = "AHB reset, taken into core_clk by hdrf_reset_sync to stop the core side of the register link"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request_toggle*", "*ack_toggle*"]
+gated_by = ["*hclk_stop_history*", "*core_stop_history*"]
+reason = "register link request and acknowledge toggles, through hdrf_sync that each side clears after its reset wait"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*request_held*", "*result_held*"]
+reason = "register link request and result, held until the toggle that announces them has passed its synchronizer"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+[power]
+workload = "test=workload"
+
+# One VDD and one VSS bump every 50 um each way, VSS offset by about 25 um in x
+# and y, each fed into the M9 strap of its net under it. The points follow the
+# current outline (714.1 x 326.2 um, straps every 25 um from x = 9.76 for VDD
+# and 7.16 for VSS), and none stands over the TSV keep-out.
+[power.sources]
+VDD = [
+  ["M9", 34.76, 25], ["M9", 84.76, 25], ["M9", 134.76, 25], ["M9", 184.76, 25], ["M9", 234.76, 25], ["M9", 434.76, 25], ["M9", 484.76, 25], ["M9", 534.76, 25], ["M9", 584.76, 25], ["M9", 634.76, 25], ["M9", 684.76, 25],
+  ["M9", 34.76, 75], ["M9", 84.76, 75], ["M9", 134.76, 75], ["M9", 184.76, 75], ["M9", 234.76, 75], ["M9", 284.76, 75], ["M9", 334.76, 75], ["M9", 384.76, 75], ["M9", 434.76, 75], ["M9", 484.76, 75], ["M9", 534.76, 75], ["M9", 584.76, 75], ["M9", 634.76, 75], ["M9", 684.76, 75],
+  ["M9", 34.76, 125], ["M9", 84.76, 125], ["M9", 134.76, 125], ["M9", 184.76, 125], ["M9", 234.76, 125], ["M9", 284.76, 125], ["M9", 334.76, 125], ["M9", 384.76, 125], ["M9", 434.76, 125], ["M9", 484.76, 125], ["M9", 534.76, 125], ["M9", 584.76, 125], ["M9", 634.76, 125], ["M9", 684.76, 125],
+  ["M9", 34.76, 175], ["M9", 84.76, 175], ["M9", 134.76, 175], ["M9", 184.76, 175], ["M9", 234.76, 175], ["M9", 284.76, 175], ["M9", 334.76, 175], ["M9", 384.76, 175], ["M9", 434.76, 175], ["M9", 484.76, 175], ["M9", 534.76, 175], ["M9", 584.76, 175], ["M9", 634.76, 175], ["M9", 684.76, 175],
+  ["M9", 34.76, 225], ["M9", 84.76, 225], ["M9", 134.76, 225], ["M9", 184.76, 225], ["M9", 234.76, 225], ["M9", 284.76, 225], ["M9", 334.76, 225], ["M9", 384.76, 225], ["M9", 434.76, 225], ["M9", 484.76, 225], ["M9", 534.76, 225], ["M9", 584.76, 225], ["M9", 634.76, 225], ["M9", 684.76, 225],
+  ["M9", 34.76, 275], ["M9", 84.76, 275], ["M9", 134.76, 275], ["M9", 184.76, 275], ["M9", 234.76, 275], ["M9", 284.76, 275], ["M9", 334.76, 275], ["M9", 384.76, 275], ["M9", 434.76, 275], ["M9", 484.76, 275], ["M9", 534.76, 275], ["M9", 584.76, 275], ["M9", 634.76, 275], ["M9", 684.76, 275],
+]
+VSS = [
+  ["M9", 57.16, 50], ["M9", 107.16, 50], ["M9", 157.16, 50], ["M9", 207.16, 50], ["M9", 257.16, 50], ["M9", 457.16, 50], ["M9", 507.16, 50], ["M9", 557.16, 50], ["M9", 607.16, 50], ["M9", 657.16, 50], ["M9", 707.16, 50],
+  ["M9", 57.16, 100], ["M9", 107.16, 100], ["M9", 157.16, 100], ["M9", 207.16, 100], ["M9", 257.16, 100], ["M9", 307.16, 100], ["M9", 357.16, 100], ["M9", 407.16, 100], ["M9", 457.16, 100], ["M9", 507.16, 100], ["M9", 557.16, 100], ["M9", 607.16, 100], ["M9", 657.16, 100], ["M9", 707.16, 100],
+  ["M9", 57.16, 150], ["M9", 107.16, 150], ["M9", 157.16, 150], ["M9", 207.16, 150], ["M9", 257.16, 150], ["M9", 307.16, 150], ["M9", 357.16, 150], ["M9", 407.16, 150], ["M9", 457.16, 150], ["M9", 507.16, 150], ["M9", 557.16, 150], ["M9", 607.16, 150], ["M9", 657.16, 150], ["M9", 707.16, 150],
+  ["M9", 57.16, 200], ["M9", 107.16, 200], ["M9", 157.16, 200], ["M9", 207.16, 200], ["M9", 257.16, 200], ["M9", 307.16, 200], ["M9", 357.16, 200], ["M9", 407.16, 200], ["M9", 457.16, 200], ["M9", 507.16, 200], ["M9", 557.16, 200], ["M9", 607.16, 200], ["M9", 657.16, 200], ["M9", 707.16, 200],
+  ["M9", 57.16, 250], ["M9", 107.16, 250], ["M9", 157.16, 250], ["M9", 207.16, 250], ["M9", 257.16, 250], ["M9", 307.16, 250], ["M9", 357.16, 250], ["M9", 407.16, 250], ["M9", 457.16, 250], ["M9", 507.16, 250], ["M9", 557.16, 250], ["M9", 607.16, 250], ["M9", 657.16, 250], ["M9", 707.16, 250],
+  ["M9", 57.16, 300], ["M9", 107.16, 300], ["M9", 157.16, 300], ["M9", 207.16, 300], ["M9", 257.16, 300], ["M9", 307.16, 300], ["M9", 357.16, 300], ["M9", 407.16, 300], ["M9", 457.16, 300], ["M9", 507.16, 300], ["M9", 557.16, 300], ["M9", 607.16, 300], ["M9", 657.16, 300], ["M9", 707.16, 300],
+]
