@@ -128,7 +128,8 @@ beat is taken, except that ``core_rst_n`` withdraws it.
 Register map
 ------------
 
-Every register is 32 bits. Transfers other than a 32-bit access at an aligned
+Every register is 32 bits. Every transfer takes one wait state, so that
+each bus output comes from a flop. Transfers other than a 32-bit access at an aligned
 address, accesses to an address not listed, and writes to a read-only register
 get a two-cycle ERROR response and have no effect. Fields not listed read as
 zero. The configuration registers (0x010 to 0x024) take effect only through
@@ -164,7 +165,11 @@ Offset  Name           Type  Fields (reset value)
 A write to COMMIT while BUSY is set waits (``hreadyout`` low) until the earlier
 commit is acknowledged. BUSY is set from the write until the core acknowledges
 the snapshot, and ``STATUS.COMMIT_DONE`` is set then. ``STATUS.CORE_RESET`` is
-set when ``core_rst_n`` is released.
+set when ``core_rst_n`` is released while ``hresetn`` is high. The snapshot
+that the register block sends again after a reset does not set COMMIT_DONE,
+unless it carries a commit that the reset cut off. BUSY reads 1
+while a commit or a resend is outstanding, so it reads 1 during a core reset.
+RAM_ADDR does not advance after an access, and writes return ``hrdata`` = 0.
 
 Reads of COUNT and accesses to RAM_DATA wait with ``hreadyout`` low until the
 core has answered. Each counter is read as it was at one core cycle during the

@@ -86,8 +86,10 @@ Effect of each reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rx_rst_n<N>`` alone
-   Port N's capture flops, FIFO and its drop counters (counters 0 to 2 below)
-   are cleared. The other ports and the core carry on. After the release the
+   Port N's FIFO and its drop counters (counters 0 to 2 in the interface
+   document) are cleared, and words that arrive during the reset are neither
+   stored nor counted. The capture flops have no reset, since they are
+   overwritten on every edge and the FIFO ignores them while it is stopped. The other ports and the core carry on. After the release the
    pixel die sends idle words for at least 64 ``rx_clk`` cycles (the quiet
    time), and dispatch of port N discards every word until the next start of
    frame. A row that was in flight is cut short: it is padded and flagged as
@@ -95,7 +97,9 @@ Effect of each reset alone
 
 ``core_rst_n`` alone
    Every core-side unit is cleared, the motion band included, and every
-   partition waits for a start of frame. The register block keeps its values.
+   partition waits for a start of frame. Each estimator RAM is written to
+   zero (2,048 cycles), so that every tile starts as not valid. Threshold
+   requests and sums wait in their queues meanwhile. The register block keeps its values.
    When the reset ends the core asks the register block for the whole
    configuration, which is sent again and applied at each partition's next
    start of frame, whatever frame number it carries. ``STATUS.CORE_RESET`` is
@@ -378,6 +382,11 @@ t + 1's thresholds (and for tile row 0 at start of frame). The engine reads
 the 30 words and returns each threshold, or ``EST.BASE`` for a word that is not
 valid. The partition keeps two sets of 30 thresholds. A threshold that has not
 arrived when its tile row starts reads as 15.
+
+The engine serves, in this order of priority, the write of an update, the
+read of an update, threshold reads and AHB accesses. A read waits while its
+word has an update in flight, and an AHB access waits until no update is in
+flight.
 
 After tile row t the engine updates each word from its new sum S:
 
