@@ -43,8 +43,8 @@ Port                     Dir   Width  Use
 ``axis<N>_tready``       in    1
 ``scan_en``              in    1      scan shift enable
 ``test_mode``            in    1      test mode: reset bypass, clock gates on
-``scan_in``              in    40     chain inputs
-``scan_out``             out   40     chain outputs
+``scan_in``              in    68     chain inputs
+``scan_out``             out   68     chain outputs
 =======================  ====  =====  ======================================
 
 ``hburst`` and ``hprot`` are taken and ignored: each beat of a burst is served
@@ -97,8 +97,8 @@ Port                     Dir   Width  Use
 ``est_sum``              out   21
 ``scan_en``              in    1
 ``test_mode``            in    1
-``scan_in``              in    9      chains 0-7 ``core_clk``, 8 ``rx_clk``
-``scan_out``             out   9
+``scan_in``              in    15     chains 0-13 ``core_clk``, 14 ``rx_clk``
+``scan_out``             out   15
 =======================  ====  =====  ======================================
 
 Link rules between the top and a partition:

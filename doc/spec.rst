@@ -484,10 +484,12 @@ Test
 ----
 
 No chain mixes clock domains or edges without a lockup latch, and no chain
-holds more than 2,000 flops. Each partition has eight ``core_clk`` chains and
-one ``rx_clk`` chain (rising-edge flops first, then the falling-edge ones),
-on ``scan_in[8:0]`` and ``scan_out[8:0]``. The top brings the 36 partition
-chains and its own three ``core_clk`` chains and one ``hclk`` chain to
-``scan_in[39:0]`` and ``scan_out[39:0]``. Clock gates take ``test_mode`` as
-their test enable. The scan ports stand in the RTL with outputs tied low until
-the flow stitches the chains.
+holds more than 2,000 flops. The first synthesis gave about 25,000 flops a
+partition and 12,000 in the top's own logic, so each partition has fourteen
+``core_clk`` chains and one ``rx_clk`` chain (rising-edge flops first, then
+the falling-edge ones) on ``scan_in[14:0]`` and ``scan_out[14:0]``, chain 14
+being the ``rx_clk`` one. The top brings partition q's chains to
+``scan_in[15q+14:15q]`` and ``scan_out[15q+14:15q]``, and its own seven
+``core_clk`` chains and one ``hclk`` chain to bits 60 to 67. In ``func`` each
+scan output is gated by ``scan_en``, so that no mission path reaches it. The scan ports stand in the RTL
+with outputs tied low until the flow stitches the chains.

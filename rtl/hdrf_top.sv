@@ -61,8 +61,8 @@ module hdrf_top
 
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [39:0] scan_in,
-  output logic [39:0] scan_out
+  input  logic [67:0] scan_in,
+  output logic [67:0] scan_out
 );
 
   logic                        core_reset_sync_n;
@@ -440,7 +440,7 @@ module hdrf_top
     .est_sum        (est_sum[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[8:0]),
+    .scan_in        (scan_in[14:0]),
     .scan_out       ()
   );
 
@@ -482,7 +482,7 @@ module hdrf_top
     .est_sum        (est_sum[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[17:9]),
+    .scan_in        (scan_in[29:15]),
     .scan_out       ()
   );
 
@@ -524,7 +524,7 @@ module hdrf_top
     .est_sum        (est_sum[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[26:18]),
+    .scan_in        (scan_in[44:30]),
     .scan_out       ()
   );
 
@@ -566,7 +566,7 @@ module hdrf_top
     .est_sum        (est_sum[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[35:27]),
+    .scan_in        (scan_in[59:45]),
     .scan_out       ()
   );
 
