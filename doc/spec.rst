@@ -195,13 +195,16 @@ never stall it.
 
 After any reset, and after an entry with ``lost`` set, dispatch discards every
 word until a start-of-frame word. A frame during which ``lost`` was seen, or
-that is cut by ``rx_rst_n``, is counted as broken (counter 10).
+that ``rx_rst_n`` cuts between its start and its end of frame, is counted as
+broken (counter 10). A port reset between an end of frame and the next start
+of frame breaks no frame.
 
 Control words:
 
 * Start of frame records the frame number, applies a pending configuration
   whose frame has come (see `Configuration`_), and clears the motion band if a
-  reset or a broken frame came since the last start of frame.
+  reset or a broken frame came since the last start of frame, or if the
+  frame height (``FRAME.ROWS``) changes with the configuration applied there.
 * Start of row sets the row kind, index and row time. The row time is the
   current time for the event age check.
 * Every control word ends the row in progress. If that row had fewer than 480
@@ -258,8 +261,10 @@ queue is flushed (counter 6 counts the flushed events), every ``live`` and
 Rows are counted on across the end of a frame, so the first 32 cell rows of
 the next frame collect their events while the last 32 of this frame are
 merged. Start of frame clears the band (all flags at once, in one cycle, after
-the bank pipelines drain) only after a reset or a broken frame, and then sets
-the head to 0.
+the bank pipelines drain) only after a reset or a broken frame, or when the
+frame height changes there, and then sets the head to 0. Such a clear is not a
+band reset and is not counted in counter 12. Dispatch stalls for at most a few
+cycles for it.
 
 Bank pipeline
 ~~~~~~~~~~~~~
@@ -381,7 +386,9 @@ At the start of tile row t (its first long row) a partition asks for tile row
 t + 1's thresholds (and for tile row 0 at start of frame). The engine reads
 the 30 words and returns each threshold, or ``EST.BASE`` for a word that is not
 valid. The partition keeps two sets of 30 thresholds. A threshold that has not
-arrived when its tile row starts reads as 15.
+arrived when its tile row starts reads as 15. The engine keeps at most the two
+newest requests of its partition: a request that arrives while two wait
+replaces the older one, since the partition has no set left for it.
 
 The engine serves, in this order of priority, the write of an update, the
 read of an update, threshold reads and AHB accesses. A read waits while its
