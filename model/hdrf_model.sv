@@ -1,0 +1,908 @@
+// Reference model of one quadrant's stream, the estimator RAM and the register map
+package hdrf_model;
+
+  localparam int ROW_WORDS = 480;
+  localparam int ROW_PIXELS = 960;
+  localparam int ROW_BEATS = 320;
+  localparam int BAND_SLOTS = 32;
+  localparam int TILES = 30;
+  localparam int COUNTERS = 13;
+
+  // Stream distance, in words, within which an event may still race a motion read.
+  // Events closer than this to a read of their cell row are counted as either seen or not.
+  localparam int READ_BEFORE = 96;
+  localparam int READ_AFTER = 256;
+
+  localparam longint UNBOUNDED = 64'h7fff_ffff_ffff;
+
+  // Word kinds
+  localparam logic [1:0] TAG_IDLE = 2'd0;
+  localparam logic [1:0] TAG_EVENT = 2'd1;
+  localparam logic [1:0] TAG_PIXELS = 2'd2;
+  localparam logic [1:0] TAG_CONTROL = 2'd3;
+
+  localparam logic [3:0] OP_FRAME = 4'd1;
+  localparam logic [3:0] OP_SHORT = 4'd2;
+  localparam logic [3:0] OP_LONG = 4'd3;
+  localparam logic [3:0] OP_END = 4'd4;
+
+  // Counters
+  localparam int FIFO_EVENT_DROP = 0;
+  localparam int FIFO_PIXEL_DROP = 1;
+  localparam int FIFO_CTRL_DROP = 2;
+  localparam int QUEUE_DROP = 3;
+  localparam int EVENT_ACCEPT = 4;
+  localparam int EVENT_APPLY = 5;
+  localparam int EVENT_DISCARD = 6;
+  localparam int ROWS_OUT = 7;
+  localparam int ROWS_PADDED = 8;
+  localparam int ALIGN_MISS = 9;
+  localparam int FRAMES_BROKEN = 10;
+  localparam int FRAMES = 11;
+  localparam int BAND_RESET = 12;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_INFO = 12'h004;
+  localparam logic [11:0] REG_GAIN = 12'h010;
+  localparam logic [11:0] REG_KNEE = 12'h014;
+  localparam logic [11:0] REG_MOTION = 12'h018;
+  localparam logic [11:0] REG_EVENT = 12'h01C;
+  localparam logic [11:0] REG_FRAME = 12'h020;
+  localparam logic [11:0] REG_EST = 12'h024;
+  localparam logic [11:0] REG_COMMIT = 12'h030;
+  localparam logic [11:0] REG_STATUS = 12'h034;
+  localparam logic [11:0] REG_IRQ_EN = 12'h038;
+  localparam logic [11:0] REG_RAM_ADDR = 12'h040;
+  localparam logic [11:0] REG_RAM_WDATA_HI = 12'h044;
+  localparam logic [11:0] REG_RAM_DATA = 12'h048;
+  localparam logic [11:0] REG_RAM_RDATA_HI = 12'h04C;
+  localparam logic [11:0] REG_COUNT = 12'h100;
+
+  localparam logic [31:0] ID_VALUE = 32'h4844_5246;
+  localparam logic [31:0] INFO_VALUE = 32'h0000_0044;
+
+  typedef struct {
+    logic [31:0] gain;
+    logic [31:0] knee;
+    logic [31:0] motion;
+    logic [31:0] event_cfg;
+    logic [31:0] frame;
+    logic [31:0] est;
+  } regs_t;
+
+  typedef struct {
+    int gain;
+    int knee_lo;
+    int knee_slope;
+    bit motion_en;
+    int motion_cap;
+    int pol_mask;
+    int max_age;
+    int rows;
+    int est_base;
+    int est_shift;
+    int est_k;
+  } config_t;
+
+  function automatic logic [11:0] count_address(int partition, int index);
+    return REG_COUNT + 12'(partition * 'h40) + 12'(index * 4);
+  endfunction
+
+  function automatic regs_t default_regs();
+    regs_t r;
+    r.gain = 32'h0000_0100;
+    r.knee = {16'd256, 4'd0, 12'd3072};
+    r.motion = 32'h0000_0001;
+    r.event_cfg = {15'd0, 9'd64, 6'd0, 2'd3};
+    r.frame = 32'd34;
+    r.est = {13'd0, 3'd2, 3'd0, 5'd12, 4'd0, 4'd4};
+    return r;
+  endfunction
+
+  // Value that a register holds after a write of data
+  function automatic logic [31:0] stored_value(logic [11:0] address, logic [31:0] data);
+    logic [5:0] rows;
+    case (address)
+      REG_GAIN: return data & 32'h0000_0fff;
+      REG_KNEE: return data & 32'hffff_0fff;
+      REG_MOTION: return data & 32'h0001_ff01;
+      REG_EVENT: return data & 32'h0001_ff03;
+      REG_FRAME: begin
+        rows = data[5:0];
+        if (rows == 0)
+          rows = 1;
+        if (rows > 34)
+          rows = 34;
+        return {26'd0, rows};
+      end
+      REG_EST: return data & 32'h0007_1f0f;
+      REG_IRQ_EN: return data & 32'h0000_0003;
+      REG_RAM_ADDR: return data & 32'h0003_07ff;
+      REG_RAM_WDATA_HI: return data & 32'h0000_007f;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  function automatic config_t to_config(regs_t r);
+    config_t c;
+    c.gain = int'(r.gain[11:0]);
+    c.knee_lo = int'(r.knee[11:0]);
+    c.knee_slope = int'(r.knee[31:16]);
+    c.motion_en = r.motion[0];
+    c.motion_cap = int'(r.motion[16:8]);
+    c.pol_mask = int'(r.event_cfg[1:0]);
+    c.max_age = int'(r.event_cfg[16:8]);
+    c.rows = int'(r.frame[5:0]) * 64;
+    c.est_base = int'(r.est[3:0]);
+    c.est_shift = int'(r.est[12:8]);
+    c.est_k = int'(r.est[18:16]);
+    return c;
+  endfunction
+
+  // Merge lane
+  function automatic int merge_pixel(int long_px, int short_px, bit have_short, bit motion, config_t c);
+    longint short_gained;
+    longint drop;
+    longint weight;
+    longint product;
+    longint hdr;
+    if (!have_short)
+      return long_px;
+    short_gained = (longint'(short_px) * longint'(c.gain)) >>> 4;
+    drop = 0;
+    if (long_px > c.knee_lo)
+      drop = (longint'(long_px - c.knee_lo) * longint'(c.knee_slope)) >>> 8;
+    weight = 256 - ((drop < 256) ? drop : 256);
+    if (motion && c.motion_en && weight > c.motion_cap)
+      weight = c.motion_cap;
+    product = (longint'(long_px) - short_gained) * weight;
+    hdr = short_gained + (product >>> 8);
+    return int'(hdr & 64'hf_ffff);
+  endfunction
+
+  // Estimator word after a tile row with contrast sum total
+  function automatic logic [38:0] estimator_update(logic [38:0] word, longint total, int frame, config_t c);
+    longint average;
+    longint target;
+    longint threshold;
+    target = total * 8;
+    if (word[38] && word[9:0] == 10'((frame - 1) & 1023)) begin
+      average = longint'(word[33:10]);
+      average = average + ((target - average) >>> c.est_k);
+    end else begin
+      average = target;
+    end
+    threshold = longint'(c.est_base) + (average >> c.est_shift);
+    if (threshold > 15)
+      threshold = 15;
+    return {1'b1, 4'(threshold), 24'(average), 10'(frame & 1023)};
+  endfunction
+
+  // One partition's estimator RAM as far as the bench knows it
+  class estimator_ram;
+    logic [38:0] word[2048];
+    bit known[2048];
+    byte unknown_low[2048];
+
+    function new();
+      foreach (known[i]) begin
+        known[i] = 0;
+        unknown_low[i] = 0;
+      end
+    endfunction
+
+    function void write(int address, logic [38:0] value);
+      word[address] = value;
+      known[address] = 1;
+    endfunction
+
+    // Threshold range that a request returns for one tile
+    function void threshold(int address, config_t c, output byte low, output byte high);
+      if (address >= 2048) begin
+        low = 0;
+        high = 15;
+      end else if (known[address]) begin
+        low = word[address][38] ? byte'(word[address][37:34]) : byte'(c.est_base);
+        high = low;
+      end else begin
+        low = unknown_low[address];
+        high = 15;
+        if (c.est_base < low)
+          low = byte'(c.est_base);
+      end
+    endfunction
+
+    function void update(int tile_row, longint sums[TILES], bit sums_known, int frame, config_t c);
+      int address;
+      for (int i = 0; i < TILES; i++) begin
+        address = tile_row * TILES + i;
+        if (address >= 2048)
+          continue;
+        if (known[address] && sums_known) begin
+          word[address] = estimator_update(word[address], sums[i], frame, c);
+        end else begin
+          known[address] = 0;
+          unknown_low[address] = byte'((c.est_base > 15) ? 15 : c.est_base);
+        end
+      end
+    endfunction
+
+    // A tile row that may or may not have been updated
+    function void maybe_updated(int tile_row, config_t c);
+      int address;
+      byte low;
+      for (int i = 0; i < TILES; i++) begin
+        address = tile_row * TILES + i;
+        if (address >= 2048)
+          continue;
+        low = byte'((c.est_base > 15) ? 15 : c.est_base);
+        if (known[address]) begin
+          if (word[address][38] && byte'(word[address][37:34]) < low)
+            low = byte'(word[address][37:34]);
+          if (!word[address][38])
+            low = 0;
+        end else if (unknown_low[address] < low) begin
+          low = unknown_low[address];
+        end
+        known[address] = 0;
+        unknown_low[address] = low;
+      end
+    endfunction
+  endclass
+
+  // One long row as the output must show it
+  class expected_row;
+    int y;
+    int frame;
+    bit miss;
+    bit tuser;
+    bit done;
+    int words;
+    config_t cfg;
+
+    // Loose rows are checked for framing only. A loose marker stands for any number of
+    // rows, up to the next row that carries tuser.
+    bit loose;
+    bit marker;
+    bit marker_first_tuser;
+    int marker_rows;
+
+    // A row cut by a port reset keeps an unknown number of its words
+    bit cut;
+    int cut_most;
+
+    logic [23:0] long_word[ROW_WORDS];
+    logic [11:0] short_px[ROW_PIXELS];
+    byte count_low[ROW_WORDS];
+    byte count_high[ROW_WORDS];
+    byte threshold_low[TILES];
+    byte threshold_high[TILES];
+
+    int cell_row;
+    bit clearing;
+    longint end_position;
+
+    function new();
+      done = 0;
+      words = 0;
+      loose = 0;
+      marker = 0;
+      marker_first_tuser = 0;
+      marker_rows = 0;
+      cut = 0;
+      cut_most = 0;
+      end_position = -1;
+    endfunction
+
+    // A band clear or reset that the lanes' reads may meet
+    function void forget_counts();
+      for (int c = 0; c < ROW_WORDS; c++)
+        count_low[c] = 0;
+    endfunction
+
+    // An event that the lanes' read may or may not see
+    function void may_see(int c);
+      if (count_high[c] < 15)
+        count_high[c]++;
+    endfunction
+
+    // The one or two values that pixel px may take when the row kept real_words words
+    function void pixel(int px, int real_words, output int value0, output int value1, output bit padded);
+      int w;
+      int long_px;
+      int tile;
+      bit surely;
+      bit maybe;
+      w = px / 2;
+      padded = (w >= real_words);
+      if (padded) begin
+        value0 = 0;
+        value1 = 0;
+        return;
+      end
+      long_px = int'((px % 2) ? long_word[w][23:12] : long_word[w][11:0]);
+      if (miss) begin
+        value0 = long_px;
+        value1 = long_px;
+        return;
+      end
+      tile = px / 32;
+      surely = cfg.motion_en && count_low[w] >= threshold_high[tile];
+      maybe = cfg.motion_en && count_high[w] >= threshold_low[tile];
+      value0 = merge_pixel(long_px, int'(short_px[px]), 1'b1, surely, cfg);
+      value1 = merge_pixel(long_px, int'(short_px[px]), 1'b1, maybe, cfg);
+    endfunction
+
+    // Compare one beat, returning an empty string when it matches
+    function string check_beat(int beat, logic [63:0] data, int real_words);
+      int value0;
+      int value1;
+      bit padded;
+      bit any_pad;
+      int got;
+      int w;
+      string text;
+      any_pad = 0;
+      for (int i = 0; i < 3; i++) begin
+        pixel(3 * beat + i, real_words, value0, value1, padded);
+        any_pad |= padded;
+        got = int'(data[20 * i +: 20]);
+        if (got != value0 && got != value1) begin
+          w = (3 * beat + i) / 2;
+          text = $sformatf("y %0d beat %0d pixel %0d: got %0d, expected %0d", y, beat, 3 * beat + i, got, value0);
+          if (value0 != value1)
+            text = {text, $sformatf(" or %0d", value1)};
+          if (!padded)
+            text = {text, $sformatf(" (long %0d, short %0d, count %0d-%0d)",
+                                    (3 * beat + i) % 2 ? long_word[w][23:12] : long_word[w][11:0],
+                                    short_px[3 * beat + i], count_low[w], count_high[w])};
+          return text;
+        end
+      end
+      if (data[60] != any_pad)
+        return $sformatf("y %0d beat %0d: padding flag %0b, expected %0b", y, beat, data[60], any_pad);
+      if (data[61] != miss)
+        return $sformatf("y %0d beat %0d: long-only flag %0b, expected %0b", y, beat, data[61], miss);
+      if (data[63:62] != 0)
+        return $sformatf("y %0d beat %0d: bits 63:62 are %0d", y, beat, data[63:62]);
+      return "";
+    endfunction
+  endclass
+
+  // One quadrant: what dispatch, the aligner, the band, the lanes and the counters do
+  // with the stream that the sensor port carries, in stream order
+  class quadrant_model;
+    int id;
+    estimator_ram ram;
+
+    config_t active;
+    config_t pending;
+    bit pending_valid;
+    int pending_frame;
+    bit pending_now;
+    config_t engine;
+
+    longint position;
+    bit synced;
+    bit ignore;
+    bit need_clear;
+    bit in_frame;
+    bit broken;
+    int frame;
+    bit first_row;
+    bit events_uncertain;
+
+    bit row_active;
+    bit row_long;
+    int row_y;
+    int row_time;
+    int row_words;
+    expected_row row;
+
+    bit slot_valid[8];
+    int slot_tag[8];
+    bit slot_known[8];
+    logic [11:0] slot_px[8][ROW_PIXELS];
+
+    int half_rows;
+    int head;
+    int clearing;
+    byte count_low[BAND_SLOTS][ROW_WORDS];
+    byte count_high[BAND_SLOTS][ROW_WORDS];
+    longint advance_from;
+    longint advance_until;
+    int advance_row;
+
+    longint recent_position[$];
+    int recent_row[$];
+    int recent_cell[$];
+    bit recent_certain[$];
+    expected_row open_rows[$];
+
+    int tile_row_started;
+    byte threshold_low[2][TILES];
+    byte threshold_high[2][TILES];
+    longint sums[TILES];
+    bit sums_active;
+    bit sums_unknown;
+
+    longint count_lo[COUNTERS];
+    longint count_hi[COUNTERS];
+
+    expected_row expected[$];
+
+    function new(int id, estimator_ram ram);
+      this.id = id;
+      this.ram = ram;
+      active = to_config(default_regs());
+      engine = active;
+      pending_valid = 0;
+      position = 0;
+      foreach (count_lo[i]) begin
+        count_lo[i] = 0;
+        count_hi[i] = 0;
+      end
+      clear_core();
+    endfunction
+
+    // State that core_rst_n clears
+    function void clear_core();
+      synced = 0;
+      ignore = 0;
+      need_clear = 1;
+      in_frame = 0;
+      broken = 0;
+      first_row = 0;
+      events_uncertain = 0;
+      row_active = 0;
+      row_time = 0;
+      row = null;
+      for (int s = 0; s < 8; s++) begin
+        slot_valid[s] = 0;
+        slot_tag[s] = 0;
+        slot_known[s] = 1;
+      end
+      half_rows = active.rows / 2;
+      head = 0;
+      clearing = -1;
+      advance_from = -1;
+      advance_until = -1;
+      clear_band();
+      recent_position.delete();
+      recent_row.delete();
+      recent_cell.delete();
+      recent_certain.delete();
+      open_rows.delete();
+      tile_row_started = -1;
+      for (int t = 0; t < TILES; t++) begin
+        sums[t] = 0;
+        threshold_low[0][t] = 15;
+        threshold_high[0][t] = 15;
+        threshold_low[1][t] = 15;
+        threshold_high[1][t] = 15;
+      end
+      sums_active = 0;
+      sums_unknown = 0;
+      expected.delete();
+    endfunction
+
+    function void clear_band();
+      for (int s = 0; s < BAND_SLOTS; s++)
+        for (int c = 0; c < ROW_WORDS; c++) begin
+          count_low[s][c] = 0;
+          count_high[s][c] = 0;
+        end
+    endfunction
+
+    function void count(int index, bit certain = 1);
+      if (certain && count_lo[index] != UNBOUNDED)
+        count_lo[index]++;
+      if (count_hi[index] != UNBOUNDED)
+        count_hi[index]++;
+    endfunction
+
+    function void counter_unbounded(int index);
+      count_hi[index] = UNBOUNDED;
+    endfunction
+
+    function void counter_set(int index, longint value);
+      count_lo[index] = value;
+      count_hi[index] = value;
+    endfunction
+
+    function bit counter_exact(int index);
+      return count_lo[index] == count_hi[index];
+    endfunction
+
+    // Configuration
+    function void snapshot(config_t c, int frame_number, bit now);
+      pending = c;
+      pending_frame = frame_number & 16'hffff;
+      pending_now = now;
+      pending_valid = 1;
+      engine = c;
+    endfunction
+
+    // Resets
+    function void core_reset_begin();
+      ignore = 1;
+    endfunction
+
+    function void core_reset_end(config_t registers);
+      foreach (count_lo[i]) begin
+        count_lo[i] = 0;
+        count_hi[i] = 0;
+      end
+      pending_valid = 0;
+      clear_core();
+      snapshot(registers, 0, 1);
+    endfunction
+
+    function void port_reset();
+      if (row_active) begin
+        if (row_long) begin
+          row.cut = 1;
+          row.cut_most = row_words;
+          row.words = row_words;
+          sums_unknown = 1;
+        end else begin
+          slot_known[row_y % 8] = 0;
+        end
+        end_row();
+      end
+      if (in_frame)
+        count(FRAMES_BROKEN);
+      in_frame = 0;
+      synced = 0;
+      need_clear = 1;
+      for (int i = FIFO_EVENT_DROP; i <= FIFO_CTRL_DROP; i++)
+        counter_set(i, 0);
+    endfunction
+
+    // From here on the stream cannot be followed until the next start of frame
+    function void loose_begin();
+      if (row_active && row_long) begin
+        row.loose = 1;
+        row.done = 1;
+      end
+      row_active = 0;
+      row = new();
+      row.marker = 1;
+      row.loose = 1;
+      row.done = 1;
+      row.marker_first_tuser = first_row;
+      expected.push_back(row);
+      row = null;
+      foreach (count_hi[i])
+        count_hi[i] = UNBOUNDED;
+      ignore = 1;
+    endfunction
+
+    function void loose_end(bit clear);
+      ignore = 0;
+      synced = 0;
+      if (clear)
+        need_clear = 1;
+      in_frame = 0;
+      for (int s = 0; s < 8; s++)
+        slot_known[s] = 0;
+      sums_unknown = 1;
+    endfunction
+
+    // Band membership of cell row r for a given head and row being cleared
+    function bit in_band(int r, int band_head, int band_clearing);
+      int distance;
+      distance = (r - band_head) % half_rows;
+      if (distance < 0)
+        distance += half_rows;
+      return distance < BAND_SLOTS && r != band_clearing;
+    endfunction
+
+    function void prune();
+      while (recent_position.size() > 0 && recent_position[0] < position - READ_BEFORE) begin
+        void'(recent_position.pop_front());
+        void'(recent_row.pop_front());
+        void'(recent_cell.pop_front());
+        void'(recent_certain.pop_front());
+      end
+      while (open_rows.size() > 0 && open_rows[0].end_position >= 0 && open_rows[0].end_position + READ_AFTER < position)
+        void'(open_rows.pop_front());
+    endfunction
+
+    function void put(logic [33:0] word);
+      logic [1:0] tag;
+      logic [31:0] data;
+      tag = word[33:32];
+      data = word[31:0];
+      position++;
+      prune();
+      if (ignore) begin
+        if (tag == TAG_CONTROL && data[31:28] == OP_LONG)
+          note_hidden_long_row(int'(data[11:0]));
+        return;
+      end
+      if (!synced) begin
+        if (tag == TAG_CONTROL && data[31:28] == OP_FRAME) begin
+          synced = 1;
+          start_frame(int'(data[15:0]));
+        end
+        return;
+      end
+      case (tag)
+        TAG_EVENT: take_event(data);
+        TAG_PIXELS: take_pixels(data);
+        TAG_CONTROL: take_control(data);
+        default: ;
+      endcase
+    endfunction
+
+    function void note_hidden_long_row(int y);
+      if (y % 32 == 31 || y == active.rows - 1)
+        ram.maybe_updated(y / 32, engine);
+    endfunction
+
+    function void take_control(logic [31:0] data);
+      if (row_active)
+        end_row();
+      case (data[31:28])
+        OP_FRAME: start_frame(int'(data[15:0]));
+        OP_SHORT: start_row(0, int'(data[11:0]), int'(data[20:12]));
+        OP_LONG: start_row(1, int'(data[11:0]), int'(data[20:12]));
+        OP_END: in_frame = 0;
+        default: ;
+      endcase
+    endfunction
+
+    function void start_frame(int number);
+      count(FRAMES);
+      frame = number;
+      if (pending_valid) begin
+        if (pending_now || ((number - pending_frame) & 16'hffff) < 32768) begin
+          active = pending;
+          pending_valid = 0;
+        end
+      end
+      if (need_clear) begin
+        clear_band();
+        head = 0;
+        clearing = -1;
+        advance_from = -1;
+        advance_until = -1;
+        foreach (open_rows[i])
+          open_rows[i].forget_counts();
+        need_clear = 0;
+      end
+      half_rows = active.rows / 2;
+      if (sums_active)
+        sums_unknown = 1;
+      in_frame = 1;
+      broken = 0;
+      first_row = 1;
+      tile_row_started = -1;
+      fetch(0);
+    endfunction
+
+    function void fetch(int tile_row);
+      for (int i = 0; i < TILES; i++)
+        ram.threshold(tile_row * TILES + i, engine, threshold_low[tile_row % 2][i], threshold_high[tile_row % 2][i]);
+    endfunction
+
+    function void start_row(bit is_long, int y, int time_field);
+      int slot;
+      int tile_row;
+      row_active = 1;
+      row_long = is_long;
+      row_y = y;
+      row_time = time_field;
+      row_words = 0;
+      slot = y % 8;
+      if (!is_long) begin
+        slot_valid[slot] = 0;
+        slot_tag[slot] = y;
+        slot_known[slot] = 1;
+        for (int px = 0; px < ROW_PIXELS; px++)
+          slot_px[slot][px] = 0;
+        return;
+      end
+      row = new();
+      row.y = y;
+      row.frame = frame;
+      row.cfg = active;
+      row.tuser = first_row;
+      first_row = 0;
+      row.miss = !(slot_valid[slot] && slot_tag[slot] == y);
+      if (!slot_known[slot])
+        row.loose = 1;
+      if (!row.miss)
+        for (int px = 0; px < ROW_PIXELS; px++)
+          row.short_px[px] = slot_px[slot][px];
+      tile_row = y / 32;
+      for (int i = 0; i < TILES; i++) begin
+        row.threshold_low[i] = threshold_low[tile_row % 2][i];
+        row.threshold_high[i] = threshold_high[tile_row % 2][i];
+      end
+      if (tile_row != tile_row_started) begin
+        tile_row_started = tile_row;
+        fetch(tile_row + 1);
+      end
+      read_band(y);
+      count(ROWS_OUT);
+      if (row.miss)
+        count(ALIGN_MISS);
+      expected.push_back(row);
+    endfunction
+
+    // Motion counts that the lanes read for long row y
+    function void read_band(int y);
+      int r;
+      int slot;
+      r = y / 2;
+      slot = r % BAND_SLOTS;
+      row.cell_row = r;
+      row.clearing = y % 2;
+      if (row.clearing) begin
+        advance_from = -1;
+        advance_until = -1;
+        if (r != head) begin
+          count(BAND_RESET);
+          clear_band();
+          foreach (open_rows[i])
+            open_rows[i].forget_counts();
+          foreach (recent_certain[i])
+            if (recent_certain[i]) begin
+              count_lo[EVENT_APPLY]--;
+              count(EVENT_DISCARD, 0);
+              recent_certain[i] = 0;
+            end
+          head = r;
+        end
+        clearing = r;
+      end
+      for (int c = 0; c < ROW_WORDS; c++) begin
+        row.count_low[c] = count_low[slot][c];
+        row.count_high[c] = count_high[slot][c];
+      end
+      foreach (recent_position[i]) begin
+        if (recent_row[i] != r)
+          continue;
+        if (row.count_low[recent_cell[i]] > 0)
+          row.count_low[recent_cell[i]]--;
+        if (row.clearing && recent_certain[i]) begin
+          count_lo[EVENT_APPLY]--;
+          count(EVENT_DISCARD, 0);
+          recent_certain[i] = 0;
+        end
+      end
+      if (row.clearing)
+        for (int c = 0; c < ROW_WORDS; c++) begin
+          count_low[slot][c] = 0;
+          count_high[slot][c] = 0;
+        end
+      open_rows.push_back(row);
+    endfunction
+
+    function void take_pixels(logic [31:0] data);
+      int slot;
+      int difference;
+      if (!row_active || row_words >= ROW_WORDS)
+        return;
+      if (!row_long) begin
+        slot = row_y % 8;
+        slot_px[slot][2 * row_words] = data[11:0];
+        slot_px[slot][2 * row_words + 1] = data[23:12];
+      end else begin
+        row.long_word[row_words] = data[23:0];
+        difference = int'(data[11:0]) - int'(data[23:12]);
+        if (difference < 0)
+          difference = -difference;
+        sums[row_words / 16] += difference;
+        sums_active = 1;
+        if (row.clearing && row_words == 448)
+          start_advance();
+      end
+      row_words++;
+    endfunction
+
+    function void start_advance();
+      advance_from = position;
+      advance_until = UNBOUNDED;
+      advance_row = row.cell_row;
+    endfunction
+
+    function void end_row();
+      int slot;
+      int tile_row;
+      slot = row_y % 8;
+      row_active = 0;
+      if (row_words < ROW_WORDS)
+        count(ROWS_PADDED);
+      if (!row_long) begin
+        slot_valid[slot] = 1;
+        return;
+      end
+      slot_valid[slot] = 0;
+      row.words = row_words;
+      row.done = 1;
+      row.end_position = position;
+      if (row_y % 32 == 31 || row_y == active.rows - 1) begin
+        tile_row = row_y / 32;
+        ram.update(tile_row, sums, !sums_unknown, frame, engine);
+        for (int t = 0; t < TILES; t++)
+          sums[t] = 0;
+        sums_active = 0;
+        sums_unknown = 0;
+      end
+      if (row.clearing) begin
+        if (advance_from < 0)
+          start_advance();
+        advance_until = position + READ_AFTER;
+        head = (row.cell_row + 1) % half_rows;
+        clearing = -1;
+      end
+      row = null;
+    endfunction
+
+    // Dispatch's view of an event word
+    function void take_event(logic [31:0] data);
+      int x;
+      int y;
+      int age;
+      int r;
+      int c;
+      int slot;
+      int other_head;
+      int other_clearing;
+      bit now_in;
+      bit other_in;
+      bit certain;
+      x = int'(data[31:22]);
+      y = int'(data[21:10]);
+      count(EVENT_ACCEPT, !events_uncertain);
+      if (!active.pol_mask[data[9]]) begin
+        count(EVENT_DISCARD, !events_uncertain);
+        return;
+      end
+      age = (row_time - int'(data[8:0])) & 511;
+      if (age > active.max_age || x > 959 || y >= active.rows) begin
+        count(EVENT_DISCARD, !events_uncertain);
+        return;
+      end
+      r = y / 2;
+      c = x / 2;
+      slot = r % BAND_SLOTS;
+      now_in = in_band(r, head, clearing);
+      other_in = now_in;
+      if (advance_from >= 0 && position >= advance_from && position <= advance_until) begin
+        if (clearing == advance_row) begin
+          other_head = (advance_row + 1) % half_rows;
+          other_clearing = -1;
+        end else begin
+          other_head = advance_row;
+          other_clearing = advance_row;
+        end
+        other_in = in_band(r, other_head, other_clearing);
+      end
+      if (!now_in && !other_in) begin
+        count(EVENT_DISCARD, !events_uncertain);
+        return;
+      end
+      certain = now_in && other_in && !events_uncertain;
+      if (certain && count_low[slot][c] < 15)
+        count_low[slot][c]++;
+      if (count_high[slot][c] < 15)
+        count_high[slot][c]++;
+      count(EVENT_APPLY, certain);
+      if (!certain)
+        count(EVENT_DISCARD, 0);
+      foreach (open_rows[i])
+        if (open_rows[i].cell_row == r && !open_rows[i].clearing)
+          open_rows[i].may_see(c);
+      recent_position.push_back(position);
+      recent_row.push_back(r);
+      recent_cell.push_back(c);
+      recent_certain.push_back(certain);
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,2103 @@
+// Self-checking testbench of hdrf_top
+`timescale 1ns/1ps
+
+module hdrf_tb;
+  import hdrf_model::*;
+
+  localparam int PORTS = 4;
+  localparam logic [2:0] SIZE_WORD = 3'd2;
+
+  // Event generator modes
+  localparam int EVENTS_NONE = 0;
+  localparam int EVENTS_NOISE = 1;
+  localparam int EVENTS_BAND = 2;
+
+  // Output pacing
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  string counter_name[COUNTERS] = '{"FIFO_EVENT_DROP", "FIFO_PIXEL_DROP", "FIFO_CTRL_DROP", "QUEUE_DROP",
+                                    "EVENT_ACCEPT", "EVENT_APPLY", "EVENT_DISCARD", "ROWS_OUT", "ROWS_PADDED",
+                                    "ALIGN_MISS", "FRAMES_BROKEN", "FRAMES", "BAND_RESET"};
+
+  // Clocks and resets
+  real core_period;
+  logic core_clk = 0;
+  logic hclk = 0;
+  logic [PORTS-1:0] rx_clk = '0;
+  logic core_rst_n = 0;
+  logic hresetn = 0;
+  logic [PORTS-1:0] rx_rst_n = '0;
+
+  // AHB-Lite
+  logic hsel = 0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 0;
+  logic [2:0] hsize = SIZE_WORD;
+  logic [2:0] hburst = 3'b000;
+  logic [3:0] hprot = 4'b0011;
+  logic [31:0] hwdata = '0;
+  wire hready;
+  wire hreadyout;
+  wire [31:0] hrdata;
+  wire hresp;
+  wire irq;
+
+  assign hready = hreadyout;
+
+  // Sensor ports and outputs
+  logic [31:0] rx_data[PORTS];
+  logic [1:0] rx_tag[PORTS];
+  wire [63:0] tdata[PORTS];
+  wire [PORTS-1:0] tvalid;
+  wire [PORTS-1:0] tlast;
+  wire [PORTS-1:0] tuser;
+  logic [PORTS-1:0] tready = '1;
+
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [39:0] scan_in = '0;
+  wire [39:0] scan_out;
+
+  hdrf_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(hburst),
+    .hprot(hprot),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hrdata(hrdata),
+    .hresp(hresp),
+    .irq(irq),
+    .rx_clk0(rx_clk[0]),
+    .rx_rst_n0(rx_rst_n[0]),
+    .rx_data0(rx_data[0]),
+    .rx_tag0(rx_tag[0]),
+    .rx_clk1(rx_clk[1]),
+    .rx_rst_n1(rx_rst_n[1]),
+    .rx_data1(rx_data[1]),
+    .rx_tag1(rx_tag[1]),
+    .rx_clk2(rx_clk[2]),
+    .rx_rst_n2(rx_rst_n[2]),
+    .rx_data2(rx_data[2]),
+    .rx_tag2(rx_tag[2]),
+    .rx_clk3(rx_clk[3]),
+    .rx_rst_n3(rx_rst_n[3]),
+    .rx_data3(rx_data[3]),
+    .rx_tag3(rx_tag[3]),
+    .axis0_tdata(tdata[0]),
+    .axis0_tvalid(tvalid[0]),
+    .axis0_tlast(tlast[0]),
+    .axis0_tuser(tuser[0]),
+    .axis0_tready(tready[0]),
+    .axis1_tdata(tdata[1]),
+    .axis1_tvalid(tvalid[1]),
+    .axis1_tlast(tlast[1]),
+    .axis1_tuser(tuser[1]),
+    .axis1_tready(tready[1]),
+    .axis2_tdata(tdata[2]),
+    .axis2_tvalid(tvalid[2]),
+    .axis2_tlast(tlast[2]),
+    .axis2_tuser(tuser[2]),
+    .axis2_tready(tready[2]),
+    .axis3_tdata(tdata[3]),
+    .axis3_tvalid(tvalid[3]),
+    .axis3_tlast(tlast[3]),
+    .axis3_tuser(tuser[3]),
+    .axis3_tready(tready[3]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  string test_name;
+  int seed;
+  int errors = 0;
+  realtime deadline = 400us;
+
+  estimator_ram ram[PORTS];
+  quadrant_model model[PORTS];
+
+  regs_t shadow;
+  logic [31:0] irq_en_shadow;
+  logic [31:0] ram_addr_shadow;
+  logic [31:0] ram_high_shadow;
+
+  bit hold_frames = 0;
+  bit stop_traffic = 0;
+  int frames_started[PORTS];
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  // Clocks
+  initial begin
+    int total_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.7092;
+    total_ps = int'(core_period * 1000.0);
+    high_ps = total_ps / 2;
+    forever begin
+      #(real'(high_ps) / 1000.0) core_clk = 1;
+      #(real'(total_ps - high_ps) / 1000.0) core_clk = 0;
+    end
+  end
+
+  initial forever #2 hclk = ~hclk;
+
+  // Processes started with fork ... join_none count themselves here
+  int jobs = 0;
+
+  task automatic wait_jobs();
+    while (jobs > 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic hclk_cycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > deadline) begin
+        fail($sformatf("watchdog: test %s still running", test_name));
+        finish_run();
+      end
+    end
+  end
+
+  // Sensor side: each word changes a quarter period after an rx_clk edge, so that it is
+  // stable 180 ps either side of the edge that takes it
+  logic [33:0] tx[PORTS][$];
+  int rx_cycle[PORTS];
+  int tready_mode[PORTS];
+  int tready_percent[PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    initial begin
+      rx_tag[p] = TAG_IDLE;
+      rx_data[p] = '0;
+      #(0.11 + 0.31 * p);
+      forever #0.625 rx_clk[p] = ~rx_clk[p];
+    end
+
+    always @(rx_clk[p]) begin
+      #0.312;
+      if (tx[p].size() > 0) begin
+        {rx_tag[p], rx_data[p]} = tx[p].pop_front();
+      end else begin
+        rx_tag[p] = TAG_IDLE;
+        rx_data[p] = '0;
+      end
+    end
+
+    always @(posedge rx_clk[p])
+      rx_cycle[p]++;
+
+    always @(negedge core_clk) begin
+      case (tready_mode[p])
+        READY_RANDOM: tready[p] = ($urandom_range(99, 0) < tready_percent[p]);
+        READY_LOW: tready[p] = 1'b0;
+        default: tready[p] = 1'b1;
+      endcase
+    end
+
+    always @(posedge core_clk)
+      watch_output(p);
+  end
+
+  // Output checker
+  bit monitor_on = 0;
+  bit core_reset_active = 0;
+  int core_reset_age = 0;
+  bit free_rows[PORTS];
+  expected_row current[PORTS];
+  int beat_index[PORTS];
+  bit row_loose[PORTS];
+  int row_failed[PORTS];
+  int row_last_bad[PORTS];
+  bit row_miss_flag[PORTS];
+  int row_first_pad[PORTS];
+  logic [63:0] cut_beats[PORTS][ROW_BEATS];
+  int rows_seen[PORTS];
+  int rows_exact[PORTS];
+  int miss_seen[PORTS];
+  int padded_seen[PORTS];
+  int tuser_seen[PORTS];
+  bit held[PORTS];
+  logic [66:0] held_beat[PORTS];
+
+  always @(posedge core_clk)
+    if (core_reset_active)
+      core_reset_age++;
+
+  function automatic void reset_monitor(int p);
+    current[p] = null;
+    beat_index[p] = 0;
+    held[p] = 0;
+    rows_seen[p] = 0;
+    rows_exact[p] = 0;
+    miss_seen[p] = 0;
+    padded_seen[p] = 0;
+    tuser_seen[p] = 0;
+  endfunction
+
+  function automatic void watch_output(int p);
+    logic [66:0] beat;
+    if (!monitor_on)
+      return;
+    beat = {tlast[p], tuser[p], tvalid[p], tdata[p]};
+    if (core_reset_active) begin
+      held[p] = 0;
+      if (core_reset_age > 8) begin
+        if (tvalid[p] !== 1'b0)
+          fail($sformatf("port %0d: tvalid not low during core reset", p));
+        return;
+      end
+    end
+    if (held[p] && beat !== held_beat[p])
+      fail($sformatf("port %0d: beat changed before it was taken", p));
+    held[p] = (tvalid[p] === 1'b1) && !tready[p];
+    held_beat[p] = beat;
+    if (tvalid[p] === 1'b1 && tready[p])
+      take_beat(p, tdata[p], tlast[p], tuser[p]);
+    else if (tvalid[p] !== 1'b0 && tvalid[p] !== 1'b1)
+      fail($sformatf("port %0d: tvalid is %b", p, tvalid[p]));
+  endfunction
+
+  function automatic void take_beat(int p, logic [63:0] data, logic last, logic user);
+    expected_row row;
+    string text;
+    int beat;
+    bit exact;
+    beat = beat_index[p];
+    if (beat == 0) begin
+      row_failed[p] = 0;
+      row_loose[p] = free_rows[p];
+      row_miss_flag[p] = data[61];
+      row_first_pad[p] = -1;
+      if (!free_rows[p]) begin
+        if (model[p].expected.size() > 0 && model[p].expected[0].marker && user === 1'b1 &&
+            !(model[p].expected[0].marker_rows == 0 && model[p].expected[0].marker_first_tuser))
+          void'(model[p].expected.pop_front());
+        if (model[p].expected.size() == 0) begin
+          fail($sformatf("port %0d: a row starts where none is expected", p));
+          row_loose[p] = 1;
+        end else begin
+          row = model[p].expected[0];
+          if (row.marker) begin
+            row.marker_rows++;
+            row_loose[p] = 1;
+          end else begin
+            void'(model[p].expected.pop_front());
+            row_loose[p] = row.loose;
+            if (user !== row.tuser)
+              fail($sformatf("port %0d: row y %0d tuser %b, expected %0b", p, row.y, user, row.tuser));
+          end
+          current[p] = row;
+        end
+      end
+    end else if (user !== 1'b0) begin
+      fail($sformatf("port %0d: tuser on beat %0d", p, beat));
+    end
+    row = current[p];
+    if (user === 1'b1)
+      tuser_seen[p]++;
+    if (last !== (beat == ROW_BEATS - 1))
+      fail($sformatf("port %0d: tlast %b on beat %0d", p, last, beat));
+
+    // Flags that every row must keep
+    if (data[63:62] != 2'b00)
+      fail($sformatf("port %0d: bits 63:62 set on beat %0d", p, beat));
+    if (data[61] != row_miss_flag[p])
+      fail($sformatf("port %0d: long-only flag changes within a row at beat %0d", p, beat));
+    if (row_first_pad[p] >= 0 && !data[60])
+      fail($sformatf("port %0d: padding flag drops at beat %0d", p, beat));
+    if (data[60] && row_first_pad[p] < 0)
+      row_first_pad[p] = beat;
+    if (row_first_pad[p] >= 0 && row_first_pad[p] < beat && data[59:0] != 0)
+      fail($sformatf("port %0d: padded beat %0d holds pixels", p, beat));
+
+    // The simulator evaluates both sides of && here, so the null test stands alone
+    cut_beats[p][beat] = data;
+    exact = 0;
+    if (!row_loose[p] && row != null)
+      exact = !row.loose && !row.cut;
+    if (exact) begin
+      text = row.check_beat(beat, data, row.done ? row.words : ROW_WORDS);
+      if (text != "") begin
+        if (!row_failed[p])
+          fail($sformatf("port %0d frame %0d: %s", p, row.frame, text));
+        row_failed[p]++;
+        row_last_bad[p] = beat;
+      end
+    end
+
+    beat_index[p]++;
+    if (beat_index[p] == ROW_BEATS) begin
+      if (!row_loose[p] && row != null) begin
+        if (row.cut)
+          check_cut_row(p, row);
+        else if (!row.loose)
+          rows_exact[p]++;
+      end
+      if (row_failed[p] > 1)
+        $display("  port %0d: %0d beats of that row differ, the last at beat %0d", p, row_failed[p], row_last_bad[p]);
+      rows_seen[p]++;
+      if (row_miss_flag[p])
+        miss_seen[p]++;
+      if (row_first_pad[p] >= 0)
+        padded_seen[p]++;
+      beat_index[p] = 0;
+      current[p] = null;
+    end
+  endfunction
+
+  // A row cut by rx_rst_n keeps some prefix of its words, then padding
+  function automatic void check_cut_row(int p, expected_row row);
+    int first_pad;
+    int pad_beat;
+    bit matched;
+    string text;
+    string first_text;
+    first_text = "";
+    first_pad = ROW_BEATS;
+    for (int b = ROW_BEATS - 1; b >= 0; b--)
+      if (cut_beats[p][b][60])
+        first_pad = b;
+    matched = 0;
+    for (int kept = 0; kept <= row.cut_most && !matched; kept++) begin
+      pad_beat = ROW_BEATS;
+      for (int b = 0; b < ROW_BEATS; b++)
+        if ((3 * b + 2) / 2 >= kept) begin
+          pad_beat = b;
+          break;
+        end
+      if (pad_beat != first_pad)
+        continue;
+      matched = 1;
+      for (int b = 0; b < ROW_BEATS && matched; b++) begin
+        text = row.check_beat(b, cut_beats[p][b], kept);
+        if (text != "") begin
+          matched = 0;
+          if (first_text == "")
+            first_text = $sformatf("; keeping %0d words, %s", kept, text);
+        end
+      end
+    end
+    if (!matched)
+      fail($sformatf("port %0d: cut row y %0d is no prefix of the %0d words sent, padded from beat %0d%s",
+                     p, row.y, row.cut_most, first_pad, first_text));
+  endfunction
+
+  // AHB-Lite master
+  semaphore ahb_lock = new(1);
+  int ahb_wait_limit = 4000;
+  realtime ahb_done_at;
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error_response,
+                              output bit two_cycles);
+    int guard;
+    ahb_lock.get();
+    @(posedge hclk);
+    #1;
+    hsel = 1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = size;
+    guard = 0;
+    do begin
+      @(posedge hclk);
+      guard++;
+    end while (hreadyout !== 1'b1 && guard < ahb_wait_limit);
+    #1;
+    hsel = 0;
+    htrans = 2'b00;
+    hwrite = 0;
+    hsize = SIZE_WORD;
+    hwdata = write ? wdata : 32'd0;
+    guard = 0;
+    two_cycles = 0;
+    forever begin
+      @(posedge hclk);
+      if (hreadyout === 1'b1)
+        break;
+      if (hresp === 1'b1)
+        two_cycles = 1;
+      guard++;
+      if (guard > ahb_wait_limit) begin
+        fail($sformatf("AHB %s of 0x%03h never completes", write ? "write" : "read", address));
+        break;
+      end
+    end
+    rdata = hrdata;
+    error_response = (hresp === 1'b1);
+    ahb_done_at = $realtime;
+    #1;
+    ahb_lock.put();
+  endtask
+
+  function automatic void shadow_write(logic [11:0] address, logic [31:0] data);
+    case (address)
+      REG_GAIN: shadow.gain = stored_value(address, data);
+      REG_KNEE: shadow.knee = stored_value(address, data);
+      REG_MOTION: shadow.motion = stored_value(address, data);
+      REG_EVENT: shadow.event_cfg = stored_value(address, data);
+      REG_FRAME: shadow.frame = stored_value(address, data);
+      REG_EST: shadow.est = stored_value(address, data);
+      REG_IRQ_EN: irq_en_shadow = stored_value(address, data);
+      REG_RAM_ADDR: ram_addr_shadow = stored_value(address, data);
+      REG_RAM_WDATA_HI: ram_high_shadow = stored_value(address, data);
+      default: ;
+    endcase
+  endfunction
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit error_response;
+    bit two_cycles;
+    ahb_transfer(1, address, data, SIZE_WORD, unused, error_response, two_cycles);
+    if (error_response)
+      fail($sformatf("write of 0x%08h to 0x%03h got ERROR", data, address));
+    shadow_write(address, data);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    bit error_response;
+    bit two_cycles;
+    ahb_transfer(0, address, 32'd0, SIZE_WORD, data, error_response, two_cycles);
+    if (error_response)
+      fail($sformatf("read of 0x%03h got ERROR", address));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value)
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, value));
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, logic [2:0] size, string what);
+    logic [31:0] data;
+    bit error_response;
+    bit two_cycles;
+    ahb_transfer(write, address, 32'h5a5a_a5a5, size, data, error_response, two_cycles);
+    if (!error_response)
+      fail($sformatf("%s at 0x%03h: no ERROR response", what, address));
+    else if (!two_cycles)
+      fail($sformatf("%s at 0x%03h: ERROR response is not two cycles", what, address));
+  endtask
+
+  task automatic read_counter(int partition, int index, output logic [31:0] value);
+    reg_read(count_address(partition, index), value);
+  endtask
+
+  // Configuration
+  task automatic configure(regs_t r);
+    reg_write(REG_GAIN, r.gain);
+    reg_write(REG_KNEE, r.knee);
+    reg_write(REG_MOTION, r.motion);
+    reg_write(REG_EVENT, r.event_cfg);
+    reg_write(REG_FRAME, r.frame);
+    reg_write(REG_EST, r.est);
+  endtask
+
+  // Starts of frame are held back around a snapshot, so that every port takes it between
+  // two known frames
+  task automatic commit(int number, bit now);
+    logic [31:0] value;
+    int guard;
+    hold_frames = 1;
+    core_cycles(48);
+    reg_write(REG_COMMIT, {15'd0, now, 16'(number)});
+    guard = 0;
+    do begin
+      reg_read(REG_COMMIT, value);
+      guard++;
+    end while (value[0] && guard < 400);
+    if (value[0])
+      fail("COMMIT stays busy");
+    core_cycles(48);
+    foreach (model[p])
+      model[p].snapshot(to_config(shadow), number, now);
+    hold_frames = 0;
+  endtask
+
+  task automatic ram_write(int partition, int address, logic [38:0] value);
+    reg_write(REG_RAM_ADDR, {14'd0, 2'(partition), 5'd0, 11'(address)});
+    if (value[38:32] != ram_high_shadow[6:0])
+      reg_write(REG_RAM_WDATA_HI, {25'd0, value[38:32]});
+    reg_write(REG_RAM_DATA, value[31:0]);
+    ram[partition].write(address, value);
+  endtask
+
+  task automatic ram_read(int partition, int address, output logic [38:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(REG_RAM_ADDR, {14'd0, 2'(partition), 5'd0, 11'(address)});
+    reg_read(REG_RAM_DATA, low);
+    reg_read(REG_RAM_RDATA_HI, high);
+    if (high[31:7] != 0)
+      fail($sformatf("RAM_RDATA_HI reads 0x%08h", high));
+    value = {high[6:0], low};
+  endtask
+
+  task automatic ram_clear(int words);
+    for (int q = 0; q < PORTS; q++)
+      for (int w = 0; w < words; w++)
+        ram_write(q, w, 39'd0);
+  endtask
+
+  task automatic ram_compare(int partition, int address);
+    logic [38:0] value;
+    ram_read(partition, address, value);
+    if (ram[partition].known[address] && value !== ram[partition].word[address])
+      fail($sformatf("estimator RAM %0d word %0d: 0x%010h, expected 0x%010h", partition, address, value,
+                     ram[partition].word[address]));
+  endtask
+
+  // Counters against the model and the rows seen
+  logic [31:0] last_count[PORTS][COUNTERS];
+
+  task automatic check_counters(int q);
+    logic [31:0] value[COUNTERS];
+    for (int i = 0; i < COUNTERS; i++)
+      read_counter(q, i, value[i]);
+    for (int i = 0; i < COUNTERS; i++) begin
+      last_count[q][i] = value[i];
+      if (longint'(value[i]) < model[q].count_lo[i] || longint'(value[i]) > model[q].count_hi[i]) begin
+        if (model[q].counter_exact(i))
+          fail($sformatf("port %0d %s is %0d, expected %0d", q, counter_name[i], value[i], model[q].count_lo[i]));
+        else
+          fail($sformatf("port %0d %s is %0d, expected %0d to %0d", q, counter_name[i], value[i],
+                         model[q].count_lo[i], model[q].count_hi[i]));
+      end
+    end
+    if (value[EVENT_ACCEPT] != value[EVENT_APPLY] + value[EVENT_DISCARD] + value[QUEUE_DROP])
+      fail($sformatf("port %0d: EVENT_ACCEPT %0d is not APPLY %0d + DISCARD %0d + QUEUE_DROP %0d", q,
+                     value[EVENT_ACCEPT], value[EVENT_APPLY], value[EVENT_DISCARD], value[QUEUE_DROP]));
+    if (value[ROWS_OUT] != rows_seen[q])
+      fail($sformatf("port %0d: ROWS_OUT %0d, rows seen %0d", q, value[ROWS_OUT], rows_seen[q]));
+    if (value[ALIGN_MISS] != miss_seen[q])
+      fail($sformatf("port %0d: ALIGN_MISS %0d, long-only rows seen %0d", q, value[ALIGN_MISS], miss_seen[q]));
+    if (value[ROWS_PADDED] < padded_seen[q])
+      fail($sformatf("port %0d: ROWS_PADDED %0d, padded rows seen %0d", q, value[ROWS_PADDED], padded_seen[q]));
+    $display("port %0d: %0d rows out, %0d checked beat by beat, %0d events accepted", q, rows_seen[q], rows_exact[q],
+             value[EVENT_ACCEPT]);
+  endtask
+
+  task automatic check_all_counters();
+    for (int q = 0; q < PORTS; q++)
+      check_counters(q);
+  endtask
+
+  // Every expected row has left, and nothing more comes
+  task automatic wait_drain();
+    bit busy;
+    int guard;
+    guard = 0;
+    do begin
+      core_cycles(64);
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (tx[p].size() > 0 || beat_index[p] != 0)
+          busy = 1;
+        foreach (model[p].expected[i])
+          if (!model[p].expected[i].marker)
+            busy = 1;
+      end
+      guard++;
+    end while (busy && guard < 2000);
+    core_cycles(200);
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (model[p].expected[i])
+        if (!model[p].expected[i].marker)
+          fail($sformatf("port %0d: row y %0d never came out", p, model[p].expected[i].y));
+      if (beat_index[p] != 0)
+        fail($sformatf("port %0d: row stops after %0d beats", p, beat_index[p]));
+    end
+  endtask
+
+  // The port's output has been idle for a while, so that a backlog after tready low is gone
+  task automatic wait_port_quiet(int p);
+    int quiet;
+    int guard;
+    quiet = 0;
+    guard = 0;
+    while (quiet < 300 && guard < 40000) begin
+      @(posedge core_clk);
+      quiet = (tvalid[p] === 1'b1) ? 0 : quiet + 1;
+      guard++;
+    end
+    if (quiet < 300)
+      fail($sformatf("port %0d: output never goes quiet", p));
+  endtask
+
+  // Stream generation
+  typedef struct {
+    int y;
+    bit is_long;
+    int index;
+    logic [33:0] word;
+  } insert_t;
+
+  insert_t inserts[PORTS][$];
+  int event_mode[PORTS];
+  int events_per_row[PORTS];
+  int noise_percent[PORTS];
+  int hot_offset[PORTS];
+  int row_clock[PORTS];
+  int row_time_now[PORTS];
+  int long_history[PORTS][$];
+  int unsafe_rows[PORTS][$];
+  int tile_amplitude[PORTS][TILES];
+  int stagger_of[PORTS][128];
+  bit skip_short[PORTS][128];
+  int flood_after[PORTS];
+  int flood_cycles[PORTS];
+  int frame_gap[PORTS];
+
+  task automatic send(int p, logic [1:0] tag, logic [31:0] data);
+    while (tx[p].size() >= 6)
+      @(posedge core_clk);
+    tx[p].push_back({tag, data});
+    model[p].put({tag, data});
+  endtask
+
+  task automatic send_idle(int p, int words);
+    for (int i = 0; i < words; i++)
+      send(p, TAG_IDLE, 32'd0);
+  endtask
+
+  task automatic send_frame_start(int p, int number);
+    while (hold_frames)
+      @(posedge core_clk);
+    frames_started[p]++;
+    send(p, TAG_CONTROL, {OP_FRAME, 12'd0, 16'(number)});
+  endtask
+
+  task automatic send_frame_end(int p);
+    send(p, TAG_CONTROL, {OP_END, 28'd0});
+  endtask
+
+  task automatic send_row_start(int p, bit is_long, int y, int time_field);
+    send(p, TAG_CONTROL, {is_long ? OP_LONG : OP_SHORT, 7'd0, 9'(time_field), 12'(y)});
+    row_time_now[p] = time_field;
+  endtask
+
+  function automatic logic [31:0] event_word(int x, int y, bit polarity, int stamp);
+    return {10'(x), 12'(y), polarity, 9'(stamp)};
+  endfunction
+
+  function automatic int hot_cell(int p, int r, int i);
+    return (i * 41 + r * 13 + hot_offset[p]) % ROW_WORDS;
+  endfunction
+
+  function automatic bit allowed_polarity(int p);
+    int mask;
+    mask = model[p].active.pol_mask;
+    if (mask == 1)
+      return 0;
+    if (mask == 2)
+      return 1;
+    return 1'($urandom_range(1, 0));
+  endfunction
+
+  function automatic int clamp_pixel(int value);
+    if (value < 0)
+      return 0;
+    if (value > 4095)
+      return 4095;
+    return value;
+  endfunction
+
+  // An event that a rule discards
+  function automatic logic [31:0] noise_event(int p);
+    config_t c;
+    int kind;
+    c = model[p].active;
+    kind = $urandom_range(3, 0);
+    if (kind == 2 && c.pol_mask == 3)
+      kind = 0;
+    if (kind == 3 && c.max_age > 480)
+      kind = 1;
+    case (kind)
+      1: return event_word($urandom_range(959, 0), c.rows + $urandom_range(300, 0), allowed_polarity(p), row_time_now[p]);
+      2: return event_word($urandom_range(959, 0), $urandom_range(c.rows - 1, 0), (c.pol_mask == 1), row_time_now[p]);
+      3: return event_word($urandom_range(959, 0), $urandom_range(c.rows - 1, 0), allowed_polarity(p),
+                           row_time_now[p] - c.max_age - 1 - $urandom_range(20, 0));
+      default: return event_word(960 + $urandom_range(63, 0), $urandom_range(c.rows - 1, 0), allowed_polarity(p),
+                                 row_time_now[p]);
+    endcase
+  endfunction
+
+  // An event for a cell row whose motion reads are far from this point of the stream
+  function automatic logic [31:0] band_event(int p);
+    config_t c;
+    int r;
+    int column;
+    int age;
+    bit clash;
+    c = model[p].active;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      r = $urandom_range(((c.rows / 2 < BAND_SLOTS) ? c.rows / 2 : BAND_SLOTS) - 1, 0);
+      clash = 0;
+      foreach (unsafe_rows[p][i])
+        if (unsafe_rows[p][i] == r)
+          clash = 1;
+      if (!clash)
+        break;
+    end
+    if (clash)
+      return noise_event(p);
+    if ($urandom_range(99, 0) < 85)
+      column = hot_cell(p, r, $urandom_range(11, 0));
+    else
+      column = $urandom_range(ROW_WORDS - 1, 0);
+    age = $urandom_range((c.max_age < 8) ? c.max_age : 8, 0);
+    return event_word(2 * column + $urandom_range(1, 0), 2 * r + $urandom_range(1, 0), allowed_polarity(p),
+                      row_time_now[p] - age);
+  endfunction
+
+  function automatic logic [31:0] random_event(int p);
+    if (event_mode[p] == EVENTS_NOISE || $urandom_range(99, 0) < noise_percent[p])
+      return noise_event(p);
+    return band_event(p);
+  endfunction
+
+  function automatic logic [31:0] pixel_word(int p, bit is_long, int w);
+    int first;
+    int second;
+    int amplitude;
+    first = $urandom_range(4095, 0);
+    if (is_long) begin
+      amplitude = tile_amplitude[p][w / 16];
+      second = clamp_pixel(first + $urandom_range(2 * amplitude, 0) - amplitude);
+    end else begin
+      second = $urandom_range(4095, 0);
+      first = $urandom_range(4095, 0);
+    end
+    return {8'd0, 12'(second), 12'(first)};
+  endfunction
+
+  // Cell rows that the lanes may be reading now
+  function automatic void refresh_unsafe(int p, int next_long);
+    int half;
+    int base[$];
+    unsafe_rows[p].delete();
+    foreach (long_history[p][i])
+      base.push_back(long_history[p][i]);
+    if (next_long >= 0)
+      base.push_back(next_long / 2);
+    half = model[p].active.rows / 2;
+    foreach (base[i]) begin
+      unsafe_rows[p].push_back(base[i]);
+      if (half > BAND_SLOTS) begin
+        unsafe_rows[p].push_back((base[i] + BAND_SLOTS) % half);
+        unsafe_rows[p].push_back((base[i] + half - BAND_SLOTS) % half);
+      end
+    end
+  endfunction
+
+  task automatic send_row_words(int p, bit is_long, int y, int first, int last);
+    insert_t plan[$];
+    foreach (inserts[p][i])
+      if (inserts[p][i].y == y && inserts[p][i].is_long == is_long && inserts[p][i].index >= first &&
+          (inserts[p][i].index < last || last == ROW_WORDS))
+        plan.push_back(inserts[p][i]);
+    plan.sort() with (item.index);
+    for (int w = first; w < last; w++) begin
+      while (plan.size() > 0 && plan[0].index <= w) begin
+        send(p, plan[0].word[33:32], plan[0].word[31:0]);
+        void'(plan.pop_front());
+      end
+      if (event_mode[p] != EVENTS_NONE && $urandom_range(ROW_WORDS - 1, 0) < events_per_row[p])
+        send(p, TAG_EVENT, random_event(p));
+      send(p, TAG_PIXELS, pixel_word(p, is_long, w));
+    end
+    if (last == ROW_WORDS)
+      foreach (plan[i])
+        send(p, plan[i].word[33:32], plan[i].word[31:0]);
+  endtask
+
+  task automatic send_row(int p, bit is_long, int y, int time_field, int next_long);
+    send_row_start(p, is_long, y, time_field);
+    if (is_long) begin
+      long_history[p].push_back(y / 2);
+      if (long_history[p].size() > 3)
+        void'(long_history[p].pop_front());
+    end
+    refresh_unsafe(p, next_long);
+    send_row_words(p, is_long, y, 0, ROW_WORDS);
+  endtask
+
+  // Two events on every rx cycle, anywhere in the band
+  task automatic send_flood(int p, int cycles);
+    config_t c;
+    c = model[p].active;
+    for (int i = 0; i < 2 * cycles; i++)
+      send(p, TAG_EVENT, event_word($urandom_range(959, 0), $urandom_range(c.rows - 1, 0), allowed_polarity(p),
+                                    row_time_now[p]));
+  endtask
+
+  function automatic void new_tile_amplitudes(int p);
+    for (int t = 0; t < TILES; t++)
+      tile_amplitude[p][t] = $urandom_range(400, 0);
+  endfunction
+
+  // One frame of rows 0 to rows-1. Short row y goes at row time y and long row y
+  // stagger_of[y] row times later, long rows first within a row time.
+  task automatic send_frame(int p, int number, int rows);
+    int long_time[128];
+    int previous;
+    int next_long;
+    int field;
+    int t;
+    previous = -1;
+    for (int y = 0; y < rows; y++) begin
+      long_time[y] = y + stagger_of[p][y];
+      if (long_time[y] <= previous)
+        long_time[y] = previous + 1;
+      previous = long_time[y];
+    end
+    new_tile_amplitudes(p);
+    send_frame_start(p, number);
+    next_long = 0;
+    t = 0;
+    while (next_long < rows || t < rows) begin
+      field = (row_clock[p] + t) % 512;
+      if (next_long < rows && long_time[next_long] == t) begin
+        send_row(p, 1, next_long, field, (next_long + 1 < rows) ? next_long + 1 : -1);
+        next_long++;
+      end
+      if (t < rows && !skip_short[p][t])
+        send_row(p, 0, t, field, (next_long < rows) ? next_long : -1);
+      else if (t < rows)
+        row_time_now[p] = field;
+      if (t == flood_after[p])
+        send_flood(p, flood_cycles[p]);
+      t++;
+    end
+    row_clock[p] += t;
+    send_frame_end(p);
+    send_idle(p, frame_gap[p]);
+  endtask
+
+  function automatic void plain_stagger(int p, int stagger);
+    for (int y = 0; y < 128; y++) begin
+      stagger_of[p][y] = stagger;
+      skip_short[p][y] = 0;
+    end
+  endfunction
+
+  // Start-up: every reset at once, then the configuration and the quiet time
+  task automatic start_up();
+    for (int p = 0; p < PORTS; p++) begin
+      ram[p] = new();
+      model[p] = new(p, ram[p]);
+      reset_monitor(p);
+      free_rows[p] = 0;
+      tready_mode[p] = READY_HIGH;
+      tready_percent[p] = 100;
+      event_mode[p] = EVENTS_NONE;
+      events_per_row[p] = 0;
+      noise_percent[p] = 20;
+      hot_offset[p] = $urandom_range(479, 0);
+      row_clock[p] = $urandom_range(511, 0);
+      row_time_now[p] = row_clock[p];
+      flood_after[p] = -1;
+      flood_cycles[p] = 0;
+      frame_gap[p] = 200;
+      plain_stagger(p, 1);
+    end
+    shadow = default_regs();
+    irq_en_shadow = 0;
+    ram_addr_shadow = 0;
+    ram_high_shadow = 0;
+    core_rst_n = 0;
+    hresetn = 0;
+    rx_rst_n = '0;
+    #250;
+    rx_rst_n = '1;
+    @(posedge hclk);
+    #1 hresetn = 1;
+    #20;
+    @(posedge core_clk);
+    #0.2 core_rst_n = 1;
+    foreach (model[p])
+      model[p].core_reset_end(to_config(shadow));
+    monitor_on = 1;
+    #150;
+  endtask
+
+  function automatic regs_t random_regs();
+    regs_t r;
+    r = default_regs();
+    r.gain = 32'($urandom_range(4095, 16));
+    r.knee = {16'($urandom_range(2048, 16)), 4'd0, 12'($urandom_range(3900, 1500))};
+    r.motion = {15'd0, 9'($urandom_range(200, 0)), 7'd0, 1'b1};
+    r.event_cfg = {15'd0, 9'($urandom_range(100, 16)), 6'd0, 2'($urandom_range(3, 1))};
+    r.frame = 32'd1;
+    r.est = {13'd0, 3'($urandom_range(3, 1)), 3'd0, 5'($urandom_range(17, 14)), 4'd0, 4'd2};
+    return r;
+  endfunction
+
+  // Short frames of a few rows each
+  task automatic mini_frames(int p, int first_number, int count, int rows);
+    for (int f = 0; f < count && !stop_traffic; f++)
+      send_frame(p, (first_number + f) & 16'hffff, rows);
+  endtask
+
+  task automatic mini_frames_until_stop(int p, int first_number, int rows);
+    int f;
+    f = 0;
+    while (!stop_traffic) begin
+      send_frame(p, (first_number + f) & 16'hffff, rows);
+      f++;
+    end
+  endtask
+
+  // Reset pulses at their minimum lengths
+  task automatic core_reset_pulse(bit traffic);
+    hold_frames = 1;
+    @(posedge core_clk);
+    #0.2;
+    foreach (model[p])
+      model[p].core_reset_begin();
+    core_reset_age = 0;
+    core_reset_active = 1;
+    core_rst_n = 0;
+    core_cycles(200);
+    #0.2;
+    core_rst_n = 1;
+    core_reset_active = 0;
+    foreach (model[p]) begin
+      model[p].core_reset_end(to_config(shadow));
+      reset_monitor(p);
+      free_rows[p] = 0;
+      if (traffic)
+        for (int i = FIFO_EVENT_DROP; i <= FIFO_CTRL_DROP; i++)
+          model[p].counter_unbounded(i);
+    end
+    core_cycles(400);
+    hold_frames = 0;
+  endtask
+
+  task automatic port_reset_pulse(int p);
+    tx[p].delete();
+    rx_rst_n[p] = 0;
+    model[p].port_reset();
+    #80;
+    rx_rst_n[p] = 1;
+  endtask
+
+  // hresetn is synchronous to hclk, so it is changed just after an edge
+  task automatic ahb_reset_assert();
+    @(posedge hclk);
+    #1 hresetn = 0;
+  endtask
+
+  task automatic check_hreadyout_in_reset(int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge hclk);
+      if (hreadyout !== 1'b1)
+        fail("hreadyout low while hresetn is asserted");
+    end
+  endtask
+
+  task automatic after_ahb_reset();
+    shadow = default_regs();
+    irq_en_shadow = 0;
+    ram_addr_shadow = 0;
+    ram_high_shadow = 0;
+  endtask
+
+  task automatic check_defaults();
+    regs_t d;
+    logic [31:0] data;
+    d = default_regs();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_INFO, INFO_VALUE, "INFO");
+    reg_expect(REG_GAIN, d.gain, "GAIN default");
+    reg_expect(REG_KNEE, d.knee, "KNEE default");
+    reg_expect(REG_MOTION, d.motion, "MOTION default");
+    reg_expect(REG_EVENT, d.event_cfg, "EVENT default");
+    reg_expect(REG_FRAME, d.frame, "FRAME default");
+    reg_expect(REG_EST, d.est, "EST default");
+    reg_expect(REG_COMMIT, 32'd0, "COMMIT default");
+    reg_read(REG_STATUS, data);
+    if (data[0] !== 1'b0)
+      fail("STATUS.CORE_RESET set after hresetn");
+    reg_expect(REG_RAM_ADDR, ram_addr_shadow, "RAM_ADDR");
+    reg_expect(REG_RAM_WDATA_HI, 32'd0, "RAM_WDATA_HI default");
+  endtask
+
+  // workload: full-rate rows with an LED-flicker flood on every port
+  task automatic test_workload();
+    regs_t r;
+    longint drops;
+    real rate;
+    real slowest;
+    int cycles;
+    deadline = 300us;
+    start_up();
+    r = random_regs();
+    r.motion = {15'd0, 9'd256, 7'd0, 1'b1};
+    r.event_cfg = {15'd0, 9'd64, 6'd0, 2'd3};
+    configure(r);
+    commit(0, 1);
+    cycles = 2500;
+    for (int p = 0; p < PORTS; p++) begin
+      flood_after[p] = 20 + 2 * p;
+      flood_cycles[p] = cycles;
+      frame_gap[p] = 100;
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_idle(p, 37 * p);
+          send_frame(p, 1000 * p + 7, 64);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+    wait_drain();
+    check_all_counters();
+    drops = 0;
+    slowest = 1.0e9;
+    for (int q = 0; q < PORTS; q++) begin
+      drops += last_count[q][FIFO_EVENT_DROP] + last_count[q][FIFO_PIXEL_DROP] + last_count[q][QUEUE_DROP];
+      rate = real'(last_count[q][EVENT_ACCEPT]) / real'(cycles);
+      if (rate < slowest)
+        slowest = rate;
+    end
+    $display("FIGURE flood_drops %0d", drops);
+    $display("FIGURE flood_rate %0.3f", slowest);
+    if (drops != 0)
+      fail($sformatf("the flood lost %0d words or events", drops));
+    if (slowest < 1.99)
+      fail($sformatf("flood rate %0.3f events per rx cycle, below 1.99", slowest));
+  endtask
+
+  // basic: two frames with events, every beat, the thresholds and the estimator RAM
+  task automatic test_basic();
+    regs_t r;
+    logic [31:0] value;
+    int number[PORTS];
+    logic [38:0] word;
+    deadline = 300us;
+    start_up();
+    r = random_regs();
+    configure(r);
+    reg_write(REG_IRQ_EN, 32'd2);
+    reg_write(REG_STATUS, 32'd3);
+    commit(0, 1);
+    if (irq !== 1'b1)
+      fail("irq low after COMMIT_DONE with IRQ_EN[1] set");
+    reg_read(REG_STATUS, value);
+    if (value[1] !== 1'b1)
+      fail("STATUS.COMMIT_DONE not set after a commit");
+    reg_write(REG_STATUS, 32'd2);
+    @(posedge hclk);
+    if (irq !== 1'b0)
+      fail("irq stays high after STATUS.COMMIT_DONE is cleared");
+    reg_expect(REG_GAIN, r.gain, "GAIN");
+    reg_expect(REG_KNEE, r.knee, "KNEE");
+    reg_expect(REG_EST, r.est, "EST");
+
+    // Tile row 0 starts from valid words of frame number - 1 for some tiles
+    number = '{10, 511, 1023, 65535};
+    for (int q = 0; q < PORTS; q++)
+      for (int w = 0; w < 2 * TILES; w++) begin
+        word = 39'd0;
+        if (w < TILES && $urandom_range(1, 0))
+          word = {1'b1, 4'($urandom_range(15, 0)), 24'($urandom_range(400000, 0)), 10'((number[q] - 1) & 1023)};
+        ram_write(q, w, word);
+      end
+
+    for (int p = 0; p < PORTS; p++) begin
+      event_mode[p] = EVENTS_BAND;
+      events_per_row[p] = 12;
+      noise_percent[p] = 20;
+      tready_mode[p] = READY_RANDOM;
+      tready_percent[p] = 70 + 10 * p;
+      frame_gap[p] = 300;
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_idle(p, 53 * p);
+          send_frame(p, number[p], 64);
+          send_frame(p, (number[p] + 1) & 16'hffff, 32);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+    wait_drain();
+    check_all_counters();
+    for (int q = 0; q < PORTS; q++)
+      for (int t = 0; t < 2; t++)
+        for (int i = 0; i < TILES; i += 7)
+          ram_compare(q, t * TILES + i);
+  endtask
+
+  // stagger: stagger 1 and 8, stagger 9 and missing short rows, all in one frame a port
+  task automatic test_stagger();
+    regs_t r;
+    deadline = 300us;
+    start_up();
+    r = random_regs();
+    r.motion = 32'd0;
+    configure(r);
+    commit(0, 1);
+    for (int y = 0; y < 128; y++) begin
+      stagger_of[0][y] = (y < 16) ? 1 : (y < 32) ? 8 : (y < 48) ? 9 : 1;
+      stagger_of[1][y] = 8;
+      stagger_of[2][y] = 9;
+      stagger_of[3][y] = $urandom_range(8, 1);
+    end
+    skip_short[0][52] = 1;
+    skip_short[1][20] = 1;
+    skip_short[3][33] = 1;
+    skip_short[3][34] = 1;
+    for (int p = 0; p < PORTS; p++)
+      tready_mode[p] = (p == 3) ? READY_RANDOM : READY_HIGH;
+    tready_percent[3] = 80;
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_idle(p, 29 * p);
+          send_frame(p, 3 + p, 64);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+    wait_drain();
+    check_all_counters();
+    for (int q = 0; q < PORTS; q++)
+      if (last_count[q][ALIGN_MISS] == 0)
+        fail($sformatf("port %0d: no row was output without its short row", q));
+  endtask
+
+  // band: rows leaving and entering the band, and the band running on over a frame end
+  int barrier_count = 0;
+
+  task automatic barrier(int expected);
+    barrier_count++;
+    while (barrier_count < expected)
+      @(posedge core_clk);
+  endtask
+
+  task automatic test_band();
+    regs_t r;
+    deadline = 300us;
+    start_up();
+    r = random_regs();
+    r.knee = {16'd256, 4'd0, 12'd4095};
+    r.motion = {15'd0, 9'd0, 7'd0, 1'b1};
+    r.event_cfg = {15'd0, 9'd511, 6'd0, 2'd3};
+    r.est = {13'd0, 3'd2, 3'd0, 5'd31, 4'd0, 4'd2};
+    configure(r);
+    commit(0, 1);
+    ram_clear(2 * TILES);
+    for (int p = 0; p < PORTS; p++) begin
+      event_mode[p] = EVENTS_BAND;
+      events_per_row[p] = 10;
+      noise_percent[p] = 5;
+      frame_gap[p] = 300;
+      tready_mode[p] = (p % 2) ? READY_RANDOM : READY_HIGH;
+      tready_percent[p] = 85;
+
+      // Rows that leave the band take no events until their slot is free, and then
+      // collect for the same row of the next frame
+      for (int k = 0; k < 5; k++) begin
+        automatic int row_index = (k < 3) ? k + 1 : (k == 3) ? 10 : 20;
+        for (int e = 0; e < 3; e++)
+          inserts[p].push_back('{2 * row_index + 1, 1, 50 + 70 * e,
+                                 {TAG_EVENT, event_word(2 * hot_cell(p, row_index, e), 2 * row_index, 1'b1, 0)}});
+        for (int e = 0; e < 2; e++)
+          inserts[p].push_back('{2 * row_index + 2, 0, 320 + 40 * e,
+                                 {TAG_EVENT, event_word(2 * hot_cell(p, row_index, e) + 1, 2 * row_index + 1, 1'b0, 0)}});
+      end
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_idle(p, 41 * p);
+          send_frame(p, 200 + 10 * p, 64);
+          inserts[p].delete();
+          send_frame(p, 201 + 10 * p, 8);
+          barrier(PORTS);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+
+    // A band of 64 cell rows: row 32 is out until row 0 has left
+    r.frame = 32'd2;
+    configure(r);
+    commit(0, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      event_mode[p] = EVENTS_NONE;
+      for (int e = 0; e < 4; e++) begin
+        inserts[p].push_back('{1, 0, 100 + 20 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 32, e), 64, 1'b1, 0)}});
+        inserts[p].push_back('{1, 1, 30 + 20 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 32, e), 65, 1'b1, 0)}});
+        inserts[p].push_back('{1, 1, 40 + 20 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 0, e), 1, 1'b1, 0)}});
+        inserts[p].push_back('{2, 0, 300 + 20 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 32, e), 64, 1'b0, 0)}});
+        inserts[p].push_back('{2, 0, 310 + 20 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 0, e), 0, 1'b0, 0)}});
+        inserts[p].push_back('{2, 0, 320 + 20 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 33, e), 66, 1'b0, 0)}});
+      end
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_frame(p, 202 + 10 * p, 8);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+    wait_drain();
+    check_all_counters();
+  endtask
+
+  // forward: bursts on one bank word and its neighbours, against the lanes' reads
+  task automatic burst(int p, int y, bit is_long, int index, int r, int cells[$]);
+    foreach (cells[i])
+      inserts[p].push_back('{y, is_long, index,
+                             {TAG_EVENT, event_word(2 * cells[i] + (i % 2), 2 * r + ((i / 2) % 2), 1'(i % 2), 0)}});
+  endtask
+
+  task automatic test_forward();
+    regs_t r;
+    int lane;
+    int group;
+    int c[8];
+    int beside;
+    int apart;
+    int read_word;
+    deadline = 200us;
+    start_up();
+    r = random_regs();
+    r.knee = {16'd256, 4'd0, 12'd4095};
+    r.motion = {15'd0, 9'd0, 7'd0, 1'b1};
+    r.event_cfg = {15'd0, 9'd511, 6'd0, 2'd3};
+    r.est = {13'd0, 3'd2, 3'd0, 5'd31, 4'd0, 4'd6};
+    configure(r);
+    commit(0, 1);
+    ram_clear(2 * TILES);
+    for (int p = 0; p < PORTS; p++) begin
+      lane = p;
+      group = 3 + 2 * p;
+      for (int j = 0; j < 8; j++)
+        c[j] = 32 * group + lane + 4 * j;
+      beside = 32 * (group + 1) + lane;
+      apart = 32 * (group + 2) + lane + 8;
+
+      // Cell row 2, well before its reads: six, five and seventeen events on one word,
+      // mixed with the next word (other bank) and the word two on (same bank)
+      burst(p, 3, 0, 100, 2, '{c[0], c[0], apart, c[0], c[1], c[0], beside, c[0]});
+      burst(p, 3, 0, 140, 2, '{c[1], apart, c[1], c[0], c[2], c[2], c[2], c[2]});
+      burst(p, 3, 0, 180, 2, '{c[1], c[2], c[2], beside, c[1], c[2], apart, beside});
+      burst(p, 4, 0, 100, 2, '{c[2], c[2], c[2], c[2], c[2], c[2], beside, beside});
+      burst(p, 4, 0, 160, 2, '{c[2], c[2], c[2], c[2], c[2], c[7], c[7], c[7]});
+
+      // Cell row 5, during its first long row and around the read of the word
+      read_word = 32 * group + lane;
+      burst(p, 10, 1, read_word - 3, 5, '{c[0], c[0], c[3], c[0]});
+      burst(p, 10, 1, read_word, 5, '{c[0], c[3], c[1], c[3]});
+      burst(p, 10, 1, read_word + 6, 5, '{c[0], c[1], c[3], c[3]});
+      burst(p, 10, 1, read_word + 14, 5, '{c[0], c[1], c[1], c[3]});
+      burst(p, 10, 1, read_word + 30, 5, '{c[1], c[1], c[6], c[6]});
+
+      // Cell row 7 during its clearing row, and row 9 on the same bank meanwhile
+      burst(p, 15, 1, read_word - 2, 7, '{c[0], c[0], c[0], c[0], c[0], c[0]});
+      burst(p, 15, 1, read_word, 9, '{c[0], c[0], c[0], c[5], c[0], c[0], c[0], c[5]});
+      burst(p, 15, 1, read_word + 4, 9, '{c[5], c[5], c[5], c[5]});
+      tready_mode[p] = READY_HIGH;
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_idle(p, 23 * p);
+          send_frame(p, 40 + p, 24);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+    wait_drain();
+    check_all_counters();
+  endtask
+
+  // overload: a hot bank word, then tready low over several rows until a control word is lost
+  task automatic overload_port(int p, int number);
+    int field;
+    int c[8];
+    new_tile_amplitudes(p);
+    send_frame_start(p, number);
+    send_row(p, 0, 0, row_clock[p] % 512, 0);
+    for (int y = 0; y < 3; y++) begin
+      field = (row_clock[p] + y + 1) % 512;
+      send_row(p, 1, y, field, y + 1);
+      send_row(p, 0, y + 1, field, y + 1);
+    end
+    model[p].loose_begin();
+    for (int i = 0; i < 600; i++)
+      send(p, TAG_EVENT, event_word(2 * (96 + 4 * (i % 8)) + 1, 40, 1'b1, 0));
+    tready_mode[p] = READY_LOW;
+    for (int y = 3; y < 12; y++) begin
+      field = (row_clock[p] + y + 1) % 512;
+      send_row_start(p, 1, y, field);
+      for (int w = 0; w < ROW_WORDS; w++) begin
+        if (w % 24 == 0)
+          send(p, TAG_EVENT, event_word(961, 2, 1'b1, 0));
+        send(p, TAG_PIXELS, pixel_word(p, 1, w));
+      end
+      send_row_start(p, 0, y + 1, field);
+      for (int w = 0; w < ROW_WORDS; w++)
+        send(p, TAG_PIXELS, pixel_word(p, 0, w));
+    end
+    row_clock[p] += 13;
+    tready_mode[p] = READY_HIGH;
+    send_frame_end(p);
+    send_idle(p, 16);
+    wait_port_quiet(p);
+    model[p].loose_end(1);
+    send_frame(p, number + 1, 4);
+  endtask
+
+  task automatic test_overload();
+    regs_t r;
+    deadline = 200us;
+    start_up();
+    r = random_regs();
+    r.motion = {15'd0, 9'd256, 7'd0, 1'b1};
+    r.event_cfg = {15'd0, 9'd511, 6'd0, 2'd3};
+    configure(r);
+    commit(0, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      event_mode[p] = EVENTS_NOISE;
+      events_per_row[p] = 6;
+      frame_gap[p] = 150;
+    end
+    fork
+      overload_port(0, 70);
+      overload_port(2, 90);
+      mini_frames(1, 80, 6, 4);
+      mini_frames(3, 300, 6, 4);
+    join
+    wait_drain();
+    check_all_counters();
+    for (int q = 0; q < PORTS; q += 2) begin
+      if (last_count[q][QUEUE_DROP] == 0)
+        fail($sformatf("port %0d: the hot bank word dropped no event", q));
+      if (last_count[q][FIFO_PIXEL_DROP] == 0 || last_count[q][FIFO_CTRL_DROP] == 0 || last_count[q][FIFO_EVENT_DROP] == 0)
+        fail($sformatf("port %0d: drops at the capture FIFO %0d events, %0d pixels, %0d control words", q,
+                       last_count[q][FIFO_EVENT_DROP], last_count[q][FIFO_PIXEL_DROP], last_count[q][FIFO_CTRL_DROP]));
+      if (last_count[q][FRAMES_BROKEN] != 1)
+        fail($sformatf("port %0d: FRAMES_BROKEN %0d, expected 1", q, last_count[q][FRAMES_BROKEN]));
+      if (last_count[q][FRAMES] != 2)
+        fail($sformatf("port %0d: FRAMES %0d, expected 2", q, last_count[q][FRAMES]));
+      if (rows_seen[q] - 4 < 3 || rows_seen[q] - 4 >= 12)
+        fail($sformatf("port %0d: %0d rows of the overloaded frame came out, of 12 sent", q, rows_seen[q] - 4));
+      if (padded_seen[q] == 0)
+        fail($sformatf("port %0d: no padded row after pixel drops", q));
+      if (tuser_seen[q] != 2)
+        fail($sformatf("port %0d: tuser seen %0d times over two frames", q, tuser_seen[q]));
+    end
+  endtask
+
+  // rx_reset: one port reset alone in mid-row, after drops at its FIFO
+  task automatic rx_reset_port(int p, int number);
+    logic [31:0] dropped[3];
+    int field;
+    new_tile_amplitudes(p);
+    send_frame_start(p, number);
+    send_row(p, 0, 0, row_clock[p] % 512, 0);
+    for (int y = 0; y < 2; y++) begin
+      field = (row_clock[p] + y + 1) % 512;
+      send_row(p, 1, y, field, y + 1);
+      send_row(p, 0, y + 1, field, y + 1);
+    end
+    field = (row_clock[p] + 3) % 512;
+    send_row_start(p, 1, 2, field);
+    send_row_words(p, 1, 2, 0, 100);
+    tready_mode[p] = READY_LOW;
+    model[p].events_uncertain = 1;
+    for (int i = FIFO_EVENT_DROP; i <= FIFO_CTRL_DROP; i++)
+      model[p].counter_unbounded(i);
+    send_row_words(p, 1, 2, 100, 300);
+    for (int i = 0; i < 300; i++)
+      send(p, TAG_EVENT, noise_event(p));
+    send_idle(p, 8);
+    for (int i = 0; i < 3; i++)
+      read_counter(p, i, dropped[i]);
+    if (dropped[FIFO_EVENT_DROP] == 0)
+      fail($sformatf("port %0d: no event dropped at the capture FIFO before the reset", p));
+    tready_mode[p] = READY_HIGH;
+    wait_port_quiet(p);
+    port_reset_pulse(p);
+    model[p].events_uncertain = 0;
+    row_clock[p] += 4;
+    send_idle(p, 128);
+    send_frame(p, number + 1, 4);
+  endtask
+
+  task automatic test_rx_reset();
+    regs_t r;
+    deadline = 200us;
+    start_up();
+    r = random_regs();
+    r.motion = 32'd0;
+    configure(r);
+    commit(0, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      event_mode[p] = EVENTS_NOISE;
+      events_per_row[p] = 4;
+      frame_gap[p] = 100;
+    end
+    stop_traffic = 0;
+    fork
+      begin
+        rx_reset_port(1, 500);
+        stop_traffic = 1;
+      end
+      mini_frames_until_stop(0, 600, 4);
+      mini_frames_until_stop(2, 700, 2);
+      mini_frames_until_stop(3, 800, 4);
+    join
+    wait_drain();
+    check_all_counters();
+    if (last_count[1][FRAMES_BROKEN] != 1)
+      fail($sformatf("port 1: FRAMES_BROKEN %0d after its reset", last_count[1][FRAMES_BROKEN]));
+  endtask
+
+  // core_reset: core_rst_n alone in mid-frame
+  task automatic test_core_reset();
+    regs_t r;
+    logic [31:0] value;
+    realtime released;
+    realtime read_done;
+    logic [31:0] read_value;
+    deadline = 200us;
+    start_up();
+    r = random_regs();
+    r.motion = 32'd0;
+    r.gain = 32'h0000_0a37;
+    configure(r);
+    commit(0, 1);
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail("STATUS.CORE_RESET not set after start-up");
+    reg_write(REG_STATUS, 32'd3);
+    reg_expect(REG_STATUS, 32'd0, "STATUS after W1C");
+    for (int p = 0; p < PORTS; p++) begin
+      event_mode[p] = EVENTS_NOISE;
+      events_per_row[p] = 4;
+      tready_mode[p] = READY_RANDOM;
+      tready_percent[p] = 75;
+    end
+    stop_traffic = 0;
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          mini_frames_until_stop(p, 20 * p + 1, 4);
+          jobs--;
+        end
+      join_none
+    end
+    #3000;
+    fork
+      core_reset_pulse(1);
+      begin
+        core_cycles(40);
+        read_counter(2, ROWS_OUT, read_value);
+        read_done = ahb_done_at;
+      end
+      begin
+        core_cycles(200);
+        released = $realtime;
+      end
+    join
+    if (read_done <= released)
+      fail("a counter read during core_rst_n completed before the reset ended");
+    if (read_value != 0)
+      fail($sformatf("ROWS_OUT read across core_rst_n is %0d, not reset", read_value));
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail("STATUS.CORE_RESET not set after core_rst_n");
+    reg_write(REG_STATUS, 32'd3);
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b0)
+      fail("STATUS.CORE_RESET not cleared by W1C");
+    reg_expect(REG_GAIN, r.gain, "GAIN kept over core_rst_n");
+    #5000;
+    stop_traffic = 1;
+    wait_jobs();
+    wait_drain();
+    check_all_counters();
+    for (int q = 0; q < PORTS; q++)
+      if (last_count[q][FRAMES] == 0)
+        fail($sformatf("port %0d: no frame after core_rst_n", q));
+  endtask
+
+  // ahb_reset: hresetn alone in mid-traffic, transfers in the first cycles after it
+  task automatic ahb_first_cycle(bit write_first);
+    logic [31:0] data;
+    hold_frames = 1;
+    core_cycles(48);
+    ahb_lock.get();
+    ahb_reset_assert();
+    check_hreadyout_in_reset(31);
+    @(posedge hclk);
+    #1;
+    hresetn = 1;
+    hsel = 1;
+    htrans = 2'b10;
+    hsize = SIZE_WORD;
+    hwrite = write_first;
+    haddr = write_first ? REG_IRQ_EN : REG_EVENT;
+    @(posedge hclk);
+    if (hreadyout !== 1'b1)
+      fail("first address phase after hresetn not taken");
+    #1;
+    hwdata = write_first ? 32'd2 : 32'd0;
+    hwrite = !write_first;
+    haddr = write_first ? REG_ID : REG_RAM_ADDR;
+    for (int phase = 0; phase < 2; phase++) begin
+      int guard;
+      guard = 0;
+      do begin
+        @(posedge hclk);
+        guard++;
+      end while (hreadyout !== 1'b1 && guard < 100);
+      if (hresp !== 1'b0)
+        fail($sformatf("transfer %0d after hresetn got ERROR", phase));
+      if (phase == 0 && !write_first && hrdata !== default_regs().event_cfg)
+        fail($sformatf("read in the first cycle after hresetn: EVENT 0x%08h", hrdata));
+      if (phase == 1 && write_first && hrdata !== ID_VALUE)
+        fail($sformatf("read in the second cycle after hresetn: ID 0x%08h", hrdata));
+      #1;
+      if (phase == 0) begin
+        hwdata = write_first ? 32'd0 : 32'd5;
+        hsel = 0;
+        htrans = 2'b00;
+        hwrite = 0;
+      end
+    end
+    ahb_lock.put();
+    after_ahb_reset();
+    if (write_first)
+      irq_en_shadow = 2;
+    else
+      ram_addr_shadow = 5;
+    core_cycles(200);
+    foreach (model[p])
+      model[p].snapshot(to_config(shadow), 0, 1);
+    hold_frames = 0;
+    if (write_first)
+      reg_expect(REG_IRQ_EN, 32'd2, "IRQ_EN written in the first cycle after hresetn");
+    else
+      reg_expect(REG_RAM_ADDR, 32'd5, "RAM_ADDR written in the second cycle after hresetn");
+  endtask
+
+  task automatic test_ahb_reset();
+    regs_t r;
+    logic [31:0] value;
+    deadline = 200us;
+    start_up();
+    r = random_regs();
+    r.motion = 32'd0;
+    configure(r);
+    reg_write(REG_IRQ_EN, 32'd3);
+    commit(0, 1);
+    ram_clear(TILES);
+    for (int p = 0; p < PORTS; p++) begin
+      event_mode[p] = EVENTS_NOISE;
+      events_per_row[p] = 3;
+      tready_mode[p] = READY_RANDOM;
+      tready_percent[p] = 90;
+    end
+    stop_traffic = 0;
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          mini_frames_until_stop(p, 30 * p + 2, 2);
+          jobs--;
+        end
+      join_none
+    end
+    #2500;
+    ahb_first_cycle(1);
+    value = irq_en_shadow;
+    check_defaults();
+    reg_expect(REG_IRQ_EN, value, "IRQ_EN");
+    if (irq !== 1'b0)
+      fail("irq high after hresetn");
+
+    // Accesses that the register map refuses, each without effect
+    expect_error(1, REG_GAIN, 3'd0, "byte write");
+    expect_error(0, REG_ID, 3'd1, "halfword read");
+    expect_error(1, REG_KNEE, 3'd3, "doubleword write");
+    expect_error(0, 12'h012, SIZE_WORD, "unaligned read");
+    expect_error(1, 12'h016, SIZE_WORD, "unaligned write");
+    expect_error(0, 12'h008, SIZE_WORD, "unmapped read");
+    expect_error(1, 12'h02C, SIZE_WORD, "unmapped write");
+    expect_error(0, 12'h200, SIZE_WORD, "read past the counters");
+    expect_error(0, 12'hFFC, SIZE_WORD, "read at the top of the map");
+    expect_error(1, REG_ID, SIZE_WORD, "write to ID");
+    expect_error(1, count_address(1, FRAMES), SIZE_WORD, "write to a counter");
+    expect_error(1, REG_RAM_RDATA_HI, SIZE_WORD, "write to RAM_RDATA_HI");
+    reg_expect(REG_GAIN, default_regs().gain, "GAIN after refused writes");
+    reg_expect(REG_KNEE, default_regs().knee, "KNEE after refused writes");
+    reg_expect(REG_ID, ID_VALUE, "ID after a refused write");
+
+    #2500;
+    ahb_first_cycle(0);
+    check_defaults();
+    #2500;
+    stop_traffic = 1;
+    wait_jobs();
+    wait_drain();
+    check_all_counters();
+  endtask
+
+  // commit: skewed frames with different numbers, three commits
+  task automatic commit_port(int p, int first_number, int count);
+    for (int f = 0; f < count; f++) begin
+      send_idle(p, $urandom_range(300, 20));
+      send_frame(p, (first_number + f) & 16'hffff, 2);
+    end
+  endtask
+
+  task automatic wait_frames(int p, int count);
+    while (frames_started[p] < count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic test_commit();
+    regs_t r;
+    regs_t variant;
+    deadline = 200us;
+    start_up();
+    r = random_regs();
+    r.motion = 32'd0;
+    configure(r);
+    commit(0, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      event_mode[p] = EVENTS_NOISE;
+      events_per_row[p] = 4;
+      tready_mode[p] = READY_RANDOM;
+      tready_percent[p] = 85;
+      frame_gap[p] = 40;
+      frames_started[p] = 0;
+    end
+    fork
+      commit_port(0, 65533, 10);
+      commit_port(1, 0, 9);
+      commit_port(2, 1, 9);
+      commit_port(3, 100, 8);
+      begin
+        wait_frames(0, 2);
+        variant = random_regs();
+        variant.motion = 32'd0;
+        variant.est = r.est;
+        variant.frame = 32'd2;
+        configure(variant);
+        commit(2, 0);
+        wait_frames(1, 4);
+        variant = random_regs();
+        variant.motion = 32'd0;
+        variant.est = r.est;
+        configure(variant);
+        commit(5, 0);
+        variant = random_regs();
+        variant.motion = 32'd0;
+        variant.est = r.est;
+        variant.event_cfg[1:0] = 2'd1;
+        configure(variant);
+        commit(6, 0);
+      end
+    join
+    wait_drain();
+    check_all_counters();
+  endtask
+
+  // reset_mix: resets together and in turn from a random state, and across a commit
+  // Frames of random rows, cut short or overlong, with random events and control words
+  task automatic random_traffic(int p);
+    logic [31:0] data;
+    int length;
+    while (!stop_traffic) begin
+      send(p, TAG_CONTROL, {OP_FRAME, 12'd0, 16'($urandom())});
+      for (int row = $urandom_range(6, 1); row > 0 && !stop_traffic; row--) begin
+        data = $urandom();
+        send(p, TAG_CONTROL, {4'($urandom_range(3, 2)), 7'd0, data[20:12], 12'($urandom_range(127, 0))});
+        length = $urandom_range(520, 0);
+        for (int w = 0; w < length && !stop_traffic; w++) begin
+          data = $urandom();
+          case ($urandom_range(9, 0))
+            0: send(p, TAG_EVENT, data);
+            1: send(p, TAG_IDLE, 32'd0);
+            default: send(p, TAG_PIXELS, data & 32'h00ff_ffff);
+          endcase
+        end
+      end
+      if ($urandom_range(1, 0))
+        send(p, TAG_CONTROL, {OP_END, 28'd0});
+      send_idle(p, $urandom_range(200, 0));
+    end
+  endtask
+
+  task automatic resets_together();
+    int order[6];
+    hold_frames = 1;
+    stop_traffic = 1;
+    #($urandom_range(20, 0) * 1.0);
+    foreach (model[p])
+      model[p].core_reset_begin();
+    fork
+      begin
+        #($urandom_range(9000, 0) / 1000.0);
+        core_reset_age = 0;
+        core_reset_active = 1;
+        core_rst_n = 0;
+        core_cycles(200 + $urandom_range(30, 0));
+        #($urandom_range(700, 0) / 1000.0);
+        core_rst_n = 1;
+        core_reset_active = 0;
+      end
+      begin
+        hclk_cycles($urandom_range(2, 0));
+        #1 hresetn = 0;
+        hclk_cycles(32 + $urandom_range(8, 0));
+        #1 hresetn = 1;
+      end
+      for (int i = 0; i < PORTS; i++) begin
+        automatic int p = i;
+        jobs++;
+        fork
+          begin
+            tx[p].delete();
+            #($urandom_range(9000, 0) / 1000.0);
+            rx_rst_n[p] = 0;
+            #(80.0 + $urandom_range(40, 0));
+            rx_rst_n[p] = 1;
+            jobs--;
+          end
+        join_none
+      end
+    join
+    wait_jobs();
+    after_ahb_reset();
+    foreach (model[p]) begin
+      model[p].core_reset_end(to_config(shadow));
+      reset_monitor(p);
+      free_rows[p] = 0;
+    end
+    core_cycles(400);
+    hold_frames = 0;
+  endtask
+
+  task automatic one_frame_everywhere(int number);
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_idle(p, 128 + 31 * p);
+          send_frame(p, number + p, 2);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+  endtask
+
+  task automatic commit_reset_sweep();
+    logic [31:0] value;
+    int guard;
+    regs_t r;
+    for (int step = 0; step < 40; step++) begin
+      r = random_regs();
+      r.motion = 32'd0;
+      configure(r);
+      reg_write(REG_COMMIT, {15'd0, 1'b1, 16'd0});
+      if (step % 4 == 3) begin
+        hclk_cycles(step / 4);
+        #1 hresetn = 0;
+        hclk_cycles(32);
+        #1 hresetn = 1;
+        after_ahb_reset();
+      end else begin
+        core_cycles(step);
+        #0.2 core_rst_n = 0;
+        core_cycles(200);
+        #0.2 core_rst_n = 1;
+      end
+      guard = 0;
+      do begin
+        reg_read(REG_COMMIT, value);
+        guard++;
+      end while (value[0] && guard < 400);
+      if (value[0])
+        fail($sformatf("COMMIT stays busy after a reset %0d cycles into the transfer", step));
+    end
+    foreach (model[p]) begin
+      model[p].core_reset_end(to_config(shadow));
+      reset_monitor(p);
+    end
+    r = random_regs();
+    r.motion = 32'd0;
+    configure(r);
+    commit(0, 1);
+    reg_expect(REG_GAIN, r.gain, "GAIN after the sweep");
+  endtask
+
+  task automatic test_reset_mix();
+    regs_t r;
+    int number;
+    deadline = 300us;
+    start_up();
+
+    // Random start state
+    r = random_regs();
+    r.frame = 32'($urandom_range(3, 1));
+    configure(r);
+    commit($urandom_range(65535, 0), $urandom_range(1, 0));
+    stop_traffic = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      model[p].loose_begin();
+      free_rows[p] = 1;
+      tready_mode[p] = READY_RANDOM;
+      tready_percent[p] = $urandom_range(90, 20);
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          random_traffic(p);
+          jobs--;
+        end
+      join_none
+    end
+    #(1000 + $urandom_range(3000, 0));
+    resets_together();
+    wait_jobs();
+    r = random_regs();
+    r.motion = 32'd0;
+    configure(r);
+    commit(0, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      tready_mode[p] = READY_RANDOM;
+      tready_percent[p] = 80;
+      event_mode[p] = EVENTS_NOISE;
+      events_per_row[p] = 3;
+      frame_gap[p] = 60;
+    end
+    number = $urandom_range(65535, 0);
+    one_frame_everywhere(number);
+    wait_drain();
+    check_all_counters();
+
+    // Each reset alone in turn, with traffic running
+    stop_traffic = 0;
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          mini_frames_until_stop(p, number + 16 * p + 8, 2);
+          jobs--;
+        end
+      join_none
+    end
+    #1500;
+    core_reset_pulse(1);
+    #2000;
+    ahb_first_cycle(1);
+    #2000;
+    stop_traffic = 1;
+    wait_jobs();
+    tx[2].delete();
+    port_reset_pulse(2);
+    send_idle(2, 128);
+    one_frame_everywhere(number + 100);
+    wait_drain();
+    check_all_counters();
+
+    // A reset in each cycle of a configuration transfer
+    commit_reset_sweep();
+    one_frame_everywhere(number + 200);
+    wait_drain();
+    check_all_counters();
+  endtask
+
+  // frame_flood: a flood at once after the start of frame that follows a broken frame
+  logic [31:0] flood_before[PORTS][COUNTERS];
+
+  task automatic frame_flood_port(int p, int number);
+    int field;
+    new_tile_amplitudes(p);
+    send_frame_start(p, number);
+    send_row(p, 0, 0, row_clock[p] % 512, 0);
+    field = (row_clock[p] + 1) % 512;
+    send_row(p, 1, 0, field, 1);
+    send_row(p, 0, 1, field, 1);
+    field = (row_clock[p] + 2) % 512;
+    send_row(p, 1, 1, field, 2);
+    model[p].loose_begin();
+    tready_mode[p] = READY_LOW;
+    for (int y = 2; y < 8; y++) begin
+      field = (row_clock[p] + y + 1) % 512;
+      send_row_start(p, 0, y, field);
+      send_row_words(p, 0, y, 0, ROW_WORDS);
+      send_row_start(p, 1, y, field);
+      send_row_words(p, 1, y, 0, ROW_WORDS);
+    end
+    row_clock[p] += 9;
+    tready_mode[p] = READY_HIGH;
+    send_frame_end(p);
+    send_idle(p, 16);
+    wait_port_quiet(p);
+    for (int i = 0; i < COUNTERS; i++)
+      read_counter(p, i, flood_before[p][i]);
+    model[p].loose_end(1);
+    event_mode[p] = EVENTS_NONE;
+    send_frame_start(p, number + 1);
+    send_flood(p, 1500);
+    for (int y = 0; y < 4; y++) begin
+      field = (row_clock[p] + y) % 512;
+      if (y > 0)
+        send_row(p, 1, y - 1, field, y);
+      send_row(p, 0, y, field, y);
+    end
+    send_row(p, 1, 3, (row_clock[p] + 4) % 512, -1);
+    row_clock[p] += 5;
+    send_frame_end(p);
+  endtask
+
+  task automatic test_frame_flood();
+    regs_t r;
+    deadline = 200us;
+    start_up();
+    r = random_regs();
+    r.knee = {16'd256, 4'd0, 12'd4095};
+    r.motion = {15'd0, 9'd0, 7'd0, 1'b1};
+    r.event_cfg = {15'd0, 9'd511, 6'd0, 2'd3};
+    r.est = {13'd0, 3'd2, 3'd0, 5'd31, 4'd0, 4'd1};
+    configure(r);
+    commit(0, 1);
+    ram_clear(2 * TILES);
+    for (int p = 0; p < PORTS; p++) begin
+      event_mode[p] = EVENTS_NOISE;
+      events_per_row[p] = 4;
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_idle(p, 47 * p);
+          frame_flood_port(p, 4000 + p);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+    wait_drain();
+    check_all_counters();
+    for (int q = 0; q < PORTS; q++) begin
+      for (int i = FIFO_EVENT_DROP; i <= QUEUE_DROP; i++)
+        if (last_count[q][i] != flood_before[q][i])
+          fail($sformatf("port %0d: %s rose by %0d during the flood", q, counter_name[i], last_count[q][i] - flood_before[q][i]));
+      if (last_count[q][EVENT_ACCEPT] - flood_before[q][EVENT_ACCEPT] != 3000)
+        fail($sformatf("port %0d: %0d of 3000 flood events accepted", q, last_count[q][EVENT_ACCEPT] - flood_before[q][EVENT_ACCEPT]));
+      if (last_count[q][EVENT_APPLY] - flood_before[q][EVENT_APPLY] != 3000)
+        fail($sformatf("port %0d: %0d of 3000 flood events applied", q, last_count[q][EVENT_APPLY] - flood_before[q][EVENT_APPLY]));
+      if (last_count[q][FRAMES_BROKEN] != 1)
+        fail($sformatf("port %0d: FRAMES_BROKEN %0d", q, last_count[q][FRAMES_BROKEN]));
+    end
+  endtask
+
+  // Run selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    case (test_name)
+      "workload": test_workload();
+      "basic": test_basic();
+      "stagger": test_stagger();
+      "band": test_band();
+      "overload": test_overload();
+      "rx_reset": test_rx_reset();
+      "core_reset": test_core_reset();
+      "ahb_reset": test_ahb_reset();
+      "commit": test_commit();
+      "reset_mix": test_reset_mix();
+      "forward": test_forward();
+      "frame_flood": test_frame_flood();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
