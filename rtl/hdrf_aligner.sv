@@ -25,6 +25,7 @@ module hdrf_aligner (
   input  logic [8:0]                   cut_count,
   output logic                         lane_space,
   output logic                         pad_busy,
+  output logic                         lanes_idle,
   // lanes
   output logic [3:0]                   lane_valid,
   input  logic [3:0]                   lane_ready,
@@ -471,6 +472,26 @@ module hdrf_aligner (
 
   assign lane_pop = lane_valid & lane_ready;
 
+  // Checks start once the reset has been held for eight cycles, which the
+  // random start of the reset registers cannot mimic. Only the checks read
+  // these flops, so synthesis removes them.
+  logic [2:0] reset_count;
+  logic       reset_seen;
+
+  initial begin
+    reset_count = '0;
+    reset_seen  = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_count <= '0;
+    else if (reset_count != 3'd7)
+      reset_count <= reset_count + 3'd1;
+    if (rst && reset_count == 3'd7)
+      reset_seen <= 1'b1;
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_lane
     lane_word_t slot_word [BUFFER_DEPTH];
     logic [2:0] write_pointer;
@@ -508,7 +529,7 @@ module hdrf_aligner (
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst) !(lane_push[k] && count == 4'(BUFFER_DEPTH)))
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) !(lane_push[k] && count == 4'(BUFFER_DEPTH)))
       else $error("lane %0d buffer overflow", k);
   end
 
@@ -529,16 +550,26 @@ module hdrf_aligner (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(access_write && cmd_valid && cmd_before))
+  // No long or padding word is on its way to the lanes, so every word before
+  // this cycle has looked up its threshold.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lanes_idle <= 1'b0;
+    end else begin
+      lanes_idle <= !pad_busy && stage_in.valid == 2'b00 && committed == '0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(access_write && cmd_valid && cmd_before))
     else $error("aligner write in the cycle of a row start");
 
-  assert property (@(posedge clk) disable iff (rst) !(access_valid && access_address > 10'd767))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(access_valid && access_address > 10'd767))
     else $error("aligner address out of range");
 
-  assert property (@(posedge clk) disable iff (rst) !(pad_active && pix_long && pix_valid != 2'b00))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(pad_active && pix_long && pix_valid != 2'b00))
     else $error("long word from dispatch while a cut row is padded");
 
-  assert property (@(posedge clk) disable iff (rst) cut_valid |-> pix_valid == 2'b00 && !cmd_valid)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) cut_valid |-> pix_valid == 2'b00 && !cmd_valid)
     else $error("cut row shares its cycle");
 
 endmodule

@@ -160,10 +160,30 @@ module hdrf_contrast (
     end
   end
 
+  // Checks start once the reset has been held for eight cycles, which the
+  // random start of the reset registers cannot mimic. Only the checks read
+  // these flops, so synthesis removes them.
+  logic [2:0] reset_count;
+  logic       reset_seen;
+
+  initial begin
+    reset_count = '0;
+    reset_seen  = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_count <= '0;
+    else if (reset_count != 3'd7)
+      reset_count <= reset_count + 3'd1;
+    if (rst && reset_count == 3'd7)
+      reset_seen <= 1'b1;
+  end
+
   // The sum of a tile is read while the previous tile's is written, so two
   // tiles in a row must differ, which holds because every row has all 30.
   always_ff @(posedge clk) begin
-    if (!rst && take && add_valid)
+    if (!rst && reset_seen && take && add_valid)
       assert (info.tile != add_info.tile) else $error("hdrf_contrast: one tile twice in a row");
   end
 

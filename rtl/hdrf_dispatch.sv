@@ -78,6 +78,7 @@ module hdrf_dispatch (
     logic        is_pixel;
     logic        is_ctrl;
     logic        is_sof;
+    logic        is_eof;
     logic        is_srow;
     logic        is_lrow;
     logic [31:0] data;
@@ -100,6 +101,7 @@ module hdrf_dispatch (
     word.is_ctrl  = raw[33:32] == TAG_CONTROL;
     opcode        = raw[31:28];
     word.is_sof   = word.is_ctrl && opcode == OP_FRAME_START;
+    word.is_eof   = word.is_ctrl && opcode == OP_FRAME_END;
     word.is_srow  = word.is_ctrl && opcode == OP_SHORT_ROW;
     word.is_lrow  = word.is_ctrl && opcode == OP_LONG_ROW;
 
@@ -245,6 +247,7 @@ module hdrf_dispatch (
   // decision stage
 
   logic        sync;
+  logic        frame_open;
   logic [1:0]  row_kind;
   logic [8:0]  row_count;
   logic [11:0] row_y;
@@ -257,6 +260,7 @@ module hdrf_dispatch (
   logic        clear_flag;
 
   logic        next_sync;
+  logic        next_frame_open;
   logic [1:0]  next_kind;
   logic [8:0]  next_count;
   logic [11:0] next_y;
@@ -304,6 +308,7 @@ module hdrf_dispatch (
     logic [1:0]  taken;
     logic        pending_left;
     logic        band_ready;
+    logic        sof_ready;
     logic        band_started;
     logic [1:0]  cfg_pol_mask;
     logic [8:0]  cfg_max_age;
@@ -320,6 +325,7 @@ module hdrf_dispatch (
     taken        = 2'b00;
     pending_left = pending_valid;
     band_ready   = !band_clearing && !band_started_last;
+    sof_ready    = !band_started_last;
     band_started = 1'b0;
     cfg_pol_mask = active_pol_mask;
     cfg_max_age  = active_max_age;
@@ -331,6 +337,7 @@ module hdrf_dispatch (
     word         = entry_word[0];
 
     next_sync          = sync;
+    next_frame_open    = frame_open;
     next_kind          = row_kind;
     next_count         = row_count;
     next_y             = row_y;
@@ -376,10 +383,12 @@ module hdrf_dispatch (
     decided_broken       = 1'b0;
     decided_frame        = 1'b0;
 
-    // A port reset ends the frame. Entries still buffered are dropped.
+    // A port reset breaks the frame only between its start and its end.
+    // Entries still buffered are dropped.
     if (port_reset_seen) begin
-      decided_broken  = sync;
+      decided_broken  = frame_open;
       next_sync       = 1'b0;
+      next_frame_open = 1'b0;
       next_clear_flag = 1'b1;
     end
 
@@ -400,6 +409,7 @@ module hdrf_dispatch (
       if (!(row_open && row_kind == ROW_LONG && pad_busy)) begin
         decided_broken  = sync;
         next_sync       = 1'b0;
+        next_frame_open = 1'b0;
         next_clear_flag = 1'b1;
         lost_handled    = 1'b1;
         if (row_open) begin
@@ -432,12 +442,16 @@ module hdrf_dispatch (
           end else if (word.is_sof) begin
             apply = pending_left && entry_sof_due[i];
             clear = next_clear_flag || (apply && rows_differ);
-            if (entry_due_stale || (clear && !band_ready)) begin
+            // The clear does not wait for the lanes to finish a row that
+            // leaves the band. The banks turn its remaining clearing reads
+            // into plain reads once the flags are cleared.
+            if (entry_due_stale || (clear && !sof_ready)) begin
               handled = 1'b0;
             end else begin
               decided_frame      = 1'b1;
               next_frame         = word.data[15:0];
               next_sync          = 1'b1;
+              next_frame_open    = 1'b1;
               next_kind          = ROW_NONE;
               open               = 1'b0;
               next_first_pending = 1'b1;
@@ -465,6 +479,7 @@ module hdrf_dispatch (
                 decided_band_start = 1'b1;
                 decided_band_row   = word.data[11:1];
                 band_ready         = 1'b0;
+                sof_ready          = 1'b0;
                 if (word.data[11:1] != band_head) begin
                   decided_band_reset = 1'b1;
                   stop_after         = 1'b1;
@@ -491,6 +506,9 @@ module hdrf_dispatch (
             // end of frame and unknown opcodes end the row
             next_kind = ROW_NONE;
             open      = 1'b0;
+            if (word.is_eof) begin
+              next_frame_open = 1'b0;
+            end
           end
         end else if (word.is_pixel) begin
           if (next_sync && open) begin
@@ -541,6 +559,7 @@ module hdrf_dispatch (
   always_ff @(posedge clk) begin
     if (rst) begin
       sync          <= 1'b0;
+      frame_open    <= 1'b0;
       row_kind      <= ROW_NONE;
       row_count     <= ROW_END;
       row_y         <= '0;
@@ -554,6 +573,7 @@ module hdrf_dispatch (
       frame_number  <= '0;
     end else begin
       sync          <= next_sync;
+      frame_open    <= next_frame_open;
       row_kind      <= next_kind;
       row_count     <= next_count;
       row_y         <= next_y;

@@ -33,7 +33,6 @@ module hdrf_estimator (
 );
 
   localparam int SUM_DEPTH = 16;
-  localparam int REQUEST_DEPTH = 4;
   localparam int UPDATE_STAGES = 6;
   localparam logic [4:0] LAST_TILE = 5'd29;
 
@@ -73,6 +72,10 @@ module hdrf_estimator (
   request_entry_t request_head;
   logic           request_empty;
   logic           request_pop;
+  logic [1:0]     request_waiting;
+  request_entry_t request_slot [2];
+  logic           request_shift;
+  logic [1:0]     request_kept;
 
   logic           job_active;
   logic [6:0]     job_row;
@@ -199,19 +202,29 @@ module hdrf_estimator (
     end
   end
 
-  hdrf_top_fifo #(
-    .WIDTH ($bits(request_entry_t)),
-    .DEPTH (REQUEST_DEPTH)
-  ) u_request_fifo (
-    .clk       (core_clk),
-    .rst       (rst),
-    .push      (request_valid_q),
-    .push_data (request_in),
-    .pop       (request_pop),
-    .head      (request_head),
-    .empty     (request_empty),
-    .count     ()
-  );
+  // Two requests wait at most, slot 0 the older. The partition has only two
+  // threshold sets, so a third request replaces the older one that waits.
+  assign request_shift = request_pop || (request_valid_q && request_waiting == 2'b11);
+  assign request_kept  = request_shift ? {1'b0, request_waiting[1]} : request_waiting;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      request_waiting <= '0;
+    end else if (request_valid_q) begin
+      request_waiting <= request_kept[0] ? 2'b11 : 2'b01;
+    end else begin
+      request_waiting <= request_kept;
+    end
+    if (request_shift) begin
+      request_slot[0] <= request_slot[1];
+    end
+    if (request_valid_q) begin
+      request_slot[request_kept[0]] <= request_in;
+    end
+  end
+
+  assign request_head  = request_slot[0];
+  assign request_empty = !request_waiting[0];
 
   // RAM port arbitration
   always_comb begin

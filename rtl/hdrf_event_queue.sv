@@ -55,7 +55,27 @@ module hdrf_event_queue (
   assign head_entry = entry[read_pointer];
   assign empty      = count == 4'd0;
 
-  assert property (@(posedge clk) disable iff (rst) !(pop && count == 4'd0))
+  // Checks start once the reset has been held for eight cycles, which the
+  // random start of the reset registers cannot mimic. Only the checks read
+  // these flops, so synthesis removes them.
+  logic [2:0] reset_count;
+  logic       reset_seen;
+
+  initial begin
+    reset_count = '0;
+    reset_seen  = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_count <= '0;
+    else if (reset_count != 3'd7)
+      reset_count <= reset_count + 3'd1;
+    if (rst && reset_count == 3'd7)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(pop && count == 4'd0))
     else $error("pop from an empty event queue");
 
 endmodule

@@ -9,6 +9,7 @@ module hdrf_evt_router (
   // band control
   input  logic                  flush,
   input  logic                  flag_clear,
+  input  logic                  band_clearing,
   output logic                  idle,
   // lane read ports
   input  logic [7:0]            mrd_valid,
@@ -67,6 +68,7 @@ module hdrf_evt_router (
       .queue_hold  (flush),
       .queue_pop   (pop),
       .flag_clear  (flag_clear),
+      .band_clearing (band_clearing),
       .applied     (bank_applied[b]),
       .discarded   (bank_discarded[b]),
       .busy        (bank_busy[b])

@@ -97,6 +97,26 @@ module hdrf_lane_fetch (
     end
   end
 
+  // Checks start once the reset has been held for eight cycles, which the
+  // random start of the reset registers cannot mimic. Only the checks read
+  // these flops, so synthesis removes them.
+  logic [2:0] reset_count;
+  logic       reset_seen;
+
+  initial begin
+    reset_count = '0;
+    reset_seen  = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_count <= '0;
+    else if (reset_count != 3'd7)
+      reset_count <= reset_count + 3'd1;
+    if (rst && reset_count == 3'd7)
+      reset_seen <= 1'b1;
+  end
+
   // bank request registers, held until granted
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic load;
@@ -134,7 +154,7 @@ module hdrf_lane_fetch (
     );
 
     always_ff @(posedge clk) begin
-      if (!rst)
+      if (!rst && reset_seen)
         assert (!(mrd_rvalid[b] && inflight_empty[b])) else $error("hdrf_lane_fetch: read data with no request");
     end
   end
@@ -182,7 +202,7 @@ module hdrf_lane_fetch (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (!(word_done && !word_ready)) else $error("hdrf_lane_fetch: group done before its motion word");
       assert (!(row_start && pending && !take_row)) else $error("hdrf_lane_fetch: two rows waiting");
     end

@@ -78,8 +78,28 @@ module hdrf_merge_fifo #(
     assign rdata = store[rd_ptr];
   end
 
+  // Checks start once the reset has been held for eight cycles, which the
+  // random start of the reset registers cannot mimic. Only the checks read
+  // these flops, so synthesis removes them.
+  logic [2:0] reset_count;
+  logic       reset_seen;
+
+  initial begin
+    reset_count = '0;
+    reset_seen  = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst)
+      reset_count <= '0;
+    else if (reset_count != 3'd7)
+      reset_count <= reset_count + 3'd1;
+    if (rst && reset_count == 3'd7)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(push && full && !pop)) else $error("hdrf_merge_fifo: push into a full FIFO");
       assert (!(pop && empty)) else $error("hdrf_merge_fifo: pop from an empty FIFO");
     end

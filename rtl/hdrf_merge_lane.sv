@@ -291,8 +291,28 @@ module hdrf_merge_lane (
     contrast_frame_first <= r1_frame_first;
   end
 
+  // Checks start once the reset has been held for eight cycles, which the
+  // random start of the reset registers cannot mimic. Only the checks read
+  // these flops, so synthesis removes them.
+  logic [2:0] reset_count;
+  logic       reset_seen;
+
+  initial begin
+    reset_count = '0;
+    reset_seen  = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst)
+      reset_count <= '0;
+    else if (reset_count != 3'd7)
+      reset_count <= reset_count + 3'd1;
+    if (rst && reset_count == 3'd7)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(entry_valid && fifo_count == 4'(IN_DEPTH))) else $error("hdrf_merge_lane: input FIFO overflow");
       assert (!(issue && motion_group != head.w[8:5])) else $error("hdrf_merge_lane: motion word of another group");
       assert (!(result_pop && result_empty)) else $error("hdrf_merge_lane: result popped from an empty queue");

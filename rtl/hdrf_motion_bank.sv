@@ -22,6 +22,7 @@ module hdrf_motion_bank #(
   input  logic        queue_hold,
   output logic        queue_pop,
   input  logic        flag_clear,
+  input  logic        band_clearing,
   output logic        applied,
   output logic        discarded,
   output logic        busy
@@ -77,12 +78,15 @@ module hdrf_motion_bank #(
   assign mrd_grant = select && mrd_valid;
   assign queue_pop = select && !mrd_valid && queue_valid && !queue_hold;
 
+  // A clearing read only clears while band control has a row to clear. After
+  // a clear at start of frame the lanes may still be reading out a row of the
+  // old band, and those reads must not toggle the new band's flags.
   always_comb begin
     selected = '0;
     if (mrd_grant) begin
       selected.valid = 1'b1;
       selected.lane  = 1'b1;
-      selected.clear = mrd_clear;
+      selected.clear = mrd_clear && band_clearing;
       selected.addr  = mrd_addr;
     end else if (queue_pop) begin
       selected.valid  = 1'b1;
@@ -127,12 +131,13 @@ module hdrf_motion_bank #(
       flagged.valid <= issue.valid;
       update.valid  <= flagged.valid;
     end
+    // a band clear also turns the clearing reads on their way into plain reads
     {issue.lane, issue.clear, issue.addr, issue.nibble, issue.gen}
-      <= {selected.lane, selected.clear, selected.addr, selected.nibble, selected.gen};
+      <= {selected.lane, selected.clear && !flag_clear, selected.addr, selected.nibble, selected.gen};
     {flagged.lane, flagged.clear, flagged.addr, flagged.nibble, flagged.gen}
-      <= {issue.lane, issue.clear, issue.addr, issue.nibble, issue.gen};
+      <= {issue.lane, issue.clear && !flag_clear, issue.addr, issue.nibble, issue.gen};
     {update.lane, update.clear, update.addr, update.nibble, update.gen}
-      <= {flagged.lane, flagged.clear, flagged.addr, flagged.nibble, flagged.gen};
+      <= {flagged.lane, flagged.clear && !flag_clear, flagged.addr, flagged.nibble, flagged.gen};
     update_write   <= write;
     update_forward <= forward;
   end
@@ -254,6 +259,26 @@ module hdrf_motion_bank #(
   // ---------------------------------------------------------------------------
   // checks
 
+  // Checks start once the reset has been held for eight cycles, which the
+  // random start of the reset registers cannot mimic. Only the checks read
+  // these flops, so synthesis removes them.
+  logic [2:0] reset_count;
+  logic       reset_seen;
+
+  initial begin
+    reset_count = '0;
+    reset_seen  = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_count <= '0;
+    else if (reset_count != 3'd7)
+      reset_count <= reset_count + 3'd1;
+    if (rst && reset_count == 3'd7)
+      reset_seen <= 1'b1;
+  end
+
   // Every read must return the value that the last operation on its word left
   // behind. The shadow copy exists only for this check and drives no logic.
   if (CHECK_READS) begin : g_check_reads
@@ -266,10 +291,11 @@ module hdrf_motion_bank #(
         shadow_live <= '0;
         shadow_gen  <= '0;
       end else if (update.valid) begin
-        assert (update_live == shadow_live[update.addr]
-                && update_gen == shadow_gen[update.addr]
-                && (!update_live || base_word == shadow_word[update.addr]))
-          else $error("motion bank read of word %0d does not return its last value", update.addr);
+        if (reset_seen)
+          assert (update_live == shadow_live[update.addr]
+                  && update_gen == shadow_gen[update.addr]
+                  && (!update_live || base_word == shadow_word[update.addr]))
+            else $error("motion bank read of word %0d does not return its last value", update.addr);
         shadow_word[update.addr] <= new_word;
         shadow_live[update.addr] <= update_new_live;
         shadow_gen[update.addr]  <= update_new_gen;
@@ -277,7 +303,7 @@ module hdrf_motion_bank #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) mrd_valid |-> mrd_addr < 8'(WORDS))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) mrd_valid |-> mrd_addr < 8'(WORDS))
     else $error("lane read address out of range");
 
 endmodule

@@ -129,8 +129,28 @@ module hdrf_output_packer (
     axis_tdata <= present ? {2'b00, head[61:0]} : '0;
   end
 
+  // Checks start once the reset has been held for eight cycles, which the
+  // random start of the reset registers cannot mimic. Only the checks read
+  // these flops, so synthesis removes them.
+  logic [2:0] reset_count;
+  logic       reset_seen;
+
+  initial begin
+    reset_count = '0;
+    reset_seen  = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst && move) begin
+    if (!rst)
+      reset_count <= '0;
+    else if (reset_count != 3'd7)
+      reset_count <= reset_count + 3'd1;
+    if (rst && reset_count == 3'd7)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen && move) begin
       assert (!(odd_beat && result_first[lane])) else $error("hdrf_output_packer: frame start in the middle of a beat");
       assert (!(!odd_beat && (result_last[lane] || result_last[next_lane])))
         else $error("hdrf_output_packer: row end in the middle of a beat");

@@ -245,6 +245,7 @@ module hdrf_quad #(
   logic [3:0]                 lane_ready;
   hdrf_pkg::lane_word_t [3:0] lane_word;
   logic                       align_miss;
+  logic                       lanes_idle;
 
   hdrf_aligner u_aligner (
     .clk          (core_clk),
@@ -265,6 +266,7 @@ module hdrf_quad #(
     .cut_count    (cut_count),
     .lane_space   (lane_space),
     .pad_busy     (pad_busy),
+    .lanes_idle   (lanes_idle),
     .lane_valid   (lane_valid),
     .lane_ready   (lane_ready),
     .lane_word    (lane_word),
@@ -318,6 +320,7 @@ module hdrf_quad #(
     .push_entry  (push_entry),
     .flush       (band_flush),
     .flag_clear  (band_flag_clear),
+    .band_clearing (band_clearing),
     .idle        (router_idle),
     .mrd_valid   (mrd_valid),
     .mrd_addr    (mrd_addr),
@@ -340,6 +343,8 @@ module hdrf_quad #(
     .rst           (rst_lanes),
     .cfg           (lane_cfg),
     .frame_number  (frame_number),
+    .frame_start   (frame_taken),
+    .lanes_idle    (lanes_idle),
     .lane_valid    (lane_valid),
     .lane_ready    (lane_ready),
     .lane_word     (lane_word),

@@ -1,9 +1,11 @@
 // Tile thresholds from the estimator, two sets of 30 selected by tile-row parity.
-// A tile row's first word at lane 0 asks for the next tile row, and the first row
-// of a frame also asks for its own tile row first. Each set is tagged with the
-// tile row it was asked for, and a threshold reads as 15 until it has arrived
-// for that request. The lanes look thresholds up as words enter their FIFOs, so
-// the set of tile row t - 1 is refilled only after all its words have passed.
+// A tile row's first word at lane 0 asks for the next tile row. A start of frame
+// asks for tile row 0 as soon as no word of the frame before is on its way to
+// the lanes, and a first row that comes before that asks for its own tile row
+// first. Each set is tagged with the tile row it was asked for, and a threshold
+// reads as 15 until it has arrived for that request. The lanes look thresholds up
+// as words enter their FIFOs, so a set is refilled only after all its words have
+// passed.
 module hdrf_thresholds (
   input  logic                 clk,
   input  logic                 rst,
@@ -11,6 +13,9 @@ module hdrf_thresholds (
   input  logic                 row_start,
   input  logic [11:0]          row_y,
   input  logic                 row_frame_first,
+  // start of frame in dispatch, and no word on its way to the lanes
+  input  logic                 frame_start,
+  input  logic                 lanes_idle,
   // lookups of the words entering the lanes
   input  logic [3:0][6:0]      look_row,
   input  logic [3:0][4:0]      look_tile,
@@ -39,9 +44,17 @@ module hdrf_thresholds (
   logic [6:0] second_row;
   logic       fire;
   logic [6:0] fire_row;
+  logic       frame_wait;
+  logic       early_fire;
+  logic       early_done;
+  logic       own_row;
 
   assign tile_row   = row_y[11:5];
   assign tile_start = row_start && (row_y[4:0] == '0 || row_frame_first);
+
+  // a first row whose tile row has not been asked for yet asks for it first
+  assign own_row    = tile_start && row_frame_first && !(early_done && tile_row == '0);
+  assign early_fire = frame_wait && lanes_idle && !second && !tile_start;
 
   always_comb begin
     fire     = 1'b0;
@@ -49,11 +62,14 @@ module hdrf_thresholds (
     if (second) begin
       fire     = 1'b1;
       fire_row = second_row;
-    end else if (tile_start && row_frame_first) begin
+    end else if (own_row) begin
       fire     = 1'b1;
       fire_row = tile_row;
     end else if (tile_start) begin
       fire     = tile_row < LAST_TILE_ROW;
+    end else if (early_fire) begin
+      fire     = 1'b1;
+      fire_row = '0;
     end
   end
 
@@ -61,9 +77,26 @@ module hdrf_thresholds (
     if (rst) begin
       second <= 1'b0;
     end else begin
-      second <= !second && tile_start && row_frame_first && tile_row < LAST_TILE_ROW;
+      second <= !second && own_row && tile_row < LAST_TILE_ROW;
     end
     second_row <= tile_row + 1'b1;
+  end
+
+  // tile row 0 of a new frame
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_wait <= 1'b0;
+      early_done <= 1'b0;
+    end else if (frame_start) begin
+      frame_wait <= 1'b1;
+      early_done <= 1'b0;
+    end else if (tile_start && row_frame_first) begin
+      frame_wait <= 1'b0;
+      early_done <= 1'b0;
+    end else if (early_fire) begin
+      frame_wait <= 1'b0;
+      early_done <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -137,8 +170,28 @@ module hdrf_thresholds (
     assign look_threshold[k] = ready ? threshold_all[look_tile[k]] : 4'd15;
   end
 
+  // Checks start once the reset has been held for eight cycles, which the
+  // random start of the reset registers cannot mimic. Only the checks read
+  // these flops, so synthesis removes them.
+  logic [2:0] reset_count;
+  logic       reset_seen;
+
+  initial begin
+    reset_count = '0;
+    reset_seen  = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst)
+      reset_count <= '0;
+    else if (reset_count != 3'd7)
+      reset_count <= reset_count + 3'd1;
+    if (rst && reset_count == 3'd7)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen)
       assert (!(second && tile_start)) else $error("hdrf_thresholds: tile row start during a frame's second request");
   end
 

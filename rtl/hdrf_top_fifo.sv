@@ -50,8 +50,28 @@ module hdrf_top_fifo #(
     end
   end
 
+  // Checks start once the reset has been held for eight cycles, which the
+  // random start of the reset registers cannot mimic. Only the checks read
+  // these flops, so synthesis removes them.
+  logic [2:0] reset_count;
+  logic       reset_seen;
+
+  initial begin
+    reset_count = '0;
+    reset_seen  = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_count <= '0;
+    else if (reset_count != 3'd7)
+      reset_count <= reset_count + 3'd1;
+    if (rst && reset_count == 3'd7)
+      reset_seen <= 1'b1;
+  end
+
   // The writers size their FIFOs so that neither case can happen.
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !pop && count == (PTR_WIDTH + 1)'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && empty));
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(push && !pop && count == (PTR_WIDTH + 1)'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(pop && empty));
 
 endmodule
