@@ -192,13 +192,22 @@ package hdrf_model;
       end
     endfunction
 
+    // Core reset writes every word to zero
+    function void zero();
+      foreach (known[i]) begin
+        word[i] = 39'd0;
+        known[i] = 1;
+        unknown_low[i] = 0;
+      end
+    endfunction
+
     function void write(int address, logic [38:0] value);
       word[address] = value;
       known[address] = 1;
     endfunction
 
     // Threshold range that a request returns for one tile
-    function void threshold(int address, config_t c, output byte low, output byte high);
+    function void threshold(int address, config_t c, bit late, output byte low, output byte high);
       if (address >= 2048) begin
         low = 0;
         high = 15;
@@ -211,6 +220,8 @@ package hdrf_model;
         if (c.est_base < low)
           low = byte'(c.est_base);
       end
+      if (late)
+        high = 15;
     endfunction
 
     function void update(int tile_row, longint sums[TILES], bit sums_known, int frame, config_t c);
@@ -383,6 +394,10 @@ package hdrf_model;
     bit pending_now;
     config_t engine;
 
+    // Requests wait while the estimator RAM is zeroed after a core reset, and a
+    // threshold that has not arrived reads as 15
+    bit thresholds_late;
+
     longint position;
     bit synced;
     bit ignore;
@@ -536,6 +551,8 @@ package hdrf_model;
       end
       pending_valid = 0;
       clear_core();
+      ram.zero();
+      thresholds_late = 1;
       snapshot(registers, 0, 1);
     endfunction
 
@@ -659,6 +676,8 @@ package hdrf_model;
       frame = number;
       if (pending_valid) begin
         if (pending_now || ((number - pending_frame) & 16'hffff) < 32768) begin
+          if (pending.rows != active.rows)
+            need_clear = 1;
           active = pending;
           pending_valid = 0;
         end
@@ -685,7 +704,7 @@ package hdrf_model;
 
     function void fetch(int tile_row);
       for (int i = 0; i < TILES; i++)
-        ram.threshold(tile_row * TILES + i, engine, threshold_low[tile_row % 2][i], threshold_high[tile_row % 2][i]);
+        ram.threshold(tile_row * TILES + i, engine, thresholds_late, threshold_low[tile_row % 2][i], threshold_high[tile_row % 2][i]);
     endfunction
 
     function void start_row(bit is_long, int y, int time_field);

@@ -58,8 +58,8 @@ module hdrf_tb;
 
   logic scan_en = 0;
   logic test_mode = 0;
-  logic [39:0] scan_in = '0;
-  wire [39:0] scan_out;
+  logic [67:0] scan_in = '0;
+  wire [67:0] scan_out;
 
   hdrf_top dut (
     .core_clk(core_clk),
@@ -428,7 +428,7 @@ module hdrf_tb;
 
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               input logic [2:0] size, output logic [31:0] rdata, output bit error_response,
-                              output bit two_cycles);
+                              output bit two_cycles, output int waits);
     int guard;
     ahb_lock.get();
     @(posedge hclk);
@@ -465,6 +465,7 @@ module hdrf_tb;
     end
     rdata = hrdata;
     error_response = (hresp === 1'b1);
+    waits = guard;
     ahb_done_at = $realtime;
     #1;
     ahb_lock.put();
@@ -485,22 +486,41 @@ module hdrf_tb;
     endcase
   endfunction
 
+  // Accesses that may wait for the core or for an earlier commit
+  function automatic bit may_wait(bit write, logic [11:0] address);
+    return address >= REG_COUNT || address == REG_RAM_DATA || (write && address == REG_COMMIT);
+  endfunction
+
+  function automatic void check_waits(bit write, logic [11:0] address, int waits);
+    if (waits < 1 || (waits > 1 && !may_wait(write, address)))
+      fail($sformatf("AHB %s of 0x%03h took %0d wait states, expected one", write ? "write" : "read", address,
+                     waits));
+  endfunction
+
   task automatic reg_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] unused;
     bit error_response;
     bit two_cycles;
-    ahb_transfer(1, address, data, SIZE_WORD, unused, error_response, two_cycles);
+    int waits;
+    ahb_transfer(1, address, data, SIZE_WORD, unused, error_response, two_cycles, waits);
     if (error_response)
       fail($sformatf("write of 0x%08h to 0x%03h got ERROR", data, address));
+    else
+      check_waits(1, address, waits);
+    if (!error_response && unused !== 32'd0)
+      fail($sformatf("write to 0x%03h returns hrdata 0x%08h", address, unused));
     shadow_write(address, data);
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] data);
     bit error_response;
     bit two_cycles;
-    ahb_transfer(0, address, 32'd0, SIZE_WORD, data, error_response, two_cycles);
+    int waits;
+    ahb_transfer(0, address, 32'd0, SIZE_WORD, data, error_response, two_cycles, waits);
     if (error_response)
       fail($sformatf("read of 0x%03h got ERROR", address));
+    else
+      check_waits(0, address, waits);
   endtask
 
   task automatic reg_expect(logic [11:0] address, logic [31:0] value, string what);
@@ -514,11 +534,35 @@ module hdrf_tb;
     logic [31:0] data;
     bit error_response;
     bit two_cycles;
-    ahb_transfer(write, address, 32'h5a5a_a5a5, size, data, error_response, two_cycles);
+    int waits;
+    ahb_transfer(write, address, 32'h5a5a_a5a5, size, data, error_response, two_cycles, waits);
     if (!error_response)
       fail($sformatf("%s at 0x%03h: no ERROR response", what, address));
     else if (!two_cycles)
       fail($sformatf("%s at 0x%03h: ERROR response is not two cycles", what, address));
+  endtask
+
+  // A transfer to another slave, with hsel low, which this one must ignore
+  task automatic foreign_transfer(bit write, logic [11:0] address, logic [31:0] data);
+    ahb_lock.get();
+    @(posedge hclk);
+    #1;
+    hsel = 0;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = SIZE_WORD;
+    @(posedge hclk);
+    #1;
+    htrans = 2'b00;
+    hwrite = 0;
+    hwdata = data;
+    for (int i = 0; i < 4; i++) begin
+      @(posedge hclk);
+      if (hreadyout !== 1'b1)
+        fail($sformatf("hreadyout low after a transfer to 0x%03h of another slave", address));
+    end
+    ahb_lock.put();
   endtask
 
   task automatic read_counter(int partition, int index, output logic [31:0] value);
@@ -684,8 +728,11 @@ module hdrf_tb;
   int long_history[PORTS][$];
   int unsafe_rows[PORTS][$];
   int tile_amplitude[PORTS][TILES];
-  int stagger_of[PORTS][128];
-  bit skip_short[PORTS][128];
+  int stagger_of[PORTS][256];
+  bit skip_short[PORTS][256];
+  int short_words[PORTS][256];
+  int long_words[PORTS][256];
+  bit contrast_high[PORTS];
   int flood_after[PORTS];
   int flood_cycles[PORTS];
   int frame_gap[PORTS];
@@ -803,7 +850,12 @@ module hdrf_tb;
     int second;
     int amplitude;
     first = $urandom_range(4095, 0);
-    if (is_long) begin
+    if (is_long && tile_amplitude[p][w / 16] == AMPLITUDE_HIGH) begin
+      first = $urandom_range(1000, 0);
+      second = first + $urandom_range(1900, 1200);
+      if ($urandom_range(1, 0))
+        return {8'd0, 12'(first), 12'(second)};
+    end else if (is_long) begin
       amplitude = tile_amplitude[p][w / 16];
       second = clamp_pixel(first + $urandom_range(2 * amplitude, 0) - amplitude);
     end else begin
@@ -834,11 +886,17 @@ module hdrf_tb;
 
   task automatic send_row_words(int p, bit is_long, int y, int first, int last);
     insert_t plan[$];
+    int place;
+
+    // Stable insertion by index. Verilator ignores the with clause of sort() on this queue.
     foreach (inserts[p][i])
       if (inserts[p][i].y == y && inserts[p][i].is_long == is_long && inserts[p][i].index >= first &&
-          (inserts[p][i].index < last || last == ROW_WORDS))
-        plan.push_back(inserts[p][i]);
-    plan.sort() with (item.index);
+          (inserts[p][i].index < last || last == ROW_WORDS)) begin
+        place = plan.size();
+        while (place > 0 && plan[place - 1].index > inserts[p][i].index)
+          place--;
+        plan.insert(place, inserts[p][i]);
+      end
     for (int w = first; w < last; w++) begin
       while (plan.size() > 0 && plan[0].index <= w) begin
         send(p, plan[0].word[33:32], plan[0].word[31:0]);
@@ -861,7 +919,7 @@ module hdrf_tb;
         void'(long_history[p].pop_front());
     end
     refresh_unsafe(p, next_long);
-    send_row_words(p, is_long, y, 0, ROW_WORDS);
+    send_row_words(p, is_long, y, 0, is_long ? long_words[p][y % 256] : short_words[p][y % 256]);
   endtask
 
   // Two events on every rx cycle, anywhere in the band
@@ -873,21 +931,28 @@ module hdrf_tb;
                                     row_time_now[p]));
   endtask
 
+  // A high-contrast tile sums to between 2^19 and 2^20 over a tile row
+  localparam int AMPLITUDE_HIGH = 4096;
+
   function automatic void new_tile_amplitudes(int p);
     for (int t = 0; t < TILES; t++)
-      tile_amplitude[p][t] = $urandom_range(400, 0);
+      tile_amplitude[p][t] = (contrast_high[p] && t % 7 == 0) ? AMPLITUDE_HIGH : $urandom_range(400, 0);
   endfunction
 
-  // One frame of rows 0 to rows-1. Short row y goes at row time y and long row y
-  // stagger_of[y] row times later, long rows first within a row time.
   task automatic send_frame(int p, int number, int rows);
-    int long_time[128];
+    send_frame_span(p, number, 0, rows);
+  endtask
+
+  // One frame of rows first to rows-1. Short row y goes at row time y and long row y
+  // stagger_of[y] row times later, long rows first within a row time.
+  task automatic send_frame_span(int p, int number, int first, int rows);
+    int long_time[256];
     int previous;
     int next_long;
     int field;
     int t;
     previous = -1;
-    for (int y = 0; y < rows; y++) begin
+    for (int y = first; y < rows; y++) begin
       long_time[y] = y + stagger_of[p][y];
       if (long_time[y] <= previous)
         long_time[y] = previous + 1;
@@ -895,10 +960,10 @@ module hdrf_tb;
     end
     new_tile_amplitudes(p);
     send_frame_start(p, number);
-    next_long = 0;
-    t = 0;
+    next_long = first;
+    t = first;
     while (next_long < rows || t < rows) begin
-      field = (row_clock[p] + t) % 512;
+      field = (row_clock[p] + t - first) % 512;
       if (next_long < rows && long_time[next_long] == t) begin
         send_row(p, 1, next_long, field, (next_long + 1 < rows) ? next_long + 1 : -1);
         next_long++;
@@ -911,17 +976,37 @@ module hdrf_tb;
         send_flood(p, flood_cycles[p]);
       t++;
     end
-    row_clock[p] += t;
+    row_clock[p] += t - first;
     send_frame_end(p);
     send_idle(p, frame_gap[p]);
   endtask
 
   function automatic void plain_stagger(int p, int stagger);
-    for (int y = 0; y < 128; y++) begin
+    for (int y = 0; y < 256; y++) begin
       stagger_of[p][y] = stagger;
       skip_short[p][y] = 0;
+      short_words[p][y] = ROW_WORDS;
+      long_words[p][y] = ROW_WORDS;
     end
   endfunction
+
+  // After core_rst_n the estimator RAMs are zeroed before any threshold is read
+  int core_releases = 0;
+
+  task automatic core_released();
+    foreach (model[p])
+      model[p].core_reset_end(to_config(shadow));
+    core_releases++;
+    fork
+      begin
+        automatic int release_number = core_releases;
+        core_cycles(2600);
+        if (release_number == core_releases)
+          foreach (model[p])
+            model[p].thresholds_late = 0;
+      end
+    join_none
+  endtask
 
   // Start-up: every reset at once, then the configuration and the quiet time
   task automatic start_up();
@@ -941,6 +1026,7 @@ module hdrf_tb;
       flood_after[p] = -1;
       flood_cycles[p] = 0;
       frame_gap[p] = 200;
+      contrast_high[p] = 0;
       plain_stagger(p, 1);
     end
     shadow = default_regs();
@@ -957,8 +1043,7 @@ module hdrf_tb;
     #20;
     @(posedge core_clk);
     #0.2 core_rst_n = 1;
-    foreach (model[p])
-      model[p].core_reset_end(to_config(shadow));
+    core_released();
     monitor_on = 1;
     #150;
   endtask
@@ -1004,8 +1089,8 @@ module hdrf_tb;
     #0.2;
     core_rst_n = 1;
     core_reset_active = 0;
+    core_released();
     foreach (model[p]) begin
-      model[p].core_reset_end(to_config(shadow));
       reset_monitor(p);
       free_rows[p] = 0;
       if (traffic)
@@ -1014,6 +1099,21 @@ module hdrf_tb;
     end
     core_cycles(400);
     hold_frames = 0;
+  endtask
+
+  // Every row the model expects has come out
+  task automatic wait_rows_out(int p, int cycles, string what);
+    bit pending;
+    for (int i = 0; i < cycles; i++) begin
+      pending = beat_index[p] != 0;
+      foreach (model[p].expected[j])
+        if (!model[p].expected[j].marker)
+          pending = 1;
+      if (!pending)
+        return;
+      @(posedge core_clk);
+    end
+    fail($sformatf("port %0d: %s", p, what));
   endtask
 
   task automatic port_reset_pulse(int p);
@@ -1158,6 +1258,10 @@ module hdrf_tb;
       tready_mode[p] = READY_RANDOM;
       tready_percent[p] = 70 + 10 * p;
       frame_gap[p] = 300;
+      contrast_high[p] = 1;
+
+      // Long rows 31 and 32 back to back, so that tile row 1 starts while tile row 0's sums go out
+      skip_short[p][32] = 1;
     end
     for (int i = 0; i < PORTS; i++) begin
       automatic int p = i;
@@ -1199,6 +1303,17 @@ module hdrf_tb;
     skip_short[1][20] = 1;
     skip_short[3][33] = 1;
     skip_short[3][34] = 1;
+
+    // Rows cut short. A long row reads zero short pixels past its short row's end, whatever
+    // the slot held before.
+    short_words[0][20] = 150;
+    short_words[1][21] = 37;
+    short_words[2][22] = 479;
+    short_words[3][23] = 0;
+    long_words[0][26] = 200;
+    long_words[1][27] = 1;
+    long_words[2][28] = 479;
+    long_words[3][29] = 0;
     for (int p = 0; p < PORTS; p++)
       tready_mode[p] = (p == 3) ? READY_RANDOM : READY_HIGH;
     tready_percent[3] = 80;
@@ -1299,6 +1414,36 @@ module hdrf_tb;
       fork
         begin
           send_frame(p, 202 + 10 * p, 8);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+
+    // A band reset to cell row 60 of 96. The band then runs from slot 28 through slot 31
+    // and on from slot 0 with the next lap's rows 64 to 91.
+    r.frame = 32'd3;
+    configure(r);
+    commit(0, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      inserts[p].delete();
+      for (int e = 0; e < 3; e++) begin
+        inserts[p].push_back('{121, 1, 150 + 30 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 64, e), 128, 1'b1, 0)}});
+        inserts[p].push_back('{121, 1, 160 + 30 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 65, e) + 1, 131, 1'b0, 0)}});
+        inserts[p].push_back('{121, 1, 170 + 30 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 32, e), 64, 1'b1, 0)}});
+        inserts[p].push_back('{121, 1, 250 + 10 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 92, e), 184, 1'b1, 0)}});
+        inserts[p].push_back('{122, 0, 100 + 30 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 64, e) + 1, 129, 1'b0, 0)}});
+        inserts[p].push_back('{122, 0, 110 + 30 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 65, e + 3), 130, 1'b1, 0)}});
+        inserts[p].push_back('{122, 0, 120 + 30 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 0, e), 1, 1'b1, 0)}});
+        inserts[p].push_back('{122, 0, 130 + 30 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 33, e + 3), 66, 1'b0, 0)}});
+      end
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_frame_span(p, 203 + 10 * p, 120, 132);
           jobs--;
         end
       join_none
@@ -1487,6 +1632,7 @@ module hdrf_tb;
     tready_mode[p] = READY_HIGH;
     wait_port_quiet(p);
     port_reset_pulse(p);
+    wait_rows_out(p, 3000, "the row cut by rx_rst_n waits for the next start of frame");
     model[p].events_uncertain = 0;
     row_clock[p] += 4;
     send_idle(p, 128);
@@ -1541,6 +1687,14 @@ module hdrf_tb;
       fail("STATUS.CORE_RESET not set after start-up");
     reg_write(REG_STATUS, 32'd3);
     reg_expect(REG_STATUS, 32'd0, "STATUS after W1C");
+
+    // Valid words that the reset must zero
+    for (int q = 0; q < PORTS; q++)
+      for (int w = 0; w < 2 * TILES; w += 11)
+        ram_write(q, w + q, {1'b1, 4'($urandom_range(15, 0)), 24'($urandom()), 10'($urandom())});
+    for (int q = 0; q < PORTS; q++)
+      ram_compare(q, 11 + q);
+
     for (int p = 0; p < PORTS; p++) begin
       event_mode[p] = EVENTS_NOISE;
       events_per_row[p] = 4;
@@ -1591,6 +1745,9 @@ module hdrf_tb;
     for (int q = 0; q < PORTS; q++)
       if (last_count[q][FRAMES] == 0)
         fail($sformatf("port %0d: no frame after core_rst_n", q));
+    for (int q = 0; q < PORTS; q++)
+      for (int w = 0; w < 2 * TILES; w += 11)
+        ram_compare(q, w + q);
   endtask
 
   // ahb_reset: hresetn alone in mid-traffic, transfers in the first cycles after it
@@ -1702,6 +1859,13 @@ module hdrf_tb;
     expect_error(1, REG_ID, SIZE_WORD, "write to ID");
     expect_error(1, count_address(1, FRAMES), SIZE_WORD, "write to a counter");
     expect_error(1, REG_RAM_RDATA_HI, SIZE_WORD, "write to RAM_RDATA_HI");
+    foreign_transfer(1, REG_GAIN, 32'h0000_0abc);
+    foreign_transfer(1, REG_IRQ_EN, 32'd3);
+    foreign_transfer(1, REG_STATUS, 32'd3);
+    foreign_transfer(0, count_address(2, ROWS_OUT), 32'd0);
+    foreign_transfer(1, REG_COMMIT, 32'h0001_0000);
+    reg_expect(REG_IRQ_EN, value, "IRQ_EN after a write to another slave");
+    reg_expect(REG_COMMIT, 32'd0, "COMMIT after a write to another slave");
     reg_expect(REG_GAIN, default_regs().gain, "GAIN after refused writes");
     reg_expect(REG_KNEE, default_regs().knee, "KNEE after refused writes");
     reg_expect(REG_ID, ID_VALUE, "ID after a refused write");
@@ -1844,8 +2008,8 @@ module hdrf_tb;
     join
     wait_jobs();
     after_ahb_reset();
+    core_released();
     foreach (model[p]) begin
-      model[p].core_reset_end(to_config(shadow));
       reset_monitor(p);
       free_rows[p] = 0;
     end
@@ -1897,10 +2061,9 @@ module hdrf_tb;
       if (value[0])
         fail($sformatf("COMMIT stays busy after a reset %0d cycles into the transfer", step));
     end
-    foreach (model[p]) begin
-      model[p].core_reset_end(to_config(shadow));
+    core_released();
+    foreach (model[p])
       reset_monitor(p);
-    end
     r = random_regs();
     r.motion = 32'd0;
     configure(r);
@@ -1974,7 +2137,7 @@ module hdrf_tb;
     #2000;
     stop_traffic = 1;
     wait_jobs();
-    tx[2].delete();
+    wait_port_quiet(2);
     port_reset_pulse(2);
     send_idle(2, 128);
     one_frame_everywhere(number + 100);
