@@ -197,7 +197,8 @@ After any reset, and after an entry with ``lost`` set, dispatch discards every
 word until a start-of-frame word. A frame during which ``lost`` was seen, or
 that ``rx_rst_n`` cuts between its start and its end of frame, is counted as
 broken (counter 10). A port reset between an end of frame and the next start
-of frame breaks no frame.
+of frame breaks no frame. A ``lost`` bit there counts as a broken frame,
+since the lost word most likely belonged to the next frame.
 
 Control words:
 
