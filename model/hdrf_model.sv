@@ -526,6 +526,11 @@ package hdrf_model;
       count_hi[index] = value;
     endfunction
 
+    function void counter_range(int index, longint low, longint high);
+      count_lo[index] = low;
+      count_hi[index] = high;
+    endfunction
+
     function bit counter_exact(int index);
       return count_lo[index] == count_hi[index];
     endfunction

@@ -1256,7 +1256,7 @@ module hdrf_tb;
       events_per_row[p] = 12;
       noise_percent[p] = 20;
       tready_mode[p] = READY_RANDOM;
-      tready_percent[p] = 70 + 10 * p;
+      tready_percent[p] = (p == 3) ? 72 : 90 - 5 * p;
       frame_gap[p] = 300;
       contrast_high[p] = 1;
 
@@ -1436,6 +1436,11 @@ module hdrf_tb;
         inserts[p].push_back('{122, 0, 110 + 30 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 65, e + 3), 130, 1'b1, 0)}});
         inserts[p].push_back('{122, 0, 120 + 30 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 0, e), 1, 1'b1, 0)}});
         inserts[p].push_back('{122, 0, 130 + 30 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 33, e + 3), 66, 1'b0, 0)}});
+
+        // Rows 92 and 93 have entered the band in slots 28 and 29 by then, and row 94 has not
+        inserts[p].push_back('{124, 0, 300 + 30 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 92, e), 185, 1'b1, 0)}});
+        inserts[p].push_back('{124, 0, 310 + 30 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 93, e), 186, 1'b1, 0)}});
+        inserts[p].push_back('{124, 0, 320 + 30 * e, {TAG_EVENT, event_word(2 * hot_cell(p, 94, e), 188, 1'b1, 0)}});
       end
     end
     for (int i = 0; i < PORTS; i++) begin
@@ -1553,6 +1558,12 @@ module hdrf_tb;
         send(p, TAG_PIXELS, pixel_word(p, 0, w));
     end
     row_clock[p] += 13;
+
+    // While tready is held low every pixel word is dropped, but for the few hundred that
+    // the FIFOs and lanes hold. No more events and control words are dropped than were sent.
+    model[p].counter_range(FIFO_PIXEL_DROP, 18 * ROW_WORDS - 2000, 18 * ROW_WORDS);
+    model[p].counter_range(FIFO_EVENT_DROP, 1, 600 + 9 * ROW_WORDS / 24);
+    model[p].counter_range(FIFO_CTRL_DROP, 1, 18);
     tready_mode[p] = READY_HIGH;
     send_frame_end(p);
     send_idle(p, 16);
@@ -1637,6 +1648,19 @@ module hdrf_tb;
     row_clock[p] += 4;
     send_idle(p, 128);
     send_frame(p, number + 1, 4);
+
+    // A second reset in the middle of a short row
+    send_frame_start(p, number + 2);
+    send_row(p, 0, 0, row_clock[p] % 512, 0);
+    field = (row_clock[p] + 1) % 512;
+    send_row(p, 1, 0, field, 1);
+    send_row_start(p, 0, 1, field);
+    send_row_words(p, 0, 1, 0, 200);
+    wait_port_quiet(p);
+    port_reset_pulse(p);
+    row_clock[p] += 2;
+    send_idle(p, 128);
+    send_frame(p, number + 3, 4);
   endtask
 
   task automatic test_rx_reset();
@@ -1664,8 +1688,8 @@ module hdrf_tb;
     join
     wait_drain();
     check_all_counters();
-    if (last_count[1][FRAMES_BROKEN] != 1)
-      fail($sformatf("port 1: FRAMES_BROKEN %0d after its reset", last_count[1][FRAMES_BROKEN]));
+    if (last_count[1][FRAMES_BROKEN] != 2)
+      fail($sformatf("port 1: FRAMES_BROKEN %0d after two resets", last_count[1][FRAMES_BROKEN]));
   endtask
 
   // core_reset: core_rst_n alone in mid-frame
