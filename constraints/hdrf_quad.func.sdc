@@ -55,25 +55,36 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $core_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# Scan ports, chains 0-7 on core_clk and chain 8 on rx_clk
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max $core_budget $core_scan_in
-set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max $core_budget $core_scan_out
-set_output_delay {*}$core_outside -min 0 $core_scan_out
+# Scan ports, chains 0-13 on core_clk and chain 14 on rx_clk
+# The flow gates every scan output with scan_en, so in this mode they are held
+# low and only the scan inputs reach registers.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 14} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max $core_budget [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max $core_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 
 set rx_outside [at_mean_arrival rx_clk]
 set rx_budget [expr {0.4 * $rx_period}]
-set_input_delay {*}$rx_outside -max $rx_budget [get_ports {scan_in[8]}]
-set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$rx_outside -max $rx_budget [get_ports {scan_out[8]}]
-set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[8]}]
+set_input_delay {*}$rx_outside -max $rx_budget [get_ports {scan_in[14]}]
+set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$rx_outside -max $rx_budget [get_ports {scan_out[14]}]
+set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[14]}]
 
 # Sensor port reset
 # rx_rst_n is asynchronous and enters a two-flop synchronizer in each domain.
-# Bound it to one core_clk period instead of timing it against a clock.
+# Bound it to one core_clk period instead of timing it against a clock. The
+# zero input delays only give the bound a start in both domains, and hold is
+# not checked because the pin has no phase relation to either clock.
+set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
+set_input_delay -clock core_clk 0 [get_ports rx_rst_n] -add_delay
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rx_rst_n]
+set_false_path -hold -from [get_ports rx_rst_n]
 
 # Crossings between rx_clk and core_clk
 # Gray pointers, drop counters and reset requests pass two-flop synchronizers,

@@ -32,28 +32,39 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Tester timing, 2.5 ns each way
+# Chains 0-13 shift on core_clk and chain 14 on rx_clk.
 set tester_budget 2500
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 14} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [concat [get_ports {core_rst_n axis_tready cfg_* sts_sel[*] est_thr*}] \
-                   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]]
+set core_inputs [concat [get_ports {core_rst_n axis_tready cfg_* sts_sel[*] est_thr*}] [get_ports $core_scan_in]]
 set core_outputs [concat [get_ports {axis_tdata[*] axis_tvalid axis_tlast axis_tuser sts_data[*] est_frame[*] est_req_* est_sum*}] \
-                    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]]
+                    [get_ports $core_scan_out]]
 set_input_delay {*}$core_outside -max $tester_budget $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $tester_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 set rx_outside [at_mean_arrival rx_clk]
-set rx_inputs [get_ports {rx_data[*] rx_tag[*] scan_in[8]}]
+set rx_inputs [get_ports {rx_data[*] rx_tag[*] scan_in[14]}]
 set_input_delay {*}$rx_outside -max $tester_budget $rx_inputs
 set_input_delay {*}$rx_outside -min 0 $rx_inputs
-set_output_delay {*}$rx_outside -max $tester_budget [get_ports {scan_out[8]}]
-set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$rx_outside -max $tester_budget [get_ports {scan_out[14]}]
+set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[14]}]
 
 # Sensor port reset
 # rx_rst_n stays asynchronous to both clocks, and in test mode it reaches the
-# flops through the synchronizer bypass. The bound leaves the tester its 2.5 ns.
+# flops through the synchronizer bypass. The bound leaves the tester its 2.5 ns,
+# the zero input delays only give it a start in both domains, and hold is not
+# checked.
+set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
+set_input_delay -clock core_clk 0 [get_ports rx_rst_n] -add_delay
 set_max_delay [expr {$shift_period - $tester_budget}] -ignore_clock_latency -from [get_ports rx_rst_n]
+set_false_path -hold -from [get_ports rx_rst_n]
 
 # Crossings between rx_clk and core_clk
 # The Gray pointers, drop counters and reset requests still cross in this mode,

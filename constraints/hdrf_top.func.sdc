@@ -74,21 +74,14 @@ set_output_delay {*}$ahb_outside -max [expr {0.4 * $ahb_period}] [get_ports irq]
 set_output_delay {*}$ahb_outside -min 0 [get_ports irq]
 
 # Scan ports
-# Chain 9N+8 runs on rx_clkN and chain 39 on hclk. The others run on core_clk,
-# 9N to 9N+7 in partition N and 36 to 38 in the top.
-foreach port {0 1 2 3} {
-    set rx_outside [at_mean_arrival rx_clk$port]
-    set chain [expr {9 * $port + 8}]
-    set_input_delay {*}$rx_outside -max [expr {0.4 * $rx_period}] [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$rx_outside -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$rx_outside -max [expr {0.4 * $rx_period}] [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$rx_outside -min 0 [get_ports "scan_out\[$chain\]"]
-}
-
+# Partition q shifts chains 15q to 15q+13 on core_clk and 15q+14 on its
+# rx_clk. The top's own chains are 60 to 66 on core_clk and 67 on hclk. Every
+# scan output is gated by scan_en, so in this mode they are held low and only
+# the scan inputs reach registers.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
-    if {$chain % 9 != 8 || $chain > 35} {
+for {set chain 0} {$chain < 67} {incr chain} {
+    if {$chain >= 60 || $chain % 15 != 14} {
         lappend core_scan_in "scan_in\[$chain\]"
         lappend core_scan_out "scan_out\[$chain\]"
     }
@@ -98,17 +91,47 @@ set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 
-set_input_delay {*}$ahb_outside -max [expr {0.4 * $ahb_period}] [get_ports {scan_in[39]}]
-set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$ahb_outside -max [expr {0.4 * $ahb_period}] [get_ports {scan_out[39]}]
-set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[39]}]
+foreach port {0 1 2 3} {
+    set rx_outside [at_mean_arrival rx_clk$port]
+    set chain [expr {15 * $port + 14}]
+    set_input_delay {*}$rx_outside -max [expr {0.4 * $rx_period}] [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$rx_outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$rx_outside -max [expr {0.4 * $rx_period}] [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$rx_outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# With scan_en held low every scan flop takes D, so a scan input can't reach a
+# register's state in this mode. The kit's scan flops keep one SI setup check
+# that doesn't depend on SE, which would time the partitions' chain heads from
+# the west edge pins against a core_clk budget, so setup from the scan inputs
+# is not checked here. Shift mode times them, and hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# Each partition gates its scan outputs with scan_en inside, which its timing
+# view can't show, so their pins are held at the value that the gates give.
+set_case_analysis 0 [get_pins {u_quad*/scan_out[*]}]
+
+set_input_delay {*}$ahb_outside -max [expr {0.4 * $ahb_period}] [get_ports {scan_in[67]}]
+set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[67]}]
+set_output_delay {*}$ahb_outside -max [expr {0.4 * $ahb_period}] [get_ports {scan_out[67]}]
+set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[67]}]
 
 # Reset pins
 # core_rst_n and rx_rst_n0-3 are asynchronous. Each enters a two-flop
 # synchronizer in every domain that it clears (those of rx_rst_nN inside
 # partition N), so they are bounded to one core_clk period instead of being
-# timed against a clock.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
+# timed against a clock. The zero input delays only give the bound a start in
+# each domain, and hold is not checked because the pins have no phase relation
+# to any clock.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock hclk 0 [get_ports core_rst_n] -add_delay
+foreach port {0 1 2 3} {
+    set_input_delay -clock rx_clk$port 0 [get_ports rx_rst_n$port]
+    set_input_delay -clock core_clk 0 [get_ports rx_rst_n$port] -add_delay
+}
+set reset_pins [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins
 
 # Crossings between hclk and core_clk
 # Handshake requests, acknowledges and resets pass two-flop synchronizers, and

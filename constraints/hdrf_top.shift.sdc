@@ -40,10 +40,10 @@ source /opt/signoff/sdc.tcl
 # Tester timing, 2.5 ns each way
 set tester_budget 2500
 
-# Sensor ports
+# Sensor ports and the rx_clk chains, 15N+14 for port N
 foreach port {0 1 2 3} {
     set rx_outside [at_mean_arrival rx_clk$port]
-    set chain [expr {9 * $port + 8}]
+    set chain [expr {15 * $port + 14}]
     set rx_inputs [get_ports "rx_data$port\[*\] rx_tag$port\[*\] scan_in\[$chain\]"]
     set_input_delay {*}$rx_outside -max $tester_budget $rx_inputs
     set_input_delay {*}$rx_outside -min 0 $rx_inputs
@@ -51,11 +51,12 @@ foreach port {0 1 2 3} {
     set_output_delay {*}$rx_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# core_clk ports: ISP outputs and the core_clk chains
+# core_clk ports: ISP outputs and the core_clk chains, those of the partitions
+# and the top's own 60 to 66
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
-    if {$chain % 9 != 8 || $chain > 35} {
+for {set chain 0} {$chain < 67} {incr chain} {
+    if {$chain >= 60 || $chain % 15 != 14} {
         lappend core_scan_in "scan_in\[$chain\]"
         lappend core_scan_out "scan_out\[$chain\]"
     }
@@ -70,8 +71,8 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # hclk ports: AHB-Lite, the interrupt and the hclk chain
 set ahb_outside [at_mean_arrival hclk]
-set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready scan_in[39]}]
-set ahb_outputs [get_ports {hreadyout hrdata[*] hresp irq scan_out[39]}]
+set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready scan_in[67]}]
+set ahb_outputs [get_ports {hreadyout hrdata[*] hresp irq scan_out[67]}]
 set_input_delay {*}$ahb_outside -max $tester_budget $ahb_inputs
 set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
 set_output_delay {*}$ahb_outside -max $tester_budget $ahb_outputs
@@ -80,8 +81,17 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 # Reset pins
 # core_rst_n and rx_rst_n0-3 stay asynchronous to every clock, and in test mode
 # they reach the flops through the synchronizer bypass. The bound leaves the
-# tester its 2.5 ns of the period.
-set_max_delay [expr {$shift_period - $tester_budget}] -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
+# tester its 2.5 ns of the period, the zero input delays only give it a start
+# in each domain, and hold is not checked.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock hclk 0 [get_ports core_rst_n] -add_delay
+foreach port {0 1 2 3} {
+    set_input_delay -clock rx_clk$port 0 [get_ports rx_rst_n$port]
+    set_input_delay -clock core_clk 0 [get_ports rx_rst_n$port] -add_delay
+}
+set reset_pins [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
+set_max_delay [expr {$shift_period - $tester_budget}] -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins
 
 # Crossings between hclk and core_clk
 # The handshakes still cross in this mode, and the bypassed synchronizers add

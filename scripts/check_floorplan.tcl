@@ -429,7 +429,7 @@ proc clock_of {inst} {
   return {}
 }
 
-# The net behind buffers and inverter pairs that placement may have put into a chain
+# The net behind buffers and inverter pairs that placement and repair may have put into a chain
 proc root_of {net} {
   set inverted 0
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -443,10 +443,10 @@ proc root_of {net} {
       break
     }
     set master_name [[$driver getMaster] getName]
-    if {![string match BUF* $master_name] && ![string match INV* $master_name]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
       break
     }
-    if {[string match INV* $master_name]} {
+    if {[regexp {^(INV|CKINV)} $master_name]} {
       set inverted [expr {!$inverted}]
     }
     foreach iterm [$driver getITerms] {
@@ -458,8 +458,40 @@ proc root_of {net} {
   return [list $net $inverted]
 }
 
+# The flop or block pin behind a scan output: the port's gate must be an AND2 with scan_en
+proc gated_source {net} {
+  lassign [root_of $net] net inverted
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$inverted || $driver eq "" || ![string match AND2* [[$driver getMaster] getName]]} {
+    return {}
+  }
+  set enable [[$::block findBTerm scan_en] getNet]
+  set others {}
+  set enabled 0
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set root [root_of [$iterm getNet]]
+    if {$root eq [list $enable 0]} {
+      set enabled 1
+    } else {
+      lappend others $root
+    }
+  }
+  if {!$enabled || [llength $others] != 1} {
+    return {}
+  }
+  return [lindex $others 0]
+}
+
 set chains {}
-set blocks 0
+set passes {}
 set current {}
 set list_file [open $::env(CHAINS)]
 while {[gets $list_file line] >= 0} {
@@ -467,7 +499,7 @@ while {[gets $list_file line] >= 0} {
     continue
   }
   if {[lindex $line 0] eq "block"} {
-    incr blocks
+    lappend passes [lrange $line 1 end]
   } elseif {[lindex $line 0] eq "chain"} {
     set current [list [lindex $line 2] [lindex $line 3] [lindex $line 4] {}]
   } elseif {$line eq "end"} {
@@ -508,8 +540,8 @@ foreach chain $chains {
     lappend edges $edge
     set net [[$inst findITerm QN] getNet]
   }
-  if {[root_of [[$block findBTerm $output] getNet]] ne [list $net 0]} {
-    lappend problems "last flop not on $output"
+  if {[gated_source [[$block findBTerm $output] getNet]] ne [list $net 0]} {
+    lappend problems "last flop not on $output through a gate with scan_en"
   }
   if {[lsort -unique $clocks] ne $clock} {
     lappend problems "clocks [lsort -unique $clocks]"
@@ -525,8 +557,27 @@ dict for {clock count} $scan_plan {
   set found [expr {[dict exists $counts $clock] ? [dict get $counts $clock] : 0}]
   item "chains on $clock" [expr {$found == $count}] "$found of $count"
 }
+# Partition q's chain i runs from the top's scan_in[15q+i] to its scan_out[15q+i], whose
+# gate is inside the partition.
 if {$level eq "top"} {
-  item "partition chains passed through" [expr {$blocks == 36}] "$blocks of 36"
+  set wrong {}
+  foreach pass $passes {
+    lassign $pass name block_in block_out - top_in top_out
+    set inst [$block findInst $name]
+    regexp {\[([0-9]+)\]} $block_in -> bit
+    regexp {\[([0-9]+)\]} $top_in -> source
+    set port ""
+    foreach bterm [[[$inst findITerm rx_clk] getNet] getBTerms] {
+      regexp {^rx_clk([0-9]+)$} [$bterm getName] -> port
+    }
+    if {$port eq "" || $source != 15 * $port + $bit
+        || [root_of [[$inst findITerm $block_in] getNet]] ne [list [[$block findBTerm $top_in] getNet] 0]
+        || [root_of [[$block findBTerm $top_out] getNet]] ne [list [[$inst findITerm $block_out] getNet] 0]} {
+      lappend wrong "$name $block_in"
+    }
+  }
+  item "partition chains passed through" [expr {[llength $passes] == 60 && [llength $wrong] == 0}] \
+    "[llength $passes] of 60, [llength $wrong] wrong [lrange $wrong 0 3]"
 }
 
 finish

@@ -1,7 +1,18 @@
 # Libraries, design and constraints of one stage
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# slow corner alone, or slow and fast together from the clock tree on
+if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+  define_corners SS FF
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner SS $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner FF $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 set stage_input $::env(STAGE_INPUT)
@@ -15,7 +26,14 @@ if {[file extension $stage_input] eq ".odb"} {
   link_design $::env(DESIGN)
 }
 
+# Behind a built tree the port budgets count from the registers' mean clock arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_DIR)/common/rc.tcl
 
 set block [ord::get_db_block]

@@ -2,6 +2,8 @@
 # flops first and falling ones last, so it needs no lockup latch. It never ends on the first
 # stage of a synchronizer. Each flop passes QN to the next SI, so the chains invert at every
 # flop; the list written here is in shift order from scan_in.
+# The last flop reaches scan_out through an AND2 with scan_en, so that with scan_en low no
+# mission path leaves the block there. Hardened blocks gate their own outputs.
 
 # Clock port and edge that clock a flop: back through buffers, inverters and clock gates
 proc clock_of {inst} {
@@ -302,6 +304,8 @@ if {[llength $chains] > [llength $free_inputs] || [llength $chains] > [llength $
 }
 
 # stitch and write the list
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set list_file [open $::env(RESULTS)/scan_chains.txt w]
 puts $list_file "# block instance, its chain ports and the top's ports that they take"
 puts $list_file "# chain scan_in scan_out clock flops; then the flops in shift order, with their edge"
@@ -329,12 +333,23 @@ foreach item $chains {
     puts $list_file "$name $edge"
   }
 
+  # output gate beside the last flop
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_[lindex [split [$output getName] {[]}] 1]"]
+  set last_box [[lindex $chain end 1] getBBox]
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "[$gate getName]_y"]
+  [$gate findITerm Y] connect $gated
+
   set tied [$output getNet]
   $output disconnect
-  $output connect $net
+  $output connect $gated
   drop_dead $tied
   puts $list_file "end"
   puts "chain $index: [llength $chain] flops on $port, [$input getName] to [$output getName]"
   incr index
 }
 close $list_file
+global_connect

@@ -19,7 +19,25 @@ set pin_layer M5
 set sensor_pin_pitch 0.96
 set north_pin_pitch_max 0.48
 
-# chains 0-7 on core_clk, chain 8 on rx_clk
-set scan_plan {core_clk 8 rx_clk 1}
+# chains 0-13 on core_clk, chain 14 on rx_clk
+set scan_plan {core_clk 14 rx_clk 1}
 set async_inputs {rx_rst_n}
 set max_chain_length 2000
+
+# Clock trees: LVT buffers on M4-M6, a bound on skew so that the builder doesn't spend it
+# on timing, and a small hold margin for the top's view of the partition
+set clock_layers M4-M6
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 50
+set clock_skip_nets {}
+set hold_margin 5
+set sram_clock_lead 30
+set sram_clock_reach 60
+set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Routing: detailed routing starts only from global routes without overflow and with
+# setup and hold nearly met, and stops after an hour
+set route_min_setup -35
+set route_min_hold -5
+set route_time_limit 3600

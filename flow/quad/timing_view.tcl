@@ -4,7 +4,17 @@
 source $::env(FLOW_DIR)/common/open.tcl
 unset_timing_derate
 
-estimate_parasitics -placement
+switch $::env(PARASITICS) {
+  extraction {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  }
+  global_routing {
+    estimate_parasitics -global_routing
+  }
+  default {
+    estimate_parasitics -placement
+  }
+}
 set corner $::env(CORNER)
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
   $::env(RESULTS)/abstract/$::env(DESIGN)_$corner.lib

@@ -18,7 +18,26 @@ set west_pin_layer M4
 set west_pin_pitch_max 0.48
 set place_density 0.65
 
-# own scan chains: three on core_clk, one on hclk
-set scan_plan {core_clk 3 hclk 1}
+# own scan chains: seven on core_clk, one on hclk
+set scan_plan {core_clk 7 hclk 1}
 set async_inputs {core_rst_n}
 set max_chain_length 2000
+
+# Clock trees: LVT buffers on M4-M7, skew bounded as in the partitions
+set clock_layers M4-M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 50
+# Each rx_clk goes from its pin straight up to its partition's pin, a stub as short and as
+# plain as its data, so it gets no buffer.
+set clock_skip_nets {rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+set hold_margin 5
+set sram_clock_lead 30
+set sram_clock_reach 60
+set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Routing: detailed routing starts only from global routes without overflow and with
+# setup and hold nearly met, and stops after an hour
+set route_min_setup -35
+set route_min_hold -5
+set route_time_limit 3600

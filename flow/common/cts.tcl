@@ -1,0 +1,48 @@
+# Clock trees, then setup and hold repair with the slow and fast corners loaded. The SRAMs
+# leave the tree while it is built and each gets a buffer of its own on the tree, sized so
+# that its clock pin leads its flops by about 30 ps. Hold buffers at its inputs do the rest.
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+source $::env(FLOW_DIR)/common/clocks.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SRAM clock pins off the tree
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [string match fakeram* [$master getName]]} {
+    set pin [$inst findITerm clk]
+    lappend srams [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+if {[llength $clock_skip_nets] > 0} {
+  set_cts_config -skip_nets $clock_skip_nets
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# SRAMs back on the tree, ahead of their flops
+estimate_parasitics -placement
+hang_srams $srams $sram_clock_lead $sram_clock_reach $sram_clock_buffers
+
+# Constraints again with the tree in place, so that port budgets follow it
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup_margin 0 -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/report_timing.tcl
+report_stage_timing cts $reports 1
+report_clock_tree cts $reports [lmap item $srams {lindex $item 0}]
+report_design_area > $reports/cts_area.rpt
+report_check_types -violators > $reports/cts_limits.rpt
+
+source $::env(FLOW_DIR)/common/save.tcl
