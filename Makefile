@@ -53,25 +53,38 @@ MACROS_quad := fakeram7_256x32 fakeram_256x128
 MACROS_top := fakeram7_2048x39
 MACRO_LIBS_quad := $(foreach m,$(MACROS_quad),$(LIB_DIR)/$(m).lib)
 MACRO_LIBS_top := $(foreach m,$(MACROS_top),$(LIB_DIR)/$(m).lib) $(QUAD_VIEWS)/hdrf_quad_SS.lib
+# The SRAM views are typical only and stand in at both corners.
+FAST_MACRO_LIBS_quad := $(MACRO_LIBS_quad)
+FAST_MACRO_LIBS_top := $(foreach m,$(MACROS_top),$(LIB_DIR)/$(m).lib) $(QUAD_VIEWS)/hdrf_quad_FF.lib
 LEFS_quad := $(KIT_LEFS) $(foreach m,$(MACROS_quad),$(PLATFORM_DIR)/lef/$(m).lef)
 LEFS_top := $(KIT_LEFS) $(foreach m,$(MACROS_top),$(PLATFORM_DIR)/lef/$(m).lef) $(QUAD_VIEWS)/hdrf_quad.lef
 
 include tools/flow.mk
 
 # Stage scripts, by level
-STAGES_quad := floorplan macros pins pdn scan place
-STAGES_top := floorplan macros pins pdn scan place
+STAGES_quad := floorplan macros pins pdn scan place cts grt route
+STAGES_top := floorplan macros pins pdn scan place cts grt route
 SCRIPT_floorplan = flow/$(1)/floorplan.tcl
 SCRIPT_macros = flow/$(1)/macros.tcl
 SCRIPT_pins = flow/$(1)/pins.tcl
 SCRIPT_pdn = flow/$(1)/pdn.tcl
 SCRIPT_scan = flow/common/scan.tcl
 SCRIPT_place = flow/common/place.tcl
+SCRIPT_cts = flow/common/cts.tcl
+SCRIPT_grt = flow/common/grt.tcl
+SCRIPT_route = flow/common/route.tcl
+
+# From the clock tree on, hold is repaired with the fast corner loaded beside the slow one,
+# and once the tree stands the constraints are read behind it.
+FAST_STAGES := cts grt route
+TREE_STAGES := grt route
 
 # What every stage session gets from make
 stage_env = FLOW_DIR=flow LEVEL=$(1) DESIGN=$(DESIGN_$(1)) RESULTS=$(B)/$(1) STAGE=$(2) \
   STAGE_INPUT=$(3) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(4) LIB_FILES="$(5)" \
-  LEF_FILES="$(LEFS_$(1))" DONT_USE="$(DONT_USE)" STRICT_SDC=$(call strict_sdc,$(1))
+  LEF_FILES="$(LEFS_$(1))" DONT_USE="$(DONT_USE)" STRICT_SDC=$(call strict_sdc,$(1)) \
+  FAST_LIB_FILES="$(if $(filter $(2),$(FAST_STAGES)),$(LIBS_FF) $(FAST_MACRO_LIBS_$(1)))" \
+  CLOCK_TREE_BUILT=$(if $(filter $(2),$(TREE_STAGES)),1,0)
 
 # Content stamps. A .sum holds the hash of a stage's inputs, with the hash of the stage
 # before it, and is rewritten only when that changes, so make sees content, not dates.
@@ -116,35 +129,49 @@ $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),pins,macros,$(B)/$
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),pdn,pins,$(B)/$(level)/pins.odb)))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),scan,pdn,$(B)/$(level)/pdn.odb)))
 $(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),place,scan,$(B)/$(level)/scan.odb)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),cts,place,$(B)/$(level)/place.odb)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),grt,cts,$(B)/$(level)/cts.odb)))
+$(foreach level,$(LEVELS),$(eval $(call layout_stage,$(level),route,grt,$(B)/$(level)/grt.odb)))
 
 # Partition abstract: the LEF, and one timing view a corner, each in a session of its own
 # with only that corner's libraries. The views are written from constraints without the
-# driving cells, which would count the slow library into every arc.
+# driving cells, which would count the slow library into every arc, and without the scan_en
+# case analysis, so that the gated scan outputs keep their arcs for the top's shift mode.
+# The views come from the latest stage that the partition has passed, so that the top's tree
+# is balanced against the partition's own.
+QUAD_ABSTRACT_STAGE ?= route
+ABSTRACT_FROM := $(B)/quad/$(QUAD_ABSTRACT_STAGE)
+ABSTRACT_TREE := $(if $(filter $(QUAD_ABSTRACT_STAGE),cts grt route),1,0)
+ABSTRACT_PARASITICS := $(if $(filter $(QUAD_ABSTRACT_STAGE),route),extraction,$(if $(filter $(QUAD_ABSTRACT_STAGE),grt),global_routing,placement))
 CORNERS := SS TT FF
-$(B)/quad/abstract.sum: FORCE $(B)/quad/place.sum
-	$(call update_sum,$@,$(B)/quad/place.sum flow/quad/abstract_lef.tcl flow/quad/timing_view.tcl $(COMMON_TCL) $(QUAD_SDC) tools/flow.mk)
-$(B)/quad/abstract.done: $(B)/quad/abstract.sum | $(B)/quad/place.done
+$(B)/quad/abstract.sum: FORCE $(ABSTRACT_FROM).sum
+	$(call update_sum,$@,$(ABSTRACT_FROM).sum flow/quad/abstract_lef.tcl flow/quad/timing_view.tcl $(COMMON_TCL) $(QUAD_SDC) tools/flow.mk)
+$(B)/quad/abstract.done: $(B)/quad/abstract.sum | $(ABSTRACT_FROM).done
 	@mkdir -p $(QUAD_VIEWS)
-	@grep -v -E '^\s*set_driving_cell' $(QUAD_SDC) > $(QUAD_VIEWS)/views.sdc
-	$(call run_pnr,quad,flow/quad/abstract_lef.tcl,abstract_lef,$(call stage_env,quad,abstract,$(B)/quad/place.odb,$(QUAD_SDC),$(LIBS_SS) $(MACRO_LIBS_quad)))
+	@grep -v -E '^\s*(set_driving_cell|set_case_analysis 0 \[get_ports scan_en\])' $(QUAD_SDC) > $(QUAD_VIEWS)/views.sdc
+	$(call run_pnr,quad,flow/quad/abstract_lef.tcl,abstract_lef,$(call stage_env,quad,abstract,$(ABSTRACT_FROM).odb,$(QUAD_SDC),$(LIBS_SS) $(MACRO_LIBS_quad)) $(abstract_env))
 	$(call run_pnr,quad,flow/quad/timing_view.tcl,view_SS,CORNER=SS $(call view_env,SS))
 	$(call run_pnr,quad,flow/quad/timing_view.tcl,view_TT,CORNER=TT $(call view_env,TT))
 	$(call run_pnr,quad,flow/quad/timing_view.tcl,view_FF,CORNER=FF $(call view_env,FF))
 	@touch $@
-view_env = $(call stage_env,quad,abstract,$(B)/quad/place.odb,$(QUAD_VIEWS)/views.sdc,$(LIBS_$(1)) $(MACRO_LIBS_quad))
+abstract_env = CLOCK_TREE_BUILT=$(ABSTRACT_TREE) PARASITICS=$(ABSTRACT_PARASITICS)
+view_env = $(call stage_env,quad,abstract,$(ABSTRACT_FROM).odb,$(QUAD_VIEWS)/views.sdc,$(LIBS_$(1)) $(MACRO_LIBS_quad)) $(abstract_env)
 
 # Targets
-.PHONY: synth floorplan place abstract ci-flow images check-floorplan check-floorplan-quad check-floorplan-top clean-flow
+.PHONY: synth floorplan place cts grt route abstract ci-flow images check-floorplan check-floorplan-quad check-floorplan-top clean-flow
 synth: $(B)/quad/synth.done $(B)/top/synth.done
 floorplan: $(B)/quad/pdn.done $(B)/top/pdn.done
 place: $(B)/quad/place.done $(B)/top/place.done
+cts: $(B)/quad/cts.done $(B)/top/cts.done
+grt: $(B)/quad/grt.done $(B)/top/grt.done
+route: $(B)/quad/route.done $(B)/top/route.done
 abstract: $(B)/quad/abstract.done
 $(foreach level,$(LEVELS),$(foreach stage,synth $(STAGES_$(level)),\
   $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(B)/$(level)/$(stage).done)))
 quad-abstract: $(B)/quad/abstract.done
 .PHONY: quad-abstract
 
-ci-flow: place check-floorplan
+ci-flow: route check-floorplan
 
 # Pictures of the placed levels, from the open tools
 images: $(B)/quad/place.png $(B)/top/place.png
@@ -167,3 +194,6 @@ $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(B)/$(level))
+
+# The test command and the whole sign-off run
+include ci.mk

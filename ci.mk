@@ -1,0 +1,59 @@
+# The test command (make ci) and the whole sign-off run (make signoff)
+
+SIGNOFF_OUT := $(B)/signoff
+
+.PHONY: ci ci-sources ci-sources-top ci-sources-quad ci-early signoff signoff-quad signoff-top gds
+
+ci: ci-sources ci-flow ci-early
+
+# Sources and bench of both levels, with mutants, in two sessions side by side
+ci-sources:
+	@$(MAKE) --no-print-directory -j 2 ci-sources-top ci-sources-quad
+
+ci-sources-top:
+	signoff run signoff/hdrf_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_sources
+
+ci-sources-quad:
+	signoff run signoff/hdrf_quad.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_quad_sources
+
+# Constraints and taps of each placed level
+ci-early: $(B)/quad/place.done $(B)/top/place.done
+	signoff run signoff/hdrf_quad.toml --early $(B)/quad/place.def --out $(SIGNOFF_OUT)/ci_quad_early
+	signoff run signoff/hdrf_top.toml --early $(B)/top/place.def --out $(SIGNOFF_OUT)/ci_top_early
+
+# Streamed layouts: the kit's cell layouts merged into the routed DEF; the SRAMs
+# have no layout in the kit and stay black boxes.
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+stream = klayout -zz -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LEFS_$(1))" \
+  -rd gds_in="$(2)" -rd def_in=$(B)/$(1)/route.def -rd top=$(DESIGN_$(1)) \
+  -rd allow_empty='fakeram.*' -rd gds_out=$(B)/$(1)/final.gds -r flow/common/stream.py \
+  > $(B)/$(1)/logs/stream.log 2>&1 || { tail -5 $(B)/$(1)/logs/stream.log; exit 1; }
+
+$(B)/quad/final.gds: $(B)/quad/route.done flow/common/stream.py
+	$(call stream,quad,$(KIT_GDS))
+	cp $(B)/quad/route.def $(B)/quad/final.def
+
+$(B)/top/final.gds: $(B)/top/route.done $(B)/quad/final.gds flow/common/stream.py
+	$(call stream,top,$(KIT_GDS) $(B)/quad/final.gds)
+	cp $(B)/top/route.def $(B)/top/final.def
+
+gds: $(B)/quad/final.gds $(B)/top/final.gds
+
+# Whole sign-off, partition first, since the top needs its passing run
+signoff-quad: $(B)/quad/final.gds
+	signoff run signoff/hdrf_quad.toml
+
+signoff-top: $(B)/top/final.gds signoff-quad
+	signoff run signoff/hdrf_top.toml
+
+signoff: signoff-quad signoff-top
+
+# The synthesized netlists under the names that the sign-off configurations give
+$(B)/quad/synth.v: $(B)/quad/synth.done
+	cp $(B)/quad/synth/hdrf_quad.v $@
+
+$(B)/top/synth.v: $(B)/top/synth.done
+	cp $(B)/top/synth/hdrf_top.v $@
+
+$(B)/quad/final.gds: $(B)/quad/synth.v
+$(B)/top/final.gds: $(B)/top/synth.v
