@@ -46,7 +46,8 @@ Closed:
 - The specification, the interface and the design review table
   ([doc/](doc/)), the reference model, and the RTL of every unit.
 - The bench: twelve runs, all passing on the RTL in about 22 s
-  (`signoff run --only lock,design,bench` passes at both levels).
+  (`signoff run --only lock,design,bench` passes at both levels), and the
+  top's mutant draw.
 - Constraints for `func` and `shift` at both levels; `signoff run --early`
   passes on the placed DEF of both levels.
 - The flow of both levels through detailed routing with no overflow, no router
@@ -54,8 +55,9 @@ Closed:
   passes at both levels.
 
 Open:
-- Mutants: 16 of 30 caught at the partition and 23 of 30 at the top, against
-  26; listed in `tb/pending`.
+- Mutants of the partition's draw: 16 of 30 caught, against 26; listed in
+  `tb/pending`. The top's draw passes (26 of 30, and 15 of 20 in control
+  logic).
 - No whole `signoff run` yet, so sign-off timing with extracted parasitics,
   DRC, LVS, IR drop, power, equivalence, crossings and gate simulation are
   unjudged. `make gds` and `make signoff` exist but have not been run to the end.
