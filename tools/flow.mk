@@ -2,6 +2,7 @@
 
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # One synthesis run. $(1) is the level.
 define run_synth
@@ -23,7 +24,7 @@ endef
 define run_pnr
 	@mkdir -p $(B)/$(1)/logs $(B)/$(1)/reports
 	@echo "$(3) of $(1)"
-	@$(4) $(PNR_TOOL) -exit -no_splash -threads $(NUM_THREADS) \
+	@$(4) PNR_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -exit -no_splash -threads $(NUM_THREADS) \
 	  -log $(B)/$(1)/logs/$(3).log $(2) > /dev/null 2>&1 \
 	  || { tail -30 $(B)/$(1)/logs/$(3).log; exit 1; }
 	$(call sdc_gate,$(B)/$(1)/logs/$(3).log,$(call strict_sdc,$(1)))
