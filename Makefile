@@ -116,7 +116,7 @@ $(B)/top/synth.done: $(B)/top/synth.sum | $(B)/quad/abstract.done
 # Layout stages: $(1) level, $(2) stage, $(3) stage before, $(4) its database
 define layout_stage
 $(B)/$(1)/$(2).sum: FORCE $(B)/$(1)/$(3).sum
-	$$(call update_sum,$$@,$(B)/$(1)/$(3).sum $(call SCRIPT_$(2),$(1)) $(COMMON_TCL) $(SETTINGS_$(1)) $(SDC_$(1)) tools/flow.mk,$(DONT_USE))
+	$$(call update_sum,$$@,$(B)/$(1)/$(3).sum $(call SCRIPT_$(2),$(1)) $(COMMON_TCL) $(SETTINGS_$(1)) $(SDC_$(1)) tools/flow.mk $(PNR_HOOKS),$(DONT_USE))
 $(B)/$(1)/$(2).done: $(B)/$(1)/$(2).sum | $(B)/$(1)/$(3).done
 	$$(call run_pnr,$(1),$(call SCRIPT_$(2),$(1)),$(2),$$(call stage_env,$(1),$(2),$(4),$(SDC_$(1)),$(LIBS_SS) $(MACRO_LIBS_$(1))))
 	@touch $$@
@@ -145,7 +145,7 @@ ABSTRACT_TREE := $(if $(filter $(QUAD_ABSTRACT_STAGE),cts grt route),1,0)
 ABSTRACT_PARASITICS := $(if $(filter $(QUAD_ABSTRACT_STAGE),route),extraction,$(if $(filter $(QUAD_ABSTRACT_STAGE),grt),global_routing,placement))
 CORNERS := SS TT FF
 $(B)/quad/abstract.sum: FORCE $(ABSTRACT_FROM).sum
-	$(call update_sum,$@,$(ABSTRACT_FROM).sum flow/quad/abstract_lef.tcl flow/quad/timing_view.tcl $(COMMON_TCL) $(QUAD_SDC) tools/flow.mk)
+	$(call update_sum,$@,$(ABSTRACT_FROM).sum flow/quad/abstract_lef.tcl flow/quad/timing_view.tcl $(COMMON_TCL) $(QUAD_SDC) tools/flow.mk $(PNR_HOOKS))
 $(B)/quad/abstract.done: $(B)/quad/abstract.sum | $(ABSTRACT_FROM).done
 	@mkdir -p $(QUAD_VIEWS)
 	@grep -v -E '^\s*(set_driving_cell|set_case_analysis 0 \[get_ports scan_en\])' $(QUAD_SDC) > $(QUAD_VIEWS)/views.sdc
@@ -173,11 +173,11 @@ quad-abstract: $(B)/quad/abstract.done
 
 ci-flow: route check-floorplan
 
-# Pictures of the placed levels, from the open tools
-images: $(B)/quad/place.png $(B)/top/place.png
-$(B)/%/place.png: $(B)/%/place.done flow/common/image.tcl
-	@LEF_FILES="$(LEFS_$*)" DEF_FILE=$(B)/$*/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash flow/common/image.tcl > $(B)/$*/logs/image.log 2>&1
+# Pictures of the placed and routed levels, from the open tools
+images: $(foreach level,$(LEVELS),$(B)/$(level)/place.png $(B)/$(level)/route.png)
+$(B)/%.png: $(B)/%.done flow/common/image.tcl
+	@LEF_FILES="$(LEFS_$(firstword $(subst /, ,$*)))" DEF_FILE=$(B)/$*.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/common/image.tcl > $(B)/$*_image.log 2>&1
 
 # Floorplan and scan targets held against the placed levels
 check-floorplan: check-floorplan-quad check-floorplan-top

@@ -208,7 +208,7 @@ proc report_clock_tree {stage reports srams} {
     set arrivals {}
     foreach pin [all_registers -clock $name -clock_pins] {
       set inst [get_cells -of_objects $pin]
-      if {[get_property [get_property $inst liberty_cell] is_macro]} {
+      if {[regexp {^(fakeram|hdrf_quad)} [get_property [get_property $inst liberty_cell] name]]} {
         continue
       }
       set arrival [get_property $pin arrival_max_rise]
@@ -236,7 +236,7 @@ proc report_clock_tree {stage reports srams} {
   }
   puts $out ""
   foreach corner {SS FF} {
-    with_output_to_variable text { report_clock_latency -scenes $corner }
+    with_output_to_variable text { report_clock_latency -corner $corner }
     puts $out "Corner $corner\n$text"
   }
   with_output_to_variable text { report_clock_skew }

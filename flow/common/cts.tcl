@@ -22,7 +22,12 @@ foreach inst [$block getInsts] {
 if {[llength $clock_skip_nets] > 0} {
   set_cts_config -skip_nets $clock_skip_nets
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# options of the layout tool's own come through its hook
+set tree_options {}
+if {[llength [info commands hook_cts_options]] > 0} {
+  set tree_options [hook_cts_options]
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 
 # SRAMs back on the tree, ahead of their flops
 estimate_parasitics -placement

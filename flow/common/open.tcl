@@ -1,4 +1,8 @@
-# Libraries, design and constraints of one stage
+# Libraries, design and constraints of one stage, and the tool's hooks where it has any
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
 
 # slow corner alone, or slow and fast together from the clock tree on
 if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {

@@ -1,17 +1,40 @@
-# Detailed routing, then timing on extracted wires at both corners
+# Detailed routing, one round of repair on the extracted wires, and timing at both corners
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 source $::env(FLOW_DIR)/common/report_timing.tcl
+source $::env(FLOW_DIR)/common/clocks.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The timer takes extracted wires through SPEF.
+proc read_extraction {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RESULTS)/route.spef
+  read_spef $::env(RESULTS)/route.spef
+}
+
+detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit
+read_extraction
+
+# repair as an ECO: the changed nets are routed again, the rest stay
+global_route -start_incremental
+repair_timing -setup_margin 0 -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extraction
 report_stage_timing route $reports 1
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    lappend srams $inst
+  }
+}
+report_clock_tree route $reports $srams
 report_design_area > $reports/route_area.rpt
 report_check_types -violators > $reports/route_limits.rpt
 

@@ -6,7 +6,9 @@ unset_timing_derate
 
 switch $::env(PARASITICS) {
   extraction {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(RESULTS)/abstract/$::env(DESIGN)_$::env(CORNER).spef
+    read_spef $::env(RESULTS)/abstract/$::env(DESIGN)_$::env(CORNER).spef
   }
   global_routing {
     estimate_parasitics -global_routing
