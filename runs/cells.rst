@@ -1,31 +1,56 @@
 Cell counts of the first synthesis
 ==================================
 
-The plan put a partition at about 68,000 cells and the top's own logic at
-about 26,000. The first synthesis of the full design at L = 4 gave 113,126
-cells and 28,699 flops in the partition, and 40,479 cells and 11,978 flops in
-the top's own logic. The partition was over the sign-off command's capacity of
-about 110,000 cells, so the contrast sums were merged into one shared set of 30
-(about 7,700 cells less) and the motion banks' checking copy was taken out of
-synthesis. The synthesis of run 04 gives 103,100 cells (25,108 flops) in the
-partition and 39,958 in the top. L stays at 4, the only value with 11 macros a
-partition. Nothing was padded or cut, and the planned sizes are taken as
-corrected to these counts.
+The plan put a partition at 68,000 cells and the top's own logic at 26,000.
+Synthesis of the RTL at commit f972fc2 (the synthesis of run 10) gives
+103,089 standard cells and 25,114 flops in the partition, and 39,960 standard
+cells and 11,814 flops in the top's own logic. That is 52% and 54% over the
+plan, and 452,316 standard cells for the whole design with its four
+partitions. The flop counts match the 25,000 and 12,000 that the chain plan
+was sized for. The counts below are those of the synthesis report by module
+(``build/LEVEL/synth/cells_by_module.rpt``), summed over each unit's
+submodules, and add up to the totals. The SRAMs (11 a partition, 4 at the top)
+and the partitions at the top are not counted as cells.
 
-Partition, first synthesis (cells):
+Partition (``hdrf_quad``):
 
-=============================  ========  ==========================================
-Unit                           Cells     Note
-=============================  ========  ==========================================
-merge lanes (4)                39,000    blend (2 a lane), fetch, queues
-motion banks (8)               21,700    480 flag flops and their muxes a bank
-aligner                        11,300    lane buffers of 128-bit words
-contrast                       11,100    per-lane sums, since shared
-output FIFO                    6,800     32 beats of 64 bits
-receive side                   8,900     FIFO, capture, Gray drop counters
-event queues (8)               3,200
-dispatch, band, status, config 6,000
-=============================  ========  ==========================================
+===============================  ========  =======  =================================
+Unit                             Cells     Flops    Of which
+===============================  ========  =======  =================================
+merge array                      48,780    11,558   4 merge lanes 35,515, output
+                                                    packer 7,605, contrast 4,211,
+                                                    thresholds 967, own 482
+event router                     28,635    6,346    8 motion banks 24,568, 8 event
+                                                    queues 3,212, own 855
+aligner                          10,052    3,287
+receive side (``u_rx_port``)     8,753     2,453    FIFO 4,324, 3 drop counters
+                                                    4,135, capture 204, reset
+                                                    control and synchronizers 90
+dispatch                         2,526     574
+status                           1,661     364
+band control                     1,529     269
+configuration                    567       256
+partition's own                  586       7
+**total**                        103,089   25,114
+===============================  ========  =======  =================================
 
-Top's own logic, first synthesis: the four AXI output FIFOs take about 15,500
-cells and the estimator sum queues about 10,000.
+Top's own logic (``hdrf_top``):
+
+===============================  ========  =======
+Unit                             Cells     Flops
+===============================  ========  =======
+estimators (4)                   19,124    5,752
+AXI outputs (4)                  16,820    4,816
+register link (``u_core_link``)  1,350     440
+core control                     1,107     560
+AHB-Lite registers               768       239
+reset synchronizer               5         2
+top's own                        786       5
+**total**                        39,960    11,814
+===============================  ========  =======
+
+The merge lanes and the motion banks are most of the partition's excess. Each
+motion bank keeps the ``live`` and ``gen`` flags of its 240 words in 480 flops
+beside its SRAM (672 flops a bank in all), and each merge lane has about 2,000
+flops of pipeline. No cell
+was padded or taken out to reach these figures.
