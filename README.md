@@ -12,26 +12,24 @@ outputs make up the block. It is built in ASAP7 for a 1.41 GHz core clock.
 
 ## Targets and results
 
-The layout figures are run 04 in [runs/](runs/README.rst), made on the RTL
-of commit 2ebd49e with the flow scripts that commit 446e835 holds, by the
-flow's own timer at SS with 5% derates (hold with SS and FF loaded). The bench
+The layout figures are the flow of `make ci` on a clean checkout of commit 5b33232 (the figures of run 10 in [runs/](runs/README.rst)), by the flow's own timer at SS with 5% derates (hold with SS and FF loaded). The bench
 figures come from the workload run at commit 3912637. None of them is a
 sign-off figure yet: no whole `signoff run` has been made at either level.
 The SRAM views are typical only, so every SRAM path figure is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, SS, partition | >= 0 | +7.1 ps after detailed routing | flow, run 04 |
-| Hold, partition | >= 0 | +0.9 ps after detailed routing | flow, run 04 |
-| Setup, func, SS, top | >= 0 | +23.6 ps after detailed routing | flow, run 04 |
-| Hold, top | >= 0 | +7.6 ps after detailed routing | flow, run 04 |
-| Router DRC and antennas | 0 | 0 and 0 at both levels | flow, run 04 |
+| Setup, func, SS, partition | >= 0 | +7.1 ps after detailed routing | flow, run 10 |
+| Hold, partition | >= 0 | +10.0 ps after detailed routing | flow, run 10 |
+| Setup, func, SS, top | >= 0 | +11.6 ps after detailed routing | flow, run 10 |
+| Hold, top | >= 0 | +10.0 ps after detailed routing | flow, run 10 |
+| Router DRC and antennas | 0 | 0 and 0 at both levels | flow, run 10 |
 | core_clk insertion and skew, flat | 650 ps, 120 ps | not measured flat; 261-330 ps inside a partition, 542-626 ps at the top's own flops | open |
-| rx_clk insertion and skew, pin to capture | 380 ps, 60 ps | 254-269 ps, 15.5 ps (partition) | flow, run 03 |
+| rx_clk insertion and skew, pin to capture | 380 ps, 60 ps | 254-269 ps, 15.5 ps (partition) | flow, run 10 |
 | Per-port capture spread, slack at SS and FF | 60 ps, > 0 | not measured | open |
 | Starting utilization | 62% | 60.1% of the partition at floorplan | floorplan check |
 | Routing layers | M1-M6 partition, M7 top, M8-M9 power | as set and checked | floorplan check |
-| SLVT share | 35% or less | 4.0% partition, 1.2% top, after placement | flow |
+| SLVT share | 35% or less | 4.0% partition, 1.8% top, after placement | flow |
 | Static IR drop | 2.5% (1.0% + 1.5%) | not measured | open |
 | Flood drops | 0 | 0 | bench, `+test=workload` |
 | Flood rate | 1.99 or more | 2.000 events per rx cycle | bench, `+test=workload` |
@@ -50,9 +48,9 @@ Closed:
   top's mutant draw.
 - Constraints for `func` and `shift` at both levels; `signoff run --early`
   passes on the placed DEF of both levels.
-- The flow of both levels through detailed routing with no overflow, no router
-  DRC and positive slack in the flow's own timer; the floorplan and scan check
-  passes at both levels.
+- The flow of both levels through detailed routing with no overflow, no
+  router DRC and positive setup and hold slack in the flow's own timer; the
+  floorplan and scan check passes at both levels.
 
 Open:
 - Mutants of the partition's draw: 16 of 30 caught, against 26; listed in
