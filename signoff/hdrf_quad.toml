@@ -58,10 +58,10 @@ from = ["rx_rst_n"]
 reason = "sensor port reset pin, taken into rx_clk and core_clk by hdrf_reset_sync"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["*core_rst*"]
+scheme = "reset"
+from = ["rst_capture"]
 to = ["*u_reset_sync_core_rx*"]
-reason = "the partition's core reset, taken into rx_clk by hdrf_reset_sync to stop the FIFO write side"
+reason = "the partition's registered core reset, taken into rx_clk by hdrf_reset_sync to stop the FIFO write side"
 
 [[crossing]]
 scheme = "synchroniser"

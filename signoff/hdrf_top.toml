@@ -56,6 +56,12 @@ from = ["rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
 reason = "sensor port reset pins, wired straight to their partitions, whose own run checks the synchronizers behind each pin"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_quad*.scan_in"]
+reason = "scan inputs wired straight to the partitions' chain heads, which take them only while scan_en is 1; func leaves their setup unchecked and shift times them"
+
+[[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["*u_hreset_core*"]

@@ -138,7 +138,7 @@ proc hang_srams {srams lead reach buffer_cells} {
 
     # the SRAM's own buffer, beside its clock pin
     set name "[string map {\\ {} [ _ ] _ . _} [$inst getName]]_clock"
-    set buffer [odb::dbInst_create $::block [$db findMaster [lindex $buffer_cells 0]] $name]
+    set buffer [odb::dbInst_create $::block [$db findMaster [lindex $buffer_cells 0]] ${name}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set buffered [odb::dbNet_create $::block $name]

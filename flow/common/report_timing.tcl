@@ -12,7 +12,7 @@ proc path_depth {path_end} {
   set points [lrange [get_property $path_end points] 1 end]
   foreach point $points {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
       continue
     }
     if {[cell_is_buffer $pin]} {

@@ -19,6 +19,15 @@ read_extraction
 
 # repair as an ECO: the changed nets are routed again, the rest stay
 global_route -start_incremental
+unset_case_analysis [get_ports $constant_inputs]
+foreach pins $constant_pins {
+  unset_case_analysis [get_pins $pins]
+}
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $constant_inputs]
+foreach pins $constant_pins {
+  set_case_analysis 0 [get_pins $pins]
+}
 repair_timing -setup_margin 0 -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -211,7 +211,7 @@ foreach port [dict keys $by_domain] {
 }
 
 # Chains of hardened blocks pass through: a block's scan_out[i] drives the top's scan_out
-# bit whose scan_in bit feeds the block's scan_in[i].
+# bit whose scan_in bit feeds the block's scan_in[i], through a port buffer.
 set passed {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -230,6 +230,11 @@ foreach inst [$block getInsts] {
       error "scan_out\[$source\] is driven already"
     }
     set net [net_of [$inst findITerm "scan_out\[$bit\]"] "[$inst getName]_scan_out_$bit"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "[$inst getName]_scan_out_${bit}_buffer"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "[$inst getName]_scan_out_${bit}_port"]
+    [$buffer findITerm Y] connect $net
+    $buffer setDoNotTouch 1
     $port disconnect
     $port connect $net
     drop_dead $tied
@@ -321,7 +326,16 @@ foreach item $chains {
   set output [lindex $free_outputs $index 1]
   puts $list_file "chain $index [$input getName] [$output getName] $port [llength $chain]"
 
-  set net [$input getNet]
+  # input buffer behind the port, as at every other input
+  set base [string map {[ _ ] {}} [$input getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${base}_port_buffer]
+  set first_box [[lindex $chain 0 1] getBBox]
+  $buffer setLocation [$first_box xMin] [$first_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$input getNet]
+  set net [odb::dbNet_create $block ${base}_port]
+  [$buffer findITerm Y] connect $net
+  $buffer setDoNotTouch 1
   foreach flop $chain {
     lassign $flop name inst x y edge
     set scan_input [$inst findITerm SI]
@@ -342,6 +356,15 @@ foreach item $chains {
   [$gate findITerm B] connect $scan_enable
   set gated [odb::dbNet_create $block "[$gate getName]_y"]
   [$gate findITerm Y] connect $gated
+
+  # and a buffer to the port, as at every output that switches
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "[$gate getName]_port_buffer"]
+  $buffer setLocation [$last_box xMin] [$last_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
+  set gated [odb::dbNet_create $block "[$gate getName]_port"]
+  [$buffer findITerm Y] connect $gated
+  $buffer setDoNotTouch 1
 
   set tied [$output getNet]
   $output disconnect

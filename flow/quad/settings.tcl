@@ -41,3 +41,13 @@ set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BU
 set route_min_setup -35
 set route_min_hold -5
 set route_time_limit 3600
+
+# Slew and load are repaired with a tenth of each limit in hand, because the routed wires
+# come out longer than the placement's estimate.
+set slew_margin 10
+
+# Ports and pins that the modes hold constant, and the buffer behind each other input port
+set constant_inputs {scan_en test_mode}
+set constant_pins {}
+set port_buffer BUFx4_ASAP7_75t_L
+set plain_stubs {}
