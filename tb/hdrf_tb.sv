@@ -600,6 +600,29 @@ module hdrf_tb;
     hold_frames = 0;
   endtask
 
+  // Two commits back to back. The second write waits for the first acknowledge, and its
+  // frame number replaces the first before any start of frame.
+  task automatic commit_pair(regs_t r, int first_number, int second_number);
+    logic [31:0] value;
+    int guard;
+    hold_frames = 1;
+    core_cycles(48);
+    configure(r);
+    reg_write(REG_COMMIT, {15'd0, 1'b0, 16'(first_number)});
+    reg_write(REG_COMMIT, {15'd0, 1'b0, 16'(second_number)});
+    guard = 0;
+    do begin
+      reg_read(REG_COMMIT, value);
+      guard++;
+    end while (value[0] && guard < 400);
+    if (value[0])
+      fail("COMMIT stays busy after two commits");
+    core_cycles(48);
+    foreach (model[p])
+      model[p].snapshot(to_config(shadow), second_number, 0);
+    hold_frames = 0;
+  endtask
+
   task automatic ram_write(int partition, int address, logic [38:0] value);
     reg_write(REG_RAM_ADDR, {14'd0, 2'(partition), 5'd0, 11'(address)});
     if (value[38:32] != ram_high_shadow[6:0])
@@ -1270,7 +1293,11 @@ module hdrf_tb;
         begin
           send_idle(p, 53 * p);
           send_frame(p, number[p], 64);
+
+          // Frames back to back, so that tile row 0's update and the next request for it meet
+          frame_gap[p] = 0;
           send_frame(p, (number[p] + 1) & 16'hffff, 32);
+          send_frame(p, (number[p] + 2) & 16'hffff, 2);
           jobs--;
         end
       join_none
@@ -1661,6 +1688,13 @@ module hdrf_tb;
     row_clock[p] += 2;
     send_idle(p, 128);
     send_frame(p, number + 3, 4);
+
+    // A third between a start of frame and its first row
+    send_frame_start(p, number + 4);
+    wait_port_quiet(p);
+    port_reset_pulse(p);
+    send_idle(p, 128);
+    send_frame(p, number + 5, 4);
   endtask
 
   task automatic test_rx_reset();
@@ -1688,8 +1722,8 @@ module hdrf_tb;
     join
     wait_drain();
     check_all_counters();
-    if (last_count[1][FRAMES_BROKEN] != 2)
-      fail($sformatf("port 1: FRAMES_BROKEN %0d after two resets", last_count[1][FRAMES_BROKEN]));
+    if (last_count[1][FRAMES_BROKEN] != 3)
+      fail($sformatf("port 1: FRAMES_BROKEN %0d after three resets", last_count[1][FRAMES_BROKEN]));
   endtask
 
   // core_reset: core_rst_n alone in mid-frame
@@ -1959,6 +1993,11 @@ module hdrf_tb;
         variant.event_cfg[1:0] = 2'd1;
         configure(variant);
         commit(6, 0);
+        wait_frames(2, 6);
+        variant = random_regs();
+        variant.motion = 32'd0;
+        variant.est = r.est;
+        commit_pair(variant, 7, 8);
       end
     join
     wait_drain();
