@@ -33,11 +33,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$t
 estimate_parasitics -placement
 hang_srams $srams $sram_clock_lead $sram_clock_reach $sram_clock_buffers
 
-# Constraints again with the tree in place, so that port budgets follow it
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+# Constraints again with the tree and its wires in place, so that port budgets follow it
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
 
 repair_timing -setup_margin 0 -hold_margin $hold_margin
 detailed_placement

@@ -1,6 +1,7 @@
 # Global routing, with setup and hold repaired on the routes' parasitics at both corners.
 # Detailed routing follows only from a route without overflow and with timing nearly met.
 
+set constraints_later 1
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 source $::env(FLOW_DIR)/common/report_timing.tcl
@@ -20,6 +21,7 @@ proc route_globally {reports} {
 
 route_globally $reports
 estimate_parasitics -global_routing
+read_constraints
 repair_timing -setup_margin 0 -hold_margin $hold_margin
 detailed_placement
 check_placement

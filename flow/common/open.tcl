@@ -34,9 +34,17 @@ if {[file extension $stage_input] eq ".odb"} {
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SDC)
-if {[info exists ::clock_tree_built]} {
-  set_propagated_clock [all_clocks]
+# A stage that reads the constraints only once its wires are estimated sets
+# constraints_later, because the port budgets take their reference register from
+# the clock arrivals on those wires.
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
+}
+if {![info exists ::constraints_later]} {
+  read_constraints
 }
 source $::env(FLOW_DIR)/common/rc.tcl
 

@@ -1,5 +1,6 @@
 # Detailed routing, one round of repair on the extracted wires, and timing at both corners
 
+set constraints_later 1
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 source $::env(FLOW_DIR)/common/report_timing.tcl
@@ -16,6 +17,7 @@ proc read_extraction {} {
 
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit
 read_extraction
+read_constraints
 
 # repair as an ECO: the changed nets are routed again, the rest stay
 global_route -start_incremental
@@ -34,6 +36,17 @@ global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+
+# Every free site is filled, so that each row's n-well runs unbroken between its taps.
+# The fill of each threshold flavour matches its neighbours' implant.
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+check_placement
 
 read_extraction
 report_stage_timing route $reports 1
