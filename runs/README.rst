@@ -39,21 +39,38 @@ Run    State     Level      Stage   Setup WNS (ps)    TNS (ps)      Hold (ps)   
 10     f972fc2   partition  route   7.1               0             10.0         0         0    25,114     112,164
 10     f972fc2   top        place   55.5              0             --           --        --   161,591    43,908
 10     f972fc2   top        route   11.6              0             10.0         0         0    162,063    48,921
+11     f972fc2   partition  place   13.1              0             --           --        --   24,623     108,006
+11     f972fc2   partition  route   0.3               0             9.7          0         0    25,097     112,171
+11     f972fc2   top        place   31.0              0             --           --        --   161,543    43,386
+11     f972fc2   top        route   16.8              0             9.9          0         0    161,919    47,073
+12     f972fc2   partition  place   16.4              0             --           --        --   24,669     108,480
+12     f972fc2   partition  route   8.9               0             10.1         0         0    25,109     112,209
+12     f972fc2   top        place   39.2              0             --           --        --   161,564    43,552
+12     f972fc2   top        route   1.4               0             7.8          0         0    162,038    48,455
+13     96dd90f   partition  place   11.6              0             --           --        --   24,678     108,410
+13     96dd90f   partition  route   8.7               0             9.9          0         0    25,201     --
+13     96dd90f   top        place   37.4              0             --           --        --   161,561    43,538
+13     96dd90f   top        grt     3.5               0             -10.0        0         --   162,019    --
+14     ef736b3   partition  place   11.6              0             --           --        --   24,678     108,410
+14     ef736b3   partition  route   4.4               0             9.8          0         0    25,245     --
+14     ef736b3   top        place   36.7              0             --           --        --   161,559    43,393
+14     ef736b3   top        grt     21.2              0             2.3          0         --   162,059    --
+14     ef736b3   top        route   20.5              0             10.0         0         0    162,091    --
 =====  ========  =========  ======  ================  ============  ===========  ========  ===  =========  ===============
 
-Run 10 is the flow as it stands. Its stages at both levels:
+Run 12 is the last run whose every stage was kept. Its stages at both levels:
 
 =========  ======  ==========  ===========  ========  ===  =========  =======
 Level      Stage   Setup (ps)  Hold (ps)    Overflow  DRC  Area um2   Cells
 =========  ======  ==========  ===========  ========  ===  =========  =======
-partition  place   14.3        --           --        --   24,627     107,952
-partition  cts     18.8        6.0          --        --   24,984     110,491
-partition  grt     14.4        4.8          0         --   25,069     111,564
-partition  route   7.1         10.0         0         0    25,114     112,164
-top        place   55.5        --           --        --   161,591    43,908
-top        cts     0.4         5.6          --        --   161,825    46,308
-top        grt     2.3         3.8          0         --   162,038    48,581
-top        route   11.6        10.0         0         0    162,063    48,921
+partition  place   16.4        --           --        --   24,669     108,480
+partition  cts     12.9        6.2          --        --   24,962     110,720
+partition  grt     33.7        7.2          0         --   25,078     111,793
+partition  route   8.9         10.1         0         0    25,109     112,209
+top        place   39.2        --           --        --   161,564    43,552
+top        cts     0.3         5.4          --        --   161,766    45,257
+top        grt     10.8        6.9          0         --   162,009    48,060
+top        route   1.4         7.8          0         0    162,038    48,455
 =========  ======  ==========  ===========  ========  ===  =========  =======
 
 The records of the runs that decided something:
@@ -65,6 +82,8 @@ The records of the runs that decided something:
 * ``05_first_route.rst``: the SRAMs' clock lead and the routed timing
 * ``06_sensor_clocks.rst``: the top's sensor clocks, buffered and ideal
 * ``07_routed_repair.rst``: repair on the routed top
+* ``08_port_reference.rst``: port budgets read before the wires, and the
+  first whole sign-off run of the partition
 
 Run 05 is ``make ci`` on a clean checkout. Its top lost setup between global
 and detailed routing, to -5.5 ps; the worst paths after routing were not read
