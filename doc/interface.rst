@@ -123,7 +123,8 @@ set on a beat that holds padding, and bit 61 on every beat of a row output
 without its short row. ``tlast`` marks the 320th beat of each row and
 ``tuser`` the first beat of the first row of a frame. The port follows the
 AXI4-Stream rules: once ``tvalid`` is high, data and sideband hold until the
-beat is taken, except that ``core_rst_n`` withdraws it.
+beat is taken, except that ``core_rst_n`` withdraws it. During and after a
+core reset ``tvalid``, ``tlast`` and ``tuser`` are low until the first beat.
 
 Register map
 ------------

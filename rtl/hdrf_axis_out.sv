@@ -78,13 +78,18 @@ module hdrf_axis_out (
     beat_waiting = tvalid ? {tuser, tlast, tdata} : beat_ready;
   end
 
+  // The sideband bits are reset with tvalid, so that no framing output is
+  // unknown after reset; the data bits need no reset.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       tvalid <= 1'b0;
+      tuser <= 1'b0;
+      tlast <= 1'b0;
     end else begin
       tvalid <= tready ? valid_ready : valid_waiting;
+      {tuser, tlast} <= tready ? beat_ready[65:64] : beat_waiting[65:64];
     end
-    {tuser, tlast, tdata} <= tready ? beat_ready : beat_waiting;
+    tdata <= tready ? beat_ready[63:0] : beat_waiting[63:0];
   end
 
 endmodule
