@@ -96,7 +96,8 @@ define update_sum
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
+# The hand-off script runs after the flow and is no input of its stages.
+COMMON_TCL := $(sort $(filter-out flow/common/handoff.tcl,$(wildcard flow/common/*.tcl)))
 SETTINGS_quad := flow/top/settings.tcl flow/quad/settings.tcl
 SETTINGS_top := flow/top/settings.tcl
 
@@ -197,3 +198,5 @@ clean-flow:
 
 # The test command and the whole sign-off run
 include ci.mk
+include tools/netlist_checks.mk
+include tools/flat_checks.mk

@@ -1,20 +1,22 @@
-# The test command (make ci) and the whole sign-off run (make signoff)
+# The test command (make ci) and the whole sign-off run (make signoff). The test command
+# also runs the scan shift and reset simulations and the equivalence check of the routed
+# netlists.
 
 SIGNOFF_OUT := $(B)/signoff
 
 .PHONY: ci ci-sources ci-sources-top ci-sources-quad ci-early signoff signoff-quad signoff-top gds
 
-ci: ci-sources ci-flow ci-early
+ci: ci-sources ci-flow ci-early netlist-checks
 
-# Sources and bench of both levels, with mutants, in two sessions side by side
+# Sources and bench of both levels, with mutants and coverage, in two sessions side by side
 ci-sources:
 	@$(MAKE) --no-print-directory -j 2 ci-sources-top ci-sources-quad
 
 ci-sources-top:
-	signoff run signoff/hdrf_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_sources
+	signoff run signoff/hdrf_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top_sources
 
 ci-sources-quad:
-	signoff run signoff/hdrf_quad.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_quad_sources
+	signoff run signoff/hdrf_quad.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_quad_sources
 
 # Constraints and taps of each placed level
 ci-early: $(B)/quad/place.done $(B)/top/place.done
