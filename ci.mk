@@ -48,7 +48,10 @@ signoff-quad: $(B)/quad/final.gds
 signoff-top: $(B)/top/final.gds signoff-quad
 	signoff run signoff/hdrf_top.toml
 
-signoff: signoff-quad signoff-top
+# Then the project's own checks: the hand-off views, the simulations and equivalence of the
+# routed netlists, and the flat checks across both levels, which read both runs' layouts
+# and parasitics
+signoff: signoff-quad signoff-top handoff netlist-checks flat-checks
 
 # The synthesized netlists under the names that the sign-off configurations give
 $(B)/quad/synth.v: $(B)/quad/synth.done
