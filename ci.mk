@@ -25,10 +25,11 @@ ci-early: $(B)/quad/place.done $(B)/top/place.done
 
 # Streamed layouts: the kit's cell layouts merged into the routed DEF; the SRAMs
 # have no layout in the kit and stay black boxes.
+BLOCKS_GDS_top := hdrf_quad
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 stream = klayout -zz -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LEFS_$(1))" \
   -rd gds_in="$(2)" -rd def_in=$(B)/$(1)/route.def -rd top=$(DESIGN_$(1)) \
-  -rd allow_empty='fakeram.*' -rd gds_out=$(B)/$(1)/final.gds -r flow/common/stream.py \
+  -rd allow_empty='fakeram.*' -rd blocks="$(BLOCKS_GDS_$(1))" -rd gds_out=$(B)/$(1)/final.gds -r flow/common/stream.py \
   > $(B)/$(1)/logs/stream.log 2>&1 || { tail -5 $(B)/$(1)/logs/stream.log; exit 1; }
 
 $(B)/quad/final.gds: $(B)/quad/route.done flow/common/stream.py

@@ -1,7 +1,7 @@
 # Stream a routed DEF to GDS, with the layouts of the kit's cells and of any
 # hardened partition merged in. Run as:
 #   klayout -zz -rd lyt=... -rd lefs="..." -rd gds_in="..." -rd def_in=... \
-#           -rd top=... -rd allow_empty=REGEX -rd gds_out=... -r stream.py
+#           -rd top=... -rd allow_empty=REGEX -rd blocks="NAMES" -rd gds_out=... -r stream.py
 import re
 import sys
 
@@ -34,6 +34,42 @@ for cell in layout.each_cell():
 
 for path in gds_in.split():
     layout.read(path)
+
+# A hardened block's GDS instance is set from the DEF itself, with its outline's lower
+# left corner on the DEF point, because the reader has been seen to leave a mirrored
+# block's outline on the wrong side of that point.
+block_names = set(blocks.split()) if "blocks" in globals() and blocks else set()
+wanted = []
+if block_names:
+    with open(def_in) as text:
+        units = None
+        for line in text:
+            found = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                units = int(found.group(1))
+            found = re.match(r"\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+            if found and found.group(2) in block_names:
+                if units is None:
+                    fail("DEF component before its UNITS line")
+                scale = 1.0 / (units * layout.dbu)
+                wanted.append((found.group(1), found.group(2), round(int(found.group(3)) * scale),
+                               round(int(found.group(4)) * scale), found.group(5)))
+
+instances = [inst for inst in top_cell.each_inst() if inst.cell.name in block_names]
+if len(instances) != len(wanted):
+    fail(f"{len(wanted)} hardened blocks in the DEF, {len(instances)} in the layout")
+for name, master, x, y, orient in wanted:
+    width = layout.cell(master).bbox().width()
+    height = layout.cell(master).bbox().height()
+    centre = pya.Point(x + width // 2, y + height // 2)
+    inst = min((inst for inst in top_cell.each_inst() if inst.cell.name == master),
+               key=lambda inst: inst.bbox().center().distance(centre))
+    box = inst.bbox()
+    inst.trans = pya.Trans(pya.Vector(x - box.left, y - box.bottom)) * inst.trans
+    box = inst.bbox()
+    if box.left != x or box.bottom != y or box.width() != width:
+        fail(f"{name} could not be placed at its DEF point")
+    print(f"[INFO] {name} {orient} at {x * layout.dbu:.3f} {y * layout.dbu:.3f} um")
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
