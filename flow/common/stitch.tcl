@@ -230,7 +230,7 @@ foreach inst [$block getInsts] {
       error "scan_out\[$source\] is driven already"
     }
     set net [net_of [$inst findITerm "scan_out\[$bit\]"] "[$inst getName]_scan_out_$bit"]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "[$inst getName]_scan_out_${bit}_buffer"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $block_scan_buffer] "[$inst getName]_scan_out_${bit}_buffer"]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "[$inst getName]_scan_out_${bit}_port"]
     [$buffer findITerm Y] connect $net

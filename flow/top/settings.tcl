@@ -50,6 +50,9 @@ set slew_margin 10
 set constant_inputs {scan_en test_mode}
 set constant_pins {u_quad*/scan_out[*]}
 set port_buffer BUFx4_ASAP7_75t_L
+# A partition's scan output crosses up to 440 um of the top to its port on the west edge,
+# which a BUFx4 drove at 358 ps of slew against the 320 ps limit.
+set block_scan_buffer BUFx12f_ASAP7_75t_L
 # The sensor ports run from the south edge straight into the partitions, which sit on the
 # core's edge, so their stubs have no row for a buffer. Each partition buffers them behind
 # its own pins.
