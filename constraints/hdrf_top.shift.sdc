@@ -51,12 +51,6 @@ foreach port {0 1 2 3} {
     set_output_delay {*}$rx_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# With scan_en held at 1 every scan flop takes SI, so the sensor data reaches no
-# register in this mode. Its partitions count from the mean clock arrival of the
-# capture row, 250 ps behind the rx_clk pin that the top counts from, so hold
-# from the sensor inputs is not checked here.
-set_false_path -hold -from [get_ports {rx_data*[*] rx_tag*[*]}]
-
 # core_clk ports: ISP outputs and the core_clk chains, those of the partitions
 # and the top's own 60 to 66
 set core_scan_in {}

@@ -90,7 +90,7 @@ workload = "test=workload"
 
 # One VDD and one VSS bump every 50 um each way, VSS offset by about 25 um in x
 # and y, each fed into the M9 strap of its net under it. The points follow the
-# current outline (714.1 x 326.2 um, straps every 25 um from x = 9.76 for VDD
+# current outline (696.8 x 317.5 um, straps every 25 um from x = 9.76 for VDD
 # and 7.16 for VSS), and none stands over the TSV keep-out.
 [power.sources]
 VDD = [
@@ -102,10 +102,10 @@ VDD = [
   ["M9", 34.76, 275], ["M9", 84.76, 275], ["M9", 134.76, 275], ["M9", 184.76, 275], ["M9", 234.76, 275], ["M9", 284.76, 275], ["M9", 334.76, 275], ["M9", 384.76, 275], ["M9", 434.76, 275], ["M9", 484.76, 275], ["M9", 534.76, 275], ["M9", 584.76, 275], ["M9", 634.76, 275], ["M9", 684.76, 275],
 ]
 VSS = [
-  ["M9", 57.16, 50], ["M9", 107.16, 50], ["M9", 157.16, 50], ["M9", 207.16, 50], ["M9", 257.16, 50], ["M9", 457.16, 50], ["M9", 507.16, 50], ["M9", 557.16, 50], ["M9", 607.16, 50], ["M9", 657.16, 50], ["M9", 707.16, 50],
-  ["M9", 57.16, 100], ["M9", 107.16, 100], ["M9", 157.16, 100], ["M9", 207.16, 100], ["M9", 257.16, 100], ["M9", 307.16, 100], ["M9", 357.16, 100], ["M9", 407.16, 100], ["M9", 457.16, 100], ["M9", 507.16, 100], ["M9", 557.16, 100], ["M9", 607.16, 100], ["M9", 657.16, 100], ["M9", 707.16, 100],
-  ["M9", 57.16, 150], ["M9", 107.16, 150], ["M9", 157.16, 150], ["M9", 207.16, 150], ["M9", 257.16, 150], ["M9", 307.16, 150], ["M9", 357.16, 150], ["M9", 407.16, 150], ["M9", 457.16, 150], ["M9", 507.16, 150], ["M9", 557.16, 150], ["M9", 607.16, 150], ["M9", 657.16, 150], ["M9", 707.16, 150],
-  ["M9", 57.16, 200], ["M9", 107.16, 200], ["M9", 157.16, 200], ["M9", 207.16, 200], ["M9", 257.16, 200], ["M9", 307.16, 200], ["M9", 357.16, 200], ["M9", 407.16, 200], ["M9", 457.16, 200], ["M9", 507.16, 200], ["M9", 557.16, 200], ["M9", 607.16, 200], ["M9", 657.16, 200], ["M9", 707.16, 200],
-  ["M9", 57.16, 250], ["M9", 107.16, 250], ["M9", 157.16, 250], ["M9", 207.16, 250], ["M9", 257.16, 250], ["M9", 307.16, 250], ["M9", 357.16, 250], ["M9", 407.16, 250], ["M9", 457.16, 250], ["M9", 507.16, 250], ["M9", 557.16, 250], ["M9", 607.16, 250], ["M9", 657.16, 250], ["M9", 707.16, 250],
-  ["M9", 57.16, 300], ["M9", 107.16, 300], ["M9", 157.16, 300], ["M9", 207.16, 300], ["M9", 257.16, 300], ["M9", 307.16, 300], ["M9", 357.16, 300], ["M9", 407.16, 300], ["M9", 457.16, 300], ["M9", 507.16, 300], ["M9", 557.16, 300], ["M9", 607.16, 300], ["M9", 657.16, 300], ["M9", 707.16, 300],
+  ["M9", 57.16, 50], ["M9", 107.16, 50], ["M9", 157.16, 50], ["M9", 207.16, 50], ["M9", 257.16, 50], ["M9", 457.16, 50], ["M9", 507.16, 50], ["M9", 557.16, 50], ["M9", 607.16, 50], ["M9", 657.16, 50],
+  ["M9", 57.16, 100], ["M9", 107.16, 100], ["M9", 157.16, 100], ["M9", 207.16, 100], ["M9", 257.16, 100], ["M9", 307.16, 100], ["M9", 357.16, 100], ["M9", 407.16, 100], ["M9", 457.16, 100], ["M9", 507.16, 100], ["M9", 557.16, 100], ["M9", 607.16, 100], ["M9", 657.16, 100],
+  ["M9", 57.16, 150], ["M9", 107.16, 150], ["M9", 157.16, 150], ["M9", 207.16, 150], ["M9", 257.16, 150], ["M9", 307.16, 150], ["M9", 357.16, 150], ["M9", 407.16, 150], ["M9", 457.16, 150], ["M9", 507.16, 150], ["M9", 557.16, 150], ["M9", 607.16, 150], ["M9", 657.16, 150],
+  ["M9", 57.16, 200], ["M9", 107.16, 200], ["M9", 157.16, 200], ["M9", 207.16, 200], ["M9", 257.16, 200], ["M9", 307.16, 200], ["M9", 357.16, 200], ["M9", 407.16, 200], ["M9", 457.16, 200], ["M9", 507.16, 200], ["M9", 557.16, 200], ["M9", 607.16, 200], ["M9", 657.16, 200],
+  ["M9", 57.16, 250], ["M9", 107.16, 250], ["M9", 157.16, 250], ["M9", 207.16, 250], ["M9", 257.16, 250], ["M9", 307.16, 250], ["M9", 357.16, 250], ["M9", 407.16, 250], ["M9", 457.16, 250], ["M9", 507.16, 250], ["M9", 557.16, 250], ["M9", 607.16, 250], ["M9", 657.16, 250],
+  ["M9", 57.16, 300], ["M9", 107.16, 300], ["M9", 157.16, 300], ["M9", 207.16, 300], ["M9", 257.16, 300], ["M9", 307.16, 300], ["M9", 357.16, 300], ["M9", 407.16, 300], ["M9", 457.16, 300], ["M9", 507.16, 300], ["M9", 557.16, 300], ["M9", 607.16, 300], ["M9", 657.16, 300],
 ]
