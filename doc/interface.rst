@@ -48,7 +48,8 @@ Port                     Dir   Width  Use
 =======================  ====  =====  ======================================
 
 ``hburst`` and ``hprot`` are taken and ignored: each beat of a burst is served
-as a single transfer.
+as a single transfer. Only ``htrans[1]`` is read, so IDLE and BUSY start no
+transfer and SEQ is served as NONSEQ.
 
 Partition ports
 ---------------

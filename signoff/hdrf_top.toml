@@ -25,6 +25,17 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# AHB-Lite inputs that a slave with one wait state a transfer does not need
+[[allow]]
+what = "unread_input"
+names = ["hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]"]
+reason = "the register block serves each beat of a burst as a single transfer and gives every access the same protection, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and a SEQ beat is served as a NONSEQ one"
+
 # Macros
 [[macro]]
 name = "hdrf_quad"
