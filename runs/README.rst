@@ -6,7 +6,10 @@ full design, with the scan flops in, 5% OCV and the clock uncertainty. Setup is
 read at SS, and hold from the clock tree on with SS and FF loaded together,
 from the flow's own reports (``build/LEVEL/reports/STAGE_timing.rpt``). Until
 the tree is built the clocks are ideal and the wires are estimated from the
-placement. Routed figures come from extracted wires.
+placement. Routed figures come from extracted wires. Rows whose stage is ``signoff`` or
+``partial`` are sign-off's own figures from a whole or a partial run (record
+09); the top's hold there is shift mode against the partition's view, and its
+whole run's figures were not printed when this table was written.
 
 Run 00 is the flow as it was found, with nine chains a partition and the scan
 outputs ungated. In run 01 the top's placement stopped at the flow's check on
@@ -56,6 +59,9 @@ Run    State     Level      Stage   Setup WNS (ps)    TNS (ps)      Hold (ps)   
 14     ef736b3   top        place   36.7              0             --           --        --   161,559    43,393
 14     ef736b3   top        grt     21.2              0             2.3          0         --   162,059    --
 14     ef736b3   top        route   20.5              0             10.0         0         0    162,091    --
+15     9bb4d9a   partition  signoff 12.2              0             9.6          0         0    --         114,026
+16     4af5410   top        signoff --                --            --           0         --   --         --
+16     8f0a241   top        partial 17.0              0             -39.0        0         --   --         --
 =====  ========  =========  ======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
@@ -83,7 +89,9 @@ The records of the runs that decided something:
 * ``06_sensor_clocks.rst``: the top's sensor clocks, buffered and ideal
 * ``07_routed_repair.rst``: repair on the routed top
 * ``08_port_reference.rst``: port budgets read before the wires, and the
-  first whole sign-off run of the partition
+  well fill
+* ``09_first_signoff.rst``: the first whole sign-off runs of both levels, the
+  fixes that the top's run called for, and the project's flat checks
 
 Run 05 is ``make ci`` on a clean checkout. Its top lost setup between global
 and detailed routing, to -5.5 ps; the worst paths after routing were not read
