@@ -38,11 +38,11 @@ every figure on an SRAM path, and power and IR drop, is an estimate.
 | Starting utilization | 62% | 60.1% of the partition at floorplan | floorplan check |
 | Channels between partitions | 12 um or less | 6.91 to 6.95 um, four channels | `floorplan-top` |
 | Routing layers | M1-M6 partition, M7 top, M8-M9 power | as set and checked | floorplan check, sign-off routing |
-| DRC, LVS | no class of error beyond a stock block's | partition passed; top LVS passed on the rebuilt top, DRC TOP_DRC | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | partition passed; top LVS passed on the rebuilt top, DRC still running in run 16 at this commit | sign-off |
 | Flood drops | 0 | 0 | bench `+test=workload`, sign-off bench |
 | Flood rate | 1.99 or more | 2.000 events per rx cycle | bench `+test=workload` |
 | Coverage | 90% lines and branches | 99.8% and 98.2% (partition run) | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | partition 16 of 30 (listed), top TOP_MUT | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 in control | partition 16 of 30 (listed), top passed (run 16) | sign-off mutants |
 | Synthesized cells | plan 68,000 and 26,000 | 103,089 a partition, 39,971 top | sign-off size, [runs/cells.rst](runs/cells.rst) |
 
 The partition's synthesized cell area is 22,100 um2 with its scan flops
