@@ -33,7 +33,8 @@ Placed cells             114,026 (73.6% final)
 Run 16 is the top's whole run (``signoff/hdrf_top.toml -j 6 --record``) on a
 clean checkout of commit 4af5410, with the top of that commit's flow. Setup,
 hold, clocks, crossings, equivalence, bench, coverage, gate simulation, power
-and routing passed. Five checks failed:
+and routing passed (setup +12.2 ps, hold +9.5 ps, with the shift cut then in
+place). Seven checks failed:
 
 ::
 
@@ -44,6 +45,9 @@ and routing passed. Five checks failed:
    FAIL  constrained  fail port_hold: 136 ports are timed against a clock for setup, with hold cut
    FAIL  ir           fail drop/VDD: 9.2824 % (at most 1.5)
                       error drop/VSS: power.sources: ['M9', 707.16, 50] lies on no wire of VSS
+   FAIL  drc          2 of 63 items passed; fail gds/cells and 61 rules near 306, 268 um
+   FAIL  levels       fail hdrf_quad: report.json says OPEN, but changed since: rtl/hdrf_axis_out.sv
+   SIGNOFF FAIL hdrf_top (not signed off): 22 passed
 
 The fixes, each in a commit of its own:
 
@@ -75,7 +79,9 @@ own netlist and parasitics, meets hold (+9.6 ps at FF). The port buffer item
 is a limit of the check at a hardened block's pin (``tool:`` row). The top's
 drop misses its 1.5% share, while the sums with the partition (2.32% VDD,
 2.12% VSS) stay under the 2.5% of the specification. All three stand in ``signoff/pending``.
-The whole run was not repeated on the rebuilt top in this pass.
+The whole run was not repeated on the rebuilt top in this pass, so its DRC
+stands open as well; the rules that failed in run 16 lie where the misplaced
+partitions overlapped other cells.
 
 The project's flat checks on run 15's partition and the rebuilt top passed
 flat timing in both modes, the capture report of every sensor bit (setup

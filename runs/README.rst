@@ -8,8 +8,8 @@ from the flow's own reports (``build/LEVEL/reports/STAGE_timing.rpt``). Until
 the tree is built the clocks are ideal and the wires are estimated from the
 placement. Routed figures come from extracted wires. Rows whose stage is ``signoff`` or
 ``partial`` are sign-off's own figures from a whole or a partial run (record
-09); the top's hold there is shift mode against the partition's view, and its
-whole run's figures were not printed when this table was written.
+09); the top's partial hold is shift mode against the partition's view, and the
+DRC column of a sign-off row counts failed deck items.
 
 Run 00 is the flow as it was found, with nine chains a partition and the scan
 outputs ungated. In run 01 the top's placement stopped at the flow's check on
@@ -60,7 +60,7 @@ Run    State     Level      Stage   Setup WNS (ps)    TNS (ps)      Hold (ps)   
 14     ef736b3   top        grt     21.2              0             2.3          0         --   162,059    --
 14     ef736b3   top        route   20.5              0             10.0         0         0    162,091    --
 15     9bb4d9a   partition  signoff 12.2              0             9.6          0         0    --         114,026
-16     4af5410   top        signoff --                --            --           0         --   --         --
+16     4af5410   top        signoff 12.2              0             9.5          0         61   --         --
 16     8f0a241   top        partial 17.0              0             -39.0        0         --   --         --
 =====  ========  =========  ======  ================  ============  ===========  ========  ===  =========  ===============
 

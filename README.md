@@ -38,7 +38,7 @@ every figure on an SRAM path, and power and IR drop, is an estimate.
 | Starting utilization | 62% | 60.1% of the partition at floorplan | floorplan check |
 | Channels between partitions | 12 um or less | 6.91 to 6.95 um, four channels | `floorplan-top` |
 | Routing layers | M1-M6 partition, M7 top, M8-M9 power | as set and checked | floorplan check, sign-off routing |
-| DRC, LVS | no class of error beyond a stock block's | partition passed; top LVS passed on the rebuilt top, DRC still running in run 16 at this commit | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | partition passed; top failed in run 16 on the misplaced mirrored partitions, LVS passed on the rebuilt top, DRC not yet run again (listed) | sign-off |
 | Flood drops | 0 | 0 | bench `+test=workload`, sign-off bench |
 | Flood rate | 1.99 or more | 2.000 events per rx cycle | bench `+test=workload` |
 | Coverage | 90% lines and branches | 99.8% and 98.2% (partition run) | sign-off coverage |
@@ -85,6 +85,9 @@ Open, each listed in `signoff/pending` with its figure:
 - The flat core_clk skew, 121.8 ps against 120 ps.
 - The top's port buffer item at the sensor inputs, a limit of the check at a
   hardened block's pin (`tool:` row); the partition's own item stands in.
+- The top's DRC, failed in run 16 on the misplaced partitions and not yet run
+  on the fixed GDS, and the top's levels item, which needs a passing
+  partition run on the frozen RTL.
 - The whole top run has not been repeated on the rebuilt top.
 
 ## Using the repository
