@@ -198,8 +198,9 @@ module hdrf_tb;
   end
 
   // Sensor side: each word changes a quarter period after an rx_clk edge, so that it is
-  // stable 180 ps either side of the edge that takes it
-  logic [33:0] tx[PORTS][$];
+  // stable 180 ps either side of the edge that takes it. A word marked early waits behind
+  // an idle word until a rising edge takes it, so that it opens a FIFO entry.
+  logic [34:0] tx[PORTS][$];
   int rx_cycle[PORTS];
   int tready_mode[PORTS];
   int tready_percent[PORTS];
@@ -213,9 +214,11 @@ module hdrf_tb;
     end
 
     always @(rx_clk[p]) begin
+      logic [34:0] word;
       #0.312;
-      if (tx[p].size() > 0) begin
-        {rx_tag[p], rx_data[p]} = tx[p].pop_front();
+      if (tx[p].size() > 0 && !(tx[p][0][34] && rx_clk[p])) begin
+        word = tx[p].pop_front();
+        {rx_tag[p], rx_data[p]} = word[33:0];
       end else begin
         rx_tag[p] = TAG_IDLE;
         rx_data[p] = '0;
@@ -759,11 +762,12 @@ module hdrf_tb;
   int flood_after[PORTS];
   int flood_cycles[PORTS];
   int frame_gap[PORTS];
+  int early_row[PORTS];
 
-  task automatic send(int p, logic [1:0] tag, logic [31:0] data);
+  task automatic send(int p, logic [1:0] tag, logic [31:0] data, bit early = 0);
     while (tx[p].size() >= 6)
       @(posedge core_clk);
-    tx[p].push_back({tag, data});
+    tx[p].push_back({early, tag, data});
     model[p].put({tag, data});
   endtask
 
@@ -784,7 +788,7 @@ module hdrf_tb;
   endtask
 
   task automatic send_row_start(int p, bit is_long, int y, int time_field);
-    send(p, TAG_CONTROL, {is_long ? OP_LONG : OP_SHORT, 7'd0, 9'(time_field), 12'(y)});
+    send(p, TAG_CONTROL, {is_long ? OP_LONG : OP_SHORT, 7'd0, 9'(time_field), 12'(y)}, is_long && y == early_row[p]);
     row_time_now[p] = time_field;
   endtask
 
@@ -1049,6 +1053,7 @@ module hdrf_tb;
       flood_after[p] = -1;
       flood_cycles[p] = 0;
       frame_gap[p] = 200;
+      early_row[p] = -1;
       contrast_high[p] = 0;
       plain_stagger(p, 1);
     end
@@ -1285,6 +1290,9 @@ module hdrf_tb;
 
       // Long rows 31 and 32 back to back, so that tile row 1 starts while tile row 0's sums go out
       skip_short[p][32] = 1;
+
+      // The frame's last row cut short, so that its padding ends tile row 1's sums
+      long_words[p][63] = 200;
     end
     for (int i = 0; i < PORTS; i++) begin
       automatic int p = i;
@@ -1374,6 +1382,7 @@ module hdrf_tb;
 
   task automatic test_band();
     regs_t r;
+    int tiles[4] = '{0, 1, 2, 20};
     deadline = 300us;
     start_up();
     r = random_regs();
@@ -1481,8 +1490,54 @@ module hdrf_tb;
       join_none
     end
     wait_jobs();
+
+    // A frame of 576 rows with long rows alone, cut short after 40 words. Row 31 ends
+    // the sums that the frame before left open. Row 575 resets the band to cell row 287,
+    // the frame's last, so slots 0 to 30 hold cell rows 0 to 30 of the next lap, which
+    // take events. Tile row 17 sums rows 574 and 575, and the last row's padding ends it.
+    r.frame = 32'd9;
+    configure(r);
+    commit(0, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      inserts[p].delete();
+      for (int k = 0; k < 31; k++)
+        inserts[p].push_back('{575, 1, 4 + k, {TAG_EVENT, event_word(2 * hot_cell(p, k, 0), 2 * k + k % 2, 1'b1, 0)}});
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_long_rows(p, 204 + 10 * p, '{31, 574, 575}, 40);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
     wait_drain();
     check_all_counters();
+    for (int q = 0; q < PORTS; q++)
+      foreach (tiles[i])
+        ram_compare(q, 17 * TILES + tiles[i]);
+  endtask
+
+  // Long rows alone, each cut short after the given number of words. An ignored control
+  // word ends each row at once, and the idle words after it make up a whole row time, so
+  // that the padding has gone out before the next row's pixels come.
+  task automatic send_long_rows(int p, int number, int rows[$], int words);
+    int field;
+    new_tile_amplitudes(p);
+    send_frame_start(p, number);
+    foreach (rows[i]) begin
+      field = (row_clock[p] + i) % 512;
+      long_words[p][rows[i] % 256] = words;
+      send_row(p, 1, rows[i], field, (i + 1 < rows.size()) ? rows[i + 1] : -1);
+      send(p, TAG_CONTROL, 32'd0);
+      send_idle(p, ROW_WORDS - words + 32);
+    end
+    row_clock[p] += rows.size();
+    send_frame_end(p);
+    send_idle(p, frame_gap[p]);
   endtask
 
   // forward: bursts on one bank word and its neighbours, against the lanes' reads
@@ -1538,6 +1593,20 @@ module hdrf_tb;
       burst(p, 15, 1, read_word - 2, 7, '{c[0], c[0], c[0], c[0], c[0], c[0]});
       burst(p, 15, 1, read_word, 9, '{c[0], c[0], c[0], c[5], c[0], c[0], c[0], c[5]});
       burst(p, 15, 1, read_word + 4, 9, '{c[5], c[5], c[5], c[5]});
+
+      // A queue backlog on the bank of row 7's first motion word, just ahead of the start
+      // of the row's clearing, then an event for row 7 in the same FIFO entry as that start,
+      // which is out of the band. Had it been queued, it would reach its word after the
+      // clearing read and be applied. On port 3 the backlog ends with six events that
+      // lose their race with the clearing read.
+      if (p < 3)
+        burst(p, 15, 0, ROW_WORDS, 7, '{128 + lane, 192 + lane, 256 + lane, 320 + lane, 384 + lane, 448 + lane,
+                                        132 + lane, 196 + lane});
+      else
+        burst(p, 15, 0, ROW_WORDS, 7, '{192 + lane, 256 + lane, 320 + lane, 384 + lane, 196 + lane, 260 + lane,
+                                        lane, lane + 4, lane + 8, lane + 12, lane + 20, lane + 24});
+      burst(p, 15, 1, 0, 7, '{lane + 16});
+      early_row[p] = 15;
       tready_mode[p] = READY_HIGH;
     end
     for (int i = 0; i < PORTS; i++) begin
@@ -1599,6 +1668,28 @@ module hdrf_tb;
     send_frame(p, number + 1, 4);
   endtask
 
+  // A long row with the output held, so that its pixels fill the capture FIFO up to the
+  // two entries kept for control words. The end of frame must still get in.
+  logic [31:0] reserve_pixel_drops;
+
+  task automatic reserve_port(int p, int number);
+    new_tile_amplitudes(p);
+    send_frame_start(p, number);
+    model[p].loose_begin();
+    tready_mode[p] = READY_LOW;
+    send_row_start(p, 1, 0, row_clock[p] % 512);
+    for (int w = 0; w < ROW_WORDS; w++)
+      send(p, TAG_PIXELS, pixel_word(p, 1, w));
+    send_idle(p, 64);
+    send_frame_end(p);
+    send_idle(p, 64);
+    row_clock[p] += 2;
+    tready_mode[p] = READY_HIGH;
+    wait_port_quiet(p);
+    read_counter(p, FIFO_PIXEL_DROP, reserve_pixel_drops);
+    model[p].loose_end(0);
+  endtask
+
   task automatic test_overload();
     regs_t r;
     deadline = 200us;
@@ -1616,11 +1707,19 @@ module hdrf_tb;
     fork
       overload_port(0, 70);
       overload_port(2, 90);
-      mini_frames(1, 80, 6, 4);
+      begin
+        reserve_port(1, 80);
+        mini_frames(1, 81, 4, 4);
+      end
       mini_frames(3, 300, 6, 4);
     join
     wait_drain();
     check_all_counters();
+    if (reserve_pixel_drops == 0)
+      fail("port 1: no pixel word dropped while the output was held");
+    if (last_count[1][FIFO_CTRL_DROP] != 0 || last_count[1][FRAMES_BROKEN] != 0)
+      fail($sformatf("port 1: %0d control words dropped and %0d frames broken with the FIFO full of pixels",
+                     last_count[1][FIFO_CTRL_DROP], last_count[1][FRAMES_BROKEN]));
     for (int q = 0; q < PORTS; q += 2) begin
       if (last_count[q][QUEUE_DROP] == 0)
         fail($sformatf("port %0d: the hot bank word dropped no event", q));
