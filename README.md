@@ -42,7 +42,7 @@ every figure on an SRAM path, and power and IR drop, is an estimate.
 | Flood drops | 0 | 0 | bench `+test=workload`, sign-off bench |
 | Flood rate | 1.99 or more | 2.000 events per rx cycle | bench `+test=workload` |
 | Coverage | 90% lines and branches | 99.8% and 98.2% (partition run) | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | partition 16 of 30 (listed), top passed (run 16) | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 in control | partition 21 of 30 by the current bench (16 in run 15; listed), top passed (run 16) | sign-off mutants |
 | Synthesized cells | plan 68,000 and 26,000 | 103,089 a partition, 39,971 top | sign-off size, [runs/cells.rst](runs/cells.rst) |
 
 The partition's synthesized cell area is 22,100 um2 with its scan flops
@@ -77,7 +77,9 @@ Closed:
   `make flat-bad-inputs`).
 
 Open, each listed in `signoff/pending` with its figure:
-- The partition's mutant draw (16 of 30 in the run of record).
+- The partition's mutant draw (21 of 30 with the current bench, 16 in run 15).
+- A stall of dispatch after a long row cut short, found by reasoning from the
+  bench and not yet tested.
 - The top's hold in shift mode at the sensor inputs, against the partition's
   one timing view (flat timing meets it).
 - The top's IR drop share (1.79% VDD, 1.53% VSS against 1.5%); the sums
