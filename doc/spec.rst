@@ -488,6 +488,14 @@ and valid have a 300 ps output delay and ``tready`` a 330 ps input delay. AHB
 has 1.8 ns each way. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs
 load 10 fF. In ``shift`` every port has 2.5 ns each way.
 
+The top times each partition by its Liberty view, one for each corner. A view
+is written for both modes at once, so a check on a partition input that ends
+only on the D pins of scan flops carries the condition ``!scan_en``. In
+``shift`` every scan flop takes SI, and the top's case analysis on
+``scan_en`` then switches those checks off. Without the condition, a sensor
+bit that changes at the ``rx_clk`` pin, as the shift budget allows, missed
+the view's capture hold by 39 ps at FF, although no flop samples it.
+
 Test
 ----
 
