@@ -199,6 +199,78 @@ proc hang_srams {srams lead reach buffer_cells} {
   estimate_parasitics -placement
 }
 
+# The tree builder takes a hardened block's clock pin for one more sink, although the block's
+# own tree lies behind it. Each block pin that arrives well ahead of the latest one gets a
+# buffer of its own, sized to bring it closest to that one, so that the blocks' registers
+# line up with each other.
+proc balance_block_clocks {clock_pin tolerance buffer_cells} {
+  set db [ord::get_db]
+  set pins {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+      set iterm [$inst findITerm $clock_pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend pins [list $inst $iterm]
+      }
+    }
+  }
+  if {[llength $pins] < 2} {
+    return
+  }
+
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach item $pins {
+    lassign $item inst iterm
+    lappend arrivals [get_property [get_pins "[$inst getName]/$clock_pin"] arrival_max_rise]
+  }
+  set target [tcl::mathfunc::max {*}$arrivals]
+
+  foreach item $pins arrival $arrivals {
+    lassign $item inst iterm
+    if {$target - $arrival <= $tolerance} {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [pin_centre $iterm] x y
+    set name "[$inst getName]_${clock_pin}"
+    set buffer [odb::dbInst_create $::block [$db findMaster [lindex $buffer_cells 0]] ${name}_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $::block $name]
+    [lindex [input_iterms $buffer] 0] connect $net
+    [output_iterm $buffer] connect $buffered
+    $iterm disconnect
+    $iterm connect $buffered
+    global_connect
+    detailed_placement
+
+    set pin [get_pins "[$inst getName]/$clock_pin"]
+    set best [list direct [expr {$target - $arrival}]]
+    foreach cell $buffer_cells {
+      $buffer swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      set miss [expr {abs($target - [get_property $pin arrival_max_rise])}]
+      if {$miss < [lindex $best 1]} {
+        set best [list $cell $miss]
+      }
+    }
+    if {[lindex $best 0] eq "direct"} {
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffered
+    } else {
+      $buffer swapMaster [$db findMaster [lindex $best 0]]
+      set_dont_touch [get_cells [$buffer getName]]
+    }
+    puts [format "%s/%s: %.1f ps early, %s, %.1f ps off" \
+      [$inst getName] $clock_pin [expr {$target - $arrival}] {*}$best]
+  }
+  estimate_parasitics -placement
+}
+
 # Latency of every clock at its flops and at the SRAM clock pins, from the late rising arrivals
 proc report_clock_tree {stage reports srams} {
   set out [open $reports/${stage}_clocks.rpt w]

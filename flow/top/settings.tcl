@@ -35,6 +35,9 @@ set hold_margin 5
 set sram_clock_lead 30
 set sram_clock_reach 60
 set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Partitions' core_clk pins are brought within a few ps of the latest of them
+set block_clock_pin core_clk
+set block_clock_tolerance 4
 
 # Routing: detailed routing starts only from global routes without overflow and with
 # setup and hold nearly met, and stops after an hour
