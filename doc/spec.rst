@@ -462,6 +462,13 @@ M6. The top adds M7 straps to the partitions' M6 pins and an M8 and M9 mesh,
 fed at one VDD and one VSS bump every 50 um each way. The static drop limit of
 2.5% is shared as 1.0% inside each partition and 1.5% at the top.
 
+M9 is thin, so each bump's current spreads mostly through the M9 strap under
+it and the M8 straps that it crosses. With straps of 1.6 um every 25 um of
+each net, the top dropped 1.79% in the estimator column, where the top's own
+logic is densest. The M8 and M9 straps are therefore 1.96 um wide (the kit
+allows 2 um) and repeat every 12.5 um for each net, four of each net between
+two bumps.
+
 Timing budgets
 --------------
 

@@ -101,16 +101,16 @@ workload = "test=workload"
 
 # One VDD and one VSS bump every 50 um each way, VSS offset by about 25 um in x
 # and y, each fed into the M9 strap of its net under it. The points follow the
-# current outline (696.8 x 317.5 um, straps every 25 um from x = 9.76 for VDD
+# current outline (696.8 x 317.5 um, straps every 12.5 um from x = 10.12 for VDD
 # and 7.16 for VSS), and none stands over the TSV keep-out.
 [power.sources]
 VDD = [
-  ["M9", 34.76, 25], ["M9", 84.76, 25], ["M9", 134.76, 25], ["M9", 184.76, 25], ["M9", 234.76, 25], ["M9", 434.76, 25], ["M9", 484.76, 25], ["M9", 534.76, 25], ["M9", 584.76, 25], ["M9", 634.76, 25], ["M9", 684.76, 25],
-  ["M9", 34.76, 75], ["M9", 84.76, 75], ["M9", 134.76, 75], ["M9", 184.76, 75], ["M9", 234.76, 75], ["M9", 284.76, 75], ["M9", 334.76, 75], ["M9", 384.76, 75], ["M9", 434.76, 75], ["M9", 484.76, 75], ["M9", 534.76, 75], ["M9", 584.76, 75], ["M9", 634.76, 75], ["M9", 684.76, 75],
-  ["M9", 34.76, 125], ["M9", 84.76, 125], ["M9", 134.76, 125], ["M9", 184.76, 125], ["M9", 234.76, 125], ["M9", 284.76, 125], ["M9", 334.76, 125], ["M9", 384.76, 125], ["M9", 434.76, 125], ["M9", 484.76, 125], ["M9", 534.76, 125], ["M9", 584.76, 125], ["M9", 634.76, 125], ["M9", 684.76, 125],
-  ["M9", 34.76, 175], ["M9", 84.76, 175], ["M9", 134.76, 175], ["M9", 184.76, 175], ["M9", 234.76, 175], ["M9", 284.76, 175], ["M9", 334.76, 175], ["M9", 384.76, 175], ["M9", 434.76, 175], ["M9", 484.76, 175], ["M9", 534.76, 175], ["M9", 584.76, 175], ["M9", 634.76, 175], ["M9", 684.76, 175],
-  ["M9", 34.76, 225], ["M9", 84.76, 225], ["M9", 134.76, 225], ["M9", 184.76, 225], ["M9", 234.76, 225], ["M9", 284.76, 225], ["M9", 334.76, 225], ["M9", 384.76, 225], ["M9", 434.76, 225], ["M9", 484.76, 225], ["M9", 534.76, 225], ["M9", 584.76, 225], ["M9", 634.76, 225], ["M9", 684.76, 225],
-  ["M9", 34.76, 275], ["M9", 84.76, 275], ["M9", 134.76, 275], ["M9", 184.76, 275], ["M9", 234.76, 275], ["M9", 284.76, 275], ["M9", 334.76, 275], ["M9", 384.76, 275], ["M9", 434.76, 275], ["M9", 484.76, 275], ["M9", 534.76, 275], ["M9", 584.76, 275], ["M9", 634.76, 275], ["M9", 684.76, 275],
+  ["M9", 35.12, 25], ["M9", 85.12, 25], ["M9", 135.12, 25], ["M9", 185.12, 25], ["M9", 235.12, 25], ["M9", 435.12, 25], ["M9", 485.12, 25], ["M9", 535.12, 25], ["M9", 585.12, 25], ["M9", 635.12, 25], ["M9", 685.12, 25],
+  ["M9", 35.12, 75], ["M9", 85.12, 75], ["M9", 135.12, 75], ["M9", 185.12, 75], ["M9", 235.12, 75], ["M9", 285.12, 75], ["M9", 335.12, 75], ["M9", 385.12, 75], ["M9", 435.12, 75], ["M9", 485.12, 75], ["M9", 535.12, 75], ["M9", 585.12, 75], ["M9", 635.12, 75], ["M9", 685.12, 75],
+  ["M9", 35.12, 125], ["M9", 85.12, 125], ["M9", 135.12, 125], ["M9", 185.12, 125], ["M9", 235.12, 125], ["M9", 285.12, 125], ["M9", 335.12, 125], ["M9", 385.12, 125], ["M9", 435.12, 125], ["M9", 485.12, 125], ["M9", 535.12, 125], ["M9", 585.12, 125], ["M9", 635.12, 125], ["M9", 685.12, 125],
+  ["M9", 35.12, 175], ["M9", 85.12, 175], ["M9", 135.12, 175], ["M9", 185.12, 175], ["M9", 235.12, 175], ["M9", 285.12, 175], ["M9", 335.12, 175], ["M9", 385.12, 175], ["M9", 435.12, 175], ["M9", 485.12, 175], ["M9", 535.12, 175], ["M9", 585.12, 175], ["M9", 635.12, 175], ["M9", 685.12, 175],
+  ["M9", 35.12, 225], ["M9", 85.12, 225], ["M9", 135.12, 225], ["M9", 185.12, 225], ["M9", 235.12, 225], ["M9", 285.12, 225], ["M9", 335.12, 225], ["M9", 385.12, 225], ["M9", 435.12, 225], ["M9", 485.12, 225], ["M9", 535.12, 225], ["M9", 585.12, 225], ["M9", 635.12, 225], ["M9", 685.12, 225],
+  ["M9", 35.12, 275], ["M9", 85.12, 275], ["M9", 135.12, 275], ["M9", 185.12, 275], ["M9", 235.12, 275], ["M9", 285.12, 275], ["M9", 335.12, 275], ["M9", 385.12, 275], ["M9", 435.12, 275], ["M9", 485.12, 275], ["M9", 535.12, 275], ["M9", 585.12, 275], ["M9", 635.12, 275], ["M9", 685.12, 275],
 ]
 VSS = [
   ["M9", 57.16, 50], ["M9", 107.16, 50], ["M9", 157.16, 50], ["M9", 207.16, 50], ["M9", 257.16, 50], ["M9", 457.16, 50], ["M9", 507.16, 50], ["M9", 557.16, 50], ["M9", 607.16, 50], ["M9", 657.16, 50],
