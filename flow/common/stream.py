@@ -86,5 +86,8 @@ orphans = [cell.name for cell in merged.each_cell() if cell.name != top and cell
 if orphans:
     fail(f"orphan cells: {' '.join(orphans[:20])}")
 
-merged.write(gds_out)
+# No time stamps, so that a layout streamed again from the same DEF is the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(gds_out, save_options)
 print(f"[INFO] wrote {gds_out}")
