@@ -55,15 +55,17 @@ if block_names:
                 wanted.append((found.group(1), found.group(2), round(int(found.group(3)) * scale),
                                round(int(found.group(4)) * scale), found.group(5)))
 
+# The reader keeps each instance's DEF point as its displacement, so that point finds it.
 instances = [inst for inst in top_cell.each_inst() if inst.cell.name in block_names]
 if len(instances) != len(wanted):
     fail(f"{len(wanted)} hardened blocks in the DEF, {len(instances)} in the layout")
 for name, master, x, y, orient in wanted:
     width = layout.cell(master).bbox().width()
-    height = layout.cell(master).bbox().height()
-    centre = pya.Point(x + width // 2, y + height // 2)
-    inst = min((inst for inst in top_cell.each_inst() if inst.cell.name == master),
-               key=lambda inst: inst.bbox().center().distance(centre))
+    found = [inst for inst in instances
+             if inst.cell.name == master and inst.trans.disp == pya.Vector(x, y)]
+    if len(found) != 1:
+        fail(f"{name}: {len(found)} instances of {master} at its DEF point")
+    inst = found[0]
     box = inst.bbox()
     inst.trans = pya.Trans(pya.Vector(x - box.left, y - box.bottom)) * inst.trans
     box = inst.bbox()
