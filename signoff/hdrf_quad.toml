@@ -89,3 +89,12 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 workload = "test=workload"
+
+# Bench of the partition alone, at its own ports
+[[extra_bench]]
+top = "hdrf_quad_tb"
+files = ["tb/models/fakeram7_256x32.sv", "tb/models/fakeram_256x128.sv", "model/hdrf_model.sv", "tb/hdrf_quad_tb.sv"]
+plusargs = ["+test=stream", "+test=stall", "+test=reset"]
+defines = []
+inc = []
+timescale = "1ns/1ps"
