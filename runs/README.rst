@@ -62,6 +62,13 @@ Run    State     Level      Stage   Setup WNS (ps)    TNS (ps)      Hold (ps)   
 15     9bb4d9a   partition  signoff 12.2              0             9.6          0         0    --         114,026
 16     4af5410   top        signoff 12.2              0             9.5          0         61   --         --
 16     8f0a241   top        partial 17.0              0             -39.0        0         --   --         --
+17     2f4c80c   top        partial 17.0              0             -39.0        0         --   --         --
+17     2f4c80c   top        partial 4.4               0             9.9          0         --   --         --
+17     2f4c80c   top        partial 11.5              0             8.9          0         --   --         --
+18     cab5830   partition  route   4.4               0             9.8          0         0    25,245     --
+18     cab5830   top        route   10.4              0             9.1          0         0    162,165    --
+19     cab5830   top        signoff 11.5              0             8.9          0         0    --         49,184
+20     e503624   partition  signoff 12.2              0             9.6          0         0    --         114,026
 =====  ========  =========  ======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
@@ -92,6 +99,10 @@ The records of the runs that decided something:
   well fill
 * ``09_first_signoff.rst``: the first whole sign-off runs of both levels, the
   fixes that the top's run called for, and the project's flat checks
+* ``10_views_and_mesh.rst``: the partition's views by mode, its clock pins
+  at the top, the top's M8/M9 mesh, and the GDS merge of mirrored partitions
+* ``11_second_signoff.rst``: the second whole sign-off runs of both levels and
+  the flat checks on them
 
 Run 05 is ``make ci`` on a clean checkout. Its top lost setup between global
 and detailed routing, to -5.5 ps; the worst paths after routing were not read
