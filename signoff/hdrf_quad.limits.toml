@@ -48,3 +48,8 @@ max = 0
 [[goal]]
 figure = "bench_flood_rate"
 min = 1.99
+
+# Outline at RTL freeze: the synthesized area at 62% starting utilization gives 131.3 x 267.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 35200

@@ -100,3 +100,8 @@ max = 0
 [[goal]]
 figure = "bench_flood_rate"
 min = 1.99
+
+# Outline at RTL freeze: four partitions, the top's logic and RAMs at 62% starting utilization, 696.8 x 317.5 um (2.2:1)
+[[goal]]
+figure = "die_area_um2"
+max = 221300
