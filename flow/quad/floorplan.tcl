@@ -1,4 +1,4 @@
-# Partition outline, sized from the synthesized area and the top's column
+# Partition outline, frozen at RTL freeze, and its derivation from the synthesized area
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
@@ -27,12 +27,13 @@ lassign $macro_size(fakeram7_256x32) bank_width bank_height
 lassign $macro_size(fakeram_256x128) aligner_width aligner_height
 
 # Core of the partition for a given die width. The top fixes the height: five columns of
-# partition and channel across, the aspect, and the north strip above the partitions.
+# partition and channel across, the aspect, the north strip above the partitions and the
+# sensor band below them.
 proc partition_core {die_width} {
   upvar #0 top_margin top_margin partition_channel channel top_aspect aspect \
-    north_strip strip core_margin margin
+    north_strip strip sensor_band band core_margin margin
   set top_width [expr {5.0 * ($die_width + $channel) + 2.5 * $top_margin}]
-  set die_height [expr {$top_width / $aspect - 2 * $top_margin - $strip}]
+  set die_height [expr {$top_width / $aspect - 2 * $top_margin - $strip - $band}]
   return [list [expr {$die_width - 2 * $margin}] [expr {$die_height - 2 * $margin}]]
 }
 
@@ -93,8 +94,20 @@ if {$die_height < $least_height} {
   set die_width [expr {max($least_width, ceil($high / $width_step) * $width_step)}]
 }
 
-set core [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
+# Frozen outline
+# The die and core were fixed at RTL freeze (43d5a5e) from the derivation above and are
+# part of the contract with chip integration, so a later change can't move the outline or
+# the pins. The derivation still runs and warns when the area would need a larger die.
+set frozen_die {0 0 131.328 267.840}
+set frozen_core {1.080 1.080 130.248 266.760}
+set derived_width $die_width
+set derived_height $die_height
+lassign $frozen_die - - die_width die_height
+if {$derived_width * $derived_height > $die_width * $die_height + 1e-6} {
+  puts [format "WARNING: the synthesized area asks for a %.3f x %.3f um die, above the frozen %.3f x %.3f um" \
+    $derived_width $derived_height $die_width $die_height]
+}
+initialize_floorplan -die_area $frozen_die -core_area $frozen_core -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
@@ -108,7 +121,8 @@ puts $report [format "free area at %.0f%%          %10.1f um2" [expr {100 * $uti
 puts $report [format "macros with halos         %10.1f um2 (%d SRAMs)" $macro_footprint $macro_count]
 puts $report [format "blocked bank gaps         %10.1f um2" [blocked_gaps $core_width]]
 puts $report [format "least die                 %10.3f x %.3f um" $least_width $least_height]
-puts $report [format "die                       %10.3f x %.3f um" $die_width $die_height]
+puts $report [format "derived die               %10.3f x %.3f um" $derived_width $derived_height]
+puts $report [format "die (frozen)              %10.3f x %.3f um" $die_width $die_height]
 puts $report [format "core                      %10.3f x %.3f um" $core_width $core_height]
 puts $report [format "planned utilization       %10.1f %%" [expr {100 * $cell_area / $free}]]
 close $report

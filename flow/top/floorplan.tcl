@@ -1,4 +1,4 @@
-# Top outline: five columns across the south edge, the TSV keep-out in the middle one
+# Top outline, frozen at RTL freeze: five columns across the south edge, the TSV keep-out in the middle one
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
@@ -28,7 +28,7 @@ if {$partitions != 4} {
 # Each column holds one partition and one channel; P0's west edge is on the core edge.
 # The height follows from the aspect, unless the partition and the north strip need more.
 set die_width [expr {5.0 * ($partition_width + $partition_channel) + 2.5 * $top_margin}]
-set die_height [expr {max($die_width / $top_aspect, $partition_height + 2 * $top_margin + $north_strip)}]
+set die_height [expr {max($die_width / $top_aspect, $partition_height + $sensor_band + 2 * $top_margin + $north_strip)}]
 
 # Free area: the core less partitions, keep-out, RAMs and the channels around partitions.
 # Where the top's own logic needs more than that at the target, the outline grows.
@@ -44,11 +44,21 @@ while {$cell_area / [free_area $die_width $die_height] > $top_utilization} {
   set die_width [expr {$die_width + 1.0}]
   set die_height [expr {$die_width / $top_aspect}]
 }
-set die_width [expr {ceil($die_width / 0.432) * 0.432}]
-set die_height [expr {ceil($die_height / 2.16) * 2.16}]
+set derived_width [expr {ceil($die_width / 0.432) * 0.432}]
+set derived_height [expr {ceil($die_height / 2.16) * 2.16}]
 
-set core [list $top_margin $top_margin [expr {$die_width - $top_margin}] [expr {$die_height - $top_margin}]]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
+# Frozen outline
+# The die and core were fixed at RTL freeze (43d5a5e) from the derivation above and are
+# part of the contract with chip integration. The derivation still runs and warns when the
+# area would need a larger die.
+set frozen_die {0 0 696.816 317.520}
+set frozen_core {2.160 2.160 694.656 315.360}
+lassign $frozen_die - - die_width die_height
+if {$derived_width > $die_width + 1e-6 || $derived_height > $die_height + 1e-6} {
+  puts [format "WARNING: the partitions and the top's area ask for a %.3f x %.3f um die, above the frozen %.3f x %.3f um" \
+    $derived_width $derived_height $die_width $die_height]
+}
+initialize_floorplan -die_area $frozen_die -core_area $frozen_core -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
@@ -73,9 +83,11 @@ set report [open $reports/outline.rpt w]
 puts $report [format "partition                 %10.3f x %.3f um" $partition_width $partition_height]
 puts $report [format "top cell area             %10.1f um2" $cell_area]
 puts $report [format "RAMs with halos           %10.1f um2" $ram_footprint]
-puts $report [format "die                       %10.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts $report [format "derived die               %10.3f x %.3f um" $derived_width $derived_height]
+puts $report [format "die (frozen)              %10.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
 puts $report [format "keep-out                  %10.3f to %.3f um, up to %.3f um" $keepout_left $keepout_right $keepout_top]
-puts $report [format "north strip               %10.3f um" [expr {$die_height - 2 * $top_margin - $partition_height}]]
+puts $report [format "sensor band               %10.3f um" $sensor_band]
+puts $report [format "north strip               %10.3f um" [expr {$die_height - 2 * $top_margin - $sensor_band - $partition_height}]]
 puts $report [format "free area                 %10.1f um2" $free]
 puts $report [format "planned utilization       %10.1f %%" [expr {100 * $cell_area / $free}]]
 close $report
