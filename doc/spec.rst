@@ -161,8 +161,9 @@ Quadrant pipeline
 Capture
 ~~~~~~~
 
-Every data and tag bit passes one input buffer and is captured by a
-rising-edge flop and a falling-edge flop in the capture row behind the pins.
+Every data and tag bit passes an input buffer and a short matched delay (see
+the timing budgets) and is captured by a rising-edge flop and a falling-edge
+flop in the capture row behind the pins.
 The falling-edge word is retimed to the next rising edge, and each rising
 edge writes one entry (two words, earlier word in the low half) into a 16-entry
 asynchronous FIFO with Gray pointers, read in ``core_clk``.
@@ -414,12 +415,20 @@ the core's own use of a resource are in the interface document.
 Floorplan
 ---------
 
-The outline is a rectangle of about 2.2:1, about 610 x 277 um at first, and is
-set at RTL freeze from the synthesized area at 62% utilization. A TSV field is
+The outline is a rectangle of about 2.2:1, about 610 x 277 um at first, and was
+set at RTL freeze (43d5a5e) from the synthesized area at 62% utilization. The
+floorplan scripts now hold it as fixed numbers, because it is a contract with
+chip integration: a die of 696.816 x 317.520 um with its core 2.16 um inside,
+and a partition die of 131.328 x 267.840 um with its core 1.08 um inside. The
+derivation still runs in each floorplan stage and warns when the synthesized
+area would need a larger die. A TSV field is
 a keep-out on all layers, centered on the south edge: one fifth of the width,
 one sixth of the height. The south edge is five columns: P0, P1, the
-keep-out, P2 and P3. Each partition is one column wide, with its south edge on
-the core's south edge, and its neighbours at most 12 um away. P0 and P1 are
+keep-out, P2 and P3. Each partition is one column wide, and its neighbours are
+at most 12 um away. The partitions stand on a band of rows 4.32 um high along
+the core's south edge, which holds the top's buffer for every sensor input and
+every ``rx_clk``, each straight above its pin. The north strip keeps the
+41.04 um left above the partitions. P0 and P1 are
 placed R0, P2 and P3 mirrored about the vertical axis (MY), so that each
 partition's interface corner faces the center. The estimator and register
 block stand in the center column above the keep-out, with the four 2048x39
@@ -486,8 +495,18 @@ The sensor data is valid 180 ps either side of each edge, so its input delay
 against the opposite edge is 180 ps (min) and 445 ps (max). With a clock
 insertion C and a data path D at a capture flop, setup slack is about
 180 + C - D - setup - 30 ps and hold slack about 180 + D - C - hold - 8 ps.
-The capture row keeps D within 30 ps of C on every bit, and the top's stubs
-from the die pins to the four partitions are identical.
+The top's stubs from the die pins to the four partitions are identical, each
+with one ``BUFx4_ASAP7_75t_L`` beside its pin, on data and clock alike. Inside
+the partition every bit has the same path to its capture flops: the port
+buffer and five ``BUFx4_ASAP7_75t_R``, which the timing repairs leave alone.
+Unpadded, the window would sit far off its centre (about 300 ps of setup at SS
+and 15 ps of hold at FF), because C is over 200 ps at SS. A ``BUFx4`` adds
+about 20 ps at FF and 40 ps at SS, so five of them bring both near 110 ps. The
+kit's delay cells were tried first, but they take about three times as long
+at SS as at FF and left setup at -28 ps. The repair itself is kept off these
+nets because it reads the capture row's hold about 90 ps worse at FF than a
+plain report of the same database does, and padded the data until setup at SS
+was down to 13 ps.
 
 Port budgets at the top count from the mean clock arrival at the registers,
 except the sensor port, which counts from its own clock pin. AXI4-Stream data

@@ -39,6 +39,26 @@ set dbu [expr {double([$tech getDbUnitsPerMicron])}]
 proc um {value} {
   return [expr {$value / $::dbu}]
 }
+# Sensor port of a partition, found from its rx_clk pin back through the top's buffer
+proc sensor_port {inst} {
+  set net [[$inst findITerm rx_clk] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^rx_clk([0-9]+)$} [$bterm getName] -> port]} {
+        return $port
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        set next [[$driver findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
 proc layer_level {name} {
   return [[$::tech findLayer $name] getRoutingLevel]
 }
@@ -245,10 +265,7 @@ if {$level eq "quad"} {
 } else {
   # partitions by their sensor port
   foreach inst [macros_of hdrf_quad] {
-    foreach bterm [[[$inst findITerm rx_clk] getNet] getBTerms] {
-      regexp {^rx_clk([0-9]+)$} [$bterm getName] -> port
-    }
-    set partition($port) $inst
+    set partition([sensor_port $inst]) $inst
   }
   set orients {}
   foreach port {0 1 2 3} {
@@ -259,8 +276,9 @@ if {$level eq "quad"} {
   foreach port {0 1 2 3} {
     lappend bottoms [um [lindex [box_of $partition($port)] 1]]
   }
-  item "partitions on the core's south edge" \
-    [expr {[lsort -unique $bottoms] eq [um $core_y0]}] "at y $bottoms, core from [um $core_y0]"
+  item "partitions on the sensor band" \
+    [expr {[lsort -unique $bottoms] eq [um [expr {$core_y0 + round($sensor_band * $dbu)}]]}] \
+    "at y $bottoms, core from [um $core_y0], band $sensor_band um"
 
   # keep-out: designed box, blocked for placement and on every routing layer, and empty
   set width [expr {$die_x1 - $die_x0}]
@@ -566,10 +584,7 @@ if {$level eq "top"} {
     set inst [$block findInst $name]
     regexp {\[([0-9]+)\]} $block_in -> bit
     regexp {\[([0-9]+)\]} $top_in -> source
-    set port ""
-    foreach bterm [[[$inst findITerm rx_clk] getNet] getBTerms] {
-      regexp {^rx_clk([0-9]+)$} [$bterm getName] -> port
-    }
+    set port [sensor_port $inst]
     if {$port eq "" || $source != 15 * $port + $bit
         || [root_of [[$inst findITerm $block_in] getNet]] ne [list [[$block findBTerm $top_in] getNet] 0]
         || [root_of [[$block findBTerm $top_out] getNet]] ne [list [[$inst findITerm $block_out] getNet] 0]} {

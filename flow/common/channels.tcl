@@ -29,11 +29,16 @@ proc cut_rows_under {box} {
   }
 }
 
+# The sensor band under the partitions is kept open for the port buffers.
+set open_below {}
 set obstacles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst isPlaced]} {
     set box [$inst getBBox]
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[info exists sensor_band] && [[$inst getMaster] getName] eq "hdrf_quad"} {
+      lappend open_below [lindex $obstacles end]
+    }
   }
 }
 foreach blockage [$block getBlockages] {
@@ -54,7 +59,7 @@ foreach first $obstacles {
   if {$ax1 < [$core xMax] && [$core xMax] - $ax1 < $limit} {
     lappend channels [list $ax1 $ay0 [$core xMax] $ay1]
   }
-  if {$ay0 > [$core yMin] && $ay0 - [$core yMin] < $limit} {
+  if {$ay0 > [$core yMin] && $ay0 - [$core yMin] < $limit && $first ni $open_below} {
     lappend channels [list $ax0 [$core yMin] $ax1 $ay0]
   }
   if {$ay1 < [$core yMax] && [$core yMax] - $ay1 < $limit} {

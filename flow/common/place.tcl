@@ -22,12 +22,21 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set port_master [[ord::get_db] findMaster $port_buffer]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set name [$bterm getName]
-  if {[$net getSigType] ne "SIGNAL" || $name in $clock_ports || $name in $constant_inputs
-      || [llength [lmap pattern $plain_stubs {expr {[string match $pattern $name] ? 1 : [continue]}}]] > 0} {
+  if {[$net getSigType] ne "SIGNAL" || ($name in $clock_ports && $name ni $sensor_buffered_clocks)
+      || $name in $constant_inputs || [matches $name $plain_stubs]} {
     continue
   }
   if {[$bterm getIoType] eq "INPUT"} {
@@ -56,6 +65,88 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm Y] connect $net
   }
   $buffer setDoNotTouch 1
+  if {[matches $name $sensor_ports]} {
+    lappend pinned [list $buffer $bterm]
+    $net setDoNotTouch 1
+    $buffered setDoNotTouch 1
+  }
+
+  # delay cells behind the port buffer, on nets that the repairs leave alone
+  if {[matches $name $sensor_delay_ports]} {
+    set driver $buffer
+    for {set stage 1} {$stage <= $sensor_delay_count} {incr stage} {
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $sensor_delay_cell] ${base}_delay$stage]
+      set delayed [odb::dbNet_create $block ${base}_delay$stage]
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+      [$cell findITerm A] connect [[$driver findITerm Y] getNet]
+      [$cell findITerm Y] connect $delayed
+      $cell setDoNotTouch 1
+      set driver $cell
+    }
+    $net setDoNotTouch 1
+    $buffered setDoNotTouch 1
+    for {set stage 1} {$stage <= $sensor_delay_count} {incr stage} {
+      [$block findNet ${base}_delay$stage] setDoNotTouch 1
+    }
+  }
+}
+
+# Sensor port buffers stand in the band's lowest free row straight above their pins, and
+# stay there, so that every bit and its clock see the same cell and the same stub.
+if {[info exists pinned]} {
+  set occupied {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      set box [$inst getBBox]
+      lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set rows [lsort -integer -index 1 [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list $row [$box yMin]
+  }]]
+  foreach item $pinned {
+    lassign $item buffer bterm
+    set pin [$bterm getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set spot {}
+    foreach entry $rows {
+      set row [lindex $entry 0]
+      set box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set x [expr {[$box xMin] + round(double($centre - $width / 2 - [$box xMin]) / $site) * $site}]
+      set y [$box yMin]
+      if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+        continue
+      }
+      set free 1
+      foreach other $occupied {
+        lassign $other x0 y0 x1 y1
+        if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set spot [list $x $y [$row getOrient]]
+        break
+      }
+    }
+    if {$spot eq {}} {
+      error "no free row beside pin [$bterm getName]"
+    }
+    lassign $spot x y orient
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    lappend occupied [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  }
+  puts "sensor port buffers beside their pins: [llength $pinned]"
 }
 global_connect
 

@@ -32,6 +32,17 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 50
 set clock_skip_nets {}
 set hold_margin 5
+
+# Sensor capture window
+# The repair reads hold at the capture row about 90 ps worse at FF than a plain report of
+# the same database, and then pads the sensor data far past the window's centre. Its nets
+# are kept from the repair, and each bit gets five buffers behind its port buffer instead.
+# Unpadded, setup at SS is about 300 ps and hold at FF about 15 ps. A BUFx4 (RVT) adds
+# about 20 ps at FF and 40 ps at SS, so five of them put both near 110 ps. The kit's
+# delay cells take three times as long at SS as at FF and would waste the window.
+set sensor_delay_ports {rx_data* rx_tag*}
+set sensor_delay_cell BUFx4_ASAP7_75t_R
+set sensor_delay_count 5
 set sram_clock_lead 30
 set sram_clock_reach 60
 set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -51,3 +62,5 @@ set constant_inputs {scan_en test_mode}
 set constant_pins {}
 set port_buffer BUFx4_ASAP7_75t_L
 set plain_stubs {}
+set sensor_ports {}
+set sensor_buffered_clocks {}

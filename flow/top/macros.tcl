@@ -27,7 +27,7 @@ set keepout_right [expr {[$keepout_box xMax] / double($dbu)}]
 set keepout_top [expr {[$keepout_box yMax] / double($dbu)}]
 
 # P0 and P1 west of the keep-out, P2 and P3 mirrored east of it, each a channel from its
-# neighbour. A mirrored partition's M5 pins fall half a track off unless its corner sits
+# neighbour, all on the sensor band. A mirrored partition's M5 pins fall half a track off unless its corner sits
 # half a track off the grid, so P2 and P3 are shifted by 24 nm.
 proc on_m5 {x direction} {
   return [expr {($direction eq "down" ? floor($x / 0.048) : ceil($x / 0.048)) * 0.048}]
@@ -39,10 +39,11 @@ set x3 [expr {$x2 + $partition_width + $partition_channel}]
 if {$x0 < $core_left || $x3 + $partition_width > $core_right} {
   error "the partitions do not fit in their columns"
 }
-place_fixed $partition(0) $x0 $core_bottom R0
-place_fixed $partition(1) $x1 $core_bottom R0
-place_fixed $partition(2) $x2 $core_bottom MY
-place_fixed $partition(3) $x3 $core_bottom MY
+set partition_y [expr {$core_bottom + $sensor_band}]
+place_fixed $partition(0) $x0 $partition_y R0
+place_fixed $partition(1) $x1 $partition_y R0
+place_fixed $partition(2) $x2 $partition_y MY
+place_fixed $partition(3) $x3 $partition_y MY
 
 # Estimator RAMs upright in two facing pairs, their tops level with the partitions' north
 # edge, so that the north strip stays free for the top's east-west wiring
@@ -51,7 +52,7 @@ if {[llength $rams] != 4} {
   error "expected 4 estimator RAMs, found [llength $rams]"
 }
 lassign [size_of [lindex $rams 0]] ram_width ram_height
-set ram_y [expr {floor(($core_bottom + $partition_height - $ram_height) / 2.16) * 2.16}]
+set ram_y [expr {floor(($partition_y + $partition_height - $ram_height) / 2.16) * 2.16}]
 if {$ram_y < $keepout_top + 2 * $macro_halo} {
   error "the estimator RAMs do not fit above the keep-out"
 }

@@ -60,7 +60,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set west [concat core_clk [lsort -dictionary $west]]
-set strip_bottom [expr {$core_bottom + [lindex [size_of [lindex [macros_of hdrf_quad] 0]] 1]}]
+set strip_bottom [expr {[[[lindex [macros_of hdrf_quad] 0] getBBox] yMax] / double($dbu)}]
 set pitch [expr {min($west_pin_pitch_max, ($core_top - $strip_bottom) / [llength $west])}]
 set pitch [expr {floor($pitch / 0.048) * 0.048}]
 if {$pitch < 0.096} {

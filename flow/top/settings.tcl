@@ -56,7 +56,11 @@ set port_buffer BUFx4_ASAP7_75t_L
 # A partition's scan output crosses up to 440 um of the top to its port on the west edge,
 # which a BUFx4 drove at 358 ps of slew against the 320 ps limit.
 set block_scan_buffer BUFx12f_ASAP7_75t_L
-# The sensor ports run from the south edge straight into the partitions, which sit on the
-# core's edge, so their stubs have no row for a buffer. Each partition buffers them behind
-# its own pins.
-set plain_stubs {rx_data* rx_tag* rx_rst_n*}
+set plain_stubs {}
+# Sensor ports: the partitions stand a band of rows above the core's south edge, and each
+# sensor input and each rx_clk gets the same buffer in that band, right beside its pin, so
+# that data and clock stay matched on their way to the capture row.
+set sensor_band 4.32
+set sensor_ports {rx_clk* rx_data* rx_tag* rx_rst_n*}
+set sensor_buffered_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+set sensor_delay_ports {}
