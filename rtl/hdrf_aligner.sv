@@ -412,7 +412,8 @@ module hdrf_aligner (
   logic [119:0]     held_word;
   lane_word_t [1:0] joined;
 
-  assign fresh_word = read_data[stage[2].read_bank];
+  // Bank 3 is never read. It selects bank 2, so that the index stays in range.
+  assign fresh_word = stage[2].read_bank[1] ? read_data[2] : read_data[stage[2].read_bank[0]];
 
   always_ff @(posedge clk) begin
     if (stage[2].read) begin
@@ -425,7 +426,8 @@ module hdrf_aligner (
       logic [119:0] source;
       logic [23:0]  pair;
       source = stage[2].fresh[i] ? fresh_word : held_word;
-      pair   = source[24*stage[2].position[i] +: 24];
+      // Positions 5 to 7 never occur and read as position 4.
+      pair   = stage[2].position[i][2] ? source[96 +: 24] : source[24*stage[2].position[i][1:0] +: 24];
       if (!stage[2].hit || stage[2].beyond[i]) begin
         pair = '0;
       end
@@ -517,8 +519,10 @@ module hdrf_aligner (
       end
     end
 
+    // Pointers 6 and 7 never occur. They read entries 4 and 5, so that every
+    // read stays in range.
     assign lane_valid[k] = count != 4'd0;
-    assign lane_word[k]  = slot_word[read_pointer];
+    assign lane_word[k]  = read_pointer[2] ? (read_pointer[0] ? slot_word[5] : slot_word[4]) : slot_word[read_pointer[1:0]];
 
     // words on their way count from the aligner's input to the pop
     always_ff @(posedge clk) begin

@@ -60,18 +60,17 @@ module hdrf_band_control (
       target       <= '0;
       band_reset   <= 1'b0;
     end else begin
-      band_reset <= 1'b0;
+      band_reset   <= 1'b0;
+      settle_count <= state == SETTLE ? settle_count - 3'd1 : SETTLE_CYCLES;
       case (state)
         IDLE: begin
           if (sof_clear || (row_start && row_reset)) begin
-            state        <= SETTLE;
-            settle_count <= SETTLE_CYCLES;
-            reset_kind   <= !sof_clear;
-            target       <= row;
+            state      <= SETTLE;
+            reset_kind <= !sof_clear;
+            target     <= row;
           end
         end
         SETTLE: begin
-          settle_count <= settle_count - 3'd1;
           if (settle_count == 3'd1) begin
             state <= DRAIN;
           end

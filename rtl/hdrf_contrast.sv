@@ -88,10 +88,8 @@ module hdrf_contrast (
       always_ff @(posedge clk) begin
         if (rst) begin
           open <= 1'b0;
-        end else if (contrast_valid[k] && row_first) begin
-          open <= 1'b1;
-        end else if (contrast_valid[k] && row_last && contrast_tile_end) begin
-          open <= 1'b0;
+        end else if (contrast_valid[k] && (row_first || (row_last && contrast_tile_end))) begin
+          open <= row_first;
         end
         if (contrast_valid[k] && row_first) begin
           open_row <= contrast_tile_row;

@@ -108,8 +108,15 @@ module hdrf_motion_bank #(
   logic effective_gen;
   logic write;
 
-  assign group_live   = issue.addr[7:4] < 4'(GROUPS) ? live[issue.addr[7:4]] : '0;
-  assign group_gen    = issue.addr[7:4] < 4'(GROUPS) ? gen[issue.addr[7:4]] : '0;
+  // Group 15 holds no word. It reads as zeros from a constant sixteenth group,
+  // so that the index stays in range.
+  logic [15:0][15:0] all_live;
+  logic [15:0][15:0] all_gen;
+
+  assign all_live     = {16'd0, live};
+  assign all_gen      = {16'd0, gen};
+  assign group_live   = all_live[issue.addr[7:4]];
+  assign group_gen    = all_gen[issue.addr[7:4]];
   assign flagged_live = flagged_group_live[flagged.addr[3:0]];
   assign flagged_gen  = flagged_group_gen[flagged.addr[3:0]];
 

@@ -64,7 +64,10 @@ module hdrf_quad_config (
 
   // The top toggles cfg_seq with the fields, so the registered fields are
   // complete in the cycle where the registered toggle shows up.
-  assign pending_update = !rst && (in_seq != last_seq);
+  logic snapshot_new;
+
+  assign snapshot_new   = in_seq != last_seq;
+  assign pending_update = !rst && snapshot_new;
 
   // pending snapshot
   hdrf_pkg::lane_cfg_t pending_lane;
@@ -72,7 +75,7 @@ module hdrf_quad_config (
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_valid <= 1'b0;
-    end else if (pending_update) begin
+    end else if (snapshot_new) begin
       pending_valid <= 1'b1;
     end else if (apply) begin
       pending_valid <= 1'b0;
@@ -84,7 +87,7 @@ module hdrf_quad_config (
       pending_rows     <= 12'd2176;
       pending_frame    <= 16'd0;
       pending_now      <= 1'b0;
-    end else if (pending_update) begin
+    end else if (snapshot_new) begin
       pending_lane     <= in_lane;
       pending_pol_mask <= in_pol_mask;
       pending_max_age  <= in_max_age;

@@ -90,12 +90,9 @@ module hdrf_thresholds (
     end else if (frame_start) begin
       frame_wait <= 1'b1;
       early_done <= 1'b0;
-    end else if (tile_start && row_frame_first) begin
+    end else if ((tile_start && row_frame_first) || early_fire) begin
       frame_wait <= 1'b0;
-      early_done <= 1'b0;
-    end else if (early_fire) begin
-      frame_wait <= 1'b0;
-      early_done <= 1'b1;
+      early_done <= early_fire;
     end
   end
 
