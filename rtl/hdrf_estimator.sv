@@ -310,7 +310,9 @@ module hdrf_estimator (
         job_row <= request_head.row;
         job_tile <= '0;
         job_addr <= request_head.addr;
-      end else if (issue_threshold) begin
+      end
+      // A job is popped only while none is active, so never with an issue.
+      if (issue_threshold) begin
         job_tile <= job_tile + 1'b1;
         job_addr <= job_addr + 1'b1;
         if (job_tile == LAST_TILE) begin

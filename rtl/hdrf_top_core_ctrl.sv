@@ -133,11 +133,11 @@ module hdrf_top_core_ctrl
       ram_wdata <= '0;
     end else begin
       ram_request <= '0;
+      wait_count <= state == ACCESS_COUNTER ? wait_count + 1'b1 : '0;
       case (state)
         ACCESS_IDLE: begin
           if (access_valid) begin
             partition <= access.partition;
-            wait_count <= '0;
             if (access.kind == ACCESS_COUNT) begin
               sts_sel[access.partition] <= access.addr[3:0];
               state <= ACCESS_COUNTER;
@@ -152,7 +152,6 @@ module hdrf_top_core_ctrl
         end
 
         ACCESS_COUNTER: begin
-          wait_count <= wait_count + 1'b1;
           if (access_respond) begin
             state <= ACCESS_IDLE;
           end

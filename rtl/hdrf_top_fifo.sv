@@ -42,11 +42,7 @@ module hdrf_top_fifo #(
       if (pop) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
-      end
+      count <= count + (PTR_WIDTH + 1)'(push) - (PTR_WIDTH + 1)'(pop);
     end
   end
 

@@ -47,11 +47,9 @@ module hdrf_top_handshake #(
       done <= 1'b0;
     end else begin
       done <= acked;
+      waiting <= (start && idle) || (waiting && !acked);
       if (start && idle) begin
         request_toggle <= !request_toggle;
-        waiting <= 1'b1;
-      end else if (acked) begin
-        waiting <= 1'b0;
       end
     end
   end
@@ -89,10 +87,8 @@ module hdrf_top_handshake #(
       core_valid <= 1'b0;
     end else begin
       core_valid <= new_request;
-      if (new_request) begin
-        busy <= 1'b1;
-      end else if (reply) begin
-        busy <= 1'b0;
+      busy <= new_request || (busy && !reply);
+      if (reply) begin
         ack_toggle <= !ack_toggle;
       end
     end
