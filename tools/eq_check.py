@@ -10,8 +10,8 @@ import subprocess
 import sys
 
 SCRIPTS = pathlib.Path(__file__).resolve().parent.parent / "scripts"
-# Findings of these kinds leave values of the reference open, and eqcheck then needs
-# golden_x: dont_care, so that an x of the reference may be any value.
+# Findings of these kinds leave values of the reference open, which the RTL must not do. The check
+# fails on them, and eqcheck always runs with golden_x: free.
 OPEN_VALUES = {"x", "undriven", "full_case", "parallel_case"}
 
 
@@ -81,7 +81,11 @@ def main():
     if "stop" in kinds:
         finish(False, "the reference stopped: " + "; ".join(kinds["stop"]))
     open_values = sorted(OPEN_VALUES & kinds.keys())
-    golden_x = "dont_care" if open_values else "free"
+    if open_values:
+        lines.append(f"Open values in the reference ({work}/in/findings.txt):")
+        for kind in open_values + (["warning"] if "warning" in kinds else []):
+            lines += [f"  finding {item}" for item in kinds[kind]]
+        finish(False, f"the reference holds open values ({', '.join(open_values)})")
 
     # netlist copy without the scan outputs
     status = run([sys.executable, str(SCRIPTS / "drop_ports.py"), "--module", args.top, "--port", "scan_out",
@@ -98,7 +102,7 @@ def main():
         f"verilog_design2_top: {args.top}",
         f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.libs)}",
         "mode: replace",
-        f"golden_x: {golden_x}",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(clocks)}",
         "control_rule: off",
@@ -115,9 +119,9 @@ def main():
     lines.append(f"Reference: gatesyn ref of {len(args.rtl)} RTL files, scan_out removed.")
     lines.append(f"Netlist: {args.netlist}, scan_out turned into wires.")
     lines.append(f"Clocks: {', '.join(clocks)}. Held: scan_en = 0. Mode replace, control_rule off, "
-                 f"golden_x {golden_x}" + (f" (findings: {', '.join(open_values)})" if open_values else "") + ".")
-    for kind in open_values + (["warning"] if "warning" in kinds else []):
-        lines += [f"  finding {item}" for item in kinds[kind]]
+                 "golden_x free, and the reference holds no open value.")
+    for item in kinds.get("warning", []):
+        lines.append(f"  finding {item}")
     lines.append("")
 
     # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it

@@ -62,10 +62,11 @@ netlist_sim = $(PYTHON) tools/netlist_sim.py $(2) --design $(DESIGN_JSON_$(1)) -
   --chains $(B)/$(1)/scan_chains.txt $(BLOCK_CHAINS_$(1)) --cycles $(RESET_CHECK_CYCLES) \
   --threads $(NETLIST_THREADS) --timeout $(NETLIST_SIM_TIMEOUT) --out $(4) --report $(5) --label "$(6)"
 
-# Equivalence with the RTL: $(1) level, $(2) netlist, $(3) work folder, $(4) report, $(5) label
+# Equivalence with the RTL: $(1) level, $(2) netlist, $(3) work folder, $(4) report, $(5) label,
+# $(6) other RTL files than the project's
 eq_check = $(PYTHON) tools/eq_check.py --design $(DESIGN_JSON_$(1)) --top $(DESIGN_$(1)) --netlist $(2) \
   --libs $(LIBS_SS) $(MACRO_LIBS_$(1)) --stages $(B)/$(1)/synth/stages --workdir $(3) --report $(4) \
-  --wall $(EQ_WALL) --threads $(NETLIST_THREADS) --label "$(5)" $(RTL_FILES)
+  --wall $(EQ_WALL) --threads $(NETLIST_THREADS) --label "$(5)" $(or $(6),$(RTL_FILES))
 
 define check_rules
 .PHONY: scan-shift-$(1) reset-sim-$(1) eq-$(1) netlist-checks-$(1)
@@ -112,7 +113,9 @@ netlist-bad-inputs: $(B)/quad/handoff.done
 	@$(PYTHON) scripts/netlist_patch.py --patch tests/cases/eq_gate_swap.patch \
 	  $(call routed_netlist,quad) $(BAD)/eq.v
 	@$(call must_fail,$(call eq_check,quad,$(BAD)/eq.v,$(B)/eq/quad_bad,$(BAD)/eq.rpt,tests/cases/eq_gate_swap.patch),eq,NOT-EQUIVALENT)
+	@patch -s -o - rtl/hdrf_aligner.sv tests/cases/eq_open_value.patch > $(BAD)/hdrf_aligner.sv
+	@$(call must_fail,$(call eq_check,quad,$(call routed_netlist,quad),$(B)/eq/quad_open,$(BAD)/eq_open.rpt,tests/cases/eq_open_value.patch,$(filter-out rtl/hdrf_aligner.sv,$(RTL_FILES)) $(BAD)/hdrf_aligner.sv),eq_open,holds open values)
 	@rm -rf $(BAD)/handoff && mkdir -p $(BAD)/handoff
 	@cp -l $(filter-out %.spef,$(wildcard $(B)/quad/handoff/hdrf_quad*)) $(BAD)/handoff/
 	@$(call must_fail,$(PYTHON) scripts/check_handoff.py --dir $(BAD)/handoff --design hdrf_quad --partition --report $(BAD)/handoff.rpt,handoff,hdrf_quad.spef: FAIL missing)
-	@rm -f $(BAD)/*.v
+	@rm -f $(BAD)/*.v $(BAD)/*.sv
