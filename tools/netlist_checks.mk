@@ -30,30 +30,57 @@ define netlist_rule
 $(B)/$(1)/handoff/netlist.done: private override NUM_THREADS := $(NETLIST_THREADS)
 $(B)/$(1)/handoff/netlist.done: $(B)/$(1)/route.done flow/common/handoff.tcl flow/common/open.tcl flow/common/rc.tcl
 	@rm -f $$@
-	$$(call run_pnr,$(1),flow/common/handoff.tcl,handoff,$$(call stage_env,$(1),handoff,$(B)/$(1)/route.odb,$(SDC_$(1)),$(LIBS_SS) $(MACRO_LIBS_$(1))) HANDOFF_DIR=$(B)/$(1)/handoff)
+	$$(call run_pnr,$(1),flow/common/handoff.tcl,handoff,$$(call stage_env,$(1),handoff,$(B)/$(1)/route.odb,$(SDC_$(1)),$(LIBS_SS) $(MACRO_LIBS_$(1))) CLOCK_TREE_BUILT=1 HANDOFF_DIR=$(B)/$(1)/handoff)
 	@touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
 
-# Hand-off folder: netlists, SPEF, GDS, both modes' constraints, and the partition's abstract
+# Hand-off folder: GDS, DEF, netlists, SPEF and constraints of each level, the scan
+# description, the partition's abstract, and the port capture report with the top. The
+# constraints take the clock arrivals that the hand-off session measured, and their comment
+# names HANDOFF_RUN.
+HANDOFF_RUN ?= the hand-off of commit $(shell git rev-parse --short HEAD)
 HANDOFF_VIEWS_quad := $(QUAD_VIEWS)/hdrf_quad.lef $(foreach corner,SS TT FF,$(QUAD_VIEWS)/hdrf_quad_$(corner).lib)
-HANDOFF_VIEWS_top :=
+HANDOFF_VIEWS_top := $(B)/checks/port_capture.csv $(B)/checks/port_capture.rpt
+HANDOFF_NEEDS_quad := $(B)/quad/abstract.done
+HANDOFF_NEEDS_top := $(B)/quad/handoff.done $(B)/checks/port_capture.csv
+HANDOFF_FLAGS_quad := --partition
+HANDOFF_FLAGS_top := --block-dir $(B)/quad/handoff
+SCAN_BLOCKS_top := --block-chains $(B)/quad/scan_chains.txt
 define handoff_rule
 $(B)/$(1)/handoff.done: $(B)/$(1)/handoff/netlist.done $(B)/$(1)/final.gds \
-    constraints/$(DESIGN_$(1)).func.sdc constraints/$(DESIGN_$(1)).shift.sdc \
-    $(if $(HANDOFF_VIEWS_$(1)),$(B)/quad/abstract.done) scripts/check_handoff.py
+    constraints/$(DESIGN_$(1)).func.sdc constraints/$(DESIGN_$(1)).shift.sdc $(HANDOFF_NEEDS_$(1)) \
+    scripts/handoff_sdc.py scripts/scan_description.py scripts/check_handoff.py
 	@rm -f $$@
 	cp $(B)/$(1)/final.gds $(B)/$(1)/handoff/$(DESIGN_$(1)).gds
-	cp constraints/$(DESIGN_$(1)).func.sdc constraints/$(DESIGN_$(1)).shift.sdc $(B)/$(1)/handoff/
-	$(if $(HANDOFF_VIEWS_$(1)),cp $(HANDOFF_VIEWS_$(1)) $(B)/$(1)/handoff/)
+	cp $(B)/$(1)/final.def $(B)/$(1)/handoff/$(DESIGN_$(1)).def
+	cp $(HANDOFF_VIEWS_$(1)) $(B)/$(1)/handoff/
+	@for mode in func shift; do \
+	  $(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(DESIGN_$(1)).$$$$mode.sdc \
+	    --arrivals $(B)/$(1)/reports/handoff_arrivals.rpt --run "$(HANDOFF_RUN)" \
+	    --out $(B)/$(1)/handoff/$(DESIGN_$(1)).$$$$mode.sdc || exit 1; \
+	done
+	@$(PYTHON) scripts/scan_description.py --chains $(B)/$(1)/scan_chains.txt $(SCAN_BLOCKS_$(1)) \
+	  --design $(DESIGN_$(1)) --out-dir $(B)/$(1)/handoff
 	@$(PYTHON) scripts/check_handoff.py --dir $(B)/$(1)/handoff --design $(DESIGN_$(1)) \
-	  $(if $(HANDOFF_VIEWS_$(1)),--partition) --report $(B)/$(1)/reports/handoff.rpt
+	  $(HANDOFF_FLAGS_$(1)) --report $(B)/$(1)/reports/handoff.rpt
 	@touch $$@
 .PHONY: handoff-$(1)
 handoff-$(1): $(B)/$(1)/handoff.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 handoff: handoff-quad handoff-top
+
+# The top's hand-off carries the flat port capture report, so the check runs first whenever
+# the report is older than the layouts or the sign-off runs that it reads. Unless both levels'
+# sign-off runs are newer than their layouts, it reads the flow's routed files.
+$(B)/checks/port_capture.csv: $(B)/quad/route.done $(B)/top/route.done scripts/port_capture.tcl \
+    scripts/flat_load.tcl constraints/hdrf_top.func.sdc \
+    $(wildcard $(B)/signoff/hdrf_quad/report.json $(B)/signoff/hdrf_top/report.json)
+	@if [ $(B)/signoff/hdrf_quad/report.json -nt $(B)/quad/route.done ] && \
+	  [ $(B)/signoff/hdrf_top/report.json -nt $(B)/top/route.done ]; then from=; else from=FLAT_FROM=flow; fi; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-capture $$from
+$(B)/checks/port_capture.rpt: $(B)/checks/port_capture.csv
 
 # Scan shift and reset simulations: $(1) level, $(2) scan or reset, $(3) netlist, $(4) work
 # folder, $(5) report, $(6) label
@@ -115,7 +142,25 @@ netlist-bad-inputs: $(B)/quad/handoff.done
 	@$(call must_fail,$(call eq_check,quad,$(BAD)/eq.v,$(B)/eq/quad_bad,$(BAD)/eq.rpt,tests/cases/eq_gate_swap.patch),eq,NOT-EQUIVALENT)
 	@patch -s -o - rtl/hdrf_aligner.sv tests/cases/eq_open_value.patch > $(BAD)/hdrf_aligner.sv
 	@$(call must_fail,$(call eq_check,quad,$(call routed_netlist,quad),$(B)/eq/quad_open,$(BAD)/eq_open.rpt,tests/cases/eq_open_value.patch,$(filter-out rtl/hdrf_aligner.sv,$(RTL_FILES)) $(BAD)/hdrf_aligner.sv),eq_open,holds open values)
-	@rm -rf $(BAD)/handoff && mkdir -p $(BAD)/handoff
-	@cp -l $(filter-out %.spef,$(wildcard $(B)/quad/handoff/hdrf_quad*)) $(BAD)/handoff/
-	@$(call must_fail,$(PYTHON) scripts/check_handoff.py --dir $(BAD)/handoff --design hdrf_quad --partition --report $(BAD)/handoff.rpt,handoff,hdrf_quad.spef: FAIL missing)
 	@rm -f $(BAD)/*.v $(BAD)/*.sv
+
+# The hand-off check on a copy of the partition's folder with one view left out, or written by
+# a sed script from tests/cases: $(1) the view, $(2) the script or nothing, $(3) the case's
+# name, $(4) the failure that it must give, $(5) the view that the script reads, if another
+define handoff_fault
+	@rm -rf $(BAD)/handoff && mkdir -p $(BAD)/handoff && cp -l $(B)/quad/handoff/hdrf_quad* $(BAD)/handoff/
+	@rm $(BAD)/handoff/$(1)
+	$(if $(2),@sed -f tests/cases/$(2) $(B)/quad/handoff/$(or $(5),$(1)) > $(BAD)/handoff/$(1))
+	@$(call must_fail,$(PYTHON) scripts/check_handoff.py --dir $(BAD)/handoff --design hdrf_quad --partition \
+	  --report $(BAD)/$(3).rpt,$(3),$(4))
+endef
+
+.PHONY: handoff-bad-inputs
+netlist-bad-inputs: handoff-bad-inputs
+handoff-bad-inputs: $(B)/quad/handoff.done
+	@mkdir -p $(BAD)
+	$(call handoff_fault,hdrf_quad_SS.spef,,handoff-spef,hdrf_quad_SS.spef: FAIL missing)
+	$(call handoff_fault,hdrf_quad_FF.lib,handoff_slow_ff_view.sed,handoff-view,clock-to-output by corner: FAIL,hdrf_quad_SS.lib)
+	$(call handoff_fault,hdrf_quad.shift.sdc,handoff_sdc_helper.sed,handoff-sdc,hdrf_quad.shift.sdc: FAIL sources a file)
+	$(call handoff_fault,hdrf_quad_scan.txt,handoff_scan_port.sed,handoff-scan,scan ports and netlist: FAIL not ports)
+	@rm -rf $(BAD)/handoff
