@@ -1,0 +1,336 @@
+Chengdu-HDRF integration notes
+==============================
+
+Chengdu-HDRF is delivered as one hardened block, ``hdrf_top``, which holds four
+placements of the hardened partition ``hdrf_quad`` (``u_quad0`` to
+``u_quad3``) and its own logic and RAMs. The chip team places ``hdrf_top``
+and needs the partition's views only to read the top's timing. Today's
+figures come from the second whole
+sign-off runs, run 19 (top) and run 20 (partition), both on the layout of
+commit cab5830, from the flat checks on those two runs, and from
+``make handoff`` on the same layout. They will be refreshed after the final
+run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each level's views to ``build/LEVEL/handoff/`` and
+checks them against each other (``scripts/check_handoff.py``, report in
+``build/LEVEL/reports/handoff.rpt``).
+
+==========================  ===========================  =================================
+View                        ``hdrf_top``                 ``hdrf_quad``
+==========================  ===========================  =================================
+GDS                         ``hdrf_top.gds``, with the   ``hdrf_quad.gds``
+                            four partitions merged
+DEF                         ``hdrf_top.def``             ``hdrf_quad.def``
+Netlist, routed, with scan  ``hdrf_top.v``,              ``hdrf_quad.v``, ``hdrf_quad.pg.v``
+                            ``hdrf_top.pg.v``
+SPEF                        ``hdrf_top_SS.spef``,        ``hdrf_quad_SS.spef``, ``_TT``,
+                            ``_TT``, ``_FF``             ``_FF``
+SDC                         ``hdrf_top.func.sdc``,       ``hdrf_quad.func.sdc``,
+                            ``hdrf_top.shift.sdc``       ``hdrf_quad.shift.sdc``
+Scan description            ``hdrf_top_scan.txt``,       ``hdrf_quad_scan.txt``,
+                            ``hdrf_top_scan_order.csv``  ``hdrf_quad_scan_order.csv``
+Abstract                                                 ``hdrf_quad.lef``, ``hdrf_quad_SS.lib``,
+                                                         ``_TT.lib``, ``_FF.lib``
+Sensor port capture         ``port_capture.csv``,
+                            ``port_capture.rpt``
+==========================  ===========================  =================================
+
+The ``.v`` netlists leave out the cells without signal pins (taps, fill and
+decaps), which the ``.pg.v`` netlists keep with their supply pins.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+carry the same extraction and differ only in the comment under the header that
+names their corner. Corner differences come from the Liberty views alone.
+
+The SDC files stand alone. They are generated from the project's constraints
+by ``scripts/handoff_sdc.py``, as their first line says, and must be changed
+there. Where a budget counts from the mean clock arrival at the level's
+registers, the SDC gives that arrival as a number, measured at SS on the
+routed database by the hand-off session. An outside register launches at the
+late mean and captures at the early one (the other way round for hold). On
+the layout of runs 19 and 20, compared at SS with the project's own
+constraints, the input
+budgets time within 0.7 ps and the outputs 11 to 28 ps tighter, because no
+common clock path is credited.
+
+Each Liberty view of the partition is written in a session with only its own
+corner loaded, from the constraints without driving cells, and carries no
+derate. The FF view's clock-to-output is the fast one (median 197.0 ps,
+against 243.4 ps at TT and 326.4 ps at SS, over 171 outputs, in the hand-off
+check of the views that run 19 read). Checks on the
+148 inputs that reach only the D pins of scan flops carry ``when :
+"!scan_en"``, so the top's case analysis switches them off in shift mode.
+The SRAM views are typical only, so every arc through an SRAM is an estimate
+at SS and FF, and the views give no power.
+
+Outline and floorplan
+---------------------
+
+Both outlines are frozen.
+
+=============  =====================  ==========================================
+Level          Outline (um)           Placement
+=============  =====================  ==========================================
+``hdrf_top``   696.816 x 317.520      core inset 2.16 um on every side
+``hdrf_quad``  131.328 x 267.840      south edges at y = 2.160 um
+=============  =====================  ==========================================
+
+============  ===========  ===========
+Instance      x (um)       Orientation
+============  ===========  ===========
+``u_quad0``   2.256        R0
+``u_quad1``   140.496      R0
+``u_quad2``   425.016      MY
+``u_quad3``   563.256      MY
+============  ===========  ===========
+
+A TSV field sits centered on the south edge, from x = 278.748 to 418.068 um
+and from the edge up to y = 52.920 um. It is a keep-out for cells and for
+wires on every layer. The estimator RAMs stand above it, and a 45.36 um strip
+of the top's rows runs along the north edge. The block routes signals on M2 to
+M7 (the partitions on M2 to M6) and uses M8 and M9 for power only.
+
+Pins
+~~~~
+
+Every signal pin is on the die edge. Port N is the sensor port and AXI output
+of partition N.
+
+=======  ==========================================  =====  =================================
+Edge     Pins                                        Layer  Position (um)
+=======  ==========================================  =====  =================================
+south    ``rx_data0``, ``rx_tag0``, ``rx_clk0``,     M5     x = 51.612 to 85.212,
+         ``rx_rst_n0``                                      ``rx_clk0`` at 67.932
+south    port 1                                      M5     x = 189.852 to 223.452,
+                                                            ``rx_clk1`` at 206.172
+south    port 2                                      M5     x = 473.388 to 506.988,
+                                                            ``rx_clk2`` at 490.668
+south    port 3                                      M5     x = 611.628 to 645.228,
+                                                            ``rx_clk3`` at 628.908
+north    ``axis0_*`` (tdata, tvalid, tlast, tuser,   M5     x = 51.612 to 67.692
+         tready)
+north    ``axis1_*``                                 M5     x = 189.852 to 205.932
+north    ``axis2_*``                                 M5     x = 490.908 to 506.988
+north    ``axis3_*``                                 M5     x = 629.148 to 645.228
+west     ``core_clk`` (north end), ``core_rst_n``,   M4     y = 270.060 to 315.180,
+         AHB-Lite, ``hclk``, ``irq``, ``scan_en``,          0.192 um pitch
+         ``scan_in``, ``scan_out``, ``test_mode``
+=======  ==========================================  =====  =================================
+
+Each sensor pin runs as a straight M5 stub into its partition's south pin
+group, which is centered on the partition with ``rx_clk`` in its middle. The
+top has no buffer on these stubs and each partition buffers every sensor pin
+right behind it. The exact place of each pin is in the DEF.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9 straps
+of its mesh, 55 of each net, 1.96 um wide and running the full height (y =
+2.151 to 315.369 um). The VDD straps lie at x = 10.12 + 12.5k um and the VSS
+straps at x = 7.16 + 12.5k um, k = 0 to 54. M8 straps of the same width and
+pitch cross them, M7 straps (0.544 um every 10.8 um) carry the supply down to
+the partitions' M6 pins and to the top's M5 and M6 straps, and the estimator
+RAMs take theirs from M5 straps over them.
+
+The IR figures assume one VDD and one VSS bump every 50 um each way, each
+feeding the centre of the M9 strap of its net below it, and none above the
+TSV keep-out. That is 81 VDD points at x = 35.12 + 50i um, y = 25 + 50j um
+and 75 VSS points at x = 57.16 + 50i um, y = 50 + 50j um, as listed in the
+top's sign-off configuration. The chip's bumps must feed the straps at least
+this densely.
+
+=========  ==============  =====================  =====================
+Level      Share of limit  VDD drop               VSS drop
+=========  ==============  =====================  =====================
+partition  1.0%            0.53% (run 20)         0.59% (run 20)
+top        1.5%            1.42% (run 19)         1.18% (run 19)
+sum        2.5%            1.95% (runs 19, 20)    1.77% (runs 19, 20)
+=========  ==============  =====================  =====================
+
+The drop is static and rests on power from the typical SRAM views and on a
+partition view without power, so it is an estimate.
+
+Clocks
+------
+
+All clocks are asynchronous to each other. Insertion is counted from the
+block's clock pin to the registers' clock pins at SS with the 5% derate, late
+edge. Integration balances ``core_clk`` and ``hclk`` to the mean insertion.
+
+==============  ===========  ======  ======================  ====================  ========================
+Clock           Period       Shift   Registers               Insertion at SS       Insertion at FF
+==============  ===========  ======  ======================  ====================  ========================
+``core_clk``    709.2 ps     10 ns   105,137 in the block    mean 556.2 ps,        mean 360.8 ps,
+                                                             max 626.3 ps          max 402.3 ps
+``hclk``        4 ns         10 ns   445 in the top          mean 195.6 ps,        not measured
+                                                             max 197.7 ps
+``rx_clk0-3``   1.25 ns,     10 ns   68 capture flops        mean 243.4 ps,        mean 156.4 ps,
+                both edges           a port                  max 247.7 ps          max 160.2 ps
+==============  ===========  ======  ======================  ====================  ========================
+
+The ``core_clk`` and ``rx_clk`` figures come from the flat clock check on
+runs 19 and 20, where the ``core_clk`` skew is 94.2 ps and the capture flops'
+``rx_clk`` skew 8.8 ps. The ``hclk`` figures come from the routed layout of
+those runs in the flow. The top's own 11,369 ``core_clk`` registers lie at a
+mean of 588.3 ps in the flat check, later than the partitions' registers
+(547.1 to 556.6 ps).
+
+Port budgets count from these references:
+
+============================  ==============  =======================  ==========================================
+Ports                         Clock           Budget (func)            Counts from
+============================  ==============  =======================  ==========================================
+``rx_dataN``, ``rx_tagN``     ``rx_clkN``,    valid 180 ps either      the ``rx_clkN`` pin
+                              both edges      side of each edge
+AXI outputs                   ``core_clk``    300 ps output delay      mean ``core_clk`` arrival at the top's
+                                                                       registers, 533.7 ps (early 497.3, late
+                                                                       570.0)
+``axisN_tready``              ``core_clk``    330 ps input delay       the same
+AHB-Lite                      ``hclk``        1.8 ns each way          mean ``hclk`` arrival at the top's
+                                                                       registers, 181.5 ps (early 167.5, late
+                                                                       195.6)
+``irq``                       ``hclk``        1.6 ns output delay      the same
+Scan ports                    chain's clock   40% of the period        that clock's mean arrival, or the
+                                                                       ``rx_clkN`` pin for chain 15N+14
+Reset pins                    none            709.2 ps to the first    asynchronous, no hold check
+                                              flop
+============================  ==============  =======================  ==========================================
+
+The arrivals in the table are the hand-off session's, at SS on the flow's
+extraction of the layout of runs 19 and 20 (means midway between the early
+and late arrival). In shift mode every port has 2.5 ns each way from the same
+references. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load
+10 fF in every budget.
+
+Sensor port
+-----------
+
+Each port carries one 34-bit word on each edge of its 800 MHz forwarded clock,
+center-aligned: at the block's pins the data must be valid from 180 ps before
+to 180 ps after every edge of ``rx_clkN``, the same for all 34 bits. The
+block's constraints give this as an input delay of 180 ps (min) and 445 ps
+(max) against the opposite edge. Inside, every bit goes through one buffer to
+a rising-edge and a falling-edge flop in the partition's capture row.
+
+The four instances meet the window alike, the mirrored ones included, because
+their stubs are identical and each capture row is centered on its partition.
+The port capture report of the hand-off gives every bit of the four ports at
+SS and FF. From the flat check on runs 19 and 20:
+
+==========  ===========  ===========  ===========  ====================
+Port        Instance     Setup (ps)   Hold (ps)    Spread of D-C (ps)
+==========  ===========  ===========  ===========  ====================
+0           ``u_quad0``  +12.9        +122.6       47.6 (limit 60)
+1           ``u_quad1``  +12.9        +122.6       47.6
+2           ``u_quad2``  +12.9        +122.6       47.6
+3           ``u_quad3``  +12.9        +122.6       47.6
+==========  ===========  ===========  ===========  ====================
+
+The window is what the chip must deliver at the block's pins. Beyond it the
+block keeps 12.9 ps of setup and 122.6 ps of hold on every bit.
+
+Resets
+------
+
+All resets are active low and every clock must run while any of them is
+asserted. Each reset input is brought into every domain that it clears through
+a two-flop synchronizer, and in ``test_mode`` the synchronizers are bypassed.
+The three may be asserted and released in any order, since each alone has the
+effect below.
+
+===============  ===================================  ==============================
+Reset            Clears                               Minimum assertion
+===============  ===================================  ==============================
+``rx_rst_nN``    port N's capture row and FIFO,       64 ``rx_clk`` cycles (80 ns)
+                 both sides of the FIFO
+``core_rst_n``   all ``core_clk`` logic, both sides   200 ``core_clk`` cycles
+                 of every FIFO and handshake          (141.8 ns)
+``hresetn``      the register block and the ``hclk``  32 ``hclk`` cycles (128 ns)
+                 side of every handshake
+===============  ===================================  ==============================
+
+``rx_rst_nN`` and ``core_rst_n`` are asynchronous. ``hresetn`` must be
+released on an ``hclk`` edge, as AHB requires.
+
+A port reset alone clears that port's FIFO and drop counters, and the other
+ports and the core carry on. After its release the pixel die must send idle
+words for at least 64 ``rx_clk`` cycles, and the port discards every word
+until the next start of frame. A row in flight is padded and the frame counted
+as broken.
+
+A core reset alone clears every core unit, writes each estimator RAM to zero
+(2,048 cycles) and loses the outputs in flight. An AXI beat already presented
+is withdrawn with ``tvalid`` low, so a row can end without ``tlast``. The
+register block keeps its values and sends the configuration again, which each
+partition applies at its next start of frame, and ``STATUS.CORE_RESET`` is
+set.
+
+An AHB reset alone returns the register block to its defaults and sends them
+to the core, which applies them at each partition's next start of frame. The
+core is not reset.
+
+Scan
+----
+
+The block has 68 chains on ``scan_in[67:0]`` and ``scan_out[67:0]``, 112,270
+flops in all.
+
+=============  ==================  =============  ===================================
+Chains         Clock               Flops          Contents
+=============  ==================  =============  ===================================
+15N to 15N+13  ``core_clk``        1,667-1,675    partition N's chains 0 to 13
+15N+14         ``rx_clkN``         1,672          partition N's chain 14: 1,638
+                                                  rising-edge flops, then 34 falling
+60 to 66       ``core_clk``        1,619-1,625    the top's own logic
+67             ``hclk``            445            the top's register block
+=============  ==================  =============  ===================================
+
+Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs every clock at
+100 MHz, with 2.5 ns of each period for the tester on every port. Every scan
+flop shifts SI in and drives QN out, so a chain of odd length delivers its
+input inverted. ``test_mode`` also bypasses the reset synchronizers, so the
+reset pins act directly while it is 1. In func both pins are held at 0 and the
+scan outputs are gated low by ``scan_en``. The scan table and the flop order
+of every chain are in the hand-off's scan description, and the project's
+scan shift simulation of the routed netlists checks each chain's length and
+polarity. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 has no
+constraints of its own yet.
+
+Registers
+---------
+
+The AHB-Lite slave decodes a 4 KB window (``haddr[11:0]``) with one wait state
+a transfer. The register map, the counters and the outcome of every access
+that meets the core's own use of a resource are in the Chengdu-HDRF interface
+document, sections Register map, Counters and Requests that meet.
+
+Open items
+----------
+
+====================  ====================================================================
+Item                  Figure
+====================  ====================================================================
+Partition mutants     21 of 30 caught (bar 85%) in run 20, so the partition's sign-off is
+                      OPEN and the top's levels item reads it as open
+Flat ``tready`` hold  -10.3 ps at SS on 30 endpoints and -1.4 ps at FF on 18, from the
+                      ``axisN_tready`` inputs, counted from the chip-wide mean
+                      ``core_clk`` arrival (556.2 ps). Counted from the top's own
+                      registers, as the hand-off SDC does, hold passes (+8.9 ps at FF,
+                      run 19)
+Sensor port buffers   the top's check takes a hardened block's pin for logic at the 140
+                      sensor inputs (version 1.6d, run 19), and each partition's own item
+                      passes
+Dispatch stall        about 300 cycles when a long row cut short is followed at once by
+                      another, found by reasoning and not yet tested, and the capture
+                      FIFO then drops pixel words
+``core_clk`` trunk    the tree builder's own tree. The double-width M6 trunk of the
+                      specification is not built, with 23.7 ps of insertion left (626.3
+                      of 650 ps)
+Hand-off arrivals     measured on the flow's extraction. The flat check on sign-off's
+                      extraction puts the top's ``core_clk`` registers at 588.3 ps late,
+                      against 570.0 ps here
+====================  ====================================================================
