@@ -562,7 +562,7 @@ def main():
     print(summary)
     for name, *_, verdict in rows + checks:
         if verdict.startswith("FAIL"):
-            print(f"  {name}: {verdict}")
+            print(f"FAIL {name}: {verdict[5:]}")
     return 1 if failed else 0
 
 

@@ -119,10 +119,10 @@ def read_arrivals(path):
 
 def arrival_block(indent, arrivals, run):
     lines = [
-        f"{indent}# Clock arrivals",
-        f"{indent}# Port budgets count from the mean clock arrival at this level's registers, measured",
-        f"{indent}# at SS on the routed database by {run}. Early and late are the means of",
-        f"{indent}# the derated arrivals, and a clock with no register here counts from its pin.",
+        f"{indent}# Clock arrivals, measured by {run}",
+        f"{indent}# Port budgets count from the mean clock arrival at this level's registers, taken at SS",
+        f"{indent}# on the routed database. Early and late are the means of the derated arrivals, and a",
+        f"{indent}# clock with no register here counts from its pin.",
     ]
     for name, (count, mean, early, late) in arrivals.items():
         note = f"{count} registers, mean {mean:.1f} ps" if count else "no register at this level"
