@@ -337,9 +337,11 @@ def cross_checks(design, partition, facts, block_facts):
 
     def clocks():
         ports = facts["ports"]
+        if len(facts["sdc_clock_ports"]) != 2:
+            raise CheckError(f"only {' '.join(facts['sdc_clock_ports'])} of the two modes read")
         missing = {mode: sorted(clock for clock in names if clock not in ports)
                    for mode, names in facts["sdc_clock_ports"].items()}
-        if any(missing.values()) or len(facts["sdc_clock_ports"]) != 2:
+        if any(missing.values()):
             raise CheckError(f"clock ports missing from the netlist: {missing}")
         if facts["sdc_clock_ports"]["func"] != facts["sdc_clock_ports"]["shift"]:
             raise CheckError("the two modes define clocks on different ports")
