@@ -159,8 +159,8 @@ endef
 netlist-bad-inputs: handoff-bad-inputs
 handoff-bad-inputs: $(B)/quad/handoff.done
 	@mkdir -p $(BAD)
-	$(call handoff_fault,hdrf_quad_SS.spef,,handoff-spef,hdrf_quad_SS.spef: FAIL missing)
-	$(call handoff_fault,hdrf_quad_FF.lib,handoff_slow_ff_view.sed,handoff-view,clock-to-output by corner: FAIL,hdrf_quad_SS.lib)
-	$(call handoff_fault,hdrf_quad.shift.sdc,handoff_sdc_helper.sed,handoff-sdc,hdrf_quad.shift.sdc: FAIL sources a file)
-	$(call handoff_fault,hdrf_quad_scan.txt,handoff_scan_port.sed,handoff-scan,scan ports and netlist: FAIL not ports)
+	$(call handoff_fault,hdrf_quad_SS.spef,,handoff-spef,FAIL hdrf_quad_SS.spef: missing)
+	$(call handoff_fault,hdrf_quad_FF.lib,handoff_slow_ff_view.sed,handoff-view,FAIL clock-to-output by corner,hdrf_quad_SS.lib)
+	$(call handoff_fault,hdrf_quad.shift.sdc,handoff_sdc_helper.sed,handoff-sdc,FAIL hdrf_quad.shift.sdc: sources a file)
+	$(call handoff_fault,hdrf_quad_scan.txt,handoff_scan_port.sed,handoff-scan,FAIL scan ports and netlist: not ports)
 	@rm -rf $(BAD)/handoff
