@@ -75,8 +75,13 @@ Both outlines are frozen.
 Level          Outline (um)           Placement
 =============  =====================  ==========================================
 ``hdrf_top``   696.816 x 317.520      core inset 2.16 um on every side
-``hdrf_quad``  131.328 x 267.840      south edges at y = 2.160 um
+``hdrf_quad``  131.328 x 267.840      south edges at y = 6.480 um, on a 4.32 um
+                                      band of rows above the core's south edge
 =============  =====================  ==========================================
+
+The band of rows under the partitions came after runs 19 and 20, in which the
+partitions stood on the core's south edge (y = 2.160 um) and the north strip
+was 45.36 um high. Their x positions did not change.
 
 ============  ===========  ===========
 Instance      x (um)       Orientation
@@ -89,7 +94,7 @@ Instance      x (um)       Orientation
 
 A TSV field sits centered on the south edge, from x = 278.748 to 418.068 um
 and from the edge up to y = 52.920 um. It is a keep-out for cells and for
-wires on every layer. The estimator RAMs stand above it, and a 45.36 um strip
+wires on every layer. The estimator RAMs stand above it, and a 41.04 um strip
 of the top's rows runs along the north edge. The block routes signals on M2 to
 M7 (the partitions on M2 to M6) and uses M8 and M9 for power only.
 
@@ -120,10 +125,11 @@ west     ``core_clk`` (north end), ``core_rst_n``,   M4     y = 270.060 to 315.1
          ``scan_in``, ``scan_out``, ``test_mode``
 =======  ==========================================  =====  =================================
 
-Each sensor pin runs as a straight M5 stub into its partition's south pin
-group, which is centered on the partition with ``rx_clk`` in its middle. The
-top has no buffer on these stubs and each partition buffers every sensor pin
-right behind it. The exact place of each pin is in the DEF.
+Each sensor pin runs as a straight stub into its partition's south pin
+group, which is centered on the partition with ``rx_clk`` in its middle. Every
+sensor input and every ``rx_clkN`` has one ``BUFx4_ASAP7_75t_L`` right beside
+its pin, in the band of rows under the partitions. The exact place of each pin
+is in the DEF.
 
 Power
 -----
@@ -213,13 +219,15 @@ Each port carries one 34-bit word on each edge of its 800 MHz forwarded clock,
 center-aligned: at the block's pins the data must be valid from 180 ps before
 to 180 ps after every edge of ``rx_clkN``, the same for all 34 bits. The
 block's constraints give this as an input delay of 180 ps (min) and 445 ps
-(max) against the opposite edge. Inside, every bit goes through one buffer to
-a rising-edge and a falling-edge flop in the partition's capture row.
+(max) against the opposite edge. Inside, every bit passes the buffer beside
+its pin, the partition's port buffer and a matched delay of five buffers to a
+rising-edge and a falling-edge flop in the partition's capture row.
 
 The four instances meet the window alike, the mirrored ones included, because
 their stubs are identical and each capture row is centered on its partition.
 The port capture report of the hand-off gives every bit of the four ports at
-SS and FF. From the flat check on runs 19 and 20:
+SS and FF. From the flat check on runs 19 and 20, whose layout had neither the
+buffers beside the pins nor the matched delay:
 
 ==========  ===========  ===========  ===========  ====================
 Port        Instance     Setup (ps)   Hold (ps)    Spread of D-C (ps)
