@@ -128,8 +128,10 @@ west     ``core_clk`` (north end), ``core_rst_n``,   M4     y = 270.060 to 315.1
 Each sensor pin runs as a straight stub into its partition's south pin
 group, which is centered on the partition with ``rx_clk`` in its middle. Every
 sensor input and every ``rx_clkN`` has one ``BUFx4_ASAP7_75t_L`` right beside
-its pin, in the band of rows under the partitions. The exact place of each pin
-is in the DEF.
+its pin, in the band of rows under the partitions. The west pins are spread
+over the height of the north strip, as in runs 19 and 20 where the table's
+figures come from, so with the band they lie above y = 274.32 um at a closer
+pitch. The exact place of each pin is in the DEF.
 
 Power
 -----
