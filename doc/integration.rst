@@ -241,7 +241,8 @@ Port        Instance     Setup (ps)   Hold (ps)    Spread of D-C (ps)
 ==========  ===========  ===========  ===========  ====================
 
 The window is what the chip must deliver at the block's pins. Beyond it the
-block keeps 12.9 ps of setup and 122.6 ps of hold on every bit.
+block kept 12.9 ps of setup and 122.6 ps of hold on every bit in runs 19 and
+20.
 
 Resets
 ------
