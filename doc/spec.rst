@@ -461,7 +461,20 @@ trunk along the north strip on M6, with a double-width rule and LVT repeaters,
 to each partition's ``core_clk`` pin in the middle of its north edge, and to
 the center column. Each partition builds its own tree from its pin. The
 budget is 300 ps for the trunk and 330 ps inside a partition, within the 650 ps
-insertion and 120 ps skew targets. Each ``rx_clk`` feeds one short tree to its
+insertion and 120 ps skew targets. As built, the top's tree is the tree
+builder's own (see the open items in the README): the partitions' pins sit on
+it about seven levels deep and the top's own registers about thirteen.
+
+The port budgets at the top count from the mean ``core_clk`` arrival at the
+top's own registers, and the flat chip is judged against the mean over every
+register. The two agree only if the partitions' registers arrive with the
+top's. So the flow hangs each partition's ``core_clk`` pin, straight or through
+a buffer of its own, on the tree net near it that brings the pin to the top's
+mean less the partition's own mean latency (223 ps at SS, measured in the
+partition's SS view session and written beside its LEF). It does this after the
+tree is built, on the placement's estimate, and again on the global routes,
+because the estimate put the top's deep tree about 50 ps later than the routed
+one and the partitions' pins only about 15 ps later. Each ``rx_clk`` feeds one short tree to its
 capture row and FIFO write side, within 380 ps insertion and 60 ps skew.
 Macro clock pins are clocked 20 to 40 ps ahead of their flops, and hold
 buffers at their pins make up the rest of the macros' 50 ps hold.

@@ -200,75 +200,166 @@ proc hang_srams {srams lead reach buffer_cells} {
 }
 
 # The tree builder takes a hardened block's clock pin for one more sink, although the block's
-# own tree lies behind it. Each block pin that arrives well ahead of the latest one gets a
-# buffer of its own, sized to bring it closest to that one, so that the blocks' registers
-# line up with each other.
-proc balance_block_clocks {clock_pin tolerance buffer_cells} {
+# own tree lies behind it. Each block pin is hung on the tree net near it, straight or
+# through a buffer of its own, that brings it closest to the target arrival. The caller
+# sets the target so that the blocks' registers come out on the mean of the top's own.
+proc balance_block_clocks {clock_pin target reach buffer_cells} {
   set db [ord::get_db]
-  set pins {}
+  estimate_parasitics -placement
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
-      set iterm [$inst findITerm $clock_pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend pins [list $inst $iterm]
-      }
-    }
-  }
-  if {[llength $pins] < 2} {
-    return
-  }
-
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach item $pins {
-    lassign $item inst iterm
-    lappend arrivals [get_property [get_pins "[$inst getName]/$clock_pin"] arrival_max_rise]
-  }
-  set target [tcl::mathfunc::max {*}$arrivals]
-
-  foreach item $pins arrival $arrivals {
-    lassign $item inst iterm
-    if {$target - $arrival <= $tolerance} {
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} {
       continue
     }
+    set iterm [$inst findITerm $clock_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/$clock_pin"]
+    set name "[$inst getName]_${clock_pin}"
+    set arrival [get_property $pin arrival_max_rise]
+
     set net [$iterm getNet]
     lassign [pin_centre $iterm] x y
-    set name "[$inst getName]_${clock_pin}"
+
+    # tree nets near the pin that arrive ahead of the target, the nearest two of every 20 ps
+    set candidates {}
+    foreach candidate [tree_nets [root_net $net]] {
+      lassign $candidate tree_net driver
+      lassign [pin_centre [lindex [input_iterms $driver] 0]] dx dy
+      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($::dbu)}]
+      set driven [get_property [get_pins "[$driver getName]/[[[output_iterm $driver] getMTerm] getName]"] arrival_max_rise]
+      if {$distance <= $reach && $driven < $target - 5.0} {
+        lappend candidates [list $distance $tree_net [expr {int($driven / 20.0)}]]
+      }
+    }
+    set taken {}
+    set nets [list $net]
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate distance tree_net band
+      dict incr taken $band
+      if {[dict get $taken $band] <= 2 && $tree_net ne $net} {
+        lappend nets $tree_net
+      }
+    }
+
     set buffer [odb::dbInst_create $::block [$db findMaster [lindex $buffer_cells 0]] ${name}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set buffered [odb::dbNet_create $::block $name]
-    [lindex [input_iterms $buffer] 0] connect $net
+    set buffer_input [lindex [input_iterms $buffer] 0]
     [output_iterm $buffer] connect $buffered
-    $iterm disconnect
-    $iterm connect $buffered
     global_connect
     detailed_placement
 
+    set best ""
+    $iterm disconnect
+    foreach tree_net $nets {
+      foreach cell $buffer_cells {
+        $buffer swapMaster [$db findMaster $cell]
+        $buffer_input connect $tree_net
+        $iterm connect $buffered
+        estimate_parasitics -placement
+        set miss [expr {abs($target - [get_property $pin arrival_max_rise])}]
+        if {$best eq "" || $miss < [lindex $best 2]} {
+          set best [list $tree_net $cell $miss]
+        }
+        $iterm disconnect
+        $buffer_input disconnect
+      }
+    }
+    lassign $best chosen cell miss
+    $buffer swapMaster [$db findMaster $cell]
+    $buffer_input connect $chosen
+    $iterm connect $buffered
+    set_dont_touch [get_cells [$buffer getName]]
+    estimate_parasitics -placement
+    puts [format "%s/%s: %.1f ps before, %s on %s, %.1f ps from the target of %.1f ps" \
+      [$inst getName] $clock_pin $arrival $cell [$chosen getName] $miss $target]
+  }
+  estimate_parasitics -placement
+}
+
+# On the extracted routes the block pins' buffers are sized again towards the target, since
+# the placement's estimate puts the top's deep tree later than it comes out. A new size
+# keeps the nets, so the extracted wires stay valid for the trial.
+proc tune_block_clocks {clock_pin target buffer_cells} {
+  set db [ord::get_db]
+  foreach inst [$::block getInsts] {
+    set buffer [$::block findInst "[$inst getName]_${clock_pin}_buffer"]
+    if {$buffer eq "NULL"} {
+      continue
+    }
     set pin [get_pins "[$inst getName]/$clock_pin"]
-    set best [list direct [expr {$target - $arrival}]]
+    set before [get_property $pin arrival_max_rise]
+    set best ""
+    $buffer setDoNotTouch 0
     foreach cell $buffer_cells {
       $buffer swapMaster [$db findMaster $cell]
-      estimate_parasitics -placement
       set miss [expr {abs($target - [get_property $pin arrival_max_rise])}]
-      if {$miss < [lindex $best 1]} {
+      if {$best eq "" || $miss < [lindex $best 1]} {
         set best [list $cell $miss]
       }
     }
-    if {[lindex $best 0] eq "direct"} {
-      $iterm disconnect
-      $iterm connect $net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $buffered
-    } else {
-      $buffer swapMaster [$db findMaster [lindex $best 0]]
-      set_dont_touch [get_cells [$buffer getName]]
-    }
-    puts [format "%s/%s: %.1f ps early, %s, %.1f ps off" \
-      [$inst getName] $clock_pin [expr {$target - $arrival}] {*}$best]
+    lassign $best cell miss
+    $buffer swapMaster [$db findMaster $cell]
+    $buffer setDoNotTouch 1
+    puts [format "%s/%s: %.1f ps before, %s, %.1f ps from the target of %.1f ps" \
+      [$inst getName] $clock_pin $before $cell $miss $target]
   }
-  estimate_parasitics -placement
+}
+
+# Root net of a tree: up through the tree's buffers from one of its nets
+proc root_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[lindex [input_iterms $driver] 0] getNet]
+  }
+  return $net
+}
+
+# Mean clock latency inside a hardened block, from the file that its abstract stage writes
+# beside its LEF
+proc block_clock_latency {clock} {
+  foreach lef $::env(LEF_FILES) {
+    set path "[file rootname $lef]_clock.txt"
+    if {![file exists $path]} {
+      continue
+    }
+    set file [open $path r]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+      if {[lindex $line 0] eq $clock} {
+        return [lindex $line 1]
+      }
+    }
+  }
+  error "no block clock latency for $clock beside the LEF files"
+}
+
+# Mean late arrival at the clock pins of a clock's registers, macros and blocks left out
+proc own_register_mean {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    if {[regexp {^(fakeram|hdrf_quad)} [get_property [get_property $inst liberty_cell] name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      lappend arrivals $arrival
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 # Latency of every clock at its flops and at the SRAM clock pins, from the late rising arrivals

@@ -32,8 +32,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$t
 # SRAMs back on the tree, ahead of their flops
 estimate_parasitics -placement
 hang_srams $srams $sram_clock_lead $sram_clock_reach $sram_clock_buffers
+# Partition clock pins, hung so that the partitions' registers come out on the mean arrival
+# of the top's own, which the port budgets count from
 if {[info exists block_clock_pin]} {
-  balance_block_clocks $block_clock_pin $block_clock_tolerance $sram_clock_buffers
+  set block_target [expr {[own_register_mean $block_clock_pin] - [block_clock_latency $block_clock_pin] - $block_clock_lead}]
+  balance_block_clocks $block_clock_pin $block_target $block_clock_reach $sram_clock_buffers
 }
 
 # Constraints again with the tree and its wires in place, so that port budgets follow it

@@ -21,6 +21,10 @@ read_constraints
 
 # repair as an ECO: the changed nets are routed again, the rest stay
 global_route -start_incremental
+if {[info exists block_clock_pin]} {
+  set block_target [expr {[own_register_mean $block_clock_pin] - [block_clock_latency $block_clock_pin]}]
+  tune_block_clocks $block_clock_pin $block_target $sram_clock_buffers
+}
 unset_case_analysis [get_ports $constant_inputs]
 foreach pins $constant_pins {
   unset_case_analysis [get_pins $pins]

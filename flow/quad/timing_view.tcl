@@ -76,3 +76,15 @@ dict for {name count} $conditioned_pins {
   puts $report "  $name $count"
 }
 close $report
+
+# Mean core_clk latency from the pin to the registers at SS, which the top balances the
+# partitions' clock pins with. It is taken as the top times it: late, with the 5% derate
+# of the constraints, and with a 20 ps edge at the pin from the top's buffer.
+if {$corner eq "SS"} {
+  source $::env(FLOW_DIR)/common/clocks.tcl
+  set_timing_derate -late -cell_delay -net_delay 1.05
+  set_input_transition 20 [get_ports core_clk]
+  set latency [open $::env(RESULTS)/abstract/$::env(DESIGN)_clock.txt w]
+  puts $latency [format "core_clk %.1f" [own_register_mean core_clk]]
+  close $latency
+}

@@ -35,9 +35,14 @@ set hold_margin 5
 set sram_clock_lead 30
 set sram_clock_reach 60
 set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# Partitions' core_clk pins are brought within a few ps of the latest of them
+# Partitions' core_clk pins are hung on the tree net within reach that brings their
+# registers to the mean arrival of the top's own. The placement's estimate puts the top's
+# deep tree about 50 ps later than it comes out routed, and the partitions' pins only about
+# 15 ps later, so the pins aim 38 ps ahead of the estimate's target (run 22). On the routed
+# wires their buffers are sized again.
 set block_clock_pin core_clk
-set block_clock_tolerance 4
+set block_clock_reach 150
+set block_clock_lead 38
 
 # Routing: detailed routing starts only from global routes without overflow and with
 # setup and hold nearly met, and stops after an hour
