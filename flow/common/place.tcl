@@ -75,7 +75,7 @@ foreach bterm [$block getBTerms] {
   if {[matches $name $sensor_delay_ports]} {
     set driver $buffer
     for {set stage 1} {$stage <= $sensor_delay_count} {incr stage} {
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $sensor_delay_cell] ${base}_delay$stage]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $sensor_delay_cell] ${base}_delay${stage}_buffer]
       set delayed [odb::dbNet_create $block ${base}_delay$stage]
       foreach iterm $moved {
         $iterm disconnect
