@@ -127,6 +127,59 @@ AXI4-Stream rules: once ``tvalid`` is high, data and sideband hold until the
 beat is taken, except that ``core_rst_n`` withdraws it. During and after a
 core reset ``tvalid``, ``tlast`` and ``tuser`` are low until the first beat.
 
+Outputs without a valid and in reset
+------------------------------------
+
+Every output has a defined value in every cycle, also when no valid qualifies
+it. Outputs that carry data next to a valid either drop to zero or keep the
+value of the last valid cycle, as the tables below give. No output depends on
+``rx_rst_n``.
+
+A core reset reaches the outputs after its synchronizer stages. At the
+partition, ``axis_tvalid``, ``axis_tlast``, ``axis_tuser``, ``est_*``,
+``sts_data`` and ``axis_tdata`` hold their reset values from the fourth
+``core_clk`` edge at which the partition's ``core_rst_n`` is low. At the top,
+the AXI outputs hold them from the fifth edge at which ``core_rst_n`` is low.
+The register block takes ``hresetn`` on the first ``hclk`` edge. The values
+stay until the first valid cycle after the reset ends.
+
+Partition outputs:
+
+================================================ ================== ===================
+Output                                           While valid is low In core reset
+================================================ ================== ===================
+``axis_tdata``                                   0                  0
+``axis_tlast``, ``axis_tuser``                   0                  0
+``axis_tvalid``                                  -                  0
+``est_req_row``                                  last value         0
+``est_req_valid``                                -                  0
+``est_sum_row``, ``est_sum_tile``, ``est_sum``   last value         0
+``est_sum_valid``                                -                  0
+``est_frame``                                    (no valid)         0
+``sts_data``                                     (no valid)         0
+``scan_out``                                     0                  0
+================================================ ================== ===================
+
+Top outputs:
+
+================================================ ================== ===================
+Output                                           While valid is low In reset
+================================================ ================== ===================
+``axis<N>_tdata``                                last value         last value
+``axis<N>_tlast``, ``axis<N>_tuser``             last value         0
+``axis<N>_tvalid``                               -                  0
+``hrdata``                                       last value         0 (``hresetn``)
+``hresp``                                        0                  0 (``hresetn``)
+``hreadyout``                                    -                  1 (``hresetn``)
+``irq``                                          (no valid)         0 (``hresetn``)
+``scan_out``                                     0 in ``func``      0 in ``func``
+================================================ ================== ===================
+
+For ``hrdata`` the valid cycle is the one in which ``hreadyout`` rises at the
+end of a transfer, so the read data stays on the bus until the next transfer
+completes. ``hresp`` is high only in the two cycles of an ERROR response, the
+first with ``hreadyout`` low and the second with it high.
+
 Register map
 ------------
 

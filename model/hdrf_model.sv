@@ -180,6 +180,47 @@ package hdrf_model;
   endfunction
 
   // One partition's estimator RAM as far as the bench knows it
+  // What an output shows in a cycle where its valid is low, or while its domain is in
+  // reset. ZERO and HOLD are the two rules of the interface document.
+  typedef enum {IDLE_ZERO, IDLE_HOLD, IDLE_FREE} idle_rule_t;
+
+  class output_rule;
+    string name;
+    idle_rule_t idle;
+    idle_rule_t in_reset;
+    logic [63:0] last;
+    bit known;
+
+    function new(string name, idle_rule_t idle, idle_rule_t in_reset);
+      this.name = name;
+      this.idle = idle;
+      this.in_reset = in_reset;
+      known = 0;
+    endfunction
+
+    // Compare one cycle's value, returning an empty string when it keeps the rule
+    function string check(logic [63:0] value, bit valid, bit reset);
+      idle_rule_t rule;
+      string text;
+      text = "";
+      rule = reset ? in_reset : valid ? IDLE_FREE : idle;
+      if (rule == IDLE_ZERO && value !== 64'd0)
+        text = $sformatf("%s is 0x%0h %s, expected 0", name, value, reset ? "in reset" : "while not valid");
+      else if (rule == IDLE_HOLD && known && value !== last)
+        text = $sformatf("%s changes from 0x%0h to 0x%0h %s", name, last, value,
+                         reset ? "in reset" : "while not valid");
+      last = value;
+      known = 1;
+      return text;
+    endfunction
+
+    // A cycle that the rules do not cover, such as the first cycles of a reset
+    function void skip(logic [63:0] value);
+      last = value;
+      known = 1;
+    endfunction
+  endclass
+
   class estimator_ram;
     logic [38:0] word[2048];
     bit known[2048];
