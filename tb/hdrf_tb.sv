@@ -424,6 +424,80 @@ module hdrf_tb;
                      p, row.y, row.cut_most, first_pad, first_text));
   endfunction
 
+  // Every output in every cycle, against the rules for cycles without a valid and
+  // for a domain in reset. A core reset takes four edges through the synchronizer
+  // and the output registers, so those edges are left out.
+  localparam int RESET_REACH = 5;
+
+  output_rule data_rule[PORTS];
+  output_rule last_rule[PORTS];
+  output_rule user_rule[PORTS];
+  output_rule valid_rule[PORTS];
+  output_rule read_data_rule = new("hrdata", IDLE_HOLD, IDLE_ZERO);
+  output_rule irq_rule = new("irq", IDLE_FREE, IDLE_ZERO);
+  output_rule scan_rule = new("scan_out", IDLE_ZERO, IDLE_ZERO);
+  int core_low_edges = 0;
+
+  initial
+    for (int p = 0; p < PORTS; p++) begin
+      data_rule[p] = new($sformatf("axis%0d_tdata", p), IDLE_HOLD, IDLE_HOLD);
+      last_rule[p] = new($sformatf("axis%0d_tlast", p), IDLE_HOLD, IDLE_ZERO);
+      user_rule[p] = new($sformatf("axis%0d_tuser", p), IDLE_HOLD, IDLE_ZERO);
+      valid_rule[p] = new($sformatf("axis%0d_tvalid", p), IDLE_FREE, IDLE_ZERO);
+    end
+
+  function automatic void keep_rule(output_rule rule, logic [63:0] value, bit valid, bit reset, bit skip);
+    string text;
+    if (skip) begin
+      rule.skip(value);
+      return;
+    end
+    text = rule.check(value, valid, reset);
+    if (text != "")
+      fail(text);
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit reset;
+    bit skip;
+    reset = core_low_edges >= RESET_REACH;
+    skip = !monitor_on || (core_low_edges > 0 && !reset);
+    for (int p = 0; p < PORTS; p++) begin
+      keep_rule(valid_rule[p], 64'(tvalid[p]), 1'b1, reset, skip);
+      keep_rule(data_rule[p], tdata[p], tvalid[p] === 1'b1, reset, skip);
+      keep_rule(last_rule[p], 64'(tlast[p]), tvalid[p] === 1'b1, reset, skip);
+      keep_rule(user_rule[p], 64'(tuser[p]), tvalid[p] === 1'b1, reset, skip);
+    end
+    keep_rule(scan_rule, 64'(scan_out), 1'b0, reset, !monitor_on);
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+  end
+
+  // hrdata changes only with the hreadyout that ends a transfer, and hresp is high
+  // only for the two cycles of an ERROR response
+  bit hresetn_seen = 0;
+  bit hreadyout_seen = 1;
+  bit hresp_seen = 0;
+  bit hresp_first = 0;
+
+  always @(posedge hclk) begin
+    bit reset;
+    reset = !hresetn_seen;
+    if (monitor_on) begin
+      keep_rule(read_data_rule, 64'(hrdata), hreadyout === 1'b1 && !hreadyout_seen, reset, 1'b0);
+      keep_rule(irq_rule, 64'(irq), 1'b1, reset, 1'b0);
+      if (reset && hresp !== 1'b0)
+        fail("hresp high in reset");
+      else if (!reset && hresp === 1'b1 && hreadyout === 1'b1 && !(hresp_seen && hresp_first))
+        fail("hresp high with hreadyout outside an ERROR response");
+      else if (hresp !== 1'b0 && hresp !== 1'b1)
+        fail($sformatf("hresp is %b", hresp));
+    end
+    hresp_first = hresp === 1'b1 && hreadyout === 1'b0;
+    hresp_seen = hresp === 1'b1;
+    hreadyout_seen = hreadyout === 1'b1;
+    hresetn_seen = hresetn;
+  end
+
   // AHB-Lite master
   semaphore ahb_lock = new(1);
   int ahb_wait_limit = 4000;
