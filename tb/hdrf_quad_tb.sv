@@ -430,6 +430,60 @@ module hdrf_quad_tb;
     end
   endfunction
 
+  // Every output in every cycle, against the rules for cycles without a valid and
+  // for a core reset. A reset takes three edges through the partition's reset
+  // registers and the output registers, so those edges are left out.
+  localparam int RESET_REACH = 4;
+
+  output_rule data_rule = new("axis_tdata", IDLE_ZERO, IDLE_ZERO);
+  output_rule last_rule = new("axis_tlast", IDLE_ZERO, IDLE_ZERO);
+  output_rule user_rule = new("axis_tuser", IDLE_ZERO, IDLE_ZERO);
+  output_rule valid_rule = new("axis_tvalid", IDLE_FREE, IDLE_ZERO);
+  output_rule request_rule = new("est_req_row", IDLE_HOLD, IDLE_ZERO);
+  output_rule request_valid_rule = new("est_req_valid", IDLE_FREE, IDLE_ZERO);
+  output_rule sum_row_rule = new("est_sum_row", IDLE_HOLD, IDLE_ZERO);
+  output_rule sum_tile_rule = new("est_sum_tile", IDLE_HOLD, IDLE_ZERO);
+  output_rule sum_rule = new("est_sum", IDLE_HOLD, IDLE_ZERO);
+  output_rule sum_valid_rule = new("est_sum_valid", IDLE_FREE, IDLE_ZERO);
+  output_rule frame_rule = new("est_frame", IDLE_FREE, IDLE_ZERO);
+  output_rule status_rule = new("sts_data", IDLE_FREE, IDLE_ZERO);
+  output_rule scan_rule = new("scan_out", IDLE_ZERO, IDLE_ZERO);
+  int core_low_edges = 0;
+  bit reset_reached = 0;
+
+  function automatic void keep_rule(output_rule rule, logic [63:0] value, bit valid, bit reset, bit skip);
+    string text;
+    if (skip) begin
+      rule.skip(value);
+      return;
+    end
+    text = rule.check(value, valid, reset);
+    if (text != "")
+      fail(text);
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit reset;
+    bit skip;
+    reset = core_low_edges >= RESET_REACH;
+    reset_reached |= reset;
+    skip = !reset_reached || (core_low_edges > 0 && !reset);
+    keep_rule(valid_rule, 64'(axis_tvalid), 1'b1, reset, skip);
+    keep_rule(data_rule, axis_tdata, axis_tvalid === 1'b1, reset, skip);
+    keep_rule(last_rule, 64'(axis_tlast), axis_tvalid === 1'b1, reset, skip);
+    keep_rule(user_rule, 64'(axis_tuser), axis_tvalid === 1'b1, reset, skip);
+    keep_rule(request_valid_rule, 64'(est_req_valid), 1'b1, reset, skip);
+    keep_rule(request_rule, 64'(est_req_row), est_req_valid === 1'b1, reset, skip);
+    keep_rule(sum_valid_rule, 64'(est_sum_valid), 1'b1, reset, skip);
+    keep_rule(sum_row_rule, 64'(est_sum_row), est_sum_valid === 1'b1, reset, skip);
+    keep_rule(sum_tile_rule, 64'(est_sum_tile), est_sum_valid === 1'b1, reset, skip);
+    keep_rule(sum_rule, 64'(est_sum), est_sum_valid === 1'b1, reset, skip);
+    keep_rule(frame_rule, 64'(est_frame), 1'b1, reset, skip);
+    keep_rule(status_rule, 64'(sts_data), 1'b1, reset, skip);
+    keep_rule(scan_rule, 64'(scan_out), 1'b0, reset, !reset_reached);
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+  end
+
   // Output pacing: random, or held low for a number of cycles
   int hold_cycles = 0;
   int ready_percent = 100;
