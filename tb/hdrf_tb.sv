@@ -16,6 +16,7 @@ module hdrf_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
+  localparam int READY_SWEEP = 3;
 
   string counter_name[COUNTERS] = '{"FIFO_EVENT_DROP", "FIFO_PIXEL_DROP", "FIFO_CTRL_DROP", "QUEUE_DROP",
                                     "EVENT_ACCEPT", "EVENT_APPLY", "EVENT_DISCARD", "ROWS_OUT", "ROWS_PADDED",
@@ -205,6 +206,15 @@ module hdrf_tb;
   int tready_mode[PORTS];
   int tready_percent[PORTS];
 
+  // Stall sweep: tready low for sweep_hold cycles from each beat position sweep_next,
+  // which moves on by sweep_step beats after every stall, and by 12 more after every
+  // second one
+  int sweep_next[PORTS];
+  int sweep_step[PORTS];
+  int sweep_count[PORTS];
+  int sweep_hold[PORTS];
+  int sweep_left[PORTS];
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     initial begin
       rx_tag[p] = TAG_IDLE;
@@ -232,6 +242,11 @@ module hdrf_tb;
       case (tready_mode[p])
         READY_RANDOM: tready[p] = ($urandom_range(99, 0) < tready_percent[p]);
         READY_LOW: tready[p] = 1'b0;
+        READY_SWEEP: begin
+          tready[p] = (sweep_left[p] == 0);
+          if (sweep_left[p] > 0)
+            sweep_left[p]--;
+        end
         default: tready[p] = 1'b1;
       endcase
     end
@@ -305,6 +320,11 @@ module hdrf_tb;
     int beat;
     bit exact;
     beat = beat_index[p];
+    if (tready_mode[p] == READY_SWEEP && beat == sweep_next[p]) begin
+      sweep_left[p] = sweep_hold[p];
+      sweep_next[p] = (sweep_next[p] + sweep_step[p] + 12 * (sweep_count[p] % 2)) % ROW_BEATS;
+      sweep_count[p]++;
+    end
     if (beat == 0) begin
       row_failed[p] = 0;
       row_loose[p] = free_rows[p];
@@ -834,6 +854,7 @@ module hdrf_tb;
   int long_words[PORTS][256];
   bit contrast_high[PORTS];
   int flood_after[PORTS];
+  int idle_after_pixel[PORTS];
   int flood_cycles[PORTS];
   int frame_gap[PORTS];
   int early_row[PORTS];
@@ -1006,6 +1027,7 @@ module hdrf_tb;
       if (event_mode[p] != EVENTS_NONE && $urandom_range(ROW_WORDS - 1, 0) < events_per_row[p])
         send(p, TAG_EVENT, random_event(p));
       send(p, TAG_PIXELS, pixel_word(p, is_long, w));
+      send_idle(p, idle_after_pixel[p]);
     end
     if (last == ROW_WORDS)
       foreach (plan[i])
@@ -1126,6 +1148,7 @@ module hdrf_tb;
       row_time_now[p] = row_clock[p];
       flood_after[p] = -1;
       flood_cycles[p] = 0;
+      idle_after_pixel[p] = 0;
       frame_gap[p] = 200;
       early_row[p] = -1;
       contrast_high[p] = 0;
@@ -1764,6 +1787,29 @@ module hdrf_tb;
     model[p].loose_end(0);
   endtask
 
+  // Stalls that sweep the row: each holds the output just long enough to stop dispatch for
+  // a few cycles, and the next one starts 229 or 241 beats further on, so over the frame
+  // the stalled pixel word takes every position of a tile, tile ends included. An idle
+  // word after each pixel word keeps the capture FIFO from dropping meanwhile. A hold of
+  // 222 cycles already drops pixel words.
+  task automatic sweep_port(int p, int first_number);
+    tready_mode[p] = READY_SWEEP;
+    sweep_next[p] = 5;
+    sweep_step[p] = 229;
+    sweep_count[p] = 0;
+    sweep_hold[p] = 205;
+    sweep_left[p] = 0;
+    idle_after_pixel[p] = 1;
+    mini_frames(p, first_number, 1, 32);
+    wait_port_quiet(p);
+    idle_after_pixel[p] = 0;
+    tready_mode[p] = READY_HIGH;
+
+    // The frame's tile row 0 sums, taken under the stalls
+    for (int t = 0; t < TILES; t++)
+      ram_compare(p, t);
+  endtask
+
   task automatic test_overload();
     regs_t r;
     deadline = 200us;
@@ -1785,7 +1831,7 @@ module hdrf_tb;
         reserve_port(1, 80);
         mini_frames(1, 81, 4, 4);
       end
-      mini_frames(3, 300, 6, 4);
+      sweep_port(3, 300);
     join
     wait_drain();
     check_all_counters();
