@@ -102,7 +102,9 @@ module hdrf_thresholds (
       est_req_row   <= '0;
     end else begin
       est_req_valid <= fire;
-      est_req_row   <= fire_row;
+      if (fire) begin
+        est_req_row <= fire_row;
+      end
     end
   end
 
