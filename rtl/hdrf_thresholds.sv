@@ -102,9 +102,7 @@ module hdrf_thresholds (
       est_req_row   <= '0;
     end else begin
       est_req_valid <= fire;
-      if (fire) begin
-        est_req_row <= fire_row;
-      end
+      est_req_row   <= fire_row;
     end
   end
 
