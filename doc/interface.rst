@@ -151,7 +151,7 @@ Output                                           While valid is low In core rese
 ``axis_tdata``                                   0                  0
 ``axis_tlast``, ``axis_tuser``                   0                  0
 ``axis_tvalid``                                  -                  0
-``est_req_row``                                  last value         0
+``est_req_row``                                  next row (note)    0
 ``est_req_valid``                                -                  0
 ``est_sum_row``, ``est_sum_tile``, ``est_sum``   last value         0
 ``est_sum_valid``                                -                  0
@@ -159,6 +159,11 @@ Output                                           While valid is low In core rese
 ``sts_data``                                     (no valid)         0
 ``scan_out``                                     0                  0
 ================================================ ================== ===================
+
+Note that ``est_req_row`` is loaded in every cycle with the tile row that the
+partition's next threshold request will name, so while ``est_req_valid`` is low
+it can move to the next row before the request is sent. It is read only with
+``est_req_valid``, and the bench checks it only then and in reset.
 
 Top outputs:
 

@@ -439,7 +439,7 @@ module hdrf_quad_tb;
   output_rule last_rule = new("axis_tlast", IDLE_ZERO, IDLE_ZERO);
   output_rule user_rule = new("axis_tuser", IDLE_ZERO, IDLE_ZERO);
   output_rule valid_rule = new("axis_tvalid", IDLE_FREE, IDLE_ZERO);
-  output_rule request_rule = new("est_req_row", IDLE_HOLD, IDLE_ZERO);
+  output_rule request_rule = new("est_req_row", IDLE_FREE, IDLE_ZERO);
   output_rule request_valid_rule = new("est_req_valid", IDLE_FREE, IDLE_ZERO);
   output_rule sum_row_rule = new("est_sum_row", IDLE_HOLD, IDLE_ZERO);
   output_rule sum_tile_rule = new("est_sum_tile", IDLE_HOLD, IDLE_ZERO);
