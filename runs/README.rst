@@ -69,6 +69,13 @@ Run    State     Level      Stage   Setup WNS (ps)    TNS (ps)      Hold (ps)   
 18     cab5830   top        route   10.4              0             9.1          0         0    162,165    --
 19     cab5830   top        signoff 11.5              0             8.9          0         0    --         49,184
 20     e503624   partition  signoff 12.2              0             9.6          0         0    --         114,026
+21     16a4689   partition  grt     4.6               0             6.3          0         --   --         --
+21     16a4689   partition  grt     -28.3             -1600.9       4.8          0         --   --         --
+21     16a4689   partition  grt     8.9               0             5.1          0         --   --         --
+21     16a4689   partition  route   9.8               0             9.9          0         0    25,131     --
+21     16a4689   top        route   9.6               0             10.0         0         0    161,938    --
+22     c7cac92   partition  route   22.5              0             9.9          0         0    --         --
+22     c7cac92   top        route   7.9               0             9.9          0         0    --         --
 =====  ========  =========  ======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
@@ -103,6 +110,9 @@ The records of the runs that decided something:
   at the top, the top's M8/M9 mesh, and the GDS merge of mirrored partitions
 * ``11_second_signoff.rst``: the second whole sign-off runs of both levels and
   the flat checks on them
+* ``12_capture_window.rst``: the sensor capture window, the top's buffers on
+  the sensor ports, and the partitions' clock pins against the top's
+  registers (runs 21 and 22)
 
 Run 05 is ``make ci`` on a clean checkout. Its top lost setup between global
 and detailed routing, to -5.5 ps; the worst paths after routing were not read
