@@ -1416,6 +1416,31 @@ module hdrf_tb;
           ram_compare(q, t * TILES + i);
   endtask
 
+  // A frame of eight rows with a stagger of four, so that long rows 4 to 7 come alone
+  // and back to back at its end. Rows 4, 5 and 6 are cut short. The port carries a word
+  // on every edge throughout: events fill the room around the frame at two an rx cycle,
+  // and some go between the pixel words. With tready high no word may be dropped.
+  int cut_lengths[PORTS][3] = '{'{470, 440, 400}, '{360, 300, 240}, '{160, 80, 1}, '{0, 479, 200}};
+
+  task automatic send_noise_flood(int p, int cycles);
+    for (int i = 0; i < 2 * cycles; i++)
+      send(p, TAG_EVENT, noise_event(p));
+  endtask
+
+  task automatic send_cut_rows(int p, int number, int cuts[3]);
+    plain_stagger(p, 4);
+    foreach (cuts[i])
+      long_words[p][4 + i] = cuts[i];
+    event_mode[p] = EVENTS_NOISE;
+    events_per_row[p] = 24;
+    tready_mode[p] = READY_HIGH;
+    frame_gap[p] = 0;
+    send_noise_flood(p, 200);
+    send_frame(p, number, 8);
+    send_noise_flood(p, 400);
+    plain_stagger(p, 1);
+  endtask
+
   // stagger: stagger 1 and 8, stagger 9 and missing short rows, all in one frame a port
   task automatic test_stagger();
     regs_t r;
@@ -1466,6 +1491,21 @@ module hdrf_tb;
     for (int q = 0; q < PORTS; q++)
       if (last_count[q][ALIGN_MISS] == 0)
         fail($sformatf("port %0d: no row was output without its short row", q));
+
+    // Long rows cut short and followed at once by the next long row, at full rate
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_cut_rows(p, 8 + p, cut_lengths[p]);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+    wait_drain();
+    check_all_counters();
   endtask
 
   // band: rows leaving and entering the band, and the band running on over a frame end
