@@ -15,6 +15,17 @@ package hdrf_model;
 
   localparam longint UNBOUNDED = 64'h7fff_ffff_ffff;
 
+  // A long row cut short by more than SHORT_PAD words opens a window of
+  // R - R / 4 + 16 core cycles, R the words it lacks, in which a long row that
+  // starts is skipped. The stream carries two words an rx_clk cycle (1.25 ns)
+  // and dispatch works in core_clk cycles (0.7092 ns).
+  localparam int SHORT_PAD = 16;
+  localparam real WORDS_PER_CYCLE = 2.0 * 0.7092 / 1.25;
+
+  function automatic longint skip_window_words(int missing);
+    return longint'((missing - missing / 4 + 16) * WORDS_PER_CYCLE);
+  endfunction
+
   // Word kinds
   localparam logic [1:0] TAG_IDLE = 2'd0;
   localparam logic [1:0] TAG_EVENT = 2'd1;
@@ -451,6 +462,9 @@ package hdrf_model;
 
     bit row_active;
     bit row_long;
+    bit row_skip;
+    longint skip_from;
+    longint skip_words;
     int row_y;
     int row_time;
     int row_words;
@@ -512,6 +526,8 @@ package hdrf_model;
       first_row = 0;
       events_uncertain = 0;
       row_active = 0;
+      row_skip = 0;
+      skip_from = -1;
       row_time = 0;
       row = null;
       for (int s = 0; s < 8; s++) begin
@@ -603,6 +619,11 @@ package hdrf_model;
     endfunction
 
     function void port_reset();
+      skip_from = -1;
+      if (row_active && row_skip) begin
+        row_active = 0;
+        row_skip = 0;
+      end
       if (row_active) begin
         if (row_long) begin
           row.cut = 1;
@@ -625,6 +646,10 @@ package hdrf_model;
 
     // From here on the stream cannot be followed until the next start of frame
     function void loose_begin();
+      skip_from = -1;
+      if (row_skip)
+        row_active = 0;
+      row_skip = 0;
       if (row_active && row_long) begin
         row.loose = 1;
         row.done = 1;
@@ -706,8 +731,13 @@ package hdrf_model;
     endfunction
 
     function void take_control(logic [31:0] data);
-      if (row_active)
+      if (row_active) begin
+        if (row_long && !row_skip && ROW_WORDS - row_words > SHORT_PAD) begin
+          skip_from = position;
+          skip_words = skip_window_words(ROW_WORDS - row_words);
+        end
         end_row();
+      end
       case (data[31:28])
         OP_FRAME: start_frame(int'(data[15:0]));
         OP_SHORT: start_row(0, int'(data[11:0]), int'(data[20:12]));
@@ -758,10 +788,15 @@ package hdrf_model;
       int tile_row;
       row_active = 1;
       row_long = is_long;
+      row_skip = 0;
       row_y = y;
       row_time = time_field;
       row_words = 0;
       slot = y % 8;
+      if (is_long && skip_from >= 0 && position - skip_from < skip_words) begin
+        skip_row(y);
+        return;
+      end
       if (!is_long) begin
         slot_valid[slot] = 0;
         slot_tag[slot] = y;
@@ -796,6 +831,23 @@ package hdrf_model;
       if (row.miss)
         count(ALIGN_MISS);
       expected.push_back(row);
+    endfunction
+
+    // A skipped long row reaches neither the aligner nor the band nor the lanes.
+    // As the first row of a tile row it leaves the next tile row's thresholds
+    // unrequested, so they read as 15.
+    function void skip_row(int y);
+      int tile_row;
+      row_skip = 1;
+      count(ROWS_PADDED);
+      tile_row = y / 32;
+      if (!first_row && y % 32 == 0 && tile_row != tile_row_started) begin
+        tile_row_started = tile_row;
+        for (int i = 0; i < TILES; i++) begin
+          threshold_low[(tile_row + 1) % 2][i] = 15;
+          threshold_high[(tile_row + 1) % 2][i] = 15;
+        end
+      end
     endfunction
 
     // Motion counts that the lanes read for long row y
@@ -852,6 +904,10 @@ package hdrf_model;
       int difference;
       if (!row_active || row_words >= ROW_WORDS)
         return;
+      if (row_skip) begin
+        row_words++;
+        return;
+      end
       if (!row_long) begin
         slot = row_y % 8;
         slot_px[slot][2 * row_words] = data[11:0];
@@ -880,6 +936,17 @@ package hdrf_model;
       int tile_row;
       slot = row_y % 8;
       row_active = 0;
+      // A skipped tile row end sends no sums, and the next tile row starts anew.
+      if (row_skip) begin
+        row_skip = 0;
+        if (row_y % 32 == 31 || row_y == active.rows - 1) begin
+          for (int t = 0; t < TILES; t++)
+            sums[t] = 0;
+          sums_active = 0;
+          sums_unknown = 0;
+        end
+        return;
+      end
       if (row_words < ROW_WORDS)
         count(ROWS_PADDED);
       if (!row_long) begin

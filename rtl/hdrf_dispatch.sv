@@ -4,7 +4,9 @@
 // predecode stage splits each event address ahead of the decision, and the
 // event checks that need no state run one stage after it. The decision stage
 // holds its entry while the motion band is busy, and holds a long pixel word
-// while the aligner pads a cut row or the lane buffers are full.
+// while the aligner pads a cut row or the lane buffers are full. A long row that
+// starts soon after a long row lost more than 16 words is skipped, so that its
+// words never wait for the padding.
 module hdrf_dispatch (
   input  logic                  clk,
   input  logic                  rst,
@@ -71,7 +73,9 @@ module hdrf_dispatch (
   localparam logic [1:0] ROW_NONE = 2'd0;
   localparam logic [1:0] ROW_SHORT = 2'd1;
   localparam logic [1:0] ROW_LONG = 2'd2;
+  localparam logic [1:0] ROW_SKIP = 2'd3;
   localparam logic [8:0] ROW_END = 9'd480;
+  localparam logic [8:0] SHORT_PAD = 9'd16;
 
   typedef struct packed {
     logic        is_event;
@@ -244,6 +248,32 @@ module hdrf_dispatch (
   end
 
   // ---------------------------------------------------------------------------
+  // skip window after a long row cut short by a control word
+
+  // The padding of R missing words takes R / 1.5 cycles at the output, so the
+  // window is R - R / 4 + 16 cycles from the cut, counted from the registered cut.
+  logic       cut_word;
+  logic [8:0] cut_missing;
+  logic       cut_arms;
+  logic [8:0] skip_timer;
+  logic       skip_window;
+  logic       skip_clear;
+
+  assign cut_missing = ROW_END - cut_count;
+  assign cut_arms    = cut_valid && cut_long && cut_word && cut_missing > SHORT_PAD;
+  assign skip_window = cut_arms || skip_timer != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || skip_clear) begin
+      skip_timer <= '0;
+    end else if (cut_arms) begin
+      skip_timer <= cut_missing - (cut_missing >> 2) + 9'd15;
+    end else if (skip_timer != '0) begin
+      skip_timer <= skip_timer - 9'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // decision stage
 
   logic        sync;
@@ -296,6 +326,7 @@ module hdrf_dispatch (
   logic             decided_sof_clear;
   logic             decided_cut_valid;
   logic             decided_cut_long;
+  logic             decided_cut_word;
   logic [8:0]       decided_cut_count;
   logic             decided_padded;
   logic             decided_broken;
@@ -378,7 +409,9 @@ module hdrf_dispatch (
     decided_time         = row_time;
     decided_cut_valid    = 1'b0;
     decided_cut_long     = row_kind == ROW_LONG;
+    decided_cut_word     = 1'b0;
     decided_cut_count    = row_count;
+    skip_clear           = 1'b0;
     decided_padded       = 1'b0;
     decided_broken       = 1'b0;
     decided_frame        = 1'b0;
@@ -390,6 +423,7 @@ module hdrf_dispatch (
       next_sync       = 1'b0;
       next_frame_open = 1'b0;
       next_clear_flag = 1'b1;
+      skip_clear      = 1'b1;
     end
 
     // A row cut short ends here. The aligner pads a long row in the
@@ -399,8 +433,8 @@ module hdrf_dispatch (
     // the next control word cuts it.
     if (port_reset_seen) begin
       if (row_open && (row_kind != ROW_LONG || !pad_busy)) begin
-        decided_cut_valid = 1'b1;
-        decided_padded    = 1'b1;
+        decided_cut_valid = row_kind != ROW_SKIP;
+        decided_padded    = row_kind != ROW_SKIP;
         next_count        = ROW_END;
       end
     end else if (entry_valid && !band_hold && entry_lost) begin
@@ -412,9 +446,10 @@ module hdrf_dispatch (
         next_frame_open = 1'b0;
         next_clear_flag = 1'b1;
         lost_handled    = 1'b1;
+        skip_clear      = 1'b1;
         if (row_open) begin
-          decided_cut_valid = 1'b1;
-          decided_padded    = 1'b1;
+          decided_cut_valid = row_kind != ROW_SKIP;
+          decided_padded    = row_kind != ROW_SKIP;
           next_count        = ROW_END;
         end
       end
@@ -433,9 +468,13 @@ module hdrf_dispatch (
             handled = 1'b0;
             if (decided_pix_valid == 2'b00 && !decided_cmd_valid
                 && (next_kind != ROW_LONG || !pad_busy)) begin
-              decided_cut_valid = 1'b1;
+              // a skipped row ends without padding
+              if (next_kind != ROW_SKIP) begin
+                decided_cut_valid = 1'b1;
+                decided_cut_word  = 1'b1;
+                decided_padded    = 1'b1;
+              end
               decided_cut_count = next_count;
-              decided_padded    = 1'b1;
               next_count        = ROW_END;
               open              = 1'b0;
             end
@@ -470,6 +509,14 @@ module hdrf_dispatch (
             end
           end else if (!next_sync) begin
             handled = 1'b1;
+          end else if (word.is_lrow && skip_window) begin
+            // A skipped row keeps its row time for the events and is counted
+            // with the padded rows. Nothing of it reaches the aligner or the band.
+            next_kind      = ROW_SKIP;
+            next_count     = 9'd0;
+            open           = 1'b1;
+            next_time      = word.data[20:12];
+            decided_padded = 1'b1;
           end else if (word.is_lrow || word.is_srow) begin
             if (word.is_lrow && word.data[0] && !band_ready) begin
               handled = 1'b0;
@@ -515,14 +562,16 @@ module hdrf_dispatch (
             if (next_kind == ROW_LONG && (!lane_space || pad_busy)) begin
               handled = 1'b0;
             end else begin
-              decided_pix_valid[pix_index] = 1'b1;
-              decided_pix_data[pix_index]  = word.data[23:0];
-              decided_pix_w[pix_index]     = next_count;
-              decided_pix_long             = next_kind == ROW_LONG;
-              decided_pix_y                = next_y;
-              decided_pix_first            = next_first;
-              decided_pix_tile_end         = next_tile_end;
-              pix_index                    = 1'b1;
+              if (next_kind != ROW_SKIP) begin
+                decided_pix_valid[pix_index] = 1'b1;
+                decided_pix_data[pix_index]  = word.data[23:0];
+                decided_pix_w[pix_index]     = next_count;
+                decided_pix_long             = next_kind == ROW_LONG;
+                decided_pix_y                = next_y;
+                decided_pix_first            = next_first;
+                decided_pix_tile_end         = next_tile_end;
+                pix_index                    = 1'b1;
+              end
               next_count                   = next_count + 9'd1;
               // only a second word can follow, and it sees the first one's count
               open                         = open && !row_last;
@@ -605,6 +654,7 @@ module hdrf_dispatch (
       pix_valid    <= 2'b00;
       cmd_valid    <= 1'b0;
       cut_valid    <= 1'b0;
+      cut_word     <= 1'b0;
       check_valid  <= 2'b00;
       row_padded   <= 1'b0;
       frame_broken <= 1'b0;
@@ -619,6 +669,7 @@ module hdrf_dispatch (
       pix_valid    <= decided_pix_valid;
       cmd_valid    <= decided_cmd_valid;
       cut_valid    <= decided_cut_valid;
+      cut_word     <= decided_cut_word;
       check_valid  <= decided_event;
       row_padded   <= decided_padded;
       frame_broken <= decided_broken;
