@@ -184,3 +184,32 @@ Second round
        a frame. The band is cleared at start of frame only after a reset or a
        broken frame.
      - ``band``
+
+After RTL freeze
+----------------
+
+One more case was found after RTL freeze by working the port and output rates
+through a cut row, and a bench case showed it before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A long row cut short and followed at once by another long row at full
+       rate held dispatch while the aligner padded it, up to about 320 cycles
+       for a row cut at its start. Only 28 pixel words fit in the capture
+       FIFO, so it dropped pixel words and events (577 pixel words for a row
+       cut after no word), and the rows behind lost words.
+     - serious
+     - A long row that lacks at most 16 words is padded while dispatch waits
+       about 10 cycles at most. After a larger cut, a long row that starts
+       within R - floor(R / 4) + 16 cycles (R the missing words) is skipped
+       and counted with the padded rows, so dispatch never waits for the
+       padding.
+     - ``stagger``

@@ -191,8 +191,9 @@ Dispatch
 
 Dispatch reads one FIFO entry a cycle and decodes both of its words in that
 cycle, earlier word first. It stalls only when a lane or the aligner cannot
-take a word, which happens only when the output is held by ``tready``. Events
-never stall it.
+take a word. That happens when the output is held by ``tready``, and for a few
+cycles behind the padding of a long row that lacks at most 16 words (see
+`Rows cut short`_). Events never stall it.
 
 After any reset, and after an entry with ``lost`` set, dispatch discards every
 word until a start-of-frame word. A frame during which ``lost`` was seen, or
@@ -210,8 +211,9 @@ Control words:
 * Start of row sets the row kind, index and row time. The row time is the
   current time for the event age check.
 * Every control word ends the row in progress. If that row had fewer than 480
-  pixel words, dispatch pads it with zero pixels to 480 words (counter 8).
-  Pixel words beyond the 480th, and pixel words outside a row, are discarded.
+  pixel words, it is padded with zero pixels to 480 words (counter 8), as
+  described under `Rows cut short`_. Pixel words beyond the 480th, and pixel
+  words outside a row, are discarded.
 
 Pixel words of a short row go to the aligner. Pixel words of a long row go to
 the lanes, word w of the row to lane w mod 4, each with the short pixels that
@@ -230,6 +232,56 @@ the event by rule (counter 6):
 Every event that reaches these checks counts as accepted (counter 4). An event
 that passes is queued at its bank (see below). If that bank's queue is full the
 event is dropped (counter 3) and nothing stalls.
+
+Rows cut short
+~~~~~~~~~~~~~~
+
+A short row cut short keeps its length in the aligner, and its long row reads
+zero short pixels beyond that length. A long row cut short after K pixel words
+lacks R = 480 - K words. The aligner pads it behind the words already sent, two
+words a cycle while the lane buffers have room, and every padding word takes
+its place on the output. The padding therefore keeps the lanes busy for about
+R / 1.5 cycles, 320 cycles for R = 480. The next long row can meanwhile arrive
+at the port's full rate of 1.135 words a cycle, and only 28 of its pixel words
+fit below the control reserve of the capture FIFO. Holding its words for the
+whole padding would overflow the FIFO, so dispatch handles the row behind a
+cut long row by R:
+
+* R <= 16: dispatch holds the next long row's pixel words until the padding
+  has entered the lanes. That takes about 10 cycles at most, which the
+  capture FIFO absorbs.
+* R > 16: a long row whose start-of-row word dispatch takes within
+  R - floor(R / 4) + 16 cycles after the cut is skipped. Dispatch discards its
+  pixel words and counts the row with the padded rows (counter 8), and the
+  row is not output. The window covers the R / 1.5 cycles of padding and the
+  words still ahead of it. A long row that starts later is output as usual,
+  and it waits for a rest of the padding only while the output is held.
+
+===  ===============  =================================================
+R    Window (cycles)  Long rows skipped at full rate
+===  ===============  =================================================
+17   29               one that follows the cut at once
+120  106              one that starts within about 120 words of the cut
+480  376              one that starts within about 426 words of the cut
+===  ===============  =================================================
+
+A whole row takes at least 423 cycles at full rate, more than the longest
+window, so only a long row right behind the cut row, or behind rows that were
+themselves cut short, can be skipped. Short rows are never skipped. A cut by
+``rx_rst_n`` or by a lost control word opens no window, because dispatch then
+discards every word until a start of frame, and the quiet time and the
+frame's first short rows last longer than any padding.
+
+A skipped row reaches neither the aligner nor the band nor the lanes:
+
+* it counts in neither counter 7 nor counter 9, and its short row's slot stays
+  valid. If it was the first long row of its frame, the next row that is
+  output carries ``tuser``;
+* as the second long row of a cell row (y odd) it leaves its cell row in the
+  band, so the next second long row resets the band (counter 12);
+* as the first row of a tile row (y mod 32 = 0) it asks for no thresholds, so
+  the next tile row's thresholds read as 15. As the last row of a tile row it
+  sends no sums, and the estimator keeps that tile row's words.
 
 Motion band
 ~~~~~~~~~~~

@@ -95,8 +95,6 @@ Open, each listed in `signoff/pending` with its figure:
 - Flat hold from the `axisN_tready` inputs (-10.3 ps at SS), whose budget the
   flat check counts from the mean over every register of the chip, while the
   top's own run counts it from the top's registers and passes.
-- A stall of dispatch after a long row cut short, found by reasoning from the
-  bench and not yet tested.
 - The `core_clk` trunk is the tree builder's own, with its default rule on the
   root nets. The double-width trunk on M6 that the specification describes is
   not built, and the flat skew and insertion above are met without it.
