@@ -1,6 +1,9 @@
 // Reference model of one quadrant's stream, the estimator RAM and the register map
 package hdrf_model;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int ROW_WORDS = 480;
   localparam int ROW_PIXELS = 960;
   localparam int ROW_BEATS = 320;
@@ -15,15 +18,44 @@ package hdrf_model;
 
   localparam longint UNBOUNDED = 64'h7fff_ffff_ffff;
 
-  // A long row cut short by more than SHORT_PAD words opens a window of
-  // R - R / 4 + 16 core cycles, R the words it lacks, in which a long row that
-  // starts is skipped. The stream carries two words an rx_clk cycle (1.25 ns)
-  // and dispatch works in core_clk cycles (0.7092 ns).
-  localparam int SHORT_PAD = 16;
-  localparam real WORDS_PER_CYCLE = 2.0 * 0.7092 / 1.25;
+  // A long row is skipped when its start word finds more than PAD_HOLD words of a
+  // padding still to be sent. The aligner sends two padding words a core cycle
+  // while the lanes have room, and the lanes drain at the output's 1.5 words a
+  // cycle. The model knows the time of each word only to within PAD_SPREAD cycles
+  // (bench queue, synchronizer, FIFO entry pairing). It allows PAD_BACKLOG cycles
+  // of earlier words ahead of the padding, and PAD_ROOM words that the lanes and
+  // the output path take while tready is low.
+  localparam int PAD_HOLD = 16;
+  localparam real CORE_NS = 0.7092;
+  localparam real PAD_SPREAD = 12.0;
+  localparam real PAD_BACKLOG = 60.0;
+  localparam real PAD_ROOM = 200.0;
 
-  function automatic longint skip_window_words(int missing);
-    return longint'((missing - missing / 4 + 16) * WORDS_PER_CYCLE);
+  typedef enum {SKIP_NO, SKIP_YES, SKIP_EITHER} skip_answer_t;
+
+  // Whether a padding of missing words, cut cycles earlier, leaves more than
+  // PAD_HOLD words. The output is taken as held for held_low to held_high of
+  // those cycles, and as ready for the rest.
+  function automatic skip_answer_t skip_answer(int missing, real cycles, real held_low, real held_high);
+    real late;
+    real early;
+    real sent_most;
+    real sent_least;
+    late = cycles + PAD_SPREAD;
+    early = cycles - PAD_SPREAD;
+    sent_most = 2.0 * (late - 1.0);
+    if (late > held_low && sent_most > PAD_ROOM + 1.5 * (late - held_low))
+      sent_most = PAD_ROOM + 1.5 * (late - held_low);
+    else if (late <= held_low && sent_most > PAD_ROOM)
+      sent_most = PAD_ROOM;
+    sent_least = 1.5 * (early - held_high - PAD_BACKLOG);
+    if (sent_least < 0.0)
+      sent_least = 0.0;
+    if (missing - sent_most > PAD_HOLD)
+      return SKIP_YES;
+    if (missing - sent_least <= PAD_HOLD)
+      return SKIP_NO;
+    return SKIP_EITHER;
   endfunction
 
   // Word kinds
@@ -463,8 +495,10 @@ package hdrf_model;
     bit row_active;
     bit row_long;
     bit row_skip;
-    longint skip_from;
-    longint skip_words;
+    realtime pad_from;
+    int pad_missing;
+    real pad_held_low;
+    real pad_held_high;
     int row_y;
     int row_time;
     int row_words;
@@ -527,7 +561,7 @@ package hdrf_model;
       events_uncertain = 0;
       row_active = 0;
       row_skip = 0;
-      skip_from = -1;
+      pad_from = -1;
       row_time = 0;
       row = null;
       for (int s = 0; s < 8; s++) begin
@@ -618,8 +652,11 @@ package hdrf_model;
       snapshot(registers, 0, 1);
     endfunction
 
+    // A padding begun by rx_rst_n or a lost control word is taken to be over
+    // before the next frame's first long row, which comes after the port's quiet
+    // time and a whole short row.
     function void port_reset();
-      skip_from = -1;
+      pad_from = -1;
       if (row_active && row_skip) begin
         row_active = 0;
         row_skip = 0;
@@ -646,7 +683,7 @@ package hdrf_model;
 
     // From here on the stream cannot be followed until the next start of frame
     function void loose_begin();
-      skip_from = -1;
+      pad_from = -1;
       if (row_skip)
         row_active = 0;
       row_skip = 0;
@@ -732,9 +769,11 @@ package hdrf_model;
 
     function void take_control(logic [31:0] data);
       if (row_active) begin
-        if (row_long && !row_skip && ROW_WORDS - row_words > SHORT_PAD) begin
-          skip_from = position;
-          skip_words = skip_window_words(ROW_WORDS - row_words);
+        if (row_long && !row_skip) begin
+          pad_from = $realtime;
+          pad_missing = ROW_WORDS - row_words;
+          pad_held_low = 0;
+          pad_held_high = 0;
         end
         end_row();
       end
@@ -793,9 +832,17 @@ package hdrf_model;
       row_time = time_field;
       row_words = 0;
       slot = y % 8;
-      if (is_long && skip_from >= 0 && position - skip_from < skip_words) begin
-        skip_row(y);
-        return;
+      if (is_long && pad_from >= 0) begin
+        case (skip_answer(pad_missing, ($realtime - pad_from) / CORE_NS, pad_held_low, pad_held_high))
+          SKIP_YES: begin
+            skip_row(y);
+            return;
+          end
+          SKIP_EITHER:
+            $error("port %0d: long row %0d starts %0.1f cycles after a cut of %0d words, too near the skip limit to tell",
+                   id, y, ($realtime - pad_from) / CORE_NS, pad_missing);
+          default: ;
+        endcase
       end
       if (!is_long) begin
         slot_valid[slot] = 0;
@@ -848,6 +895,13 @@ package hdrf_model;
           threshold_high[(tile_row + 1) % 2][i] = 15;
         end
       end
+    endfunction
+
+    // The bench holds tready low for held_low to held_high core cycles of the
+    // padding begun by the last cut.
+    function void output_held(int held_low, int held_high);
+      pad_held_low = held_low;
+      pad_held_high = held_high;
     endfunction
 
     // Motion counts that the lanes read for long row y
@@ -936,7 +990,8 @@ package hdrf_model;
       int tile_row;
       slot = row_y % 8;
       row_active = 0;
-      // A skipped tile row end sends no sums, and the next tile row starts anew.
+      // A skipped tile row end sends no sums, and the next tile row's first row
+      // output overwrites the lanes' partial sums.
       if (row_skip) begin
         row_skip = 0;
         if (row_y % 32 == 31 || row_y == active.rows - 1) begin

@@ -5,6 +5,8 @@
 // long word only when every lane buffer has room for the words on their way,
 // so nothing here stalls. A short row cut short keeps its length and reads as
 // zeros beyond it, and a long row cut short is padded here while dispatch goes on.
+// Dispatch skips a long row that starts while more than 16 padding words are
+// still to be sent, so it never waits for a long padding.
 module hdrf_aligner (
   input  logic                         clk,
   input  logic                         rst,
@@ -25,6 +27,7 @@ module hdrf_aligner (
   input  logic [8:0]                   cut_count,
   output logic                         lane_space,
   output logic                         pad_busy,
+  output logic                         pad_long,
   output logic                         lanes_idle,
   // lanes
   output logic [3:0]                   lane_valid,
@@ -38,6 +41,7 @@ module hdrf_aligner (
   localparam int BUFFER_DEPTH = 6;
   localparam logic [8:0] LAST_WORD = 9'd479;
   localparam logic [8:0] ROW_END = 9'd480;
+  localparam logic [8:0] PAD_HOLD_END = 9'd464;
 
   function automatic logic [9:0] slot_base(input logic [2:0] slot);
     return 10'(slot) * 10'd96;
@@ -258,6 +262,12 @@ module hdrf_aligner (
 
   assign pad_busy = pad_active || (cut_valid && cut_long);
 
+  // More than 16 words still to send, counting a cut registered this cycle. The
+  // engine's part is kept in a flop, because dispatch decides on it late in its cycle.
+  logic pad_rest_long;
+
+  assign pad_long = (cut_valid && cut_long && cut_count < PAD_HOLD_END) || pad_rest_long;
+
   // Dispatch sends no long word while the engine runs, so the buffer counts
   // here are exact and a pad word may take the last place.
   always_comb begin
@@ -276,6 +286,13 @@ module hdrf_aligner (
       pad_active <= 1'b1;
     end else if (pad_send[0] && pad_w >= LAST_WORD - 9'd1) begin
       pad_active <= 1'b0;
+    end
+    if (rst) begin
+      pad_rest_long <= 1'b0;
+    end else if (cut_valid && cut_long) begin
+      pad_rest_long <= cut_count < PAD_HOLD_END;
+    end else if (pad_send[0]) begin
+      pad_rest_long <= pad_w + 9'd2 < PAD_HOLD_END;
     end
     if (cut_valid && cut_long) begin
       pad_w        <= cut_count;

@@ -5,8 +5,8 @@
 // event checks that need no state run one stage after it. The decision stage
 // holds its entry while the motion band is busy, and holds a long pixel word
 // while the aligner pads a cut row or the lane buffers are full. A long row that
-// starts soon after a long row lost more than 16 words is skipped, so that its
-// words never wait for the padding.
+// starts while more than 16 words of a padding are still to be sent is skipped,
+// so that its words never wait for a long padding.
 module hdrf_dispatch (
   input  logic                  clk,
   input  logic                  rst,
@@ -41,6 +41,7 @@ module hdrf_dispatch (
   // pixel words and row starts to the aligner
   input  logic                  lane_space,
   input  logic                  pad_busy,
+  input  logic                  pad_long,
   output logic [1:0]            pix_valid,
   output logic [1:0][23:0]      pix_data,
   output logic [1:0][8:0]       pix_w,
@@ -75,7 +76,6 @@ module hdrf_dispatch (
   localparam logic [1:0] ROW_LONG = 2'd2;
   localparam logic [1:0] ROW_SKIP = 2'd3;
   localparam logic [8:0] ROW_END = 9'd480;
-  localparam logic [8:0] SHORT_PAD = 9'd16;
 
   typedef struct packed {
     logic        is_event;
@@ -248,32 +248,6 @@ module hdrf_dispatch (
   end
 
   // ---------------------------------------------------------------------------
-  // skip window after a long row cut short by a control word
-
-  // The padding of R missing words takes R / 1.5 cycles at the output, so the
-  // window is R - R / 4 + 16 cycles from the cut, counted from the registered cut.
-  logic       cut_word;
-  logic [8:0] cut_missing;
-  logic       cut_arms;
-  logic [8:0] skip_timer;
-  logic       skip_window;
-  logic       skip_clear;
-
-  assign cut_missing = ROW_END - cut_count;
-  assign cut_arms    = cut_valid && cut_long && cut_word && cut_missing > SHORT_PAD;
-  assign skip_window = cut_arms || skip_timer != '0;
-
-  always_ff @(posedge clk) begin
-    if (rst || skip_clear) begin
-      skip_timer <= '0;
-    end else if (cut_arms) begin
-      skip_timer <= cut_missing - (cut_missing >> 2) + 9'd15;
-    end else if (skip_timer != '0) begin
-      skip_timer <= skip_timer - 9'd1;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // decision stage
 
   logic        sync;
@@ -326,7 +300,6 @@ module hdrf_dispatch (
   logic             decided_sof_clear;
   logic             decided_cut_valid;
   logic             decided_cut_long;
-  logic             decided_cut_word;
   logic [8:0]       decided_cut_count;
   logic             decided_padded;
   logic             decided_broken;
@@ -409,9 +382,7 @@ module hdrf_dispatch (
     decided_time         = row_time;
     decided_cut_valid    = 1'b0;
     decided_cut_long     = row_kind == ROW_LONG;
-    decided_cut_word     = 1'b0;
     decided_cut_count    = row_count;
-    skip_clear           = 1'b0;
     decided_padded       = 1'b0;
     decided_broken       = 1'b0;
     decided_frame        = 1'b0;
@@ -423,7 +394,6 @@ module hdrf_dispatch (
       next_sync       = 1'b0;
       next_frame_open = 1'b0;
       next_clear_flag = 1'b1;
-      skip_clear      = 1'b1;
     end
 
     // A row cut short ends here. The aligner pads a long row in the
@@ -446,7 +416,6 @@ module hdrf_dispatch (
         next_frame_open = 1'b0;
         next_clear_flag = 1'b1;
         lost_handled    = 1'b1;
-        skip_clear      = 1'b1;
         if (row_open) begin
           decided_cut_valid = row_kind != ROW_SKIP;
           decided_padded    = row_kind != ROW_SKIP;
@@ -471,7 +440,6 @@ module hdrf_dispatch (
               // a skipped row ends without padding
               if (next_kind != ROW_SKIP) begin
                 decided_cut_valid = 1'b1;
-                decided_cut_word  = 1'b1;
                 decided_padded    = 1'b1;
               end
               decided_cut_count = next_count;
@@ -509,7 +477,7 @@ module hdrf_dispatch (
             end
           end else if (!next_sync) begin
             handled = 1'b1;
-          end else if (word.is_lrow && skip_window) begin
+          end else if (word.is_lrow && pad_long) begin
             // A skipped row keeps its row time for the events and is counted
             // with the padded rows. Nothing of it reaches the aligner or the band.
             next_kind      = ROW_SKIP;
@@ -654,7 +622,6 @@ module hdrf_dispatch (
       pix_valid    <= 2'b00;
       cmd_valid    <= 1'b0;
       cut_valid    <= 1'b0;
-      cut_word     <= 1'b0;
       check_valid  <= 2'b00;
       row_padded   <= 1'b0;
       frame_broken <= 1'b0;
@@ -669,7 +636,6 @@ module hdrf_dispatch (
       pix_valid    <= decided_pix_valid;
       cmd_valid    <= decided_cmd_valid;
       cut_valid    <= decided_cut_valid;
-      cut_word     <= decided_cut_word;
       check_valid  <= decided_event;
       row_padded   <= decided_padded;
       frame_broken <= decided_broken;

@@ -173,6 +173,7 @@ module hdrf_quad #(
   logic              cut_long;
   logic [8:0]        cut_count;
   logic              pad_busy;
+  logic              pad_long;
   logic [1:0]        push_valid;
   logic [1:0][2:0]   push_bank;
   logic [1:0][11:0]  push_entry;
@@ -213,6 +214,7 @@ module hdrf_quad #(
     .band_sof_clear   (band_sof_clear),
     .lane_space       (lane_space),
     .pad_busy         (pad_busy),
+    .pad_long         (pad_long),
     .pix_valid        (pix_valid),
     .pix_data         (pix_data),
     .pix_w            (pix_w),
@@ -266,6 +268,7 @@ module hdrf_quad #(
     .cut_count    (cut_count),
     .lane_space   (lane_space),
     .pad_busy     (pad_busy),
+    .pad_long     (pad_long),
     .lanes_idle   (lanes_idle),
     .lane_valid   (lane_valid),
     .lane_ready   (lane_ready),
