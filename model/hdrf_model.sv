@@ -881,20 +881,10 @@ package hdrf_model;
     endfunction
 
     // A skipped long row reaches neither the aligner nor the band nor the lanes.
-    // As the first row of a tile row it leaves the next tile row's thresholds
-    // unrequested, so they read as 15.
+    // The next row output in its tile row asks for the next tile row's thresholds.
     function void skip_row(int y);
-      int tile_row;
       row_skip = 1;
       count(ROWS_PADDED);
-      tile_row = y / 32;
-      if (!first_row && y % 32 == 0 && tile_row != tile_row_started) begin
-        tile_row_started = tile_row;
-        for (int i = 0; i < TILES; i++) begin
-          threshold_low[(tile_row + 1) % 2][i] = 15;
-          threshold_high[(tile_row + 1) % 2][i] = 15;
-        end
-      end
     endfunction
 
     // The bench holds tready low for held_low to held_high core cycles of the

@@ -1,5 +1,5 @@
 // Tile thresholds from the estimator, two sets of 30 selected by tile-row parity.
-// A tile row's first word at lane 0 asks for the next tile row. A start of frame
+// The first word at lane 0 of a row in a new tile row asks for the next tile row. A start of frame
 // asks for tile row 0 as soon as no word of the frame before is on its way to
 // the lanes, and a first row that comes before that asks for its own tile row
 // first. Each set is tagged with the tile row it was asked for, and a threshold
@@ -40,6 +40,7 @@ module hdrf_thresholds (
   // requests
   logic [6:0] tile_row;
   logic       tile_start;
+  logic [6:0] started_row;
   logic       second;
   logic [6:0] second_row;
   logic       fire;
@@ -50,7 +51,16 @@ module hdrf_thresholds (
   logic       own_row;
 
   assign tile_row   = row_y[11:5];
-  assign tile_start = row_start && (row_y[4:0] == '0 || row_frame_first);
+  // Any row of a tile row can start it, because dispatch may skip the first one.
+  assign tile_start = row_start && (tile_row != started_row || row_frame_first);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started_row <= NO_ROW;
+    end else if (tile_start) begin
+      started_row <= tile_row;
+    end
+  end
 
   // a first row whose tile row has not been asked for yet asks for it first
   assign own_row    = tile_start && row_frame_first && !(early_done && tile_row == '0);
