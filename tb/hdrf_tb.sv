@@ -1441,6 +1441,43 @@ module hdrf_tb;
     plain_stagger(p, 1);
   endtask
 
+  // Long row 4 is cut at its start, and tready falls with the cut for 350 cycles, so that
+  // most of the padding is still to come when long row 5 starts after short row 5. Row 5
+  // must be skipped, not held behind the padding once tready is high again.
+  task automatic send_held_cut(int p, int number);
+    plain_stagger(p, 1);
+    long_words[p][4] = 0;
+    event_mode[p] = EVENTS_NONE;
+    tready_mode[p] = READY_HIGH;
+    fork
+      begin
+        while (!(model[p].row_active && !model[p].row_long && model[p].row_y == 5))
+          @(posedge core_clk);
+        tready_mode[p] = READY_LOW;
+        model[p].output_held(330, 370);
+        core_cycles(350);
+        tready_mode[p] = READY_HIGH;
+      end
+    join_none
+    send_frame(p, number, 8);
+  endtask
+
+  // Tile row ends skipped right behind a row cut at its start: row 31 within a frame, then
+  // row 63, the frame's last. The next tile row's first row must start its sums anew.
+  task automatic send_tile_end_skips(int p, int number);
+    contrast_high[p] = 1;
+    plain_stagger(p, 1);
+    long_words[p][30] = 0;
+    skip_short[p][31] = 1;
+    send_frame_span(p, number, 28, 64);
+    plain_stagger(p, 1);
+    long_words[p][62] = 0;
+    skip_short[p][63] = 1;
+    send_frame_span(p, number + 1, 56, 64);
+    plain_stagger(p, 1);
+    send_frame_span(p, number + 2, 24, 32);
+  endtask
+
   // stagger: stagger 1 and 8, stagger 9 and missing short rows, all in one frame a port
   task automatic test_stagger();
     regs_t r;
@@ -1506,6 +1543,26 @@ module hdrf_tb;
     wait_jobs();
     wait_drain();
     check_all_counters();
+
+    // A padding slowed by tready, and skipped tile row ends
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_held_cut(p, 12 + p);
+          send_tile_end_skips(p, 16 + 4 * p);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+    wait_drain();
+    check_all_counters();
+    for (int q = 0; q < PORTS; q++)
+      for (int t = 0; t < 2; t++)
+        for (int i = 0; i < TILES; i += 7)
+          ram_compare(q, t * TILES + i);
   endtask
 
   // band: rows leaving and entering the band, and the band running on over a frame end
