@@ -189,7 +189,10 @@ After RTL freeze
 ----------------
 
 One more case was found after RTL freeze by working the port and output rates
-through a cut row, and a bench case showed it before the fix.
+through a cut row, and a bench case showed it before the fix. A review of that
+fix worked further cases through it and found the faults 19.1 to 19.6, three
+serious and three minor. Each is listed with its fix, or with the reason why
+it was left as it is.
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +210,68 @@ through a cut row, and a bench case showed it before the fix.
        FIFO, so it dropped pixel words and events (577 pixel words for a row
        cut after no word), and the rows behind lost words.
      - serious
-     - A long row that lacks at most 16 words is padded while dispatch waits
-       about 10 cycles at most. After a larger cut, a long row that starts
-       within R - floor(R / 4) + 16 cycles (R the missing words) is skipped
-       and counted with the padded rows, so dispatch never waits for the
-       padding.
+     - A long row whose start-of-row word finds at most 16 padding words still
+       to be sent is output, and dispatch waits for them (about 11 cycles with
+       ``tready`` high). One that finds more is skipped and counted with the
+       padded rows, so dispatch never waits for a long padding.
      - ``stagger``
+   * - 19.1
+     - The first fix skipped a long row only within R - floor(R / 4) + 16
+       cycles of the cut. With ``tready`` low for the 350 cycles after a cut
+       of 480 words, the next long row came after that window with about 230
+       padding words still to go, and it was held for about 150 cycles after
+       ``tready`` rose. The capture FIFO dropped 156 of its pixel words.
+     - serious
+     - The window is gone. The skip is decided by the padding words still to
+       be sent, as in 19, which a held output keeps high.
+     - ``stagger`` (held padding, all four ports)
+   * - 19.2
+     - The model turned the window into stream words at a fixed rate, so near
+       the window's edge or after a FIFO backlog its answer depended on the
+       phase of ``rx_clk`` against ``core_clk``.
+     - serious
+     - The model bounds the padding words sent from the times at which the
+       bench sent the cut word and the start word, with 12 cycles of spread,
+       60 cycles of earlier words and the ``tready`` holds that the bench
+       declares. It answers skip, output, or cannot tell, and the last fails
+       the run. The bench keeps its long rows clear of that zone.
+     - ``stagger`` (four ``rx_clk`` phases)
+   * - 19.3
+     - A skipped last row of a tile row (y mod 32 = 31, or the frame's last
+       row) was thought to leave the lanes' partial sums in place, so that the
+       next tile row would send the sums of 63 rows, beyond 21 bits.
+     - serious
+     - No RTL change was needed. The sums are not cleared after they are sent:
+       the first row of the next tile row that is output starts them anew, so
+       a sum never covers more than 32 rows and the model's clearing matches.
+       The specification now says so under Contrast and Rows cut short.
+     - ``stagger`` (rows 31 and 63 skipped, estimator RAM compared)
+   * - 19.4
+     - A skipped second long row (y odd) leaves its cell row in the band, so
+       the next second long row resets the band and the events of about 31
+       cell rows are lost.
+     - minor
+     - Left as it is. The head moves on only when all four lanes have read the
+       row out with its own words, and a skipped row has none. Leaving the
+       band without them needs a clearing pass of its own in every bank. With
+       ``tready`` high only a row right behind a cut row is skipped, and the
+       reset is counted (counter 12) as the specification states.
+     - ``stagger`` (counter 12 against the model)
+   * - 19.5
+     - A skipped first row of a tile row (y mod 32 = 0) asked for no
+       thresholds, so the whole next tile row read 15 and lost its motion
+       gating.
+     - minor
+     - The first row of a new tile row that is output asks for the next tile
+       row, whatever its y, so only the skipped row's own pixels are lost.
+       The model follows.
+     - No run skips such a row with motion on. The partition bench checks
+       every request of rows that are not skipped.
+   * - 19.6
+     - Neither the ISP nor software can tell which rows were skipped. The
+       beats carry no row index, and counter 8 counts padded rows too.
+     - minor
+     - Left open. A counter of its own and a marker bit on the next row change
+       the register map and the output format that the interface document
+       fixes (bits 63:62 read zero). Counter 8 still counts every skipped row.
+     - none

@@ -122,9 +122,10 @@ Each AXI4-Stream port carries one image row as 320 beats, 960 pixels, three
 20-bit pixels a beat in bits 59:0 (the leftmost pixel in bits 19:0). Bit 60 is
 set on a beat that holds padding, and bit 61 on every beat of a row output
 without its short row. ``tlast`` marks the 320th beat of each row and
-``tuser`` the first beat of the first row of a frame. A long row that comes
-right behind a long row cut short can be skipped, as the specification states
-under Rows cut short, so a frame can carry fewer rows than the sensor sent.
+``tuser`` the first beat of the first row of a frame. A long row that starts
+while more than 16 words of the padding of a long row cut short are still to
+be sent is skipped, as the specification states under Rows cut short, so a
+frame can carry fewer rows than the sensor sent.
 Counter 7 counts the rows output. The port follows the
 AXI4-Stream rules: once ``tvalid`` is high, data and sideband hold until the
 beat is taken, except that ``core_rst_n`` withdraws it. During and after a
@@ -258,7 +259,7 @@ i   Name              Counts
                       generation, band reset)
 7   ROWS_OUT          long rows output
 8   ROWS_PADDED       rows cut short and padded, and long rows skipped
-                      behind a long row cut short
+                      behind the padding of a long row cut short
 9   ALIGN_MISS        long rows output without their short row
 10  FRAMES_BROKEN     frames in which a control word was lost, or cut by
                       ``rx_rst_n``

@@ -191,8 +191,8 @@ Dispatch
 
 Dispatch reads one FIFO entry a cycle and decodes both of its words in that
 cycle, earlier word first. It stalls only when a lane or the aligner cannot
-take a word. That happens when the output is held by ``tready``, and for a few
-cycles behind the padding of a long row that lacks at most 16 words (see
+take a word. That happens when the output is held by ``tready``, and for about
+11 cycles at most while the aligner sends the last 16 words of a padding (see
 `Rows cut short`_). Events never stall it.
 
 After any reset, and after an entry with ``lost`` set, dispatch discards every
@@ -240,37 +240,64 @@ A short row cut short keeps its length in the aligner, and its long row reads
 zero short pixels beyond that length. A long row cut short after K pixel words
 lacks R = 480 - K words. The aligner pads it behind the words already sent, two
 words a cycle while the lane buffers have room, and every padding word takes
-its place on the output. The padding therefore keeps the lanes busy for about
-R / 1.5 cycles, 320 cycles for R = 480. The next long row can meanwhile arrive
-at the port's full rate of 1.135 words a cycle, and only 28 of its pixel words
-fit below the control reserve of the capture FIFO. Holding its words for the
-whole padding would overflow the FIFO, so dispatch handles the row behind a
-cut long row by R:
+its place on the output. With ``tready`` high the lanes drain at the output's
+1.5 words a cycle, so the padding keeps them busy for about R / 1.5 cycles, 320
+cycles for R = 480. With ``tready`` low it stops once the lanes and the output
+path are full (about 140 words). The next long row can meanwhile arrive at the
+port's full rate of 1.135 words a cycle, and only 28 of its pixel words fit
+below the control reserve of the capture FIFO.
 
-* R <= 16: dispatch holds the next long row's pixel words until the padding
-  has entered the lanes. That takes about 10 cycles at most, which the
-  capture FIFO absorbs.
-* R > 16: a long row whose start-of-row word dispatch takes within
-  R - floor(R / 4) + 16 cycles after the cut is skipped. Dispatch discards its
-  pixel words and counts the row with the padded rows (counter 8), and the
-  row is not output. The window covers the R / 1.5 cycles of padding and the
-  words still ahead of it. A long row that starts later is output as usual,
-  and it waits for a rest of the padding only while the output is held.
+Dispatch therefore decides at each long row's start-of-row word by the padding
+words that the aligner has still to send, counting a cut made in the cycle
+before:
 
-===  ===============  =================================================
-R    Window (cycles)  Long rows skipped at full rate
-===  ===============  =================================================
-17   29               one that follows the cut at once
-120  106              one that starts within about 120 words of the cut
-480  376              one that starts within about 426 words of the cut
-===  ===============  =================================================
+* at most 16 (always so for R <= 16): the row is output. Dispatch holds its
+  pixel words until the padding has been sent. With ``tready`` high that takes
+  about 11 cycles at most (16 words at 1.5 words a cycle), which the capture
+  FIFO absorbs, and it takes longer only while the output is held;
+* more than 16: the row is skipped. Dispatch discards its pixel words and
+  counts the row with the padded rows (counter 8), and the row is not output.
 
-A whole row takes at least 423 cycles at full rate, more than the longest
-window, so only a long row right behind the cut row, or behind rows that were
-themselves cut short, can be skipped. Short rows are never skipped. A cut by
-``rx_rst_n`` or by a lost control word opens no window, because dispatch then
-discards every word until a start of frame, and the quiet time and the
-frame's first short rows last longer than any padding.
+So dispatch waits for a padding only while it sends its last 16 words, and a
+long row is never held behind a padding that ``tready`` slowed down. Short rows
+are never skipped. The rule applies to every padding, also to that of a row
+cut by ``rx_rst_n`` or a lost control word, although the quiet time and the
+next frame's first short row normally outlast it.
+
+With ``tready`` high the aligner has sent about min(2 (t - 1), 1.5 t + 35)
+padding words t cycles after the cut. That gives these limits for a long row
+that starts t cycles after the cut (the stream carries 1.135 words a cycle):
+
+===  ====================  =================================================
+R    Skipped while         Long rows skipped at full rate
+===  ====================  =================================================
+17   t <= 1                one that follows the cut word at once
+40   t < about 13          one that starts within about 14 words of the cut
+240  t < about 125         one that starts within about 140 words
+480  t < about 285         one that starts within about 320 words
+===  ====================  =================================================
+
+A whole row takes at least 423 cycles at full rate, so with ``tready`` high only
+a long row right behind the cut row, or behind rows that were themselves
+skipped, can be skipped. Suppose row y is cut after no word, ``tready`` is low
+for the 350 cycles after the cut, and long row y + 1 starts after short row
+y + 1, 423 cycles after the cut. The aligner then still has about 230 padding
+words to send, and row y + 1 is skipped. Holding it instead would keep
+dispatch waiting for about 150 cycles with ``tready`` high, and the capture
+FIFO would drop about 156 of its pixel words.
+
+The outcome depends on time and on ``tready``, not on the stream alone, so the
+reference model works with bounds. It takes t from the times at which the
+bench sent the cut word and the start word, and allows 12 cycles either way.
+For the most padding words sent it takes 2 words a cycle, and while the bench
+holds ``tready`` low, 200 words plus 1.5 words for each cycle with ``tready``
+high. For the fewest it takes 1.5 words a cycle, after 60 cycles for earlier
+words and after any hold. The model answers skip when even the most leaves
+more than 16 words, and output when even the fewest leaves at most 16.
+Otherwise it reports that it cannot tell, which fails the run. For R = 480
+that zone runs from about 221 to 381 cycles. The bench keeps its long rows
+clear of it and tells the model how long it holds ``tready`` low, and the
+model takes ``tready`` as high otherwise.
 
 A skipped row reaches neither the aligner nor the band nor the lanes:
 
@@ -279,9 +306,13 @@ A skipped row reaches neither the aligner nor the band nor the lanes:
   output carries ``tuser``;
 * as the second long row of a cell row (y odd) it leaves its cell row in the
   band, so the next second long row resets the band (counter 12);
-* as the first row of a tile row (y mod 32 = 0) it asks for no thresholds, so
-  the next tile row's thresholds read as 15. As the last row of a tile row it
-  sends no sums, and the estimator keeps that tile row's words.
+* as the first row of a tile row (y mod 32 = 0) it asks for no thresholds. The
+  next row of that tile row that is output asks for them instead (see
+  `Estimator`_);
+* as the last row of a tile row (y mod 32 = 31, or the frame's last row) it
+  sends no sums, and the estimator keeps that tile row's words. The next tile
+  row's first row that is output starts the partial sums anew (see
+  `Contrast`_).
 
 Motion band
 ~~~~~~~~~~~
@@ -393,7 +424,10 @@ every long pixel word each lane adds |l0 - l1| (the difference of the word's
 two long pixels) to its partial sum for the word's tile. At the end of each
 tile row's last long row (y mod 32 = 31, or the frame's last row) the four
 lanes' partial sums are added, and the 30 tile sums (21 bits each) are sent to
-the estimator in tile order. The partial sums are then cleared.
+the estimator in tile order. The first row of the next tile row that is output
+starts the partial sums anew instead of adding to them, so no clearing pass is
+needed. The sums of a tile row whose last row was skipped are dropped in this
+way, and a sum never covers more than 32 rows.
 
 Output
 ~~~~~~
@@ -436,8 +470,8 @@ Bits      Field
 9:0       low bits of the frame number of the last update
 ========  ===============================================
 
-At the start of tile row t (its first long row) a partition asks for tile row
-t + 1's thresholds (and for tile row 0 at start of frame). The engine reads
+At the start of tile row t (the first of its long rows that is output) a
+partition asks for tile row t + 1's thresholds (and for tile row 0 at start of frame). The engine reads
 the 30 words and returns each threshold, or ``EST.BASE`` for a word that is not
 valid. The partition keeps two sets of 30 thresholds. A threshold that has not
 arrived when its tile row starts reads as 15. The engine keeps at most the two
