@@ -1,9 +1,6 @@
 // Reference model of one quadrant's stream, the estimator RAM and the register map
 package hdrf_model;
 
-  timeunit 1ns;
-  timeprecision 1ps;
-
   localparam int ROW_WORDS = 480;
   localparam int ROW_PIXELS = 960;
   localparam int ROW_BEATS = 320;
@@ -20,43 +17,38 @@ package hdrf_model;
 
   // A long row is skipped when its start word finds more than PAD_HOLD words of a
   // padding still to be sent. The aligner sends two padding words a core cycle
-  // while the lanes have room, and the lanes drain at the output's 1.5 words a
-  // cycle. The model knows the time of each word only to within PAD_SPREAD cycles
-  // (bench queue, synchronizer, FIFO entry pairing). It allows PAD_BACKLOG cycles
-  // of earlier words ahead of the padding, and PAD_ROOM words that the lanes and
-  // the output path take while tready is low.
+  // while the lanes have room, and the output takes 1.5 words in each cycle of
+  // tready. The bench reports tready in every core cycle, and the model knows the
+  // time of each word only to within PAD_SPREAD cycles (bench queue, synchronizer,
+  // FIFO entry pairing). The output path takes at most PAD_ROOM words while tready
+  // is low. A cut word can wait behind a capture FIFO backlog, for up to PAD_QUEUE
+  // cycles of tready with tready high all along and up to PAD_BACKLOG cycles when
+  // tready was low within HOLD_REACH cycles before the cut.
   localparam int PAD_HOLD = 16;
-  localparam real CORE_NS = 0.7092;
   localparam real PAD_SPREAD = 12.0;
+  localparam real PAD_QUEUE = 20.0;
   localparam real PAD_BACKLOG = 60.0;
   localparam real PAD_ROOM = 200.0;
+  localparam longint HOLD_REACH = 400;
 
   typedef enum {SKIP_NO, SKIP_YES, SKIP_EITHER} skip_answer_t;
 
-  // Whether a padding of missing words, cut cycles earlier, leaves more than
-  // PAD_HOLD words. The output is taken as held for held_low to held_high of
-  // those cycles, and as ready for the rest.
-  function automatic skip_answer_t skip_answer(int missing, real cycles, real held_low, real held_high);
-    real late;
-    real early;
-    real sent_most;
-    real sent_least;
-    late = cycles + PAD_SPREAD;
-    early = cycles - PAD_SPREAD;
-    sent_most = 2.0 * (late - 1.0);
-    if (late > held_low && sent_most > PAD_ROOM + 1.5 * (late - held_low))
-      sent_most = PAD_ROOM + 1.5 * (late - held_low);
-    else if (late <= held_low && sent_most > PAD_ROOM)
-      sent_most = PAD_ROOM;
-    sent_least = 1.5 * (early - held_high - PAD_BACKLOG);
-    if (sent_least < 0.0)
-      sent_least = 0.0;
-    if (missing - sent_most > PAD_HOLD)
-      return SKIP_YES;
-    if (missing - sent_least <= PAD_HOLD)
-      return SKIP_NO;
-    return SKIP_EITHER;
-  endfunction
+  // A padding that may still run: when its cut was taken, how many words it lacks at
+  // least and at most, and the backlog that its cut word may have waited behind
+  typedef struct {
+    longint cycle;
+    longint ready_least;
+    longint ready_most;
+    longint position;
+    int missing_low;
+    int missing_high;
+    real backlog;
+  } padding_t;
+
+  // What became of a long row
+  localparam int ROW_OPEN = 0;
+  localparam int ROW_OUTPUT = 1;
+  localparam int ROW_SKIPPED = 2;
 
   // Word kinds
   localparam logic [1:0] TAG_IDLE = 2'd0;
@@ -367,6 +359,13 @@ package hdrf_model;
     bit cut;
     int cut_most;
 
+    // A row that the model cannot tell skipped or output until the output shows it.
+    // A skipped first row of a frame hands tuser to the row after it.
+    bit maybe;
+    int outcome;
+    bit padded_known;
+    expected_row tuser_from;
+
     logic [23:0] long_word[ROW_WORDS];
     logic [11:0] short_px[ROW_PIXELS];
     byte count_low[ROW_WORDS];
@@ -387,7 +386,17 @@ package hdrf_model;
       marker_rows = 0;
       cut = 0;
       cut_most = 0;
+      maybe = 0;
+      outcome = ROW_OPEN;
+      padded_known = 0;
+      tuser_from = null;
       end_position = -1;
+    endfunction
+
+    function bit tuser_due();
+      if (tuser)
+        return 1;
+      return tuser_from != null && tuser_from.outcome == ROW_SKIPPED && tuser_from.tuser_due();
     endfunction
 
     // A band clear or reset that the lanes' reads may meet
@@ -495,10 +504,16 @@ package hdrf_model;
     bit row_active;
     bit row_long;
     bit row_skip;
-    realtime pad_from;
-    int pad_missing;
-    real pad_held_low;
-    real pad_held_high;
+
+    // Output record, and the padding that may run under each outcome still open
+    longint cycle;
+    longint ready_least;
+    longint ready_most;
+    longint last_low;
+    padding_t paddings[$];
+    bit band_unsure;
+    expected_row tuser_from;
+    int outcome_of[string];
     int row_y;
     int row_time;
     int row_words;
@@ -543,6 +558,10 @@ package hdrf_model;
       engine = active;
       pending_valid = 0;
       position = 0;
+      cycle = 0;
+      ready_least = 0;
+      ready_most = 0;
+      last_low = -HOLD_REACH - 1;
       foreach (count_lo[i]) begin
         count_lo[i] = 0;
         count_hi[i] = 0;
@@ -561,7 +580,9 @@ package hdrf_model;
       events_uncertain = 0;
       row_active = 0;
       row_skip = 0;
-      pad_from = -1;
+      paddings.delete();
+      band_unsure = 0;
+      tuser_from = null;
       row_time = 0;
       row = null;
       for (int s = 0; s < 8; s++) begin
@@ -652,11 +673,25 @@ package hdrf_model;
       snapshot(registers, 0, 1);
     endfunction
 
-    // A padding begun by rx_rst_n or a lost control word is taken to be over
-    // before the next frame's first long row, which comes after the port's quiet
-    // time and a whole short row.
+    // A long row cut by rx_rst_n lacks at least the words not yet sent and at most
+    // all of them. Its cut waits for any padding before it to be sent, so that
+    // padding's rest is added.
     function void port_reset();
-      pad_from = -1;
+      padding_t reset_padding;
+      real most;
+      real least;
+      int rest;
+      if (row_active && row_long && !row_skip) begin
+        rest = 0;
+        foreach (paddings[i]) begin
+          padding_sent(paddings[i], most, least);
+          if (paddings[i].missing_high - least > rest)
+            rest = int'(paddings[i].missing_high - least);
+        end
+        reset_padding = new_padding(ROW_WORDS - row_words, ROW_WORDS + rest);
+        reset_padding.backlog = PAD_BACKLOG;
+        add_padding(reset_padding, row.maybe);
+      end
       if (row_active && row_skip) begin
         row_active = 0;
         row_skip = 0;
@@ -683,7 +718,6 @@ package hdrf_model;
 
     // From here on the stream cannot be followed until the next start of frame
     function void loose_begin();
-      pad_from = -1;
       if (row_skip)
         row_active = 0;
       row_skip = 0;
@@ -704,7 +738,15 @@ package hdrf_model;
       ignore = 1;
     endfunction
 
+    // A control word lost meanwhile may have cut a long row by any number of words
+    // up to a whole row. That padding began before now, so timing it from here
+    // only lowers the words that it has sent.
     function void loose_end(bit clear);
+      padding_t lost;
+      lost = new_padding(0, ROW_WORDS);
+      lost.backlog = PAD_BACKLOG;
+      paddings.delete();
+      paddings.push_back(lost);
       ignore = 0;
       synced = 0;
       if (clear)
@@ -769,12 +811,8 @@ package hdrf_model;
 
     function void take_control(logic [31:0] data);
       if (row_active) begin
-        if (row_long && !row_skip) begin
-          pad_from = $realtime;
-          pad_missing = ROW_WORDS - row_words;
-          pad_held_low = 0;
-          pad_held_high = 0;
-        end
+        if (row_long && !row_skip)
+          add_padding(new_padding(ROW_WORDS - row_words, ROW_WORDS - row_words), row.maybe);
         end_row();
       end
       case (data[31:28])
@@ -813,18 +851,21 @@ package hdrf_model;
       in_frame = 1;
       broken = 0;
       first_row = 1;
-      tile_row_started = -1;
+      tuser_from = null;
       fetch(0);
     endfunction
 
-    function void fetch(int tile_row);
+    function void fetch(int tile_row, bit late = 0);
       for (int i = 0; i < TILES; i++)
-        ram.threshold(tile_row * TILES + i, engine, thresholds_late, threshold_low[tile_row % 2][i], threshold_high[tile_row % 2][i]);
+        ram.threshold(tile_row * TILES + i, engine, thresholds_late || late, threshold_low[tile_row % 2][i],
+                      threshold_high[tile_row % 2][i]);
     endfunction
 
     function void start_row(bit is_long, int y, int time_field);
       int slot;
       int tile_row;
+      bit frame_first;
+      skip_answer_t answer;
       row_active = 1;
       row_long = is_long;
       row_skip = 0;
@@ -832,17 +873,12 @@ package hdrf_model;
       row_time = time_field;
       row_words = 0;
       slot = y % 8;
-      if (is_long && pad_from >= 0) begin
-        case (skip_answer(pad_missing, ($realtime - pad_from) / CORE_NS, pad_held_low, pad_held_high))
-          SKIP_YES: begin
-            skip_row(y);
-            return;
-          end
-          SKIP_EITHER:
-            $error("port %0d: long row %0d starts %0.1f cycles after a cut of %0d words, too near the skip limit to tell",
-                   id, y, ($realtime - pad_from) / CORE_NS, pad_missing);
-          default: ;
-        endcase
+      answer = SKIP_NO;
+      if (is_long)
+        answer = skip_answer();
+      if (answer == SKIP_YES) begin
+        skip_row(y);
+        return;
       end
       if (!is_long) begin
         slot_valid[slot] = 0;
@@ -857,41 +893,248 @@ package hdrf_model;
       row.frame = frame;
       row.cfg = active;
       row.tuser = first_row;
+      row.tuser_from = tuser_from;
+      frame_first = first_row || tuser_from != null;
       first_row = 0;
+      tuser_from = null;
       row.miss = !(slot_valid[slot] && slot_tag[slot] == y);
       if (!slot_known[slot])
         row.loose = 1;
       if (!row.miss)
         for (int px = 0; px < ROW_PIXELS; px++)
           row.short_px[px] = slot_px[slot][px];
+      // Threshold requests: the first row output in a tile row, or a frame's first
+      // row output, starts the tile row and asks for the next one. A frame's first
+      // row outside tile row 0 asks for its own tile row first, which arrives while
+      // the row's words enter the lanes.
       tile_row = y / 32;
+      if (frame_first && tile_row != 0)
+        fetch(tile_row, 1);
       for (int i = 0; i < TILES; i++) begin
         row.threshold_low[i] = threshold_low[tile_row % 2][i];
         row.threshold_high[i] = threshold_high[tile_row % 2][i];
       end
-      if (tile_row != tile_row_started) begin
+      if (tile_row != tile_row_started || frame_first) begin
         tile_row_started = tile_row;
         fetch(tile_row + 1);
       end
-      read_band(y);
-      count(ROWS_OUT);
-      if (row.miss)
-        count(ALIGN_MISS);
+
+      // A row that may be skipped counts as either, and what follows it in the
+      // band and in the sums is known only as far as both outcomes agree
+      if (answer == SKIP_EITHER) begin
+        row.maybe = 1;
+        if (row.tuser || row.tuser_from != null)
+          tuser_from = row;
+        count(ROWS_OUT, 0);
+        count(ROWS_PADDED, 0);
+        if (row.miss)
+          count(ALIGN_MISS, 0);
+        sums_unknown = 1;
+        read_band(y);
+        forget_band();
+        band_unsure = 1;
+      end else begin
+        outcome_of[row_key(frame, y)] = ROW_OUTPUT;
+        read_band(y);
+        count(ROWS_OUT);
+        if (row.miss)
+          count(ALIGN_MISS);
+      end
       expected.push_back(row);
+    endfunction
+
+    function string row_key(int frame_number, int y);
+      return $sformatf("%0d/%0d", frame_number, y);
     endfunction
 
     // A skipped long row reaches neither the aligner nor the band nor the lanes.
     // The next row output in its tile row asks for the next tile row's thresholds.
     function void skip_row(int y);
       row_skip = 1;
+      outcome_of[row_key(frame, y)] = ROW_SKIPPED;
       count(ROWS_PADDED);
     endfunction
 
-    // The bench holds tready low for held_low to held_high core cycles of the
-    // padding begun by the last cut.
-    function void output_held(int held_low, int held_high);
-      pad_held_low = held_low;
-      pad_held_high = held_high;
+    // Output record: tready in every core cycle. The output can move in at most
+    // ready_most cycles and surely moves in ready_least of them.
+    function void output_cycle(bit least, bit most);
+      cycle++;
+      if (least)
+        ready_least++;
+      else
+        last_low = cycle;
+      if (most)
+        ready_most++;
+    endfunction
+
+    function padding_t new_padding(int missing_low, int missing_high);
+      padding_t padding;
+      padding.cycle = cycle;
+      padding.ready_least = ready_least;
+      padding.ready_most = ready_most;
+      padding.position = position;
+      padding.missing_low = missing_low;
+      padding.missing_high = missing_high;
+      padding.backlog = (cycle - last_low <= HOLD_REACH) ? PAD_BACKLOG : PAD_QUEUE;
+      return padding;
+    endfunction
+
+    // A cut by a row that may have been skipped adds an outcome and keeps the others
+    function void add_padding(padding_t padding, bit maybe);
+      padding_t merged;
+      if (!maybe)
+        paddings.delete();
+      paddings.push_back(padding);
+      if (paddings.size() > 4) begin
+        merged = padding;
+        merged.missing_low = 0;
+        merged.missing_high = ROW_WORDS;
+        merged.backlog = PAD_BACKLOG;
+        paddings.delete();
+        paddings.push_back(merged);
+      end
+    endfunction
+
+    // Words of a padding that the engine has sent by now, at most and at least
+    function void padding_sent(padding_t padding, output real most, output real least);
+      real cycles;
+      cycles = real'(cycle - padding.cycle);
+      most = 2.0 * (cycles + PAD_SPREAD - 1.0);
+      if (most > PAD_ROOM + 1.5 * (real'(ready_most - padding.ready_most) + PAD_SPREAD))
+        most = PAD_ROOM + 1.5 * (real'(ready_most - padding.ready_most) + PAD_SPREAD);
+      least = 1.5 * (real'(ready_least - padding.ready_least) - PAD_SPREAD - padding.backlog);
+      if (least < 0.0)
+        least = 0.0;
+    endfunction
+
+    // A start word that is itself the cut word is decided in the cycle after the cut,
+    // with the whole padding still to send
+    function skip_answer_t padding_answer(padding_t padding);
+      real most;
+      real least;
+      if (padding.position == position) begin
+        most = 0.0;
+        least = 0.0;
+      end else begin
+        padding_sent(padding, most, least);
+      end
+      if (padding.missing_low - most > PAD_HOLD)
+        return SKIP_YES;
+      if (padding.missing_high - least <= PAD_HOLD)
+        return SKIP_NO;
+      return SKIP_EITHER;
+    endfunction
+
+    function skip_answer_t skip_answer();
+      skip_answer_t answer;
+      if (paddings.size() == 0)
+        return SKIP_NO;
+      answer = padding_answer(paddings[0]);
+      foreach (paddings[i])
+        if (padding_answer(paddings[i]) != answer)
+          answer = SKIP_EITHER;
+      return answer;
+    endfunction
+
+    function void raise_low(int index);
+      if (count_lo[index] != UNBOUNDED && count_lo[index] < count_hi[index])
+        count_lo[index]++;
+    endfunction
+
+    function void lower_high(int index);
+      if (count_hi[index] != UNBOUNDED && count_hi[index] > count_lo[index])
+        count_hi[index]--;
+    endfunction
+
+    // The output shows whether a row that may have been skipped came out
+    function void settle(expected_row r, bit came_out);
+      r.outcome = came_out ? ROW_OUTPUT : ROW_SKIPPED;
+      outcome_of[row_key(r.frame, r.y)] = r.outcome;
+      if (came_out) begin
+        raise_low(ROWS_OUT);
+        if (r.miss)
+          raise_low(ALIGN_MISS);
+      end else begin
+        lower_high(ROWS_OUT);
+        if (r.miss)
+          lower_high(ALIGN_MISS);
+      end
+      settle_padded(r);
+    endfunction
+
+    // Counter 8 takes a skipped row, and an output row that was cut short
+    function void settle_padded(expected_row r);
+      if (r.padded_known)
+        return;
+      if (r.outcome == ROW_SKIPPED || (r.done && r.words < ROW_WORDS)) begin
+        raise_low(ROWS_PADDED);
+        r.padded_known = 1;
+      end else if (r.outcome == ROW_OUTPUT && r.done) begin
+        lower_high(ROWS_PADDED);
+        r.padded_known = 1;
+      end
+    endfunction
+
+    // The first beat of a row out settles the rows ahead of it that may have been
+    // skipped. A row whose pixels cannot be checked is told by the row behind it.
+    function void match_row(logic [63:0] data);
+      expected_row head;
+      while (expected.size() > 0 && expected[0].maybe && expected[0].outcome == ROW_OPEN) begin
+        head = expected[0];
+        if (shows_row(head, data, expected.size() > 1 ? expected[1] : null)) begin
+          settle(head, 1);
+          return;
+        end
+        settle(head, 0);
+        void'(expected.pop_front());
+      end
+    endfunction
+
+    function bit shows_row(expected_row head, logic [63:0] data, expected_row next);
+      if (!head.loose && !head.cut)
+        return head.check_beat(0, data, head.done ? head.words : ROW_WORDS) == "";
+      if (next != null && !next.marker && !next.loose && !next.cut)
+        return next.check_beat(0, data, next.done ? next.words : ROW_WORDS) != "";
+      return 1;
+    endfunction
+
+    // Rows that may have been skipped and that nothing came out for
+    function void settle_unseen();
+      while (expected.size() > 0 && expected[expected.size() - 1].maybe &&
+             expected[expected.size() - 1].outcome == ROW_OPEN) begin
+        settle(expected[expected.size() - 1], 0);
+        void'(expected.pop_back());
+      end
+    endfunction
+
+    // Rows still to come, not counting those that may have been skipped
+    function bit rows_due();
+      foreach (expected[i])
+        if (!expected[i].marker && !(expected[i].maybe && expected[i].outcome == ROW_OPEN))
+          return 1;
+      return 0;
+    endfunction
+
+    function bit rows_open();
+      foreach (expected[i])
+        if (expected[i].maybe && expected[i].outcome == ROW_OPEN)
+          return 1;
+      return 0;
+    endfunction
+
+    // Band contents that only one of two outcomes leaves
+    function void forget_band();
+      for (int s = 0; s < BAND_SLOTS; s++)
+        for (int c = 0; c < ROW_WORDS; c++)
+          count_low[s][c] = 0;
+      foreach (open_rows[i])
+        open_rows[i].forget_counts();
+      foreach (recent_certain[i])
+        if (recent_certain[i]) begin
+          count_lo[EVENT_APPLY]--;
+          count(EVENT_DISCARD, 0);
+          recent_certain[i] = 0;
+        end
     endfunction
 
     // Motion counts that the lanes read for long row y
@@ -905,6 +1148,12 @@ package hdrf_model;
       if (row.clearing) begin
         advance_from = -1;
         advance_until = -1;
+        // After a row that may have been skipped, the band may be reset here
+        if (band_unsure) begin
+          if (r == head)
+            count(BAND_RESET, 0);
+          band_unsure = 0;
+        end
         if (r != head) begin
           count(BAND_RESET);
           clear_band();
@@ -992,9 +1241,9 @@ package hdrf_model;
         end
         return;
       end
-      if (row_words < ROW_WORDS)
-        count(ROWS_PADDED);
       if (!row_long) begin
+        if (row_words < ROW_WORDS)
+          count(ROWS_PADDED);
         slot_valid[slot] = 1;
         return;
       end
@@ -1002,9 +1251,16 @@ package hdrf_model;
       row.words = row_words;
       row.done = 1;
       row.end_position = position;
+      if (row.maybe)
+        settle_padded(row);
+      else if (row_words < ROW_WORDS)
+        count(ROWS_PADDED);
       if (row_y % 32 == 31 || row_y == active.rows - 1) begin
         tile_row = row_y / 32;
-        ram.update(tile_row, sums, !sums_unknown, frame, engine);
+        if (row.maybe)
+          ram.maybe_updated(tile_row, engine);
+        else
+          ram.update(tile_row, sums, !sums_unknown, frame, engine);
         for (int t = 0; t < TILES; t++)
           sums[t] = 0;
         sums_active = 0;
@@ -1060,11 +1316,11 @@ package hdrf_model;
         end
         other_in = in_band(r, other_head, other_clearing);
       end
-      if (!now_in && !other_in) begin
+      if (!now_in && !other_in && !band_unsure) begin
         count(EVENT_DISCARD, !events_uncertain);
         return;
       end
-      certain = now_in && other_in && !events_uncertain;
+      certain = now_in && other_in && !events_uncertain && !band_unsure;
       if (certain && count_low[slot][c] < 15)
         count_low[slot][c]++;
       if (count_high[slot][c] < 15)

@@ -383,6 +383,7 @@ module hdrf_quad_tb;
   int rows_seen = 0;
   int row_errors = 0;
   int ready_low_for = 0;
+  int quiet_cycles = 0;
 
   always @(posedge core_clk) begin
     if (monitor_on) begin
@@ -394,6 +395,11 @@ module hdrf_quad_tb;
         fail($sformatf("tvalid is %b", axis_tvalid));
       end
     end
+
+    // The partition may still present beats for a few cycles after tready falls
+    if (model != null)
+      model.output_cycle(axis_tready, ready_low_for < 4);
+    quiet_cycles = (axis_tvalid === 1'b1) ? 0 : quiet_cycles + 1;
     ready_low_for = axis_tready ? 0 : ready_low_for + 1;
   end
 
@@ -401,13 +407,14 @@ module hdrf_quad_tb;
     string text;
     if (beat_index == 0) begin
       row_errors = 0;
+      model.match_row(data);
       if (model.expected.size() == 0) begin
         fail("a row starts where none is expected");
         current = null;
       end else begin
         current = model.expected.pop_front();
-        if (user !== current.tuser)
-          fail($sformatf("row y %0d tuser %b, expected %0b", current.y, user, current.tuser));
+        if (user !== current.tuser_due())
+          fail($sformatf("row y %0d tuser %b, expected %0b", current.y, user, current.tuser_due()));
       end
     end else if (user !== 1'b0) begin
       fail($sformatf("tuser on beat %0d", beat_index));
@@ -528,11 +535,13 @@ module hdrf_quad_tb;
   // Every row, sum and threshold request that the model expects has come
   task automatic wait_drain();
     for (int i = 0; i < 20000; i++) begin
-      if (model.expected.size() == 0 && beat_index == 0 && sums_due.size() == 0 && requests.size() == 0 &&
-          !est_thr_valid)
+      if (!model.rows_due() && !(model.rows_open() && quiet_cycles < 600) && beat_index == 0 &&
+          sums_due.size() == 0 && requests.size() == 0 && !est_thr_valid)
         break;
       @(posedge core_clk);
     end
+    if (quiet_cycles >= 600)
+      model.settle_unseen();
     if (model.expected.size() > 0)
       fail($sformatf("%0d rows never came out, the first y %0d", model.expected.size(), model.expected[0].y));
     if (beat_index != 0)

@@ -205,6 +205,7 @@ module hdrf_tb;
   int rx_cycle[PORTS];
   int tready_mode[PORTS];
   int tready_percent[PORTS];
+  int quiet_cycles[PORTS];
 
   // Stall sweep: tready low for sweep_hold cycles from each beat position sweep_next,
   // which moves on by sweep_step beats after every stall, and by 12 more after every
@@ -253,6 +254,13 @@ module hdrf_tb;
 
     always @(posedge core_clk)
       watch_output(p);
+
+    // The model follows the padding by the output's own tready record
+    always @(posedge core_clk) begin
+      if (model[p] != null)
+        model[p].output_cycle(tready[p], tready[p]);
+      quiet_cycles[p] = (tvalid[p] === 1'b1) ? 0 : quiet_cycles[p] + 1;
+    end
   end
 
   // Output checker
@@ -334,6 +342,7 @@ module hdrf_tb;
         if (model[p].expected.size() > 0 && model[p].expected[0].marker && user === 1'b1 &&
             !(model[p].expected[0].marker_rows == 0 && model[p].expected[0].marker_first_tuser))
           void'(model[p].expected.pop_front());
+        model[p].match_row(data);
         if (model[p].expected.size() == 0) begin
           fail($sformatf("port %0d: a row starts where none is expected", p));
           row_loose[p] = 1;
@@ -345,8 +354,8 @@ module hdrf_tb;
           end else begin
             void'(model[p].expected.pop_front());
             row_loose[p] = row.loose;
-            if (user !== row.tuser)
-              fail($sformatf("port %0d: row y %0d tuser %b, expected %0b", p, row.y, user, row.tuser));
+            if (user !== row.tuser_due())
+              fail($sformatf("port %0d: row y %0d tuser %b, expected %0b", p, row.y, user, row.tuser_due()));
           end
           current[p] = row;
         end
@@ -788,6 +797,14 @@ module hdrf_tb;
       check_counters(q);
   endtask
 
+  // Rows still to come. A row that may have been skipped is waited for until the
+  // output has been idle for a while.
+  function automatic bit rows_pending(int p);
+    if (beat_index[p] != 0 || model[p].rows_due())
+      return 1;
+    return model[p].rows_open() && quiet_cycles[p] < 600;
+  endfunction
+
   // Every expected row has left, and nothing more comes
   task automatic wait_drain();
     bit busy;
@@ -796,17 +813,15 @@ module hdrf_tb;
     do begin
       core_cycles(64);
       busy = 0;
-      for (int p = 0; p < PORTS; p++) begin
-        if (tx[p].size() > 0 || beat_index[p] != 0)
+      for (int p = 0; p < PORTS; p++)
+        if (tx[p].size() > 0 || rows_pending(p))
           busy = 1;
-        foreach (model[p].expected[i])
-          if (!model[p].expected[i].marker)
-            busy = 1;
-      end
       guard++;
     end while (busy && guard < 2000);
     core_cycles(200);
     for (int p = 0; p < PORTS; p++) begin
+      if (quiet_cycles[p] >= 600)
+        model[p].settle_unseen();
       foreach (model[p].expected[i])
         if (!model[p].expected[i].marker)
           fail($sformatf("port %0d: row y %0d never came out", p, model[p].expected[i].y));
@@ -1230,12 +1245,12 @@ module hdrf_tb;
   task automatic wait_rows_out(int p, int cycles, string what);
     bit pending;
     for (int i = 0; i < cycles; i++) begin
-      pending = beat_index[p] != 0;
-      foreach (model[p].expected[j])
-        if (!model[p].expected[j].marker)
-          pending = 1;
-      if (!pending)
+      pending = rows_pending(p);
+      if (!pending) begin
+        if (quiet_cycles[p] >= 600)
+          model[p].settle_unseen();
         return;
+      end
       @(posedge core_clk);
     end
     fail($sformatf("port %0d: %s", p, what));
@@ -1454,7 +1469,6 @@ module hdrf_tb;
         while (!(model[p].row_active && !model[p].row_long && model[p].row_y == 5))
           @(posedge core_clk);
         tready_mode[p] = READY_LOW;
-        model[p].output_held(330, 370);
         core_cycles(350);
         tready_mode[p] = READY_HIGH;
       end
