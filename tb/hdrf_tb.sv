@@ -1435,7 +1435,7 @@ module hdrf_tb;
   // and back to back at its end. Rows 4, 5 and 6 are cut short. The port carries a word
   // on every edge throughout: events fill the room around the frame at two an rx cycle,
   // and some go between the pixel words. With tready high no word may be dropped.
-  int cut_lengths[PORTS][3] = '{'{470, 440, 400}, '{360, 300, 240}, '{160, 80, 1}, '{0, 479, 200}};
+  int cut_lengths[PORTS][3] = '{'{470, 463, 400}, '{360, 300, 240}, '{160, 80, 1}, '{0, 479, 200}};
 
   task automatic send_noise_flood(int p, int cycles);
     for (int i = 0; i < 2 * cycles; i++)
@@ -1456,41 +1456,70 @@ module hdrf_tb;
     plain_stagger(p, 1);
   endtask
 
-  // Long row 4 is cut at its start, and tready falls with the cut for 350 cycles, so that
-  // most of the padding is still to come when long row 5 starts after short row 5. Row 5
-  // must be skipped, not held behind the padding once tready is high again.
-  task automatic send_held_cut(int p, int number);
-    plain_stagger(p, 1);
-    long_words[p][4] = 0;
-    event_mode[p] = EVENTS_NONE;
-    tready_mode[p] = READY_HIGH;
+  // tready low for a number of cycles once the model has taken row y's start word
+  task automatic hold_at_row(int p, bit is_long, int y, int cycles);
     fork
       begin
-        while (!(model[p].row_active && !model[p].row_long && model[p].row_y == 5))
+        while (!(model[p].row_active && model[p].row_long == is_long && model[p].row_y == y))
           @(posedge core_clk);
         tready_mode[p] = READY_LOW;
-        core_cycles(350);
+        core_cycles(cycles);
         tready_mode[p] = READY_HIGH;
       end
     join_none
+  endtask
+
+  // Long rows 4 and 6 are cut at their start. tready falls with the first cut for 350
+  // cycles, so that most of the padding is still to come when long row 5 starts after
+  // short row 5: row 5 must be skipped, not held behind the padding. With the second
+  // cut it falls for 100 cycles only, and long row 7 must come out.
+  task automatic send_held_cut(int p, int number);
+    plain_stagger(p, 1);
+    long_words[p][4] = 0;
+    long_words[p][6] = 0;
+    event_mode[p] = EVENTS_NONE;
+    tready_mode[p] = READY_HIGH;
+    hold_at_row(p, 0, 5, 350);
+    hold_at_row(p, 0, 7, 100);
     send_frame(p, number, 8);
   endtask
 
   // Tile row ends skipped right behind a row cut at its start: row 31 within a frame, then
-  // row 63, the frame's last. The next tile row's first row must start its sums anew.
+  // row 63 before the frame's end. tready falls with the first cut, so that row 32 is
+  // skipped too and row 33 is the first row out of tile row 1. It falls again with the
+  // second cut, so that the next frame's first long row is skipped as well and row 25
+  // must carry tuser. Every tile row's first row out must start its sums anew.
   task automatic send_tile_end_skips(int p, int number);
     contrast_high[p] = 1;
     plain_stagger(p, 1);
     long_words[p][30] = 0;
     skip_short[p][31] = 1;
+    skip_short[p][32] = 1;
+    hold_at_row(p, 1, 31, 450);
     send_frame_span(p, number, 28, 64);
     plain_stagger(p, 1);
     long_words[p][62] = 0;
     skip_short[p][63] = 1;
+    frame_gap[p] = 0;
+    hold_at_row(p, 1, 63, 500);
     send_frame_span(p, number + 1, 56, 64);
     plain_stagger(p, 1);
+    skip_short[p][24] = 1;
+    frame_gap[p] = 200;
     send_frame_span(p, number + 2, 24, 32);
+    plain_stagger(p, 1);
   endtask
+
+  function automatic void expect_outcome(int p, int number, int y, int outcome);
+    string key;
+    key = model[p].row_key(number, y);
+    if (!model[p].outcome_of.exists(key))
+      fail($sformatf("port %0d: long row %0d of frame %0d never started", p, y, number));
+    else if (model[p].outcome_of[key] == ROW_OUTPUT && outcome != ROW_OUTPUT)
+      fail($sformatf("port %0d: long row %0d of frame %0d came out, expected skipped", p, y, number));
+    else if (model[p].outcome_of[key] != ROW_OUTPUT && outcome == ROW_OUTPUT)
+      fail($sformatf("port %0d: long row %0d of frame %0d was skipped, expected out", p, y, number));
+  endfunction
 
   // stagger: stagger 1 and 8, stagger 9 and missing short rows, all in one frame a port
   task automatic test_stagger();
@@ -1573,10 +1602,19 @@ module hdrf_tb;
     wait_jobs();
     wait_drain();
     check_all_counters();
-    for (int q = 0; q < PORTS; q++)
+    for (int q = 0; q < PORTS; q++) begin
+      expect_outcome(q, 12 + q, 5, ROW_SKIPPED);
+      expect_outcome(q, 12 + q, 7, ROW_OUTPUT);
+      expect_outcome(q, 16 + 4 * q, 31, ROW_SKIPPED);
+      expect_outcome(q, 16 + 4 * q, 32, ROW_SKIPPED);
+      expect_outcome(q, 16 + 4 * q, 33, ROW_OUTPUT);
+      expect_outcome(q, 17 + 4 * q, 63, ROW_SKIPPED);
+      expect_outcome(q, 18 + 4 * q, 24, ROW_SKIPPED);
+      expect_outcome(q, 18 + 4 * q, 25, ROW_OUTPUT);
       for (int t = 0; t < 2; t++)
         for (int i = 0; i < TILES; i += 7)
           ram_compare(q, t * TILES + i);
+    end
   endtask
 
   // band: rows leaving and entering the band, and the band running on over a frame end
