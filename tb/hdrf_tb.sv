@@ -2063,6 +2063,28 @@ module hdrf_tb;
     port_reset_pulse(p);
     send_idle(p, 128);
     send_frame(p, number + 5, 4);
+
+    // A fourth two words into a long row, with tready low for 600 cycles from the reset.
+    // Most of the padding that the reset begins is still to send when the next frame's
+    // first long row starts, so that row is skipped and row 1 carries tuser.
+    send_frame_start(p, number + 6);
+    send_row(p, 0, 0, row_clock[p] % 512, 0);
+    send_row_start(p, 1, 0, (row_clock[p] + 1) % 512);
+    send_row_words(p, 1, 0, 0, 2);
+    while (tx[p].size() > 0)
+      @(posedge core_clk);
+    core_cycles(40);
+    tready_mode[p] = READY_LOW;
+    port_reset_pulse(p);
+    fork
+      begin
+        core_cycles(600);
+        tready_mode[p] = READY_HIGH;
+      end
+    join_none
+    row_clock[p] += 2;
+    send_idle(p, 128);
+    send_frame(p, number + 7, 4);
   endtask
 
   task automatic test_rx_reset();
@@ -2090,8 +2112,10 @@ module hdrf_tb;
     join
     wait_drain();
     check_all_counters();
-    if (last_count[1][FRAMES_BROKEN] != 3)
-      fail($sformatf("port 1: FRAMES_BROKEN %0d after three resets", last_count[1][FRAMES_BROKEN]));
+    if (last_count[1][FRAMES_BROKEN] != 4)
+      fail($sformatf("port 1: FRAMES_BROKEN %0d after four resets", last_count[1][FRAMES_BROKEN]));
+    expect_outcome(1, 507, 0, ROW_SKIPPED);
+    expect_outcome(1, 507, 1, ROW_OUTPUT);
   endtask
 
   // core_reset: core_rst_n alone in mid-frame
