@@ -191,8 +191,9 @@ After RTL freeze
 One more case was found after RTL freeze by working the port and output rates
 through a cut row, and a bench case showed it before the fix. A review of that
 fix worked further cases through it and found the faults 19.1 to 19.6, three
-serious and three minor. Each is listed with its fix, or with the reason why
-it was left as it is.
+serious and three minor. A second review of the changed fix found the RTL sound
+and four faults in the reference model and the bench, listed as 19.7. Each is
+listed with its fix, or with the reason why it was left as it is.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +215,7 @@ it was left as it is.
        to be sent is output, and dispatch waits for them (about 11 cycles with
        ``tready`` high). One that finds more is skipped and counted with the
        padded rows, so dispatch never waits for a long padding.
-     - ``stagger``
+     - ``stagger`` (port 0 skips a row right behind a cut of 17 words)
    * - 19.1
      - The first fix skipped a long row only within R - floor(R / 4) + 16
        cycles of the cut. With ``tready`` low for the 350 cycles after a cut
@@ -224,7 +225,8 @@ it was left as it is.
      - serious
      - The window is gone. The skip is decided by the padding words still to
        be sent, as in 19, which a held output keeps high.
-     - ``stagger`` (held padding, all four ports)
+     - ``stagger`` (held padding, all four ports, and a 100-cycle hold after
+       which the row comes out)
    * - 19.2
      - The model turned the window into stream words at a fixed rate, so near
        the window's edge or after a FIFO backlog its answer depended on the
@@ -235,7 +237,7 @@ it was left as it is.
        60 cycles of earlier words and the ``tready`` holds that the bench
        declares. It answers skip, output, or cannot tell, and the last fails
        the run. The bench keeps its long rows clear of that zone.
-     - ``stagger`` (four ``rx_clk`` phases)
+     - ``stagger`` (four ``rx_clk`` phases), with the model as changed in 19.7
    * - 19.3
      - A skipped last row of a tile row (y mod 32 = 31, or the frame's last
        row) was thought to leave the lanes' partial sums in place, so that the
@@ -245,7 +247,8 @@ it was left as it is.
        the first row of the next tile row that is output starts them anew, so
        a sum never covers more than 32 rows and the model's clearing matches.
        The specification now says so under Contrast and Rows cut short.
-     - ``stagger`` (rows 31 and 63 skipped, estimator RAM compared)
+     - ``stagger`` (rows 31 and 63 skipped, estimator RAM compared, and rows 31
+       and 32 skipped so that row 33 starts tile row 1)
    * - 19.4
      - A skipped second long row (y odd) leaves its cell row in the band, so
        the next second long row resets the band and the events of about 31
@@ -265,7 +268,8 @@ it was left as it is.
      - The first row of a new tile row that is output asks for the next tile
        row, whatever its y, so only the skipped row's own pixels are lost.
        The model follows.
-     - No run skips such a row with motion on. The partition bench checks
+     - ``stagger`` skips row 32 and a frame's first long row, but with motion
+       off, so the request itself is not seen. The partition bench checks
        every request of rows that are not skipped.
    * - 19.6
      - Neither the ISP nor software can tell which rows were skipped. The
@@ -275,3 +279,20 @@ it was left as it is.
        the register map and the output format that the interface document
        fixes (bits 63:62 read zero). Counter 8 still counts every skipped row.
      - none
+   * - 19.7
+     - The model failed the run where its bounds could not tell, also on legal
+       streams such as a row right behind a cut of 17 words. A declared hold
+       had no start, so a hold that began after the cut gave a wrong answer,
+       and a padding begun by ``rx_rst_n`` or a lost control word was
+       forgotten. No run skipped a row with y mod 32 = 0 or a frame's first
+       long row.
+     - serious
+     - A start word that is the cut word is decided exactly. The bench reports
+       ``tready`` to the model in every cycle instead of declaring holds, and
+       the larger backlog allowance is charged only after a hold. Reset and
+       lost-control paddings are kept. Where the bounds still do not decide,
+       the model expects either outcome and learns it from the next row out.
+       The model's threshold requests follow 19.5.
+     - ``stagger`` (the cases of 19 to 19.5), ``rx_reset`` (a reset two words
+       into a long row with ``tready`` low for 600 cycles, so that the next
+       frame's first long row is skipped)

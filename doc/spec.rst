@@ -287,17 +287,26 @@ dispatch waiting for about 150 cycles with ``tready`` high, and the capture
 FIFO would drop about 156 of its pixel words.
 
 The outcome depends on time and on ``tready``, not on the stream alone, so the
-reference model works with bounds. It takes t from the times at which the
-bench sent the cut word and the start word, and allows 12 cycles either way.
-For the most padding words sent it takes 2 words a cycle, and while the bench
-holds ``tready`` low, 200 words plus 1.5 words for each cycle with ``tready``
-high. For the fewest it takes 1.5 words a cycle, after 60 cycles for earlier
-words and after any hold. The model answers skip when even the most leaves
-more than 16 words, and output when even the fewest leaves at most 16.
-Otherwise it reports that it cannot tell, which fails the run. For R = 480
-that zone runs from about 221 to 381 cycles. The bench keeps its long rows
-clear of it and tells the model how long it holds ``tready`` low, and the
-model takes ``tready`` as high otherwise.
+reference model works with bounds. A long row whose start-of-row word is itself
+the cut word is decided exactly: it is skipped when R > 16. For any other long
+row the model counts the core cycles since the bench sent the cut word, and the
+bench tells it in every cycle whether ``tready`` is high. For the most padding
+words sent it takes 2 words a cycle, and at most 200 words plus 1.5 words for
+each cycle with ``tready`` high, allowing 12 cycles more for the time of the
+words. For the fewest it takes 1.5 words for each cycle with ``tready`` high,
+less 12 cycles and less the time that the cut word may have waited in the
+capture FIFO (20 cycles, or 60 when ``tready`` was low within 400 cycles before
+the cut). A row cut by ``rx_rst_n`` lacks at least the words not yet sent and
+at most a whole row, and a lost control word may leave a padding of a whole
+row, timed from the point where the bench follows the stream again.
+
+The model answers skip when even the most leaves more than 16 words, and output
+when even the fewest leaves at most 16. Otherwise it expects either, and the
+first beat of the next row that is output shows which. From then on counters
+7 to 9 and ``tuser`` are exact again, while the band's counts and the event
+counters stay bounds until the next second long row, and the estimator words
+of that tile row are taken as unknown. With ``tready`` high throughout and
+R = 480 that zone runs from about 221 to 341 cycles.
 
 A skipped row reaches neither the aligner nor the band nor the lanes:
 
