@@ -1216,16 +1216,19 @@ module hdrf_tb;
   endtask
 
   // Reset pulses at their minimum lengths
-  task automatic core_reset_pulse(bit traffic);
+  // An unaligned pulse starts at once and takes one core cycle more, to keep its minimum length
+  task automatic core_reset_pulse(bit traffic, bit aligned = 1);
     hold_frames = 1;
-    @(posedge core_clk);
-    #0.2;
+    if (aligned) begin
+      @(posedge core_clk);
+      #0.2;
+    end
     foreach (model[p])
       model[p].core_reset_begin();
     core_reset_age = 0;
     core_reset_active = 1;
     core_rst_n = 0;
-    core_cycles(200);
+    core_cycles(aligned ? 200 : 201);
     #0.2;
     core_rst_n = 1;
     core_reset_active = 0;
@@ -2125,6 +2128,8 @@ module hdrf_tb;
     realtime released;
     realtime read_done;
     logic [31:0] read_value;
+    logic [31:0] last_result;
+    longint broken_high;
     deadline = 200us;
     start_up();
     r = random_regs();
@@ -2162,7 +2167,11 @@ module hdrf_tb;
         end
       join_none
     end
+    // Long row 0 without its short row from here on. The reset must leave every aligner slot
+    // empty, whatever tag the slot kept from row 0 before it.
     #3000;
+    for (int p = 0; p < PORTS; p++)
+      skip_short[p][0] = 1;
     fork
       core_reset_pulse(1);
       begin
@@ -2187,7 +2196,29 @@ module hdrf_tb;
     if (value[0] !== 1'b0)
       fail("STATUS.CORE_RESET not cleared by W1C");
     reg_expect(REG_GAIN, r.gain, "GAIN kept over core_rst_n");
-    #5000;
+    #3000;
+
+    // Counter read racing core_rst_n
+    // The pin falls just before the request leaves the hclk side, which sees the reset two
+    // cycles later. Three core accesses since the last reset leave the acknowledge toggle
+    // high, so a core side that clears it early would answer with the last result
+    // (EVENT_ACCEPT) instead of FRAMES_BROKEN as it was before or after the reset.
+    read_counter(0, FRAMES, value);
+    read_counter(1, EVENT_ACCEPT, last_result);
+    broken_high = model[0].count_hi[FRAMES_BROKEN];
+    fork
+      read_counter(0, FRAMES_BROKEN, read_value);
+      begin
+        wait (hsel === 1'b1);
+        hclk_cycles(2);
+        #0.1;
+        core_reset_pulse(1, 0);
+      end
+    join
+    if (read_value != 0 && longint'(read_value) > broken_high)
+      fail($sformatf("FRAMES_BROKEN read across core_rst_n is %0d, expected 0 to %0d (last result %0d)", read_value,
+                     broken_high, last_result));
+    #3000;
     stop_traffic = 1;
     wait_jobs();
     wait_drain();
