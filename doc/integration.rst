@@ -4,12 +4,12 @@ Chengdu-HDRF integration notes
 Chengdu-HDRF is delivered as one hardened block, ``hdrf_top``, which holds four
 placements of the hardened partition ``hdrf_quad`` (``u_quad0`` to
 ``u_quad3``) and its own logic and RAMs. The chip team places ``hdrf_top``
-and needs the partition's views only to read the top's timing. Today's
-figures come from the second whole
-sign-off runs, run 19 (top) and run 20 (partition), both on the layout of
-commit cab5830, from the flat checks on those two runs, and from
-``make handoff`` on the same layout. They will be refreshed after the final
-run.
+and needs the partition's views only to read the top's timing. The figures
+come from the third whole sign-off runs, run 24 (top) and run 23 (partition),
+both on the layout of commit f21d1a5, from the flat checks on those two runs,
+and from ``make handoff`` on the same layout. Later commits change the RTL of
+dispatch and the aligner for rows cut short, and their layout has had the
+flow's checks only.
 
 Hand-off views
 --------------
@@ -52,15 +52,15 @@ registers, the SDC gives that arrival as a number, measured at SS on the
 routed database by the hand-off session. An outside register launches at the
 late mean and captures at the early one (the other way round for hold). On
 the layout of runs 19 and 20, compared at SS with the project's own
-constraints, the input
+constraints (not repeated on runs 23 and 24), the input
 budgets time within 0.7 ps and the outputs 11 to 28 ps tighter, because no
 common clock path is credited.
 
 Each Liberty view of the partition is written in a session with only its own
 corner loaded, from the constraints without driving cells, and carries no
-derate. The FF view's clock-to-output is the fast one (median 197.0 ps,
-against 243.4 ps at TT and 326.4 ps at SS, over 171 outputs, in the hand-off
-check of the views that run 19 read). Checks on the
+derate. The FF view's clock-to-output is the fast one (median 196.6 ps,
+against 247.8 ps at TT and 337.8 ps at SS, over 171 outputs, in the hand-off
+check of the views that run 24 read). Checks on the
 148 inputs that reach only the D pins of scan flops carry ``when :
 "!scan_en"``, so the top's case analysis switches them off in shift mode.
 The SRAM views are typical only, so every arc through an SRAM is an estimate
@@ -79,9 +79,9 @@ Level          Outline (um)           Placement
                                       band of rows above the core's south edge
 =============  =====================  ==========================================
 
-The band of rows under the partitions came after runs 19 and 20, in which the
-partitions stood on the core's south edge (y = 2.160 um) and the north strip
-was 45.36 um high. Their x positions did not change.
+Until runs 19 and 20 the partitions stood on the core's south edge
+(y = 2.160 um) and the north strip was 45.36 um high. The band moved them up,
+and their x positions did not change.
 
 ============  ===========  ===========
 Instance      x (um)       Orientation
@@ -120,8 +120,8 @@ north    ``axis0_*`` (tdata, tvalid, tlast, tuser,   M5     x = 51.612 to 67.692
 north    ``axis1_*``                                 M5     x = 189.852 to 205.932
 north    ``axis2_*``                                 M5     x = 490.908 to 506.988
 north    ``axis3_*``                                 M5     x = 629.148 to 645.228
-west     ``core_clk`` (north end), ``core_rst_n``,   M4     y = 270.060 to 315.180,
-         AHB-Lite, ``hclk``, ``irq``, ``scan_en``,          0.192 um pitch
+west     ``core_clk`` (north end), ``core_rst_n``,   M4     y = 281.388 to 315.228,
+         AHB-Lite, ``hclk``, ``irq``, ``scan_en``,          0.144 um pitch
          ``scan_in``, ``scan_out``, ``test_mode``
 =======  ==========================================  =====  =================================
 
@@ -129,9 +129,9 @@ Each sensor pin runs as a straight stub into its partition's south pin
 group, which is centered on the partition with ``rx_clk`` in its middle. Every
 sensor input and every ``rx_clkN`` has one ``BUFx4_ASAP7_75t_L`` right beside
 its pin, in the band of rows under the partitions. The west pins are spread
-over the height of the north strip, as in runs 19 and 20 where the table's
-figures come from, so with the band they lie above y = 274.32 um at a closer
-pitch. The exact place of each pin is in the DEF.
+over the height of the north strip above the partitions (pin centres in the
+table, from the DEF of runs 23 and 24). The exact place of each pin is in the
+DEF.
 
 Power
 -----
@@ -154,13 +154,17 @@ this densely.
 =========  ==============  =====================  =====================
 Level      Share of limit  VDD drop               VSS drop
 =========  ==============  =====================  =====================
-partition  1.0%            0.53% (run 20)         0.59% (run 20)
-top        1.5%            1.42% (run 19)         1.18% (run 19)
-sum        2.5%            1.95% (runs 19, 20)    1.77% (runs 19, 20)
+partition  1.0%            0.61% (run 23)         0.62% (run 23)
+top        1.5%            4.76% (run 24)         6.14% (run 24)
+sum        2.5%            5.37% (runs 23, 24)    6.76% (runs 23, 24)
 =========  ==============  =====================  =====================
 
-The drop is static and rests on power from the typical SRAM views and on a
-partition view without power, so it is an estimate.
+The drop is static and rests on power from the typical SRAM views, so it is
+an estimate. The top's figure is open: the check draws each partition's
+125.7 mW at one point in the middle of the partition, where the top has no
+metal, while the partition takes its supply through 62 full-width M6 stripes
+a net. Run 19, which gave the partitions no power at the top, read 1.42% and
+1.18% on the same grid.
 
 Clocks
 ------
@@ -172,20 +176,20 @@ edge. Integration balances ``core_clk`` and ``hclk`` to the mean insertion.
 ==============  ===========  ======  ======================  ====================  ========================
 Clock           Period       Shift   Registers               Insertion at SS       Insertion at FF
 ==============  ===========  ======  ======================  ====================  ========================
-``core_clk``    709.2 ps     10 ns   105,137 in the block    mean 556.2 ps,        mean 360.8 ps,
-                                                             max 626.3 ps          max 402.3 ps
-``hclk``        4 ns         10 ns   445 in the top          mean 195.6 ps,        not measured
-                                                             max 197.7 ps
-``rx_clk0-3``   1.25 ns,     10 ns   68 capture flops        mean 243.4 ps,        mean 156.4 ps,
-                both edges           a port                  max 247.7 ps          max 160.2 ps
+``core_clk``    709.2 ps     10 ns   105,137 in the block    mean 536.7 ps,        mean 348.1 ps,
+                                                             max 589.6 ps          max 392.1 ps
+``hclk``        4 ns         10 ns   445 in the top          mean 172.6 ps         not measured
+``rx_clk0-3``   1.25 ns,     10 ns   68 capture flops        mean 271.9 ps,        mean 167.5 ps,
+                both edges           a port                  max 277.5 ps          max 170.3 ps
 ==============  ===========  ======  ======================  ====================  ========================
 
 The ``core_clk`` and ``rx_clk`` figures come from the flat clock check on
-runs 19 and 20, where the ``core_clk`` skew is 94.2 ps and the capture flops'
-``rx_clk`` skew 8.8 ps. The ``hclk`` figures come from the routed layout of
-those runs in the flow. The top's own 11,369 ``core_clk`` registers lie at a
-mean of 588.3 ps in the flat check, later than the partitions' registers
-(547.1 to 556.6 ps).
+runs 23 and 24, where the ``core_clk`` skew is 74.1 ps and the capture flops'
+``rx_clk`` skew 11.6 ps. The ``hclk`` figure comes from the hand-off session
+on the same layout. The partitions' clock pins are hung so that their
+registers arrive with the top's own 11,369 ``core_clk`` registers (529.2 ps
+in the flat check): three partitions lie at 524.8 to 526.7 ps, and
+``u_quad3`` at 572.2 ps.
 
 Port budgets count from these references:
 
@@ -195,12 +199,12 @@ Ports                         Clock           Budget (func)            Counts fr
 ``rx_dataN``, ``rx_tagN``     ``rx_clkN``,    valid 180 ps either      the ``rx_clkN`` pin
                               both edges      side of each edge
 AXI outputs                   ``core_clk``    300 ps output delay      mean ``core_clk`` arrival at the top's
-                                                                       registers, 533.7 ps (early 497.3, late
-                                                                       570.0)
+                                                                       registers, 478.0 ps (early 445.5, late
+                                                                       510.5)
 ``axisN_tready``              ``core_clk``    330 ps input delay       the same
 AHB-Lite                      ``hclk``        1.8 ns each way          mean ``hclk`` arrival at the top's
-                                                                       registers, 181.5 ps (early 167.5, late
-                                                                       195.6)
+                                                                       registers, 172.6 ps (early 158.8, late
+                                                                       186.3)
 ``irq``                       ``hclk``        1.6 ns output delay      the same
 Scan ports                    chain's clock   40% of the period        that clock's mean arrival, or the
                                                                        ``rx_clkN`` pin for chain 15N+14
@@ -209,8 +213,9 @@ Reset pins                    none            709.2 ps to the first    asynchron
 ============================  ==============  =======================  ==========================================
 
 The arrivals in the table are the hand-off session's, at SS on the flow's
-extraction of the layout of runs 19 and 20 (means midway between the early
-and late arrival). In shift mode every port has 2.5 ns each way from the same
+extraction of the layout of runs 23 and 24 (means midway between the early
+and late arrival). The flat check, on the sign-off runs' extraction, puts the
+top's ``core_clk`` registers at 529.2 ps late, against 510.5 ps here. In shift mode every port has 2.5 ns each way from the same
 references. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load
 10 fF in every budget.
 
@@ -228,21 +233,21 @@ rising-edge and a falling-edge flop in the partition's capture row.
 The four instances meet the window alike, the mirrored ones included, because
 their stubs are identical and each capture row is centered on its partition.
 The port capture report of the hand-off gives every bit of the four ports at
-SS and FF. From the flat check on runs 19 and 20, whose layout had neither the
-buffers beside the pins nor the matched delay:
+SS and FF. From the flat check on runs 23 and 24:
 
 ==========  ===========  ===========  ===========  ====================
 Port        Instance     Setup (ps)   Hold (ps)    Spread of D-C (ps)
 ==========  ===========  ===========  ===========  ====================
-0           ``u_quad0``  +12.9        +122.6       47.6 (limit 60)
-1           ``u_quad1``  +12.9        +122.6       47.6
-2           ``u_quad2``  +12.9        +122.6       47.6
-3           ``u_quad3``  +12.9        +122.6       47.6
+0           ``u_quad0``  +98.5        +73.4        1.5 (limit 60)
+1           ``u_quad1``  +98.5        +73.4        1.5
+2           ``u_quad2``  +98.3        +73.7        1.5
+3           ``u_quad3``  +98.3        +73.7        1.5
 ==========  ===========  ===========  ===========  ====================
 
 The window is what the chip must deliver at the block's pins. Beyond it the
-block kept 12.9 ps of setup and 122.6 ps of hold on every bit in runs 19 and
-20.
+block keeps at least 98.3 ps of setup and 73.4 ps of hold on every bit (runs
+23 and 24), and runs 19 and 20, before the matched delay, kept 12.9 ps and
+122.6 ps.
 
 Resets
 ------
@@ -325,23 +330,14 @@ Open items
 ====================  ====================================================================
 Item                  Figure
 ====================  ====================================================================
-Partition mutants     21 of 30 caught (bar 85%) in run 20, so the partition's sign-off is
+Partition mutants     21 of 30 caught (bar 85%) in run 23, so the partition's sign-off is
                       OPEN and the top's levels item reads it as open
-Flat ``tready`` hold  -10.3 ps at SS on 30 endpoints and -1.4 ps at FF on 18, from the
-                      ``axisN_tready`` inputs, counted from the chip-wide mean
-                      ``core_clk`` arrival (556.2 ps). Counted from the top's own
-                      registers, as the hand-off SDC does, hold passes (+8.9 ps at FF,
-                      run 19)
-Sensor port buffers   the top's check takes a hardened block's pin for logic at the 140
-                      sensor inputs (version 1.6d, run 19), and each partition's own item
-                      passes
-Dispatch stall        about 300 cycles when a long row cut short is followed at once by
-                      another, found by reasoning and not yet tested, and the capture
-                      FIFO then drops pixel words
-``core_clk`` trunk    the tree builder's own tree. The double-width M6 trunk of the
-                      specification is not built, with 23.7 ps of insertion left (626.3
-                      of 650 ps)
-Hand-off arrivals     measured on the flow's extraction. The flat check on sign-off's
-                      extraction puts the top's ``core_clk`` registers at 588.3 ps late,
-                      against 570.0 ps here
+Top IR drop           4.76% on VDD and 6.14% on VSS in run 24 (limit 1.5%), with each
+                      partition's power drawn at one point in its middle; no own check
+                      of the spread current stands in yet
+``core_clk`` trunk    the tree builder's own tree; the double-width M6 trunk of the
+                      specification was not tried (insertion 589.6 of 650 ps), and
+                      ``u_quad3``'s registers arrive 43 ps after the top's
+Hand-off arrivals     measured on the flow's extraction, 19 ps earlier than the flat
+                      check on the sign-off runs' extraction
 ====================  ====================================================================

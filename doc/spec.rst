@@ -16,12 +16,12 @@ The design is built in ASAP7. Setup is signed off at SS (0.63 V, 100 C) with
 Levels and sizes
 ----------------
 
-=========  ============  =====================  =========================================
-Level      Module        Instances              Macros
-=========  ============  =====================  =========================================
-partition  ``hdrf_quad`` ``u_quad0``-``u_quad3`` 8 x ``fakeram7_256x32``, 3 x ``fakeram_256x128``
-top        ``hdrf_top``                          4 x ``fakeram7_2048x39``
-=========  ============  =====================  =========================================
+=========  =============  =======================  ================================================
+Level      Module         Instances                Macros
+=========  =============  =======================  ================================================
+partition  ``hdrf_quad``  ``u_quad0``-``u_quad3``  8 x ``fakeram7_256x32``, 3 x ``fakeram_256x128``
+top        ``hdrf_top``                            4 x ``fakeram7_2048x39``
+=========  =============  =======================  ================================================
 
 ``hdrf_quad`` has one parameter, ``LANES`` (L), which is 4. The motion band
 layout below is written for L = 4, the only value that gives 11 macros a
@@ -32,14 +32,14 @@ logic. The measured counts are recorded in ``runs/`` and in the README.
 Clocks, modes and resets
 ------------------------
 
-============  =========  ======================  ========  ==========
-Clock         Level      Source                  func      shift
-============  =========  ======================  ========  ==========
-``core_clk``  both       SoC PLL                 709.2 ps  10 ns
-``rx_clk0-3`` top        pixel die, one a port   1.25 ns   10 ns
-``rx_clk``    partition  its port's ``rx_clk``   1.25 ns   10 ns
-``hclk``      top        fabric                  4 ns      10 ns
-============  =========  ======================  ========  ==========
+=============  =========  =====================  ========  =====
+Clock          Level      Source                 func      shift
+=============  =========  =====================  ========  =====
+``core_clk``   both       SoC PLL                709.2 ps  10 ns
+``rx_clk0-3``  top        pixel die, one a port  1.25 ns   10 ns
+``rx_clk``     partition  its port's ``rx_clk``  1.25 ns   10 ns
+``hclk``       top        fabric                 4 ns      10 ns
+=============  =========  =====================  ========  =====
 
 All clocks are asynchronous to each other in both modes. The sensor port uses
 both edges of ``rx_clk``. In ``func`` both ``scan_en`` and ``test_mode`` are
@@ -54,16 +54,16 @@ domain directly. ``hresetn`` is already synchronous to ``hclk`` (AHB requires
 it) and is used directly, so an AHB transfer in the first cycle after its
 release is served.
 
-=============  ==================================  =======================
-Reset          Clears                              Minimum assertion
-=============  ==================================  =======================
-``rx_rst_n<N>`` port N's capture row and FIFO,      64 ``rx_clk`` cycles
-               both sides of its FIFO               (80 ns)
-``core_rst_n`` all ``core_clk`` logic, both sides   200 ``core_clk`` cycles
-               of every FIFO and handshake          (141.8 ns)
-``hresetn``    the register block and the hclk      32 ``hclk`` cycles
-               side of every handshake              (128 ns)
-=============  ==================================  =======================
+===============  ==================================  =======================
+Reset            Clears                              Minimum assertion
+===============  ==================================  =======================
+``rx_rst_n<N>``  port N's capture row and FIFO,      64 ``rx_clk`` cycles
+                 both sides of its FIFO               (80 ns)
+``core_rst_n``   all ``core_clk`` logic, both sides   200 ``core_clk`` cycles
+                 of every FIFO and handshake          (141.8 ns)
+``hresetn``      the register block and the hclk      32 ``hclk`` cycles
+                 side of every handshake              (128 ns)
+===============  ==================================  =======================
 
 Every clock runs during every reset. The minimum lengths cover the two-flop
 synchronizers, the stop-then-clear sequence of the FIFOs below, and the
@@ -138,15 +138,15 @@ Tag     Kind     Data
 3       control  [31:28] opcode, the rest by opcode
 ======  =======  =====================================================
 
-=======  ===================  =========================================
-Opcode   Meaning              Fields
-=======  ===================  =========================================
-1        start of frame       [15:0] frame number
-2        start of short row   [11:0] row index y, [20:12] row time
-3        start of long row    [11:0] row index y, [20:12] row time
-4        end of frame         none
-other    ignored              none
-=======  ===================  =========================================
+======  ==================  ====================================
+Opcode  Meaning             Fields
+======  ==================  ====================================
+1       start of frame      [15:0] frame number
+2       start of short row  [11:0] row index y, [20:12] row time
+3       start of long row   [11:0] row index y, [20:12] row time
+4       end of frame        none
+other   ignored             none
+======  ==================  ====================================
 
 A row is 480 pixel words (960 pixels) and follows its start-of-row word. A
 frame has ``FRAME.ROWS`` rows, a multiple of 64 from 64 to 2176. Row y's short
@@ -171,14 +171,14 @@ asynchronous FIFO with Gray pointers, read in ``core_clk``.
 An entry holds 69 bits: the two words and a ``lost`` bit. Words are admitted by
 kind against the fill level that the write side sees:
 
-====================  ============================================
-Fill (entries)        Admitted
-====================  ============================================
-0 to 11               every word
-12 and 13             pixel and control words; events are dropped
-14 and 15             control words only; events and pixels dropped
-16 (full)             nothing
-====================  ============================================
+==============  =============================================
+Fill (entries)  Admitted
+==============  =============================================
+0 to 11         every word
+12 and 13       pixel and control words; events are dropped
+14 and 15       control words only; events and pixels dropped
+16 (full)       nothing
+==============  =============================================
 
 A dropped word becomes idle within its entry, and an entry with no word left
 is not written. Idle words are never written. Each dropped event, pixel and
@@ -268,14 +268,14 @@ With ``tready`` high the aligner has sent about min(2 (t - 1), 1.5 t + 35)
 padding words t cycles after the cut. That gives these limits for a long row
 that starts t cycles after the cut (the stream carries 1.135 words a cycle):
 
-===  ====================  =================================================
-R    Skipped while         Long rows skipped at full rate
-===  ====================  =================================================
-17   t <= 1                one that follows the cut word at once
-40   t < about 13          one that starts within about 14 words of the cut
-240  t < about 125         one that starts within about 140 words
-480  t < about 285         one that starts within about 320 words
-===  ====================  =================================================
+===  =============  ================================================
+R    Skipped while  Long rows skipped at full rate
+===  =============  ================================================
+17   t <= 1         one that follows the cut word at once
+40   t < about 13   one that starts within about 14 words of the cut
+240  t < about 125  one that starts within about 140 words
+480  t < about 285  one that starts within about 320 words
+===  =============  ================================================
 
 A whole row takes at least 423 cycles at full rate, so with ``tready`` high only
 a long row right behind the cut row, or behind rows that were themselves
@@ -429,7 +429,7 @@ Contrast
 ~~~~~~~~
 
 Tiles are 32 x 32 pixels: tile column x / 32 (0-29) and tile row y / 32. For
-every long pixel word each lane adds |l0 - l1| (the difference of the word's
+every long pixel word each lane adds ``|l0 - l1|`` (the difference of the word's
 two long pixels) to its partial sum for the word's tile. At the end of each
 tile row's last long row (y mod 32 = 31, or the frame's last row) the four
 lanes' partial sums are added, and the 30 tile sums (21 bits each) are sent to
@@ -470,14 +470,14 @@ The top has one estimator engine and one ``fakeram7_2048x39`` for each
 partition. A frame has at most 68 tile rows of 30 tiles, and tile (t, i) uses
 word 30t + i. A word holds:
 
-========  ===============================================
-Bits      Field
-========  ===============================================
-38        valid
-37:34     threshold
-33:10     contrast average, unsigned with 3 fraction bits
-9:0       low bits of the frame number of the last update
-========  ===============================================
+=====  ===============================================
+Bits   Field
+=====  ===============================================
+38     valid
+37:34  threshold
+33:10  contrast average, unsigned with 3 fraction bits
+9:0    low bits of the frame number of the last update
+=====  ===============================================
 
 At the start of tile row t (the first of its long rows that is output) a
 partition asks for tile row t + 1's thresholds (and for tile row 0 at start of frame). The engine reads
