@@ -33,13 +33,13 @@ behind its port buffer, the same on every bit. Without a chain the window is
 far off centre the other way (about 300 ps of setup at SS, 15 ps of hold at
 FF). The kit's delay cell was tried first:
 
-==================================  ==============  ==============
-Chain (global route, partition)     rx setup at SS  Note
-==================================  ==============  ==============
-repair's own padding, 90 ps lead    16.8 ps         10 to 11 buffers a bit
-three ``HB4xp67_ASAP7_75t_R``       -28.3 ps        105 to 119 ps a cell at SS, 35 at FF
-five ``BUFx4_ASAP7_75t_R``          108.1 ps        kept
-==================================  ==============  ==============
+================================  ==============  ====================================
+Chain (global route, partition)   rx setup at SS  Note
+================================  ==============  ====================================
+repair's own padding, 90 ps lead  16.8 ps         10 to 11 buffers a bit
+three ``HB4xp67_ASAP7_75t_R``     -28.3 ps        105 to 119 ps a cell at SS, 35 at FF
+five ``BUFx4_ASAP7_75t_R``        108.1 ps        kept
+================================  ==============  ====================================
 
 Top buffers and the sensor band
 -------------------------------
@@ -59,17 +59,17 @@ the north strip keeps 41.04 um. ``signoff run --only electrical`` on the top:
 Results
 -------
 
-===============================  ==============  ==================
-Flat figure (ps)                 Run 19          Run 21 (flow files)
-===============================  ==============  ==================
-capture setup at SS, worst       12.9            79.0
-capture hold at FF, worst        122.6           94.0
-data-to-clock spread, widest     47.6            2.3
-rx_clk insertion to capture row  247.7           256.4
-rx_clk skew at the capture row   8.8             9.9
-core_clk insertion / skew        626.3 / 94.2    551.5 / 54.2
-top registers / chip, mean       588.3 / 556.2   506.6 / 527.0
-===============================  ==============  ==================
+===============================  =============  ===================
+Flat figure (ps)                 Run 19         Run 21 (flow files)
+===============================  =============  ===================
+capture setup at SS, worst       12.9           79.0
+capture hold at FF, worst        122.6          94.0
+data-to-clock spread, widest     47.6           2.3
+rx_clk insertion to capture row  247.7          256.4
+rx_clk skew at the capture row   8.8            9.9
+core_clk insertion / skew        626.3 / 94.2   551.5 / 54.2
+top registers / chip, mean       588.3 / 556.2  506.6 / 527.0
+===============================  =============  ===================
 
 The flow routed both levels clean: the partition at +9.8 ps setup and +9.9 ps
 hold, the top at +9.6 and +10.0, design areas 25,131 and 161,938 um2. Run
@@ -104,14 +104,14 @@ the extracted wires of the routed top, brought three of them within 3 ps. The
 partition's latency then had to be taken as the top times it (late, with the
 5% derate and a 20 ps edge at the pin: 247.3 ps rather than 223.2 ps).
 
-===================================  =======  =======================  =====  ==========================
-Build                                Top (ps) Partitions, mean (ps)    Chip   Flat func at SS / FF
-===================================  =======  =======================  =====  ==========================
-latest pin (run 21)                  506.6    525.3 to 538.2           527.0  setup -11.4 (2 ends)
-estimate's target                    508.3    541.6 to 548.9           541.3  setup -17.1, hold -5.0
-38 ps lead, routed sizing            508.0    518.8 to 541.2           531.0  setup +0.7, hold +5.8
-latency as the top times it          510.5    507.4 to 514.3, 545.0    518.0  setup +7.9, hold +9.9
-===================================  =======  =======================  =====  ==========================
+===========================  ========  =====================  =========  ======================
+Build                        Top (ps)  Partitions, mean (ps)  Chip (ps)  Flat func at SS / FF
+===========================  ========  =====================  =========  ======================
+latest pin (run 21)          506.6     525.3 to 538.2         527.0      setup -11.4 (2 ends)
+estimate's target            508.3     541.6 to 548.9         541.3      setup -17.1, hold -5.0
+38 ps lead, routed sizing    508.0     518.8 to 541.2         531.0      setup +0.7, hold +5.8
+latency as the top times it  510.5     507.4 to 514.3, 545.0  518.0      setup +7.9, hold +9.9
+===========================  ========  =====================  =========  ======================
 
 In the last row u_quad3 stayed 34 ps late, because no tree net within 150 um
 of its pin arrived early enough.

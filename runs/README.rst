@@ -19,64 +19,66 @@ were not committed yet. Area is the design area of the level, the top's with
 its four partitions and four RAMs. Cells are standard cells without taps. A
 dash marks a figure that the run did not reach or that was not kept.
 
-=====  ========  =========  ======  ================  ============  ===========  ========  ===  =========  ===============
-Run    State     Level      Stage   Setup WNS (ps)    TNS (ps)      Hold (ps)    Overflow  DRC  Area um2   Cells
-=====  ========  =========  ======  ================  ============  ===========  ========  ===  =========  ===============
-00     0807385   partition  place   -115.5            -115.5        --           --        --   --         118,361
-00     0807385   top        place   -503.5            -9590.4       --           --        --   --         44,258
-01     0807385   partition  place   -69.3             -2167.3       --           --        --   24,544     109,191
-01     0807385   top        place   --                --            --           --        --   --         --
-02     0807385   top        place   -317.1            -9970.1       --           --        --   --         42,897
-03     0807385   top        place   63.2              0             --           --        --   161,670    42,883
-04     0807385   partition  place   28.6              0             --           --        --   24,575     109,193
-04     0807385   top        place   51.8              0             --           --        --   161,681    42,778
-05     0807385   partition  route   10.3              0             2.5          0         0    --         --
-06     0807385   top        grt     13.8              0             -90.8        0         --   --         --
-07     14b7b29   partition  route   7.1               0             0.9          0         0    25,069     --
-07     14b7b29   top        place   -181.5            -23719.6      --           --        --   161,611    43,953
-07     14b7b29   top        route   23.6              0             7.6          0         0    162,043    --
-08     14b7b29   top        route   -5.5              -5.6          6.7          0         0    --         --
-09     01d5324   partition  route   7.1               0             10.0         0         0    25,114     112,169
-09     01d5324   top        route   2.8               0             10.1         0         0    161,965    47,532
-10     f972fc2   partition  place   14.3              0             --           --        --   24,627     107,952
-10     f972fc2   partition  route   7.1               0             10.0         0         0    25,114     112,164
-10     f972fc2   top        place   55.5              0             --           --        --   161,591    43,908
-10     f972fc2   top        route   11.6              0             10.0         0         0    162,063    48,921
-11     f972fc2   partition  place   13.1              0             --           --        --   24,623     108,006
-11     f972fc2   partition  route   0.3               0             9.7          0         0    25,097     112,171
-11     f972fc2   top        place   31.0              0             --           --        --   161,543    43,386
-11     f972fc2   top        route   16.8              0             9.9          0         0    161,919    47,073
-12     f972fc2   partition  place   16.4              0             --           --        --   24,669     108,480
-12     f972fc2   partition  route   8.9               0             10.1         0         0    25,109     112,209
-12     f972fc2   top        place   39.2              0             --           --        --   161,564    43,552
-12     f972fc2   top        route   1.4               0             7.8          0         0    162,038    48,455
-13     96dd90f   partition  place   11.6              0             --           --        --   24,678     108,410
-13     96dd90f   partition  route   8.7               0             9.9          0         0    25,201     --
-13     96dd90f   top        place   37.4              0             --           --        --   161,561    43,538
-13     96dd90f   top        grt     3.5               0             -10.0        0         --   162,019    --
-14     ef736b3   partition  place   11.6              0             --           --        --   24,678     108,410
-14     ef736b3   partition  route   4.4               0             9.8          0         0    25,245     --
-14     ef736b3   top        place   36.7              0             --           --        --   161,559    43,393
-14     ef736b3   top        grt     21.2              0             2.3          0         --   162,059    --
-14     ef736b3   top        route   20.5              0             10.0         0         0    162,091    --
-15     9bb4d9a   partition  signoff 12.2              0             9.6          0         0    --         114,026
-16     4af5410   top        signoff 12.2              0             9.5          0         61   --         --
-16     8f0a241   top        partial 17.0              0             -39.0        0         --   --         --
-17     2f4c80c   top        partial 17.0              0             -39.0        0         --   --         --
-17     2f4c80c   top        partial 4.4               0             9.9          0         --   --         --
-17     2f4c80c   top        partial 11.5              0             8.9          0         --   --         --
-18     cab5830   partition  route   4.4               0             9.8          0         0    25,245     --
-18     cab5830   top        route   10.4              0             9.1          0         0    162,165    --
-19     cab5830   top        signoff 11.5              0             8.9          0         0    --         49,184
-20     e503624   partition  signoff 12.2              0             9.6          0         0    --         114,026
-21     16a4689   partition  grt     4.6               0             6.3          0         --   --         --
-21     16a4689   partition  grt     -28.3             -1600.9       4.8          0         --   --         --
-21     16a4689   partition  grt     8.9               0             5.1          0         --   --         --
-21     16a4689   partition  route   9.8               0             9.9          0         0    25,131     --
-21     16a4689   top        route   9.6               0             10.0         0         0    161,938    --
-22     c7cac92   partition  route   22.5              0             9.9          0         0    --         --
-22     c7cac92   top        route   7.9               0             9.9          0         0    --         --
-=====  ========  =========  ======  ================  ============  ===========  ========  ===  =========  ===============
+=====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
+Run    State     Level      Stage    Setup WNS (ps)    TNS (ps)      Hold (ps)    Overflow  DRC  Area um2   Cells
+=====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
+00     0807385   partition  place    -115.5            -115.5        --           --        --   --         118,361
+00     0807385   top        place    -503.5            -9590.4       --           --        --   --         44,258
+01     0807385   partition  place    -69.3             -2167.3       --           --        --   24,544     109,191
+01     0807385   top        place    --                --            --           --        --   --         --
+02     0807385   top        place    -317.1            -9970.1       --           --        --   --         42,897
+03     0807385   top        place    63.2              0             --           --        --   161,670    42,883
+04     0807385   partition  place    28.6              0             --           --        --   24,575     109,193
+04     0807385   top        place    51.8              0             --           --        --   161,681    42,778
+05     0807385   partition  route    10.3              0             2.5          0         0    --         --
+06     0807385   top        grt      13.8              0             -90.8        0         --   --         --
+07     14b7b29   partition  route    7.1               0             0.9          0         0    25,069     --
+07     14b7b29   top        place    -181.5            -23719.6      --           --        --   161,611    43,953
+07     14b7b29   top        route    23.6              0             7.6          0         0    162,043    --
+08     14b7b29   top        route    -5.5              -5.6          6.7          0         0    --         --
+09     01d5324   partition  route    7.1               0             10.0         0         0    25,114     112,169
+09     01d5324   top        route    2.8               0             10.1         0         0    161,965    47,532
+10     f972fc2   partition  place    14.3              0             --           --        --   24,627     107,952
+10     f972fc2   partition  route    7.1               0             10.0         0         0    25,114     112,164
+10     f972fc2   top        place    55.5              0             --           --        --   161,591    43,908
+10     f972fc2   top        route    11.6              0             10.0         0         0    162,063    48,921
+11     f972fc2   partition  place    13.1              0             --           --        --   24,623     108,006
+11     f972fc2   partition  route    0.3               0             9.7          0         0    25,097     112,171
+11     f972fc2   top        place    31.0              0             --           --        --   161,543    43,386
+11     f972fc2   top        route    16.8              0             9.9          0         0    161,919    47,073
+12     f972fc2   partition  place    16.4              0             --           --        --   24,669     108,480
+12     f972fc2   partition  route    8.9               0             10.1         0         0    25,109     112,209
+12     f972fc2   top        place    39.2              0             --           --        --   161,564    43,552
+12     f972fc2   top        route    1.4               0             7.8          0         0    162,038    48,455
+13     96dd90f   partition  place    11.6              0             --           --        --   24,678     108,410
+13     96dd90f   partition  route    8.7               0             9.9          0         0    25,201     --
+13     96dd90f   top        place    37.4              0             --           --        --   161,561    43,538
+13     96dd90f   top        grt      3.5               0             -10.0        0         --   162,019    --
+14     ef736b3   partition  place    11.6              0             --           --        --   24,678     108,410
+14     ef736b3   partition  route    4.4               0             9.8          0         0    25,245     --
+14     ef736b3   top        place    36.7              0             --           --        --   161,559    43,393
+14     ef736b3   top        grt      21.2              0             2.3          0         --   162,059    --
+14     ef736b3   top        route    20.5              0             10.0         0         0    162,091    --
+15     9bb4d9a   partition  signoff  12.2              0             9.6          0         0    --         114,026
+16     4af5410   top        signoff  12.2              0             9.5          0         61   --         --
+16     8f0a241   top        partial  17.0              0             -39.0        0         --   --         --
+17     2f4c80c   top        partial  17.0              0             -39.0        0         --   --         --
+17     2f4c80c   top        partial  4.4               0             9.9          0         --   --         --
+17     2f4c80c   top        partial  11.5              0             8.9          0         --   --         --
+18     cab5830   partition  route    4.4               0             9.8          0         0    25,245     --
+18     cab5830   top        route    10.4              0             9.1          0         0    162,165    --
+19     cab5830   top        signoff  11.5              0             8.9          0         0    --         49,184
+20     e503624   partition  signoff  12.2              0             9.6          0         0    --         114,026
+21     16a4689   partition  grt      4.6               0             6.3          0         --   --         --
+21     16a4689   partition  grt      -28.3             -1600.9       4.8          0         --   --         --
+21     16a4689   partition  grt      8.9               0             5.1          0         --   --         --
+21     16a4689   partition  route    9.8               0             9.9          0         0    25,131     --
+21     16a4689   top        route    9.6               0             10.0         0         0    161,938    --
+22     c7cac92   partition  route    22.5              0             9.9          0         0    --         --
+22     c7cac92   top        route    7.9               0             9.9          0         0    --         --
+23     f21d1a5   partition  signoff  27.6              0             9.5          0         0    --         111,371
+24     f21d1a5   top        signoff  12.9              0             9.8          0         0    --         46,622
+=====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
 
@@ -113,6 +115,8 @@ The records of the runs that decided something:
 * ``12_capture_window.rst``: the sensor capture window, the top's buffers on
   the sensor ports, and the partitions' clock pins against the top's
   registers (runs 21 and 22)
+* ``13_third_signoff.rst``: the third whole sign-off runs of both levels and
+  the flat checks on them (runs 23 and 24)
 
 Run 05 is ``make ci`` on a clean checkout. Its top lost setup between global
 and detailed routing, to -5.5 ps; the worst paths after routing were not read

@@ -12,92 +12,103 @@ outputs make up the block. It is built in ASAP7 for a 1.41 GHz core clock.
 
 ## Targets and results
 
-Sign-off figures come from the second whole `signoff run` of each level: run
-19 for the top (commit cab5830, SIGNOFF FAIL only on a pending row that the run
-emptied, which this commit removes) and run 20 for the partition (commit
-e503624, the same layout, SIGNOFF OPEN with only the mutant draw open). Flat
-figures come from the project's own checks (`make flat-checks`) on those two
-runs. All are recorded in [runs/](runs/README.rst) (records 10 and 11). The
-SRAM views are typical only and the partition's view gives no power, so every
-figure on an SRAM path, and power and IR drop, is an estimate.
+Sign-off figures come from the third whole `signoff run` of each level, on
+the layout of commit f21d1a5: run 23 for the partition (SIGNOFF OPEN, only the
+mutant draw open) and run 24 for the top (SIGNOFF FAIL on its IR drop and mutant draw, both now listed, and OPEN on the levels item). Flat figures come from
+the project's own checks (`make flat-checks`) on those two runs. All are
+recorded in [runs/](runs/README.rst) (records 12 and 13). The commits after
+f21d1a5 change the RTL for long rows cut short and the bench; that layout
+was built by the flow and checked by CI (a clean clone of fb000b7, with the
+flow through detailed routing, the early sign-off and the netlist checks,
+and `make ci-sources` again on the last commit) and by the flat checks on the
+flow's own extraction only. The SRAM views are typical only, so every figure on an SRAM path, and
+power and IR drop, is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, both modes, SS, partition | >= 0 | +12.2 ps func, +2075 ps shift | sign-off, run 20 |
-| Hold, both modes, FF, partition | >= 0 | +9.6 ps | sign-off, run 20 |
-| Setup, both modes, SS, top (partition views) | >= 0 | +11.5 ps func, +1295 ps shift | sign-off, run 19 |
-| Hold, both modes, FF, top (partition views) | >= 0 | +8.9 ps | sign-off, run 19 |
-| Flat setup, func and shift, SS | >= 0 | +11.2 ps, +1515 ps | `flat-timing-*` |
-| Flat hold, func and shift | >= 0 | -10.3 ps at SS and -1.4 ps at FF on the `axisN_tready` inputs only (listed); every path inside the chip meets it | `flat-timing-*` |
-| Per-port capture, all 34 bits of all four ports | slack > 0 at SS and FF, spread 60 ps | setup +12.9 ps, hold +122.6 ps, spread 47.6 ps on each instance | `port-capture` |
-| core_clk insertion and skew, flat | 650 ps, 120 ps | 626.3 ps, 94.2 ps over 105,137 registers at SS | `clock-trees` |
-| rx_clk insertion and skew, pin to capture | 380 ps, 60 ps | 247.7 ps, 8.8 ps on each of the four ports | `clock-trees` |
-| Static IR drop, per level | 1.0% partition, 1.5% top | 0.53% VDD and 0.59% VSS partition; 1.42% VDD and 1.18% VSS top | sign-off, runs 20 and 19 |
-| Static IR drop, summed | 2.5% per rail | 1.95% VDD, 1.77% VSS | `ir-sum` |
-| SLVT share | 35% or less | 5.5% partition, 2.4% top, 5.2% chip | `slvt-share` |
-| Starting utilization | 62% | 60.1% of the partition at floorplan | floorplan check |
+| Setup, both modes, SS, partition | >= 0 | +27.6 ps func, +1980 ps shift | sign-off, run 23 |
+| Hold, both modes, FF, partition | >= 0 | +9.5 ps | sign-off, run 23 |
+| Setup, both modes, SS, top (partition views) | >= 0 | +12.9 ps func, +1261 ps shift | sign-off, run 24 |
+| Hold, both modes, FF, top (partition views) | >= 0 | +9.8 ps | sign-off, run 24 |
+| Flat setup and hold, func and shift, SS and FF | >= 0 | setup +12.8 ps, hold +9.5 ps (func); shift +1511 ps, +9.5 ps | `flat-timing-*` |
+| Per-port capture, all 34 bits of all four ports | slack > 0 at SS and FF, spread 60 ps | setup +98.3 ps, hold +73.4 ps, spread 1.5 ps on each instance | `port-capture` |
+| core_clk insertion and skew, flat | 650 ps, 120 ps | 589.6 ps, 74.1 ps over 105,137 registers at SS | `clock-trees` |
+| rx_clk insertion and skew, pin to capture | 380 ps, 60 ps | 277.5 ps, 11.6 ps on each of the four ports | `clock-trees` |
+| Static IR drop, per level | 1.0% partition, 1.5% top | 0.61% VDD and 0.62% VSS partition; top 4.76% VDD and 6.14% VSS (listed: each partition's power drawn at one point) | sign-off, runs 23 and 24 |
+| Static IR drop, summed | 2.5% per rail | 5.37% VDD, 6.76% VSS (listed, from the top's figure above) | `ir-sum` |
+| SLVT share | 35% or less | 8.1% partition, 2.8% top, 7.6% chip | `slvt-share` |
+| Starting utilization | 62% | 60.0% of the partition at floorplan | floorplan check |
+| Die area | 35,200 um2 partition, 221,300 um2 top | 35,175 um2, 221,253 um2 | sign-off goals, runs 23 and 24 |
 | Channels between partitions | 12 um or less | 6.91 to 6.95 um, four channels | `floorplan-top` |
 | Routing layers | M1-M6 partition, M7 top, M8-M9 power | as set and checked | floorplan check, sign-off routing |
-| DRC, LVS | no class of error beyond a stock block's | passed at both levels (the top's deck ran on 448 of its 2240 windows) | sign-off, runs 19 and 20 |
+| DRC, LVS | no class of error beyond a stock block's | passed at both levels; each deck judged 20% of its windows (76 of 378 and 448 of 2240) | sign-off, runs 23 and 24 |
 | Flood drops | 0 | 0 | bench `+test=workload`, sign-off bench |
 | Flood rate | 1.99 or more | 2.000 events per rx cycle | bench `+test=workload` |
-| Coverage | 90% lines and branches | 99.8% and 98.4% partition, 99.7% and 98.6% top | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | partition 21 of 30 (listed) and 19 of 20; top 26 of 30 and 16 of 20 | sign-off mutants |
-| Synthesized cells | plan 68,000 and 26,000 | 103,089 a partition, 39,963 top | sign-off size, [runs/cells.rst](runs/cells.rst) |
+| Coverage | 90% lines and branches | 99.8% and 98.8% partition, 99.7% and 98.9% top | sign-off coverage, runs 23 and 24 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 21 of 30 in run 23, 22 of 30 on the last commit (listed); top 25 of 30 in run 24, 27 of 30 and 17 of 20 on the last commit | sign-off mutants, `make ci-sources` |
+| Power (workload, TT) | none | 125.7 mW a partition, 560.5 mW the block, estimates | sign-off power, runs 23 and 24 |
+| Synthesized cells | plan 68,000 and 26,000 | 102,045 a partition, 38,300 top | sign-off size |
 
-The partition's synthesized cell area is 22,100 um2 with its scan flops
-(15,220 um2 of logic before the swap) and its placed design area 24,678 um2
-with the 11 SRAMs; at 62% of the free area this gives the 131.3 x 267.8 um
-outline (60.1% at floorplan, 73.6% after routing with the tree and repair
-buffers). The top's own logic is 5,944 um2 synthesized and its design area,
-with the four partitions and four RAMs, 161,559 um2 placed, in a 696.8 x
-317.5 um outline (aspect 2.19).
+The partition's synthesized cell area is 22,077 um2 with its scan flops, and
+its die is 131.328 x 267.840 um (35,175 um2, goal 35,200); the top's die is
+696.816 x 317.520 um (221,244 um2, goal 221,300). Both outlines were set at
+RTL freeze from the synthesized area at 62% utilization and are now fixed
+numbers in the floorplan scripts, which warn if the synthesized area would
+need more.
 
 ## Status
 
 RTL freeze is declared at commit 43d5a5e: later RTL changes need a reason
-from a report, a review or a failing test. Neither level is signed off. The
-figures above come from commits cab5830 and e503624; the commits after them
-change documents and the pending list only.
+from a report, a review or a failing test. Neither level is signed off.
 
 Closed:
-- The specification, the interface and the design review table
-  ([doc/](doc/)), the reference model, and the RTL of every unit.
+- The specification, the interface (now with what every output holds while
+  its valid is low and in reset), the design review table with two review
+  rounds of the rule for long rows cut short ([doc/](doc/)), the reference
+  model, and the RTL of every unit.
 - The bench: twelve runs of the top and three of the partition alone, all
-  passing on the RTL and on the synthesized and routed netlists (sign-off
-  bench and gatesim at both levels), coverage above the bar in CI, and the
-  top's mutant draw.
-- Constraints for `func` and `shift` at both levels.
-- The flow of both levels to GDS (`make gds`) with no overflow and no router
-  DRC, the hand-off views (`make handoff`), and CI through detailed routing.
-  The partition's timing views switch off, in shift mode, the checks of inputs
-  that reach only the D pins of scan flops, the top balances the partitions'
-  clock pins, and the GDS is streamed without time stamps.
-- The partition's whole sign-off run: every check passes but the mutant draw.
-- The top's whole sign-off run: every check passes but the two listed below
-  (DRC, LVS, IR drop and shift-mode hold now included).
-- The project's own checks: scan shift through all 15 and 68 chains, the
-  four-state reset simulation, equivalence of both routed netlists with the
-  RTL (also in CI), flat timing, the port capture report, flat clock trees,
-  SLVT share, utilization and channels, and the summed IR drop, all passing
-  but flat hold at the `tready` inputs. Each was seen to fail on the bad
-  inputs in `tests/cases/` (`make netlist-bad-inputs`, `make flat-bad-inputs`).
+  passing on the RTL and on the synthesized and routed netlists, every output
+  checked in every cycle, coverage above the bar.
+- A long row cut short no longer stalls dispatch: a long row is skipped and
+  counted while more than 16 padding words of an earlier cut row are still to
+  be sent (specification, rows cut short).
+- Equivalence of both levels runs with every unknown of the RTL free; the RTL
+  defines every value that it reads.
+- The sensor capture window: the partition gives every bit the same matched
+  path and keeps the repairs off it, and the top has one buffer beside every
+  sensor pin and every `rx_clk`, so the top's port buffer item passes.
+- The partitions' `core_clk` pins are hung so that their registers arrive
+  with the top's own, which the port budgets count from.
+- Constraints for `func` and `shift` at both levels, the flow of both levels
+  to GDS, the hand-off views (`make handoff`, checked by
+  `scripts/check_handoff.py`), the integration notes
+  ([doc/integration.rst](doc/integration.rst)), and CI through detailed
+  routing.
+- The project's own checks: scan shift through every chain, the four-state
+  reset simulation, equivalence of both routed netlists, flat timing, the
+  port capture report, flat clock trees, SLVT share, utilization and channels,
+  and the summed IR drop, each seen to fail on the bad inputs in
+  `tests/cases/` (`make netlist-bad-inputs`, `make flat-bad-inputs`,
+  `make handoff-bad-inputs`).
 
 Open, each listed in `signoff/pending` with its figure:
-- The partition's mutant draw, 21 of 30 with both benches. The nine survivors
-  showed no difference at any partition output in the partition bench, or only
-  while the output's valid is low, where the interface defines nothing.
-- The top's levels item, which reads the partition's run as OPEN for that
-  reason.
-- The top's port buffer item at the sensor inputs, a limit of the check at a
-  hardened block's pin (`tool:` row, seen again with version 1.6d); the
-  partition's own item stands in.
-- Flat hold from the `axisN_tready` inputs (-10.3 ps at SS), whose budget the
-  flat check counts from the mean over every register of the chip, while the
-  top's own run counts it from the top's registers and passes.
-- The `core_clk` trunk is the tree builder's own, with its default rule on the
-  root nets. The double-width trunk on M6 that the specification describes is
-  not built, and the flat skew and insertion above are met without it.
+
+- The partition's mutant draw: 21 of 30 in run 23 and 22 of 30 on the last
+  commit (20 and 21 by the top's bench alone, which binds at a release). The top's bench can't look inside the
+  design, so the partition's outputs are checked every cycle only by the
+  partition's own bench; the survivors are argued in the pending row.
+- The top's levels item, which reads the partition's run as OPEN.
+- The top's IR drop: the sign-off now gives each partition its whole power,
+  and draws it at one point in the middle of the partition where the top has
+  no metal (4.76% and 6.14% against 1.5%, `tool:` row). No own check of the
+  top's grid under the partitions' spread current stands in yet, and the
+  summed drop from the two runs fails with it.
+- The `core_clk` trunk: the tree builder's own tree stands, the double-width
+  trunk on M6 that the specification describes was not tried, and
+  u_quad3's registers arrive 43 ps after the top's own (no tree net near its
+  pin arrives early enough).
+- The top's DRC deck has judged a fifth of its windows in each run; other
+  `--seed` values were not run.
 
 ## Using the repository
 
@@ -105,7 +116,7 @@ Open, each listed in `signoff/pending` with its figure:
 |---|---|
 | `make ci` | the test command: sign-off checks of the sources, bench, mutants and coverage, the flow at full size through detailed routing at both levels, the early sign-off of each placed level, the floorplan check, and the scan shift and reset simulations and equivalence of both routed netlists |
 | `make place`, `make route`, `make gds` | the flow of both levels up to that stage, into `build/` |
-| `make handoff` | the hand-off views of each level in `build/LEVEL/handoff/`: GDS, netlists, SPEF, both modes' SDC, and the partition's LEF and Liberty at SS, TT and FF |
+| `make handoff` | the hand-off views of each level in `build/LEVEL/handoff/`: GDS, DEF, netlists, SPEF a corner, stand-alone SDC for both modes, the scan description, the port capture report, and the partition's LEF and Liberty at SS, TT and FF, all held against each other by `scripts/check_handoff.py` |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, then the project's own checks |
 | `make flat-checks` | flat timing, port capture, clock trees, SLVT share, floorplan and summed IR drop, from both levels' sign-off runs |
 
@@ -123,5 +134,5 @@ simulation and equivalence tools, whose versions and use by step are in
 | `flow/`, `tools/` | the layout stages as OpenROAD scripts, and the tool layer |
 | `signoff/` | the sign-off configurations, the locked limits and the pending list |
 | `scripts/`, `tests/cases/` | the project's own checks, and the bad inputs that each is seen to fail on |
-| `doc/` | the specification, the interface, the design review |
+| `doc/` | the specification, the interface, the design review, the integration notes |
 | `runs/` | the run table and the records of the runs that decided something |
