@@ -19,24 +19,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {[llength $clock_skip_nets] > 0} {
-  set_cts_config -skip_nets $clock_skip_nets
-}
 # options of the layout tool's own come through its hook
 set tree_options {}
 if {[llength [info commands hook_cts_options]] > 0} {
   set tree_options [hook_cts_options]
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 
-# SRAMs back on the tree, ahead of their flops
-estimate_parasitics -placement
-hang_srams $srams $sram_clock_lead $sram_clock_reach $sram_clock_buffers
-# Partition clock pins, hung so that the partitions' registers come out on the mean arrival
-# of the top's own, which the port budgets count from
-if {[info exists block_clock_pin]} {
-  set block_target [expr {[own_register_mean $block_clock_pin] - [block_clock_latency $block_clock_pin] - $block_clock_lead}]
-  balance_block_clocks $block_clock_pin $block_target $block_clock_reach $sram_clock_buffers
+# The top can run core_clk as a trunk of its own, with the tree builder below its taps.
+if {[info exists clock_trunk] && $clock_trunk} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)/clock_trunk.tcl
+} else {
+  if {[llength $clock_skip_nets] > 0} {
+    set_cts_config -skip_nets $clock_skip_nets
+  }
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
+
+  # SRAMs back on the tree, ahead of their flops
+  estimate_parasitics -placement
+  hang_srams $srams $sram_clock_lead $sram_clock_reach $sram_clock_buffers
+  # Partition clock pins, hung so that the partitions' registers come out on the mean arrival
+  # of the top's own, which the port budgets count from
+  if {[info exists block_clock_pin]} {
+    set block_target [expr {[own_register_mean $block_clock_pin] - [block_clock_latency $block_clock_pin] - $block_clock_lead}]
+    balance_block_clocks $block_clock_pin $block_target $block_clock_reach $sram_clock_buffers
+  }
 }
 
 # Constraints again with the tree and its wires in place, so that port budgets follow it

@@ -44,6 +44,20 @@ set block_clock_pin core_clk
 set block_clock_reach 150
 set block_clock_lead 38
 
+# core_clk trunk: LVT repeaters along the north strip to the partitions' pins and to a tap
+# above the centre column, below which the tree builder builds the top's own tree. With 0 the
+# builder builds the whole tree and the partitions' pins are hung on it.
+set clock_trunk 1
+set trunk_clock core_clk
+set trunk_spacing 120
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_split_buffer BUFx16f_ASAP7_75t_L
+set trunk_delay_buffer BUFx4_ASAP7_75t_L
+set trunk_layers M6-M7
+# The kit's tables of widths on M4 to M7 have no double width, and the router writes a rule of
+# double width as taper, so the trunk keeps the least width and takes double spacing.
+set trunk_rule_spacing {M4:M7 *2}
+
 # Routing: detailed routing starts only from global routes without overflow and with
 # setup and hold nearly met, and stops after an hour
 set route_min_setup -35
