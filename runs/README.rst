@@ -117,6 +117,9 @@ The records of the runs that decided something:
   registers (runs 21 and 22)
 * ``13_third_signoff.rst``: the third whole sign-off runs of both levels and
   the flat checks on them (runs 23 and 24)
+* ``14_core_clk_trunk.rst``: the top's ``core_clk`` trunk along the north
+  strip against the tree builder's own tree, in trial runs of the top's clock
+  tree and routing stages
 
 Run 05 is ``make ci`` on a clean checkout. Its top lost setup between global
 and detailed routing, to -5.5 ps; the worst paths after routing were not read
