@@ -100,6 +100,8 @@ endef
 COMMON_TCL := $(sort $(filter-out flow/common/handoff.tcl,$(wildcard flow/common/*.tcl)))
 SETTINGS_quad := flow/top/settings.tcl flow/quad/settings.tcl
 SETTINGS_top := flow/top/settings.tcl
+# scripts that one level's stage sources beyond its own
+STAGE_INPUTS_top_cts := flow/top/clock_trunk.tcl
 
 # Synthesis
 $(B)/quad/synth.sum: FORCE
@@ -117,7 +119,7 @@ $(B)/top/synth.done: $(B)/top/synth.sum | $(B)/quad/abstract.done
 # Layout stages: $(1) level, $(2) stage, $(3) stage before, $(4) its database
 define layout_stage
 $(B)/$(1)/$(2).sum: FORCE $(B)/$(1)/$(3).sum
-	$$(call update_sum,$$@,$(B)/$(1)/$(3).sum $(call SCRIPT_$(2),$(1)) $(COMMON_TCL) $(SETTINGS_$(1)) $(SDC_$(1)) tools/flow.mk $(PNR_HOOKS),$(DONT_USE))
+	$$(call update_sum,$$@,$(B)/$(1)/$(3).sum $(call SCRIPT_$(2),$(1)) $(STAGE_INPUTS_$(1)_$(2)) $(COMMON_TCL) $(SETTINGS_$(1)) $(SDC_$(1)) tools/flow.mk $(PNR_HOOKS),$(DONT_USE))
 $(B)/$(1)/$(2).done: $(B)/$(1)/$(2).sum | $(B)/$(1)/$(3).done
 	$$(call run_pnr,$(1),$(call SCRIPT_$(2),$(1)),$(2),$$(call stage_env,$(1),$(2),$(4),$(SDC_$(1)),$(LIBS_SS) $(MACRO_LIBS_$(1))))
 	@touch $$@

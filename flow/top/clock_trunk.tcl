@@ -38,9 +38,11 @@ foreach iterm [$clock_net getITerms] {
 set trunk_cells {}
 set trunk_nets [list $trunk_clock]
 
+# A cell and its output net must not share a name, or the written netlist can't be read back.
 proc trunk_buffer {name cell x input {net_name ""}} {
   if {$net_name eq ""} {
     set net_name $name
+    set name ${name}_buffer
   }
   set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $::trunk_y
@@ -150,7 +152,7 @@ foreach name $trunk_cells {
 }
 # The top's tap stays free until its delay stages are in, since a buffer can't go behind a
 # cell that is kept as it is.
-set_dont_touch [get_cells [lsearch -all -inline -not -exact $trunk_cells [$top_tap getName]]]
+set_dont_touch [get_cells [lsearch -all -inline -not -exact $trunk_cells "[$top_tap getName]_buffer"]]
 set_dont_touch [get_nets $trunk_nets]
 
 # wide spacing and the trunk's layers
@@ -189,17 +191,17 @@ proc pin_mean {} {
 }
 set stage 0.0
 set delays {}
-lassign [[$block findInst [$top_tap getName]] getLocation] tap_x tap_y
+lassign [[$block findInst "[$top_tap getName]_buffer"] getLocation] tap_x tap_y
 while {[pin_mean] - [trunk_target] > $stage / 2} {
   set before [trunk_target]
   lappend delays [insert_buffer -net [$top_tap getName] -buffer_cell $trunk_delay_buffer \
-    -buffer_name "$trunk_clock\_delay" -net_name "$trunk_clock\_delay" \
+    -buffer_name "$trunk_clock\_delay_buffer" -net_name "$trunk_clock\_delay" \
     -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]]
   estimate_parasitics -placement
   set stage [expr {[trunk_target] - $before}]
   puts [format "delay stage %d on the top's tap: %.1f ps" [llength $delays] $stage]
 }
-set_dont_touch [get_cells "[$top_tap getName] [lmap delay $delays {get_full_name $delay}]"]
+set_dont_touch [get_cells "[$top_tap getName]_buffer [lmap delay $delays {get_full_name $delay}]"]
 detailed_placement
 estimate_parasitics -placement
 tune_block_clocks $block_clock_pin [trunk_target] $sram_clock_buffers
