@@ -357,8 +357,14 @@ foreach item $chains {
   set gated [odb::dbNet_create $block "[$gate getName]_y"]
   [$gate findITerm Y] connect $gated
 
-  # and a buffer to the port, as at every output that switches
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "[$gate getName]_port_buffer"]
+  # and a buffer to the port, as at every output that switches. A chain can end far from
+  # the west edge at the top, so there it gets the strong buffer of the partitions' scan
+  # outputs (a BUFx4 drove 555 um at 361 ps of slew).
+  set end_cell $port_buffer
+  if {[info exists block_scan_buffer]} {
+    set end_cell $block_scan_buffer
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $end_cell] "[$gate getName]_port_buffer"]
   $buffer setLocation [$last_box xMin] [$last_box yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $gated

@@ -73,7 +73,8 @@ set constant_inputs {scan_en test_mode}
 set constant_pins {u_quad*/scan_out[*]}
 set port_buffer BUFx4_ASAP7_75t_L
 # A partition's scan output crosses up to 440 um of the top to its port on the west edge,
-# which a BUFx4 drove at 358 ps of slew against the 320 ps limit.
+# which a BUFx4 drove at 358 ps of slew against the 320 ps limit. The top's own chains end
+# on the same buffer.
 set block_scan_buffer BUFx12f_ASAP7_75t_L
 set plain_stubs {}
 # Sensor ports: the partitions stand a band of rows above the core's south edge, and each
