@@ -2374,6 +2374,64 @@ module hdrf_tb;
       @(posedge core_clk);
   endtask
 
+  // A commit that meets a start of frame. A snapshot with NOW and the active values waits
+  // in every partition when a second one, for frame number + 1, arrives a few cycles from
+  // the start of frame number. That frame may apply the first or nothing, and never the
+  // second. Each trial moves the start of frame by one word. The window is a single core
+  // cycle, which port 2 or 3 meets at 21 to 23 idle words, so eight trials from 18 words
+  // cover it with some margin.
+  localparam int RACE_LEAD = 18;
+  localparam int RACE_TRIALS = 8;
+
+  task automatic commit_race(int trial, int number);
+    regs_t next;
+    logic [31:0] value;
+    int guard;
+    commit(0, 1);
+    next = random_regs();
+    next.motion = 32'd0;
+    next.est = shadow.est;
+    next.frame = shadow.frame;
+    next.gain = shadow.gain ^ 32'h0000_0555;
+    configure(next);
+    foreach (model[p])
+      model[p].snapshot(to_config(next), number + 1, 0);
+    @(posedge hclk);
+    fork
+      reg_write(REG_COMMIT, {15'd0, 1'b0, 16'(number + 1)});
+    join_none
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_idle(p, RACE_LEAD + trial);
+          send_frame(p, number, 1);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+    guard = 0;
+    do begin
+      reg_read(REG_COMMIT, value);
+      guard++;
+    end while (value[0] && guard < 400);
+    if (value[0])
+      fail("COMMIT stays busy in a race with a start of frame");
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_frame(p, number + 1, 0);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+  endtask
+
   task automatic test_commit();
     regs_t r;
     regs_t variant;
@@ -2423,6 +2481,33 @@ module hdrf_tb;
         commit_pair(variant, 7, 8);
       end
     join
+    wait_drain();
+    check_all_counters();
+
+    // Commits racing a start of frame, on rows of 16 words. Every port first takes the
+    // configuration registers, so that the first snapshot of each trial holds its values.
+    for (int p = 0; p < PORTS; p++) begin
+      event_mode[p] = EVENTS_NONE;
+      tready_mode[p] = READY_HIGH;
+      frame_gap[p] = 8;
+      plain_stagger(p, 1);
+      short_words[p][0] = 16;
+      long_words[p][0] = 16;
+    end
+    commit(0, 1);
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_frame(p, 4999, 0);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+    for (int t = 0; t < RACE_TRIALS; t++)
+      commit_race(t, 5000 + 2 * t);
     wait_drain();
     check_all_counters();
   endtask
