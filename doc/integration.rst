@@ -137,34 +137,33 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9 straps
-of its mesh, 55 of each net, 1.96 um wide and running the full height (y =
-2.151 to 315.369 um). The VDD straps lie at x = 10.12 + 12.5k um and the VSS
-straps at x = 7.16 + 12.5k um, k = 0 to 54. M8 straps of the same width and
-pitch cross them, M7 straps (0.544 um every 10.8 um) carry the supply down to
-the partitions' M6 pins and to the top's M5 and M6 straps, and the estimator
-RAMs take theirs from M5 straps over them.
+of its mesh, 1.96 um wide and running the full height, every 6.25 um for each
+net: VDD at x = 10.12 + 6.25k um and VSS at x = 13.245 + 6.25k um. M8 straps of
+the same width and pitch cross them. M7 straps (0.544 um) repeat every 10.8 um
+over the top's logic and every 3.6 um over the partitions, where they carry the
+supply down to the partitions' M6 pins, and the estimator RAMs take theirs
+from M5 straps over them.
 
-The IR figures assume one VDD and one VSS bump every 50 um each way, each
-feeding the centre of the M9 strap of its net below it, and none above the
-TSV keep-out. That is 81 VDD points at x = 35.12 + 50i um, y = 25 + 50j um
-and 75 VSS points at x = 57.16 + 50i um, y = 50 + 50j um, as listed in the
-top's sign-off configuration. The chip's bumps must feed the straps at least
+The IR figures assume one VDD and one VSS bump every 50 um each way, none
+above the TSV keep-out, each a 16 um pad joined to every M9 strap of its net
+under it (three). VDD bumps are centred at x = 35 + 50i um, y = 25 + 50j um,
+and VSS bumps at x = 57 + 50i um, y = 50 + 50j um. The top's sign-off
+configuration lists each strap under a pad at five points 4 um apart
+(``scripts/power_sources.py``). The chip's bumps must feed the straps at least
 this densely.
 
 =========  ==============  =====================  =====================
 Level      Share of limit  VDD drop               VSS drop
 =========  ==============  =====================  =====================
-partition  1.0%            0.61% (run 23)         0.62% (run 23)
-top        1.5%            4.76% (run 24)         6.14% (run 24)
-sum        2.5%            5.37% (runs 23, 24)    6.76% (runs 23, 24)
+partition  1.0%            0.63% (run 25)         0.63% (run 25)
+top        1.5%            1.34% (run 26)         1.17% (run 26)
+sum        2.5%            1.97% (runs 25, 26)    1.80% (runs 25, 26)
 =========  ==============  =====================  =====================
 
 The drop is static and rests on power from the typical SRAM views, so it is
-an estimate. The top's figure is open: the check draws each partition's
-125.7 mW at one point in the middle of the partition, where the top has no
-metal, while the partition takes its supply through 62 full-width M6 stripes
-a net. Run 19, which gave the partitions no power at the top, read 1.42% and
-1.18% on the same grid.
+an estimate. The sum is added from the two runs' figures. The summed check
+of ``make flat-checks`` was not run on them. The sign-off draws each
+partition's current along the partition's centre line, not over its area.
 
 Clocks
 ------
@@ -330,14 +329,11 @@ Open items
 ====================  ====================================================================
 Item                  Figure
 ====================  ====================================================================
-Partition mutants     21 of 30 caught (bar 85%) in run 23, so the partition's sign-off is
-                      OPEN and the top's levels item reads it as open
-Top IR drop           4.76% on VDD and 6.14% on VSS in run 24 (limit 1.5%), with each
-                      partition's power drawn at one point in its middle; no own check
-                      of the spread current stands in yet
-``core_clk`` trunk    the tree builder's own tree; the double-width M6 trunk of the
-                      specification was not tried (insertion 589.6 of 650 ps), and
-                      ``u_quad3``'s registers arrive 43 ps after the top's
+Partition mutants     22 of 30 caught (bar 85%) in run 25, 23 of 30 with the last bench, so
+                      the partition's sign-off is OPEN and the top's levels item reads it
+                      as open
+Flat checks           not run on runs 25 and 26; in the trial of the trunk, flat setup
+                      at SS missed by 1.5 ps on five ``tready`` inputs
 Hand-off arrivals     measured on the flow's extraction, 19 ps earlier than the flat
                       check on the sign-off runs' extraction
 ====================  ====================================================================

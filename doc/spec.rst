@@ -552,25 +552,30 @@ Clocking and power
 ------------------
 
 ``core_clk`` enters at the north end of the west edge and runs as a balanced
-trunk along the north strip on M6, with a double-width rule and LVT repeaters,
-to each partition's ``core_clk`` pin in the middle of its north edge, and to
-the center column. Each partition builds its own tree from its pin. The
-budget is 300 ps for the trunk and 330 ps inside a partition, within the 650 ps
-insertion and 120 ps skew targets. As built, the top's tree is the tree
-builder's own (see the open items in the README): the partitions' pins sit on
-it about seven levels deep and the top's own registers about thirteen.
+trunk along the middle of the north strip, on M6 and M7 with LVT repeaters
+(``BUFx12f``, and ``BUFx16f`` at the splits) no more than 120 um apart. It
+splits midway between the two pairs of partitions and again over each pair, so
+that every partition's ``core_clk`` pin, in the middle of its north edge, sees
+the same cells on the same lengths of wire. The top's own registers and SRAMs
+hang on one tap above the centre column, below which the tree builder builds
+the top's tree. Each partition builds its own tree from its pin. The budget is
+300 ps for the trunk and 330 ps inside a partition, within the 650 ps insertion
+and 120 ps skew targets. The kit's M6 and M7 have no double width (the width
+table goes from 0.032 um to 0.16 um), so the trunk takes double spacing at the
+least width. Run record 14 compares the trunk with the tree builder's own tree.
 
 The port budgets at the top count from the mean ``core_clk`` arrival at the
 top's own registers, and the flat chip is judged against the mean over every
 register. The two agree only if the partitions' registers arrive with the
-top's. So the flow hangs each partition's ``core_clk`` pin, straight or through
-a buffer of its own, on the tree net near it that brings the pin to the top's
-mean less the partition's own mean latency (223 ps at SS, measured in the
-partition's SS view session and written beside its LEF). It does this after the
-tree is built, on the placement's estimate, and again on the global routes,
-because the estimate put the top's deep tree about 50 ps later than the routed
-one and the partitions' pins only about 15 ps later. Each ``rx_clk`` feeds one short tree to its
-capture row and FIFO write side, within 380 ps insertion and 60 ps skew.
+top's. The top's tree is about 250 ps deep, no more than a partition's own
+latency, so the top's tap gets a branch of its own with the cells and lengths
+of a partition's branch, folded back and forth above the centre column. Each
+partition's pin then has a buffer of its own, sized so that the pin arrives at
+the top's mean less the partition's own mean latency (253 ps at SS, measured
+in the partition's SS view session and written beside its LEF), first on the
+placement's estimate and again on the routed wires.
+
+Each ``rx_clk`` feeds one short tree to its capture row and FIFO write side, within 380 ps insertion and 60 ps skew.
 Macro clock pins are clocked 20 to 40 ps ahead of their flops, and hold
 buffers at their pins make up the rest of the macros' 50 ps hold.
 
@@ -579,12 +584,19 @@ M6. The top adds M7 straps to the partitions' M6 pins and an M8 and M9 mesh,
 fed at one VDD and one VSS bump every 50 um each way. The static drop limit of
 2.5% is shared as 1.0% inside each partition and 1.5% at the top.
 
-M9 is thin, so each bump's current spreads mostly through the M9 strap under
-it and the M8 straps that it crosses. With straps of 1.6 um every 25 um of
-each net, the top dropped 1.79% in the estimator column, where the top's own
-logic is densest. The M8 and M9 straps are therefore 1.96 um wide (the kit
-allows 2 um) and repeat every 12.5 um for each net, four of each net between
-two bumps.
+The top carries the whole chip's current, about 0.8 A, and each partition
+draws a quarter of it through its own M6 pins. The kit's M7 to M9 are thin
+(0.4 ohm a square) and no wider than 2 um, so the top's share is won by
+density. The M8 and M9 straps are 1.96 um wide and repeat every 6.25 um for
+each net, with VDD and VSS straps evenly interleaved at the least spacing for
+that width. The M7 straps repeat every 10.8 um over the top's own logic and
+every 3.6 um over the partitions, where they join the partitions' M6 pins
+below and the M8 mesh above. Each bump is a 16 um pad that joins the three M9
+straps of its net under it. Rebuilt on the routed top of the previous sign-off
+layout, with the partitions' power from their own run, this grid read 1.35% on
+VDD and 1.16% on VSS, where the former grid (M8 and M9 every 12.5 um, M7
+every 10.8 um, one feed point a bump) read 4.76% and 6.14%. Run record 15
+gives the steps.
 
 Timing budgets
 --------------

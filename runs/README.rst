@@ -78,6 +78,10 @@ Run    State     Level      Stage    Setup WNS (ps)    TNS (ps)      Hold (ps)  
 22     c7cac92   top        route    7.9               0             9.9          0         0    --         --
 23     f21d1a5   partition  signoff  27.6              0             9.5          0         0    --         111,371
 24     f21d1a5   top        signoff  12.9              0             9.8          0         0    --         46,622
+25     3773ad2   partition  signoff  34.7              0             9.7          0         0    --         113,120
+26     ac74c99   partition  route    31.3              0             9.8          0         0    --         --
+26     ac74c99   top        route    -0.8              --            8.8          0         0    --         --
+26     ac74c99   top        signoff  2.8               0             8.5          0         0    --         49,170
 =====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
@@ -120,6 +124,10 @@ The records of the runs that decided something:
 * ``14_core_clk_trunk.rst``: the top's ``core_clk`` trunk along the north
   strip against the tree builder's own tree, in trial runs of the top's clock
   tree and routing stages
+* ``15_top_grid.rst``: the top's supply grid under the partitions' current,
+  in trials of the static drop on the routed top of run 24
+* ``16_fourth_signoff.rst``: the fourth whole sign-off runs (25 and 26), with
+  the trunk and the new grid, and the flat checks on them
 
 Run 05 is ``make ci`` on a clean checkout. Its top lost setup between global
 and detailed routing, to -5.5 ps; the worst paths after routing were not read

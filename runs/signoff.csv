@@ -1,31 +1,31 @@
 name,figure,value
 hdrf_quad,bench_flood_drops,0
 hdrf_quad,bench_flood_rate,2
-hdrf_quad,cell_area_um2,17981.7
+hdrf_quad,cell_area_um2,18060.7
 hdrf_quad,core_area_um2,34317.4
 hdrf_quad,die_area_um2,35174.9
 hdrf_quad,excepted_endpoints,8762
 hdrf_quad,exceptions,16
-hdrf_quad,hold_slack_ns,0.0095
+hdrf_quad,hold_slack_ns,0.009721
 hdrf_quad,max_delays_ns,18.2092
 hdrf_quad,period_ns,0.7092
-hdrf_quad,power_mw,125.678
-hdrf_quad,setup_slack_ns,0.027612
-hdrf_quad,synth_cells,102045
-hdrf_quad,timed_endpoints,102235
-hdrf_quad,wire_length_um,544891
+hdrf_quad,power_mw,126.504
+hdrf_quad,setup_slack_ns,0.034669
+hdrf_quad,synth_cells,103480
+hdrf_quad,timed_endpoints,102267
+hdrf_quad,wire_length_um,559854
 hdrf_top,bench_flood_drops,0
 hdrf_top,bench_flood_rate,2
-hdrf_top,cell_area_um2,7600.51
+hdrf_top,cell_area_um2,7828.15
 hdrf_top,core_area_um2,216890
 hdrf_top,die_area_um2,221253
 hdrf_top,excepted_endpoints,899
 hdrf_top,exceptions,19
-hdrf_top,hold_slack_ns,0.009815
+hdrf_top,hold_slack_ns,0.008511
 hdrf_top,max_delays_ns,20.7184
 hdrf_top,period_ns,0.7092
-hdrf_top,power_mw,560.528
-hdrf_top,setup_slack_ns,0.012931
-hdrf_top,synth_cells,38300
+hdrf_top,power_mw,564.342
+hdrf_top,setup_slack_ns,0.002815
+hdrf_top,synth_cells,38304
 hdrf_top,timed_endpoints,48976
-hdrf_top,wire_length_um,406881
+hdrf_top,wire_length_um,420331

@@ -12,42 +12,41 @@ outputs make up the block. It is built in ASAP7 for a 1.41 GHz core clock.
 
 ## Targets and results
 
-Sign-off figures come from the third whole `signoff run` of each level, on
-the layout of commit f21d1a5: run 23 for the partition (SIGNOFF OPEN, only the
-mutant draw open) and run 24 for the top (SIGNOFF FAIL on its IR drop and mutant draw, both now listed, and OPEN on the levels item). Flat figures come from
-the project's own checks (`make flat-checks`) on those two runs. All are
-recorded in [runs/](runs/README.rst) (records 12 and 13). The commits after
-f21d1a5 change the RTL for long rows cut short and the bench; that layout
-was built by the flow and checked by CI (a clean clone of fb000b7, with the
-flow through detailed routing, the early sign-off and the netlist checks,
-and `make ci-sources` again on the last commit) and by the flat checks on the
-flow's own extraction only. The SRAM views are typical only, so every figure on an SRAM path, and
-power and IR drop, is an estimate.
+Sign-off figures come from the fourth whole `signoff run` of each level: run
+25 for the partition (commit 3773ad2, SIGNOFF OPEN, only the mutant draw
+open) and run 26 for the top (commit ac74c99, with the `core_clk` trunk and
+the denser supply grid, SIGNOFF OPEN, only the levels item open, which reads
+the partition's run). The partition's GDS is byte for byte the same at both
+commits. The flat checks (`make flat-checks`) were not run on runs 25 and 26,
+so the flat figures below are still those of runs 23 and 24 on the earlier
+layout of f21d1a5 and are marked so. All runs are recorded in
+[runs/](runs/README.rst) (records 14 to 16). The SRAM views are typical only,
+so every figure on an SRAM path, and power and IR drop, is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, both modes, SS, partition | >= 0 | +27.6 ps func, +1980 ps shift | sign-off, run 23 |
-| Hold, both modes, FF, partition | >= 0 | +9.5 ps | sign-off, run 23 |
-| Setup, both modes, SS, top (partition views) | >= 0 | +12.9 ps func, +1261 ps shift | sign-off, run 24 |
-| Hold, both modes, FF, top (partition views) | >= 0 | +9.8 ps | sign-off, run 24 |
-| Flat setup and hold, func and shift, SS and FF | >= 0 | setup +12.8 ps, hold +9.5 ps (func); shift +1511 ps, +9.5 ps | `flat-timing-*` |
-| Per-port capture, all 34 bits of all four ports | slack > 0 at SS and FF, spread 60 ps | setup +98.3 ps, hold +73.4 ps, spread 1.5 ps on each instance | `port-capture` |
-| core_clk insertion and skew, flat | 650 ps, 120 ps | 589.6 ps, 74.1 ps over 105,137 registers at SS | `clock-trees` |
-| rx_clk insertion and skew, pin to capture | 380 ps, 60 ps | 277.5 ps, 11.6 ps on each of the four ports | `clock-trees` |
-| Static IR drop, per level | 1.0% partition, 1.5% top | 0.61% VDD and 0.62% VSS partition; top 4.76% VDD and 6.14% VSS (listed: each partition's power drawn at one point) | sign-off, runs 23 and 24 |
-| Static IR drop, summed | 2.5% per rail | 5.37% VDD, 6.76% VSS (listed, from the top's figure above) | `ir-sum` |
-| SLVT share | 35% or less | 8.1% partition, 2.8% top, 7.6% chip | `slvt-share` |
+| Setup, both modes, SS, partition | >= 0 | +34.7 ps func, +1996 ps shift | sign-off, run 25 |
+| Hold, both modes, FF, partition | >= 0 | +9.7 ps | sign-off, run 25 |
+| Setup, both modes, SS, top (partition views) | >= 0 | +2.8 ps | sign-off, run 26 |
+| Hold, both modes, FF, top (partition views) | >= 0 | +8.5 ps | sign-off, run 26 |
+| Flat setup and hold, func and shift, SS and FF | >= 0 | not run on runs 25 and 26 (listed); runs 23 and 24: setup +12.8 ps, hold +9.5 ps (func), shift +1511 ps, +9.5 ps; trunk trial on the flow's extraction: setup -1.5 ps on five tready inputs | `flat-timing-*` |
+| Per-port capture, all 34 bits of all four ports | slack > 0 at SS and FF, spread 60 ps | runs 23 and 24 (not run on 25 and 26): setup +98.3 ps, hold +73.4 ps, spread 1.5 ps on each instance | `port-capture` |
+| core_clk insertion and skew, flat | 650 ps, 120 ps | trunk trial on the flow's extraction (record 14): 570.8 ps, 39.7 ps at SS; runs 23 and 24 without the trunk: 589.6 ps, 74.1 ps | `clock-trees` |
+| rx_clk insertion and skew, pin to capture | 380 ps, 60 ps | runs 23 and 24: 277.5 ps, 11.6 ps on each of the four ports | `clock-trees` |
+| Static IR drop, per level | 1.0% partition, 1.5% top | 0.63% partition; top 1.34% VDD and 1.17% VSS | sign-off, runs 25 and 26 |
+| Static IR drop, summed | 2.5% per rail | not run on runs 25 and 26 (listed); their figures add to 1.97% VDD and 1.80% VSS | `ir-sum` |
+| SLVT share | 35% or less | runs 23 and 24: 8.1% partition, 2.8% top, 7.6% chip | `slvt-share` |
 | Starting utilization | 62% | 60.0% of the partition at floorplan | floorplan check |
-| Die area | 35,200 um2 partition, 221,300 um2 top | 35,175 um2, 221,253 um2 | sign-off goals, runs 23 and 24 |
+| Die area | 35,200 um2 partition, 221,300 um2 top | 35,175 um2, 221,253 um2 | sign-off goals, runs 25 and 26 |
 | Channels between partitions | 12 um or less | 6.91 to 6.95 um, four channels | `floorplan-top` |
 | Routing layers | M1-M6 partition, M7 top, M8-M9 power | as set and checked | floorplan check, sign-off routing |
-| DRC, LVS | no class of error beyond a stock block's | passed at both levels; each deck judged 20% of its windows (76 of 378 and 448 of 2240) | sign-off, runs 23 and 24 |
+| DRC, LVS | no class of error beyond a stock block's | passed at both levels; each deck judged 20% of its windows (76 of 378 and 448 of 2240) | sign-off, runs 25 and 26 |
 | Flood drops | 0 | 0 | bench `+test=workload`, sign-off bench |
 | Flood rate | 1.99 or more | 2.000 events per rx cycle | bench `+test=workload` |
-| Coverage | 90% lines and branches | 99.8% and 98.8% partition, 99.7% and 98.9% top | sign-off coverage, runs 23 and 24 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 21 of 30 in run 23, 22 of 30 on the last commit (listed); top 25 of 30 in run 24, 27 of 30 and 17 of 20 on the last commit | sign-off mutants, `make ci-sources` |
-| Power (workload, TT) | none | 125.7 mW a partition, 560.5 mW the block, estimates | sign-off power, runs 23 and 24 |
-| Synthesized cells | plan 68,000 and 26,000 | 102,045 a partition, 38,300 top | sign-off size |
+| Coverage | 90% lines and branches | 99.7% and 98.5% partition, 99.6% and 98.6% top | sign-off coverage, runs 25 and 26 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 22 of 30 in run 25, 23 of 30 with the commit race in the bench (listed); top 27 of 30 and 17 of 20 in run 26 | sign-off mutants |
+| Power (workload, TT) | none | 126.5 mW a partition, 564.3 mW the block, estimates | sign-off power, runs 25 and 26 |
+| Synthesized cells | plan 68,000 and 26,000 | 103,480 a partition, 38,304 top | sign-off size |
 
 The partition's synthesized cell area is 22,077 um2 with its scan flops, and
 its die is 131.328 x 267.840 um (35,175 um2, goal 35,200); the top's die is
@@ -91,23 +90,24 @@ Closed:
   `tests/cases/` (`make netlist-bad-inputs`, `make flat-bad-inputs`,
   `make handoff-bad-inputs`).
 
+Closed since runs 23 and 24: the top's `core_clk` runs as the specification's
+trunk along the north strip (record 14), and the top's grid carries the
+partitions' current within the top's 1.5% share (record 15; run 26 reads
+1.34% and 1.17%).
+
 Open, each listed in `signoff/pending` with its figure:
 
-- The partition's mutant draw: 21 of 30 in run 23 and 22 of 30 on the last
-  commit (20 and 21 by the top's bench alone, which binds at a release). The top's bench can't look inside the
-  design, so the partition's outputs are checked every cycle only by the
-  partition's own bench; the survivors are argued in the pending row.
+- The partition's mutant draw: 22 of 30 in run 25, 23 of 30 with the commit
+  race in the bench (22 by the top's bench alone, which binds at a release).
+  The survivors are argued in the pending row as out of reach of the
+  specification's inputs.
 - The top's levels item, which reads the partition's run as OPEN.
-- The top's IR drop: the sign-off now gives each partition its whole power,
-  and draws it at one point in the middle of the partition where the top has
-  no metal (4.76% and 6.14% against 1.5%, `tool:` row). No own check of the
-  top's grid under the partitions' spread current stands in yet, and the
-  summed drop from the two runs fails with it.
-- The `core_clk` trunk: the tree builder's own tree stands, the double-width
-  trunk on M6 that the specification describes was not tried, and
-  u_quad3's registers arrive 43 ps after the top's own (no tree net near its
-  pin arrives early enough).
-- The top's DRC deck has judged a fifth of its windows in each run; other
+- The flat checks and the summed IR drop were not run on runs 25 and 26. In
+  the trial of the trunk, flat setup missed by 1.5 ps on five `tready` inputs.
+- The flow's own extraction reads -0.8 ps of setup on the routed top, where
+  the sign-off reads +2.8 ps.
+- The hand-off views and the release run were not made from runs 25 and 26.
+- The top's DRC deck has judged a fifth of its windows in each run. Other
   `--seed` values were not run.
 
 ## Using the repository
