@@ -1,6 +1,6 @@
-# The test command (make ci) and the whole sign-off run (make signoff). The test command
-# also runs the scan shift and reset simulations and the equivalence check of the routed
-# netlists.
+# The test command (make ci), the whole sign-off run (make signoff) and the release
+# (make release). The test command also runs the scan shift and reset simulations and the
+# equivalence check of the routed netlists.
 
 SIGNOFF_OUT := $(B)/signoff
 
@@ -42,17 +42,32 @@ $(B)/top/final.gds: $(B)/top/route.done $(B)/quad/final.gds flow/common/stream.p
 
 gds: $(B)/quad/final.gds $(B)/top/final.gds
 
-# Whole sign-off, partition first, since the top needs its passing run
+# Whole sign-off, partition first, since the top needs its passing run. The core count is
+# pinned so that a run repeats exactly.
+SIGNOFF_CORES ?= 10
+
 signoff-quad: $(B)/quad/final.gds
-	signoff run signoff/hdrf_quad.toml
+	signoff run signoff/hdrf_quad.toml -j $(SIGNOFF_CORES)
 
 signoff-top: $(B)/top/final.gds signoff-quad
-	signoff run signoff/hdrf_top.toml
+	signoff run signoff/hdrf_top.toml -j $(SIGNOFF_CORES)
 
 # Then the project's own checks: the hand-off views, the simulations and equivalence of the
 # routed netlists, and the flat checks across both levels, which read both runs' layouts
 # and parasitics
 signoff: signoff-quad signoff-top handoff netlist-checks flat-checks
+
+# Release: the same runs under the release bars, each writing its figures to
+# runs/signoff.csv. An open item fails a level there, so every step runs to the end and
+# the target fails afterwards if any step did.
+.PHONY: release
+release: gds
+	@status=0; \
+	for config in hdrf_quad hdrf_top; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --release --record || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff netlist-checks flat-checks || status=1; \
+	exit $$status
 
 # The synthesized netlists under the names that the sign-off configurations give
 $(B)/quad/synth.v: $(B)/quad/synth.done
