@@ -34,7 +34,7 @@ set_case_analysis 0 [get_ports $constant_inputs]
 foreach pins $constant_pins {
   set_case_analysis 0 [get_pins $pins]
 }
-repair_timing -setup_margin 0 -hold_margin $hold_margin
+repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit

@@ -65,6 +65,12 @@ set trunk_rule_spacing {M4:M7 *2}
 set route_min_setup -35
 set route_min_hold -10
 set route_time_limit 3600
+# On the extracted wires the top repairs setup to 10 ps. The flat check counts the ISP
+# budgets from the chip's mean core_clk arrival, which the sign-off's extraction put 5.9 ps
+# after the mean of the top's own registers (run 26), and the flow's extraction read the
+# tready paths 3.6 ps worse than the sign-off's. The earlier stages keep 0, since a margin
+# at global routing resizes the whole top and leaves hold misses behind (74 at -16.6 ps).
+set route_setup_margin 10
 
 # Slew and load are repaired with a tenth of each limit in hand, because the routed wires
 # come out longer than the placement's estimate.
