@@ -82,6 +82,9 @@ Run    State     Level      Stage    Setup WNS (ps)    TNS (ps)      Hold (ps)  
 26     ac74c99   partition  route    31.3              0             9.8          0         0    --         --
 26     ac74c99   top        route    -0.8              --            8.8          0         0    --         --
 26     ac74c99   top        signoff  2.8               0             8.5          0         0    --         49,170
+27     ac74c99   top        route    1.9               0             8.7          0         0    --         --
+28     ac74c99   top        grt      4.2               0             -16.6        0         --   --         --
+29     d07f9e8   top        route    10.5              0             8.8          0         0    162,259    --
 =====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
@@ -127,7 +130,9 @@ The records of the runs that decided something:
 * ``15_top_grid.rst``: the top's supply grid under the partitions' current,
   in trials of the static drop on the routed top of run 24
 * ``16_fourth_signoff.rst``: the fourth whole sign-off runs (25 and 26), with
-  the trunk and the new grid, and the flat checks on them
+  the trunk and the new grid
+* ``17_flat_port_setup.rst``: the flat checks on runs 25 and 26, and flat setup
+  at the ``tready`` inputs (runs 27 to 29)
 
 Run 05 is ``make ci`` on a clean checkout. Its top lost setup between global
 and detailed routing, to -5.5 ps; the worst paths after routing were not read
