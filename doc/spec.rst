@@ -573,7 +573,11 @@ of a partition's branch, folded back and forth above the centre column. Each
 partition's pin then has a buffer of its own, sized so that the pin arrives at
 the top's mean less the partition's own mean latency (253 ps at SS, measured
 in the partition's SS view session and written beside its LEF), first on the
-placement's estimate and again on the routed wires.
+placement's estimate and again on the routed wires. On the sign-off's
+extraction the partitions' registers still came out 2.6 to 9.9 ps after the
+top's own at SS (run 26), which put the chip's mean 5.9 ps after the top's.
+The top's routed stage therefore repairs setup to 10 ps, so that the port
+paths also meet their budgets against the chip's mean (run record 17).
 
 Each ``rx_clk`` feeds one short tree to its capture row and FIFO write side, within 380 ps insertion and 60 ps skew.
 Macro clock pins are clocked 20 to 40 ps ahead of their flops, and hold
