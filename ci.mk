@@ -57,14 +57,14 @@ signoff-top: $(B)/top/final.gds signoff-quad
 # and parasitics
 signoff: signoff-quad signoff-top handoff netlist-checks flat-checks
 
-# Release: the same runs under the release bars, each writing its figures to
-# runs/signoff.csv. An open item fails a level there, so every step runs to the end and
-# the target fails afterwards if any step did.
+# Release: the same runs under the release bars, which also hold the main figures to
+# those of the last recorded runs in runs/signoff.csv. An open item fails a level there,
+# so every step runs to the end and the target fails afterwards if any step did.
 .PHONY: release
 release: gds
 	@status=0; \
 	for config in hdrf_quad hdrf_top; do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --release --record || status=1; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --release || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff netlist-checks flat-checks || status=1; \
 	exit $$status
