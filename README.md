@@ -118,6 +118,7 @@ Open, each listed in `signoff/pending` with its figure:
 | `make place`, `make route`, `make gds` | the flow of both levels up to that stage, into `build/` |
 | `make handoff` | the hand-off views of each level in `build/LEVEL/handoff/`: GDS, DEF, netlists, SPEF a corner, stand-alone SDC for both modes, the scan description, the port capture report, and the partition's LEF and Liberty at SS, TT and FF, all held against each other by `scripts/check_handoff.py` |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, then the project's own checks |
+| `make release` | both levels to GDS, the whole sign-off run of each level under the release bars (which also hold the figures to `runs/signoff.csv`), then the hand-off views and the project's own checks |
 | `make flat-checks` | flat timing, port capture, clock trees, SLVT share, floorplan and summed IR drop, from both levels' sign-off runs |
 
 The project needs the installed sign-off command `signoff`, which is the
