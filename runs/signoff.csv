@@ -16,7 +16,7 @@ hdrf_quad,timed_endpoints,102267
 hdrf_quad,wire_length_um,559854
 hdrf_top,bench_flood_drops,0
 hdrf_top,bench_flood_rate,2
-hdrf_top,cell_area_um2,7828.15
+hdrf_top,cell_area_um2,7842.84
 hdrf_top,core_area_um2,216890
 hdrf_top,die_area_um2,221253
 hdrf_top,excepted_endpoints,899
@@ -24,8 +24,8 @@ hdrf_top,exceptions,19
 hdrf_top,hold_slack_ns,0.008511
 hdrf_top,max_delays_ns,20.7184
 hdrf_top,period_ns,0.7092
-hdrf_top,power_mw,564.342
-hdrf_top,setup_slack_ns,0.002815
+hdrf_top,power_mw,564.384
+hdrf_top,setup_slack_ns,0.012963
 hdrf_top,synth_cells,38304
 hdrf_top,timed_endpoints,48976
-hdrf_top,wire_length_um,420331
+hdrf_top,wire_length_um,420730
