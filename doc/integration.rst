@@ -5,11 +5,10 @@ Chengdu-HDRF is delivered as one hardened block, ``hdrf_top``, which holds four
 placements of the hardened partition ``hdrf_quad`` (``u_quad0`` to
 ``u_quad3``) and its own logic and RAMs. The chip team places ``hdrf_top``
 and needs the partition's views only to read the top's timing. The figures
-come from the third whole sign-off runs, run 24 (top) and run 23 (partition),
-both on the layout of commit f21d1a5, from the flat checks on those two runs,
-and from ``make handoff`` on the same layout. Later commits change the RTL of
-dispatch and the aligner for rows cut short, and their layout has had the
-flow's checks only.
+come from the fifth whole sign-off runs, run 31 (top) and run 30
+(partition), both from a clean checkout of commit 00361ae, from the flat
+checks on those two runs, and from ``make handoff`` on the same layout (run
+record 18).
 
 Hand-off views
 --------------
@@ -52,15 +51,15 @@ registers, the SDC gives that arrival as a number, measured at SS on the
 routed database by the hand-off session. An outside register launches at the
 late mean and captures at the early one (the other way round for hold). On
 the layout of runs 19 and 20, compared at SS with the project's own
-constraints (not repeated on runs 23 and 24), the input
+constraints (not repeated since), the input
 budgets time within 0.7 ps and the outputs 11 to 28 ps tighter, because no
 common clock path is credited.
 
 Each Liberty view of the partition is written in a session with only its own
 corner loaded, from the constraints without driving cells, and carries no
-derate. The FF view's clock-to-output is the fast one (median 196.6 ps,
-against 247.8 ps at TT and 337.8 ps at SS, over 171 outputs, in the hand-off
-check of the views that run 24 read). Checks on the
+derate. The FF view's clock-to-output is the fast one (median 201.8 ps,
+against 251.3 ps at TT and 338.5 ps at SS, over 171 outputs, in the hand-off
+check of the views that run 31 read). Checks on the
 148 inputs that reach only the D pins of scan flops carry ``when :
 "!scan_en"``, so the top's case analysis switches them off in shift mode.
 The SRAM views are typical only, so every arc through an SRAM is an estimate
@@ -130,7 +129,7 @@ group, which is centered on the partition with ``rx_clk`` in its middle. Every
 sensor input and every ``rx_clkN`` has one ``BUFx4_ASAP7_75t_L`` right beside
 its pin, in the band of rows under the partitions. The west pins are spread
 over the height of the north strip above the partitions (pin centres in the
-table, from the DEF of runs 23 and 24). The exact place of each pin is in the
+table, from the DEF of runs 30 and 31). The exact place of each pin is in the
 DEF.
 
 Power
@@ -155,14 +154,14 @@ this densely.
 =========  ==============  =====================  =====================
 Level      Share of limit  VDD drop               VSS drop
 =========  ==============  =====================  =====================
-partition  1.0%            0.63% (run 25)         0.63% (run 25)
-top        1.5%            1.34% (run 26)         1.17% (run 26)
-sum        2.5%            1.97% (runs 25, 26)    1.80% (runs 25, 26)
+partition  1.0%            0.62% (run 30)         0.63% (run 30)
+top        1.5%            1.34% (run 31)         1.17% (run 31)
+sum        2.5%            1.96% (runs 30, 31)    1.80% (runs 30, 31)
 =========  ==============  =====================  =====================
 
 The drop is static and rests on power from the typical SRAM views, so it is
-an estimate. The sum is added from the two runs' figures. The summed check
-of ``make flat-checks`` was not run on them. The sign-off draws each
+an estimate. The sum is that of the summed check of ``make flat-checks`` on
+the two runs, which adds the partition's drop per rail to the top's. The sign-off draws each
 partition's current along the partition's centre line, not over its area.
 
 Clocks
@@ -175,20 +174,21 @@ edge. Integration balances ``core_clk`` and ``hclk`` to the mean insertion.
 ==============  ===========  ======  ======================  ====================  ========================
 Clock           Period       Shift   Registers               Insertion at SS       Insertion at FF
 ==============  ===========  ======  ======================  ====================  ========================
-``core_clk``    709.2 ps     10 ns   105,137 in the block    mean 536.7 ps,        mean 348.1 ps,
-                                                             max 589.6 ps          max 392.1 ps
-``hclk``        4 ns         10 ns   445 in the top          mean 172.6 ps         not measured
-``rx_clk0-3``   1.25 ns,     10 ns   68 capture flops        mean 271.9 ps,        mean 167.5 ps,
-                both edges           a port                  max 277.5 ps          max 170.3 ps
+``core_clk``    709.2 ps     10 ns   105,169 in the block    mean 567.8 ps,        mean 359.1 ps,
+                                                             max 593.4 ps          max 378.9 ps
+``hclk``        4 ns         10 ns   445 in the top          mean 195.3 ps         not measured
+``rx_clk0-3``   1.25 ns,     10 ns   68 capture flops        mean 266.0 to         mean 175.1 to
+                both edges           a port                  266.2 ps, max 274.2   175.4 ps, max 181.4
 ==============  ===========  ======  ======================  ====================  ========================
 
 The ``core_clk`` and ``rx_clk`` figures come from the flat clock check on
-runs 23 and 24, where the ``core_clk`` skew is 74.1 ps and the capture flops'
-``rx_clk`` skew 11.6 ps. The ``hclk`` figure comes from the hand-off session
-on the same layout. The partitions' clock pins are hung so that their
-registers arrive with the top's own 11,369 ``core_clk`` registers (529.2 ps
-in the flat check): three partitions lie at 524.8 to 526.7 ps, and
-``u_quad3`` at 572.2 ps.
+runs 30 and 31 (late edge, derated), where the ``core_clk`` skew is 46.2 ps
+at SS and the capture flops' ``rx_clk`` skew 16.1 ps. The ``hclk`` figure is
+the late mean of the hand-off session on the same layout. The partitions'
+clock pins are hung so that their registers arrive with the top's own 11,369
+``core_clk`` registers (561.9 ps in the flat check); on the sign-off's
+extraction the partitions' registers lie at 564.5 to 571.8 ps, so the chip's
+mean is 5.9 ps after the top's.
 
 Port budgets count from these references:
 
@@ -198,12 +198,12 @@ Ports                         Clock           Budget (func)            Counts fr
 ``rx_dataN``, ``rx_tagN``     ``rx_clkN``,    valid 180 ps either      the ``rx_clkN`` pin
                               both edges      side of each edge
 AXI outputs                   ``core_clk``    300 ps output delay      mean ``core_clk`` arrival at the top's
-                                                                       registers, 478.0 ps (early 445.5, late
-                                                                       510.5)
+                                                                       registers, 521.5 ps (early 484.6, late
+                                                                       558.4)
 ``axisN_tready``              ``core_clk``    330 ps input delay       the same
 AHB-Lite                      ``hclk``        1.8 ns each way          mean ``hclk`` arrival at the top's
-                                                                       registers, 172.6 ps (early 158.8, late
-                                                                       186.3)
+                                                                       registers, 181.2 ps (early 167.2, late
+                                                                       195.3)
 ``irq``                       ``hclk``        1.6 ns output delay      the same
 Scan ports                    chain's clock   40% of the period        that clock's mean arrival, or the
                                                                        ``rx_clkN`` pin for chain 15N+14
@@ -212,9 +212,15 @@ Reset pins                    none            709.2 ps to the first    asynchron
 ============================  ==============  =======================  ==========================================
 
 The arrivals in the table are the hand-off session's, at SS on the flow's
-extraction of the layout of runs 23 and 24 (means midway between the early
-and late arrival). The flat check, on the sign-off runs' extraction, puts the
-top's ``core_clk`` registers at 529.2 ps late, against 510.5 ps here. In shift mode every port has 2.5 ns each way from the same
+extraction of the layout of runs 30 and 31 (means midway between the early
+and late arrival); the hand-off SDC gives the same numbers. This reference
+is the one for the ISP's 330 ps ``tready`` budget and the 300 ps output
+budget: the mean of the top's own ``core_clk`` registers, 521.5 ps at SS
+(late 558.4 ps). The top's sign-off times the ports from the same
+registers' mean (late 561.9 ps on its extraction in the flat clock check).
+The flat check takes the mean over every register of the chip, 5.9 ps
+later (567.8 ps), and the top's routed stage repairs setup to 10 ps, which
+covers the difference: flat func setup at SS is +5.8 ps on runs 30 and 31. In shift mode every port has 2.5 ns each way from the same
 references. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load
 10 fF in every budget.
 
@@ -232,20 +238,20 @@ rising-edge and a falling-edge flop in the partition's capture row.
 The four instances meet the window alike, the mirrored ones included, because
 their stubs are identical and each capture row is centered on its partition.
 The port capture report of the hand-off gives every bit of the four ports at
-SS and FF. From the flat check on runs 23 and 24:
+SS and FF. From the flat check on runs 30 and 31:
 
 ==========  ===========  ===========  ===========  ====================
 Port        Instance     Setup (ps)   Hold (ps)    Spread of D-C (ps)
 ==========  ===========  ===========  ===========  ====================
-0           ``u_quad0``  +98.5        +73.4        1.5 (limit 60)
-1           ``u_quad1``  +98.5        +73.4        1.5
-2           ``u_quad2``  +98.3        +73.7        1.5
-3           ``u_quad3``  +98.3        +73.7        1.5
+0           ``u_quad0``  +90.7        +74.1        1.5 (limit 60)
+1           ``u_quad1``  +90.7        +74.1        1.5
+2           ``u_quad2``  +90.6        +74.3        1.4
+3           ``u_quad3``  +90.6        +74.3        1.4
 ==========  ===========  ===========  ===========  ====================
 
 The window is what the chip must deliver at the block's pins. Beyond it the
-block keeps at least 98.3 ps of setup and 73.4 ps of hold on every bit (runs
-23 and 24), and runs 19 and 20, before the matched delay, kept 12.9 ps and
+block keeps at least 90.6 ps of setup and 74.1 ps of hold on every bit (runs
+30 and 31), and runs 19 and 20, before the matched delay, kept 12.9 ps and
 122.6 ps.
 
 Resets
@@ -291,13 +297,13 @@ core is not reset.
 Scan
 ----
 
-The block has 68 chains on ``scan_in[67:0]`` and ``scan_out[67:0]``, 112,270
+The block has 68 chains on ``scan_in[67:0]`` and ``scan_out[67:0]``, 112,302
 flops in all.
 
 =============  ==================  =============  ===================================
 Chains         Clock               Flops          Contents
 =============  ==================  =============  ===================================
-15N to 15N+13  ``core_clk``        1,667-1,675    partition N's chains 0 to 13
+15N to 15N+13  ``core_clk``        1,675          partition N's chains 0 to 13
 15N+14         ``rx_clkN``         1,672          partition N's chain 14: 1,638
                                                   rising-edge flops, then 34 falling
 60 to 66       ``core_clk``        1,619-1,625    the top's own logic
@@ -326,14 +332,19 @@ document, sections Register map, Counters and Requests that meet.
 Open items
 ----------
 
-====================  ====================================================================
-Item                  Figure
-====================  ====================================================================
-Partition mutants     22 of 30 caught (bar 85%) in run 25, 23 of 30 with the last bench, so
-                      the partition's sign-off is OPEN and the top's levels item reads it
-                      as open
-Flat checks           not run on runs 25 and 26; in the trial of the trunk, flat setup
-                      at SS missed by 1.5 ps on five ``tready`` inputs
-Hand-off arrivals     measured on the flow's extraction, 19 ps earlier than the flat
-                      check on the sign-off runs' extraction
-====================  ====================================================================
+=======================  ==================================================================
+Item                     Figure
+=======================  ==================================================================
+Partition mutants        23 of 30 caught (bar 85%) in run 30, 22 of 30 by the top's bench
+                         alone, which binds at a release, so the partition's sign-off is
+                         OPEN and the top's levels item reads it as open
+Port reference           the flat check counts the port budgets from the chip's mean
+                         ``core_clk`` arrival, 5.9 ps after the top's own registers' mean
+                         that the top's sign-off and the SDC count from; the routed 10 ps
+                         margin covers it (flat setup +5.8 ps)
+Hand-off arrivals        measured on the flow's extraction: late 558.4 ps for the top's
+                         registers, against 561.9 ps in the flat check on the sign-off's
+                         extraction
+DRC windows              the top's deck judged 448 of 2240 windows a run; the windows
+                         judged over all draws are counted in run record 18
+=======================  ==================================================================
