@@ -577,7 +577,10 @@ placement's estimate and again on the routed wires. On the sign-off's
 extraction the partitions' registers still came out 2.6 to 9.9 ps after the
 top's own at SS (run 26), which put the chip's mean 5.9 ps after the top's.
 The top's routed stage therefore repairs setup to 10 ps, so that the port
-paths also meet their budgets against the chip's mean (run record 17).
+paths also meet their budgets against the chip's mean (run record 17). On the
+layout of runs 30 and 31 the top's sign-off reads +13.0 ps of setup and the
+flat check +5.8 ps, with the chip's mean still 5.9 ps after the top's (run
+record 18).
 
 Each ``rx_clk`` feeds one short tree to its capture row and FIFO write side, within 380 ps insertion and 60 ps skew.
 Macro clock pins are clocked 20 to 40 ps ahead of their flops, and hold

@@ -9,7 +9,8 @@ the tree is built the clocks are ideal and the wires are estimated from the
 placement. Routed figures come from extracted wires. Rows whose stage is ``signoff`` or
 ``partial`` are sign-off's own figures from a whole or a partial run (record
 09); the top's partial hold is shift mode against the partition's view, and the
-DRC column of a sign-off row counts failed deck items.
+DRC column of a sign-off row counts failed deck items. A ``release`` row is a
+whole run under the release bars.
 
 Run 00 is the flow as it was found, with nine chains a partition and the scan
 outputs ungated. In run 01 the top's placement stopped at the flow's check on
@@ -85,6 +86,11 @@ Run    State     Level      Stage    Setup WNS (ps)    TNS (ps)      Hold (ps)  
 27     ac74c99   top        route    1.9               0             8.7          0         0    --         --
 28     ac74c99   top        grt      4.2               0             -16.6        0         --   --         --
 29     d07f9e8   top        route    10.5              0             8.8          0         0    162,259    --
+30     00361ae   partition  signoff  34.7              0             9.7          0         0    --         113,120
+31     00361ae   top        route    10.5              0             8.8          0         0    162,259    --
+31     00361ae   top        signoff  13.0              0             8.5          0         0    --         49,302
+32     b8f7497   partition  release  34.7              0             9.7          0         0    --         113,120
+33     b8f7497   top        release  13.0              0             8.5          0         0    --         49,302
 =====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
@@ -133,6 +139,9 @@ The records of the runs that decided something:
   the trunk and the new grid
 * ``17_flat_port_setup.rst``: the flat checks on runs 25 and 26, and flat setup
   at the ``tready`` inputs (runs 27 to 29)
+* ``18_release.rst``: the fifth whole sign-off runs (30 and 31) from a clean
+  checkout, the flat checks and hand-off on them, further DRC draws, and the
+  release runs of 1.0 (32 and 33)
 
 Run 05 is ``make ci`` on a clean checkout. Its top lost setup between global
 and detailed routing, to -5.5 ps; the worst paths after routing were not read

@@ -12,45 +12,44 @@ outputs make up the block. It is built in ASAP7 for a 1.41 GHz core clock.
 
 ## Targets and results
 
-Sign-off figures come from the fourth whole `signoff run` of each level: run
-25 for the partition (commit 3773ad2, SIGNOFF OPEN, only the mutant draw
-open) and run 26 for the top (commit ac74c99, with the `core_clk` trunk and
-the denser supply grid, SIGNOFF OPEN, only the levels item open, which reads
-the partition's run). The partition's GDS is byte for byte the same at both
-commits. The flat checks (`make flat-checks`) were not run on runs 25 and 26,
-so the flat figures below are still those of runs 23 and 24 on the earlier
-layout of f21d1a5 and are marked so. All runs are recorded in
-[runs/](runs/README.rst) (records 14 to 16). The SRAM views are typical only,
-so every figure on an SRAM path, and power and IR drop, is an estimate.
+Sign-off figures come from the fifth whole `signoff run` of each level, both
+from an empty build of commit 00361ae: run 30 for the partition (SIGNOFF
+OPEN, only the mutant draw open) and run 31 for the top (SIGNOFF OPEN, only
+the levels item open, which reads run 30). The flat checks (`make
+flat-checks`) and the hand-off views (`make handoff`) were made from the same
+build, and the release runs 32 and 33 from commit b8f7497, which adds only
+run 31's figures to `runs/signoff.csv` (run record 18 in
+[runs/](runs/README.rst)). The SRAM views are typical only, so every figure
+on an SRAM path, and power and IR drop, is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, both modes, SS, partition | >= 0 | +34.7 ps func, +1996 ps shift | sign-off, run 25 |
-| Hold, both modes, FF, partition | >= 0 | +9.7 ps | sign-off, run 25 |
-| Setup, both modes, SS, top (partition views) | >= 0 | +2.8 ps | sign-off, run 26 |
-| Hold, both modes, FF, top (partition views) | >= 0 | +8.5 ps | sign-off, run 26 |
-| Flat setup and hold, func and shift, SS and FF | >= 0 | not run on runs 25 and 26 (listed); runs 23 and 24: setup +12.8 ps, hold +9.5 ps (func), shift +1511 ps, +9.5 ps; trunk trial on the flow's extraction: setup -1.5 ps on five tready inputs | `flat-timing-*` |
-| Per-port capture, all 34 bits of all four ports | slack > 0 at SS and FF, spread 60 ps | runs 23 and 24 (not run on 25 and 26): setup +98.3 ps, hold +73.4 ps, spread 1.5 ps on each instance | `port-capture` |
-| core_clk insertion and skew, flat | 650 ps, 120 ps | trunk trial on the flow's extraction (record 14): 570.8 ps, 39.7 ps at SS; runs 23 and 24 without the trunk: 589.6 ps, 74.1 ps | `clock-trees` |
-| rx_clk insertion and skew, pin to capture | 380 ps, 60 ps | runs 23 and 24: 277.5 ps, 11.6 ps on each of the four ports | `clock-trees` |
-| Static IR drop, per level | 1.0% partition, 1.5% top | 0.63% partition; top 1.34% VDD and 1.17% VSS | sign-off, runs 25 and 26 |
-| Static IR drop, summed | 2.5% per rail | not run on runs 25 and 26 (listed); their figures add to 1.97% VDD and 1.80% VSS | `ir-sum` |
-| SLVT share | 35% or less | runs 23 and 24: 8.1% partition, 2.8% top, 7.6% chip | `slvt-share` |
-| Starting utilization | 62% | 60.0% of the partition at floorplan | floorplan check |
-| Die area | 35,200 um2 partition, 221,300 um2 top | 35,175 um2, 221,253 um2 | sign-off goals, runs 25 and 26 |
-| Channels between partitions | 12 um or less | 6.91 to 6.95 um, four channels | `floorplan-top` |
+| Setup, both modes, SS, partition | >= 0 | +34.7 ps func, +1996.5 ps shift | sign-off, run 30 |
+| Hold, both modes, FF, partition | >= 0 | +9.7 ps | sign-off, run 30 |
+| Setup, both modes, SS, top (partition views) | >= 0 | +13.0 ps func, +1380.4 ps shift | sign-off, run 31 |
+| Hold, both modes, FF, top (partition views) | >= 0 | +8.5 ps | sign-off, run 31 |
+| Flat setup and hold, func and shift, SS and FF | >= 0 | func setup +5.8 ps (SS), hold +8.2 ps (FF); shift +1629.3 ps, +8.2 ps | `flat-timing-*`, runs 30 and 31 |
+| Per-port capture, all 34 bits of all four ports | slack > 0 at SS and FF, spread 60 ps | setup +90.6 ps, hold +74.1 ps, spread 1.5 ps at most, on each instance | `port-capture`, runs 30 and 31 |
+| core_clk insertion and skew, flat | 650 ps, 120 ps | 593.4 ps, 46.2 ps at SS | `clock-trees`, runs 30 and 31 |
+| rx_clk insertion and skew, pin to capture | 380 ps, 60 ps | 274.2 ps, 16.1 ps at most, on each of the four ports | `clock-trees`, runs 30 and 31 |
+| Static IR drop, per level | 1.0% partition, 1.5% top | 0.63% partition; top 1.34% VDD and 1.17% VSS | sign-off, runs 30 and 31 |
+| Static IR drop, summed | 2.5% per rail | 1.96% VDD, 1.80% VSS | `ir-sum`, runs 30 and 31 |
+| SLVT share | 35% or less | 8.3% partition, 1.8% top, 7.7% chip | `slvt-share`, runs 30 and 31 |
+| Starting utilization | 62% | 60.1% of the partition at floorplan | floorplan check |
+| Die area | 35,200 um2 partition, 221,300 um2 top | 35,175 um2, 221,253 um2 | sign-off goals, runs 30 and 31 |
+| Channels between partitions | 12 um or less | 6.912 to 6.948 um, four channels | `floorplan-top` |
 | Routing layers | M1-M6 partition, M7 top, M8-M9 power | as set and checked | floorplan check, sign-off routing |
-| DRC, LVS | no class of error beyond a stock block's | passed at both levels; each deck judged 20% of its windows (76 of 378 and 448 of 2240) | sign-off, runs 25 and 26 |
-| Flood drops | 0 | 0 | bench `+test=workload`, sign-off bench |
-| Flood rate | 1.99 or more | 2.000 events per rx cycle | bench `+test=workload` |
-| Coverage | 90% lines and branches | 99.7% and 98.5% partition, 99.6% and 98.6% top | sign-off coverage, runs 25 and 26 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 22 of 30 in run 25, 23 of 30 with the commit race in the bench (listed); top 27 of 30 and 17 of 20 in run 26 | sign-off mutants |
-| Power (workload, TT) | none | 126.5 mW a partition, 564.3 mW the block, estimates | sign-off power, runs 25 and 26 |
-| Synthesized cells | plan 68,000 and 26,000 | 103,480 a partition, 38,304 top | sign-off size |
+| DRC, LVS | no class of error beyond a stock block's | passed at both levels; the deck judges a fifth of the windows a run; over all draws 226 of 378 windows (59.8%) of the partition and 658 of 2240 (29.4%) of the top were judged | sign-off, runs 30 and 31, and further `--seed` draws (record 18) |
+| Flood drops | 0 | 0 | sign-off bench, runs 30 and 31 |
+| Flood rate | 1.99 or more | 2.000 events per rx cycle | sign-off bench, runs 30 and 31 |
+| Coverage | 90% lines and branches | 99.7% and 98.5% partition, 99.6% and 98.6% top | sign-off coverage, runs 30 and 31 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 23 of 30 (22 by the top's bench alone, which binds at a release) and 19 of 20; top 27 of 30 and 17 of 20 | sign-off mutants, runs 30 and 31 |
+| Power (workload, TT) | none | 126.5 mW a partition, 564.4 mW the block, estimates | sign-off power, runs 30 and 31 |
+| Synthesized cells | plan 68,000 and 26,000 | 103,480 a partition, 38,304 top | sign-off size, runs 30 and 31 |
 
 The partition's synthesized cell area is 22,077 um2 with its scan flops, and
 its die is 131.328 x 267.840 um (35,175 um2, goal 35,200); the top's die is
-696.816 x 317.520 um (221,244 um2, goal 221,300). Both outlines were set at
+696.816 x 317.520 um (221,253 um2, goal 221,300). Both outlines were set at
 RTL freeze from the synthesized area at 62% utilization and are now fixed
 numbers in the floorplan scripts, which warn if the synthesized area would
 need more.
@@ -58,13 +57,15 @@ need more.
 ## Status
 
 RTL freeze is declared at commit 43d5a5e: later RTL changes need a reason
-from a report, a review or a failing test. Neither level is signed off.
+from a report, a review or a failing test. Neither level is signed off: the
+partition's mutant draw misses its bar, and the top's levels item reads the
+partition's run.
 
 Closed:
-- The specification, the interface (now with what every output holds while
-  its valid is low and in reset), the design review table with two review
-  rounds of the rule for long rows cut short ([doc/](doc/)), the reference
-  model, and the RTL of every unit.
+- The specification, the interface (with what every output holds while its
+  valid is low and in reset), the design review table with two review rounds
+  of the rule for long rows cut short ([doc/](doc/)), the reference model,
+  and the RTL of every unit.
 - The bench: twelve runs of the top and three of the partition alone, all
   passing on the RTL and on the synthesized and routed netlists, every output
   checked in every cycle, coverage above the bar.
@@ -76,8 +77,14 @@ Closed:
 - The sensor capture window: the partition gives every bit the same matched
   path and keeps the repairs off it, and the top has one buffer beside every
   sensor pin and every `rx_clk`, so the top's port buffer item passes.
+- The top's `core_clk` runs as the specification's trunk along the north
+  strip (record 14), and its grid carries the partitions' current within the
+  top's 1.5% share (record 15).
 - The partitions' `core_clk` pins are hung so that their registers arrive
-  with the top's own, which the port budgets count from.
+  with the top's own, which the port budgets count from, and the top's
+  routed stage repairs setup to 10 ps, which covers the 5.9 ps by which the
+  chip's mean arrival trails the top's (records 17 and 18): every flat check
+  passes on runs 30 and 31.
 - Constraints for `func` and `shift` at both levels, the flow of both levels
   to GDS, the hand-off views (`make handoff`, checked by
   `scripts/check_handoff.py`), the integration notes
@@ -88,27 +95,40 @@ Closed:
   port capture report, flat clock trees, SLVT share, utilization and channels,
   and the summed IR drop, each seen to fail on the bad inputs in
   `tests/cases/` (`make netlist-bad-inputs`, `make flat-bad-inputs`,
-  `make handoff-bad-inputs`).
-
-Closed since runs 23 and 24: the top's `core_clk` runs as the specification's
-trunk along the north strip (record 14), and the top's grid carries the
-partitions' current within the top's 1.5% share (record 15; run 26 reads
-1.34% and 1.17%).
+  `make handoff-bad-inputs`), and all passing on runs 30 and 31.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The partition's mutant draw: 22 of 30 in run 25, 23 of 30 with the commit
-  race in the bench (22 by the top's bench alone, which binds at a release).
-  The survivors are argued in the pending row as out of reach of the
-  specification's inputs.
+- The partition's mutant draw: 23 of 30 in run 30, 22 by the top's bench
+  alone, which binds at a release (bar 26). The survivors are argued in the
+  pending row as out of reach of the specification's inputs.
 - The top's levels item, which reads the partition's run as OPEN.
-- The flat checks and the summed IR drop were not run on runs 25 and 26. In
-  the trial of the trunk, flat setup missed by 1.5 ps on five `tready` inputs.
-- The flow's own extraction reads -0.8 ps of setup on the routed top, where
-  the sign-off reads +2.8 ps.
-- The hand-off views and the release run were not made from runs 25 and 26.
-- The top's DRC deck has judged a fifth of its windows in each run. Other
-  `--seed` values were not run.
+
+Also open, and not a sign-off item: the top's DRC deck has judged 29.4% of
+its windows over two draws (record 18); the partition's, 59.8% over five.
+
+## Release 1.0
+
+Release 1.0 is the layout of commit 00361ae (partition GDS sha256
+`ced69c99...`), with its release runs on b8f7497. It is not signed off.
+
+- What it contains: the RTL, bench and reference model; the constraints for
+  `func` and `shift` at both levels; the flow to GDS; and the hand-off views
+  of `make handoff` (GDS with the four partitions merged, DEF, routed
+  netlists with scan, SPEF at SS, TT and FF, stand-alone SDC, the partition's
+  LEF and Liberty at SS, TT and FF, the scan description and the port capture
+  report), whose check passed at both levels, with the integration notes in
+  [doc/integration.rst](doc/integration.rst).
+- `hdrf_quad`: SIGNOFF OPEN in run 30 (only the mutant draw open) and
+  SIGNOFF FAIL under the release bars in run 32, on the mutant draw alone:
+  22 of 30 by the top's bench, bar 85%.
+- `hdrf_top`: SIGNOFF OPEN in run 31 and SIGNOFF FAIL under the release bars
+  in run 33, on its levels item alone, which reads the partition's run as
+  OPEN. Its own mutant draw passes (27 of 30), and every figure of both
+  release runs equals the recorded one.
+- Still listed in `signoff/pending`: the partition's mutant draw (23 of 30
+  with both benches, 22 by the top's bench alone; each survivor is argued
+  there) and the top's levels item that reads it.
 
 ## Using the repository
 
