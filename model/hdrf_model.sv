@@ -396,7 +396,9 @@ package hdrf_model;
     function bit tuser_due();
       if (tuser)
         return 1;
-      return tuser_from != null && tuser_from.outcome == ROW_SKIPPED && tuser_from.tuser_due();
+      if (tuser_from == null)
+        return 0;
+      return tuser_from.outcome == ROW_SKIPPED && tuser_from.tuser_due();
     endfunction
 
     // A band clear or reset that the lanes' reads may meet
@@ -773,8 +775,11 @@ package hdrf_model;
         void'(recent_cell.pop_front());
         void'(recent_certain.pop_front());
       end
-      while (open_rows.size() > 0 && open_rows[0].end_position >= 0 && open_rows[0].end_position + READ_AFTER < position)
+      while (open_rows.size() > 0) begin
+        if (open_rows[0].end_position < 0 || open_rows[0].end_position + READ_AFTER >= position)
+          break;
         void'(open_rows.pop_front());
+      end
     endfunction
 
     function void put(logic [33:0] word);
@@ -1079,8 +1084,10 @@ package hdrf_model;
     // skipped. A row whose pixels cannot be checked is told by the row behind it.
     function void match_row(logic [63:0] data);
       expected_row head;
-      while (expected.size() > 0 && expected[0].maybe && expected[0].outcome == ROW_OPEN) begin
+      while (expected.size() > 0) begin
         head = expected[0];
+        if (!head.maybe || head.outcome != ROW_OPEN)
+          break;
         if (shows_row(head, data, expected.size() > 1 ? expected[1] : null)) begin
           settle(head, 1);
           return;
@@ -1093,15 +1100,17 @@ package hdrf_model;
     function bit shows_row(expected_row head, logic [63:0] data, expected_row next);
       if (!head.loose && !head.cut)
         return head.check_beat(0, data, head.done ? head.words : ROW_WORDS) == "";
-      if (next != null && !next.marker && !next.loose && !next.cut)
-        return next.check_beat(0, data, next.done ? next.words : ROW_WORDS) != "";
+      if (next != null)
+        if (!next.marker && !next.loose && !next.cut)
+          return next.check_beat(0, data, next.done ? next.words : ROW_WORDS) != "";
       return 1;
     endfunction
 
     // Rows that may have been skipped and that nothing came out for
     function void settle_unseen();
-      while (expected.size() > 0 && expected[expected.size() - 1].maybe &&
-             expected[expected.size() - 1].outcome == ROW_OPEN) begin
+      while (expected.size() > 0) begin
+        if (!expected[expected.size() - 1].maybe || expected[expected.size() - 1].outcome != ROW_OPEN)
+          break;
         settle(expected[expected.size() - 1], 0);
         void'(expected.pop_back());
       end

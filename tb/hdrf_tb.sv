@@ -339,9 +339,10 @@ module hdrf_tb;
       row_miss_flag[p] = data[61];
       row_first_pad[p] = -1;
       if (!free_rows[p]) begin
-        if (model[p].expected.size() > 0 && model[p].expected[0].marker && user === 1'b1 &&
-            !(model[p].expected[0].marker_rows == 0 && model[p].expected[0].marker_first_tuser))
-          void'(model[p].expected.pop_front());
+        if (model[p].expected.size() > 0)
+          if (model[p].expected[0].marker && user === 1'b1 &&
+              !(model[p].expected[0].marker_rows == 0 && model[p].expected[0].marker_first_tuser))
+            void'(model[p].expected.pop_front());
         model[p].match_row(data);
         if (model[p].expected.size() == 0) begin
           fail($sformatf("port %0d: a row starts where none is expected", p));
