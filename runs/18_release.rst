@@ -147,3 +147,20 @@ Every figure of both release runs equals the recorded one (the record
 check's 17 items at each level). Release 1.0 is therefore the layout of runs
 30 to 33, not signed off: at the partition the mutant draw misses its bar,
 and at the top nothing else fails.
+
+After the release
+-----------------
+
+A rehearsal of CI in a clean clone of 27508e9 stopped in the coverage check of
+the partition: that clone's coverage build of the partition's bench read the
+head of an empty queue of the reference model (``open_rows``, a null handle)
+where every build before had not, because Verilator 5.046 compiled the
+``&&`` of the queue's size test and the head's field into a bitwise AND there.
+Commit c455059 puts every read of a queue's head inside its own size or null
+test, in the model and the top's bench; what the bench checks is unchanged.
+The sources' sign-off checks of CI on c455059 (bench, mutants and coverage of
+both levels) gave the figures of runs 30 and 31: the partition 23 of 30
+mutants (73.3% by the top's bench alone), 19 of 20 in control, 99.7% of lines
+and 98.5% of branches; the top 27 of 30 and 17 of 20, 99.6% and 98.6%; no
+flood drops at a flood rate of 2.0. The release runs were not repeated on
+c455059.

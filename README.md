@@ -111,6 +111,10 @@ its windows over two draws (record 18); the partition's, 59.8% over five.
 
 Release 1.0 is the layout of commit 00361ae (partition GDS sha256
 `ced69c99...`), with its release runs on b8f7497. It is not signed off.
+Commit c455059 later changed only how the bench's reference model reads the
+head of a queue, after one Verilator build dereferenced an empty queue; CI's
+bench, mutant and coverage checks of both levels on it gave the figures of
+runs 30 and 31 (record 18), and the release runs were not repeated.
 
 - What it contains: the RTL, bench and reference model; the constraints for
   `func` and `shift` at both levels; the flow to GDS; and the hand-off views
