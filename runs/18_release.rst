@@ -112,11 +112,11 @@ with no marker outside the rules that stock blocks break too.
 windows judged over the draws::
 
    hdrf_quad  runs 30 and 32, seeds 2 to 5: 226 of 378 windows (59.8%)
-   hdrf_top   runs 31 and 33, seed 2:       658 of 2240 windows (29.4%)
+   hdrf_top   runs 31 and 33, seeds 2 and 3: 845 of 2240 windows (37.7%)
 
 The draws overlap more than independent draws of a fifth would (five draws
 of the partition would then judge about two thirds). The top's seed-2 draw
-took 5,478 s at four cores.
+took 5,478 s at four cores, and the third 4,665 s at six.
 
 Release runs
 ------------

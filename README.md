@@ -39,7 +39,7 @@ on an SRAM path, and power and IR drop, is an estimate.
 | Die area | 35,200 um2 partition, 221,300 um2 top | 35,175 um2, 221,253 um2 | sign-off goals, runs 30 and 31 |
 | Channels between partitions | 12 um or less | 6.912 to 6.948 um, four channels | `floorplan-top` |
 | Routing layers | M1-M6 partition, M7 top, M8-M9 power | as set and checked | floorplan check, sign-off routing |
-| DRC, LVS | no class of error beyond a stock block's | passed at both levels; the deck judges a fifth of the windows a run; over all draws 226 of 378 windows (59.8%) of the partition and 658 of 2240 (29.4%) of the top were judged | sign-off, runs 30 and 31, and further `--seed` draws (record 18) |
+| DRC, LVS | no class of error beyond a stock block's | passed at both levels; the deck judges a fifth of the windows a run; over all draws 226 of 378 windows (59.8%) of the partition and 845 of 2240 (37.7%) of the top were judged | sign-off, runs 30 and 31, and further `--seed` draws (record 18) |
 | Flood drops | 0 | 0 | sign-off bench, runs 30 and 31 |
 | Flood rate | 1.99 or more | 2.000 events per rx cycle | sign-off bench, runs 30 and 31 |
 | Coverage | 90% lines and branches | 99.7% and 98.5% partition, 99.6% and 98.6% top | sign-off coverage, runs 30 and 31 |
@@ -104,8 +104,8 @@ Open, each listed in `signoff/pending` with its figure:
   pending row as out of reach of the specification's inputs.
 - The top's levels item, which reads the partition's run as OPEN.
 
-Also open, and not a sign-off item: the top's DRC deck has judged 29.4% of
-its windows over two draws (record 18); the partition's, 59.8% over five.
+Also open, and not a sign-off item: the top's DRC deck has judged 37.7% of
+its windows over three draws (record 18); the partition's, 59.8% over five.
 
 ## Release 1.0
 
