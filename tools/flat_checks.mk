@@ -7,6 +7,7 @@ FLAT_THREADS ?= 4
 FLAT_TIMEOUT ?= 1800
 CHECKS := $(B)/checks
 FLAT_PARTITIONS := u_quad0 u_quad1 u_quad2 u_quad3
+FLAT_SDC_DIR ?= constraints
 FLAT_SRAM_LIBS := $(sort $(foreach m,$(MACROS_quad) $(MACROS_top),$(LIB_DIR)/$(m).lib))
 
 # Inputs: each level's whole sign-off run, or with FLAT_FROM=flow the flow's routed files,
@@ -83,13 +84,13 @@ flat-checks:
 flat-timing: flat-timing-func flat-timing-shift
 
 flat-timing-func flat-timing-shift: flat-timing-%: $(if $(filter flow,$(FLAT_FROM)),$(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST))
-	$(call run_flat,flat_timing_$*,scripts/flat_timing.tcl,$(flat_env) MODE=$* SDC=constraints/hdrf_top.$*.sdc)
+	$(call run_flat,flat_timing_$*,scripts/flat_timing.tcl,$(flat_env) MODE=$* SDC=$(FLAT_SDC_DIR)/hdrf_top.$*.sdc)
 
 port-capture: $(if $(filter flow,$(FLAT_FROM)),$(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST))
-	$(call run_flat,port_capture,scripts/port_capture.tcl,$(flat_env) SDC=constraints/hdrf_top.func.sdc)
+	$(call run_flat,port_capture,scripts/port_capture.tcl,$(flat_env) SDC=$(FLAT_SDC_DIR)/hdrf_top.func.sdc)
 
 clock-trees: $(if $(filter flow,$(FLAT_FROM)),$(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST))
-	$(call run_flat,clock_tree,scripts/clock_tree.tcl,$(flat_env) SDC=constraints/hdrf_top.func.sdc)
+	$(call run_flat,clock_tree,scripts/clock_tree.tcl,$(flat_env) SDC=$(FLAT_SDC_DIR)/hdrf_top.func.sdc)
 
 slvt-share: $(if $(filter flow,$(FLAT_FROM)),$(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST))
 	$(call run_flat,slvt,scripts/slvt.tcl,$(flat_env))

@@ -39,6 +39,7 @@ $(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
 # description, the partition's abstract, and the port capture report with the top. The
 # constraints take the clock arrivals that the hand-off session measured, and their comment
 # names HANDOFF_RUN.
+sdc_dir = $(or $(SDC_DIR_$(1)),constraints)
 HANDOFF_RUN ?= the hand-off of commit $(shell git rev-parse --short HEAD)
 HANDOFF_VIEWS_quad := $(QUAD_VIEWS)/hdrf_quad.lef $(foreach corner,SS TT FF,$(QUAD_VIEWS)/hdrf_quad_$(corner).lib)
 HANDOFF_VIEWS_top := $(B)/checks/port_capture.csv $(B)/checks/port_capture.rpt
@@ -49,14 +50,14 @@ HANDOFF_FLAGS_top := --block-dir $(B)/quad/handoff
 SCAN_BLOCKS_top := --block-chains $(B)/quad/scan_chains.txt
 define handoff_rule
 $(B)/$(1)/handoff.done: $(B)/$(1)/handoff/netlist.done $(B)/$(1)/final.gds \
-    constraints/$(DESIGN_$(1)).func.sdc constraints/$(DESIGN_$(1)).shift.sdc $(HANDOFF_NEEDS_$(1)) \
+    $(call sdc_dir,$(1))/$(DESIGN_$(1)).func.sdc $(call sdc_dir,$(1))/$(DESIGN_$(1)).shift.sdc $(HANDOFF_NEEDS_$(1)) \
     scripts/handoff_sdc.py scripts/scan_description.py scripts/check_handoff.py
 	@rm -f $$@
 	cp $(B)/$(1)/final.gds $(B)/$(1)/handoff/$(DESIGN_$(1)).gds
 	cp $(B)/$(1)/final.def $(B)/$(1)/handoff/$(DESIGN_$(1)).def
 	cp $(HANDOFF_VIEWS_$(1)) $(B)/$(1)/handoff/
 	@for mode in func shift; do \
-	  $(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(DESIGN_$(1)).$$$$mode.sdc \
+	  $(PYTHON) scripts/handoff_sdc.py --sdc $(call sdc_dir,$(1))/$(DESIGN_$(1)).$$$$mode.sdc \
 	    --arrivals $(B)/$(1)/reports/handoff_arrivals.rpt --run "$(HANDOFF_RUN)" \
 	    --out $(B)/$(1)/handoff/$(DESIGN_$(1)).$$$$mode.sdc || exit 1; \
 	done
@@ -104,12 +105,12 @@ reset-sim-$(1): $(B)/$(1)/handoff/netlist.done
 	@$$(call netlist_sim,$(1),reset,$(CHECK_NETLIST_$(1)),$(B)/$(1)/checks/reset,$(B)/$(1)/reports/reset_sim.rpt,$(CHECK_NETLIST_$(1)))
 
 eq-$(1): $(B)/$(1)/route.done $(B)/$(1)/handoff/netlist.done
-	@$$(call eq_check,$(1),$(CHECK_NETLIST_$(1)),$(B)/eq/$(1),$(B)/$(1)/reports/eq.rpt,$(CHECK_NETLIST_$(1)))
+	@$$(call eq_check,$(1),$(CHECK_NETLIST_$(1)),$(B)/eq/$(1),$(B)/$(1)/reports/eq.rpt,$(CHECK_NETLIST_$(1)),$(EQ_RTL_$(1)))
 
 # All three run, and the target fails after them if any did.
 netlist-checks-$(1): $(B)/$(1)/route.done $(B)/$(1)/handoff/netlist.done $(if $(BLOCKS_$(1)),$(B)/quad/handoff/netlist.done)
 	@status=0; \
-	$$(call eq_check,$(1),$(CHECK_NETLIST_$(1)),$(B)/eq/$(1),$(B)/$(1)/reports/eq.rpt,$(CHECK_NETLIST_$(1))) || status=1; \
+	$$(call eq_check,$(1),$(CHECK_NETLIST_$(1)),$(B)/eq/$(1),$(B)/$(1)/reports/eq.rpt,$(CHECK_NETLIST_$(1)),$(EQ_RTL_$(1))) || status=1; \
 	$$(call netlist_sim,$(1),scan,$(CHECK_NETLIST_$(1)),$(B)/$(1)/checks/scan,$(B)/$(1)/reports/scan_shift.rpt,$(CHECK_NETLIST_$(1))) || status=1; \
 	$$(call netlist_sim,$(1),reset,$(CHECK_NETLIST_$(1)),$(B)/$(1)/checks/reset,$(B)/$(1)/reports/reset_sim.rpt,$(CHECK_NETLIST_$(1))) || status=1; \
 	exit $$$$status
