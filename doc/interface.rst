@@ -214,8 +214,8 @@ Offset  Name           Type  Fields (reset value)
                              over 34 as 34
 0x024   EST            RW    [3:0] BASE (4); [12:8] SHIFT (12); [18:16] K (2)
 0x030   COMMIT         RW    write: [15:0] frame F, [16] NOW; read: [0] BUSY
-0x034   STATUS         W1C   [0] CORE_RESET, [1] COMMIT_DONE
-0x038   IRQ_EN         RW    [1:0] (0)
+0x034   STATUS         W1C   [0] CORE_RESET, [1] COMMIT_DONE, [2] FRAME (1.1)
+0x038   IRQ_EN         RW    [2:0] (0); bit 2 is new in 1.1
 0x040   RAM_ADDR       RW    [10:0] word, [17:16] partition (0)
 0x044   RAM_WDATA_HI   RW    [6:0] bits 38:32 of the next RAM write (0)
 0x048   RAM_DATA       RW    write: word := {RAM_WDATA_HI, data}; read: bits 31:0,
@@ -224,7 +224,8 @@ Offset  Name           Type  Fields (reset value)
 0x100   COUNT          RO    0x100 + 0x40 q + 4 i: counter i of partition q
 ======  =============  ====  =======================================================
 
-``irq`` is high while any bit of STATUS AND IRQ_EN is set.
+``irq`` is high while any bit of STATUS AND IRQ_EN is set. It is registered,
+so it follows STATUS one ``hclk`` cycle later.
 
 A write to COMMIT while BUSY is set waits (``hreadyout`` low) until the earlier
 commit is acknowledged. BUSY is set from the write until the core acknowledges
@@ -234,6 +235,25 @@ that the register block sends again after a reset does not set COMMIT_DONE,
 unless it carries a commit that the reset cut off. BUSY reads 1
 while a commit or a resend is outstanding, so it reads 1 during a core reset.
 RAM_ADDR does not advance after an access, and writes return ``hrdata`` = 0.
+
+``STATUS.FRAME`` and ``IRQ_EN[2]`` are new in release 1.1, which changes no
+other register, field, reset value or port. FRAME is set once a frame, by the
+beat on ``axis0`` that carries ``axis0_tuser``, with the latency given in the
+specification (Frame interrupt): STATUS reads it from the third or fourth
+rising edge of ``hclk`` after the ``core_clk`` edge that takes the beat, and
+``irq`` rises one edge later. Each reset acts on it as follows.
+
+=================  =========================================================
+Reset              Effect on FRAME
+=================  =========================================================
+``hresetn``        clears ``STATUS.FRAME`` and ``IRQ_EN[2]``. A beat taken
+                   while ``hresetn`` is low is not recorded.
+``core_rst_n``     ``STATUS.FRAME`` keeps its value. A beat taken in the
+                   three ``hclk`` cycles before ``core_rst_n`` falls may be
+                   lost. The first beat after the reset sets it as usual.
+``rx_rst_n<N>``    none. Port 0's output simply has no frame start until its
+                   sensor sends a new frame.
+=================  =========================================================
 
 Reads of COUNT and accesses to RAM_DATA wait with ``hreadyout`` low until the
 core has answered. Each counter is read as it was at one core cycle during the
@@ -297,6 +317,13 @@ Configuration against a running frame
 Commit against commit
    A second commit waits for the first to be acknowledged. Each partition then
    holds only the newest snapshot that it has not applied.
+
+STATUS write against a new FRAME (1.1)
+   A write of 1 to ``STATUS[2]`` clears FRAME in the wait state of the
+   transfer. If the synchronized beat sets FRAME at that same ``hclk`` edge,
+   the set wins: FRAME reads 1 afterwards and ``irq`` stays high. A set one
+   edge earlier is cleared by the write, and one edge later sets FRAME again.
+   The other STATUS bits behave the same way against their own sets.
 
 AHB access against a reset
    During ``hresetn`` the register block takes no transfer. An access that

@@ -501,11 +501,41 @@ After tile row t the engine updates each word from its new sum S:
 
 So the thresholds used in frame F come from frame F-1's contrast.
 
+Frame interrupt
+~~~~~~~~~~~~~~~
+
+This section is new in release 1.1; release 1.0 has no frame interrupt.
+
+The driver changes GAIN, KNEE, MOTION and EST between frames, so the top
+raises ``STATUS.FRAME`` once a frame. It is set by the first beat of each
+frame on output port 0, that is the beat with ``axis0_tuser`` high, taken at a
+rising edge of ``core_clk`` with ``axis0_tvalid`` and ``axis0_tready`` both
+high. The top flips a register in ``core_clk`` on that beat, and the register
+block takes the flip through a two-flop synchronizer in ``hclk``. Counting the
+first rising edge of ``hclk`` after the beat's edge as edge 1,
+``STATUS.FRAME`` reads 1 from edge 3 or 4, and ``irq`` (with ``IRQ_EN[2]``
+set) rises at edge 4 or 5. Which of the two depends on where the
+synchronizer's first flop resolves. The interface document gives the outcome
+of a write-one-to-clear in the cycle of a new set and the effect of each reset.
+
+We took this beat because the top already sees it and it comes early in the
+frame. Port 0's first beat leaves one to eight row times after its start of
+frame (the stagger, plus the aligner and lane pipeline), and well before the
+frame's second tile row. A handler that writes the configuration and then
+``COMMIT`` with F = n + 1, where n is the number of the frame that the beat
+starts, gets the new settings at frame n + 1 of every port, provided that the
+snapshot reaches each partition before that port's start of frame n + 1. A
+commit takes about 20 ``hclk`` cycles (80 ns) from the write to the
+partitions. With ``NOW`` set instead, a port whose start of frame n comes
+after the snapshot would switch one frame early, so the frame number is the
+safe form whenever the ports' frames are skewed.
+
 Register block
 --------------
 
 The register map, the counters and the outcome of every access that can meet
-the core's own use of a resource are in the interface document.
+the core's own use of a resource are in the interface document. Release 1.1
+adds bit 2 (FRAME) to STATUS and IRQ_EN.
 
 Floorplan
 ---------
