@@ -4,19 +4,28 @@
 
 SIGNOFF_OUT := $(B)/signoff
 
-.PHONY: ci ci-sources ci-sources-top ci-sources-quad ci-early signoff signoff-quad signoff-top gds
+.PHONY: ci ci-sources ci-sources-top ci-sources-quad ci-sources-eco1 ci-early signoff signoff-quad signoff-top signoff-eco1 gds
 
-ci: ci-sources ci-flow ci-early netlist-checks
+ci: ci-sources ci-flow ci-early netlist-checks ci-eco1
 
-# Sources and bench of both levels, with mutants and coverage, in two sessions side by side
+# Sources and bench of both levels, with mutants and coverage, and the ECO's sources and
+# bench, in three sessions side by side
 ci-sources:
-	@$(MAKE) --no-print-directory -j 2 ci-sources-top ci-sources-quad
+	@$(MAKE) --no-print-directory -j 3 ci-sources-top ci-sources-quad ci-sources-eco1
 
 ci-sources-top:
 	signoff run signoff/hdrf_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top_sources
 
 ci-sources-quad:
 	signoff run signoff/hdrf_quad.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_quad_sources
+
+ci-sources-eco1: $(ECO1)/src.done
+	signoff run signoff/hdrf_top_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco1_sources
+
+# The ECO on the 1.0 routed top through detailed routing, and its routed netlist proved
+# equal to the patched RTL
+.PHONY: ci-eco1
+ci-eco1: $(ECO1)/route.done eq-eco1
 
 # Constraints and taps of each placed level
 ci-early: $(B)/quad/place.done $(B)/top/place.done
@@ -52,10 +61,17 @@ signoff-quad: $(B)/quad/final.gds
 signoff-top: $(B)/top/final.gds signoff-quad
 	signoff run signoff/hdrf_top.toml -j $(SIGNOFF_CORES)
 
+signoff-eco1: $(ECO1)/final.gds $(ECO1)/synth.v signoff-quad
+	signoff run signoff/hdrf_top_eco1.toml -j $(SIGNOFF_CORES)
+
 # Then the project's own checks: the hand-off views, the simulations and equivalence of the
 # routed netlists, and the flat checks across both levels, which read both runs' layouts
-# and parasitics
-signoff: signoff-quad signoff-top handoff netlist-checks flat-checks
+# and parasitics, for release 1.0 and for the ECO'd top of release 1.1
+signoff: signoff-quad signoff-top signoff-eco1
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff netlist-checks flat-checks || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff-eco1 netlist-checks-eco1 flat-checks-eco1 || status=1; \
+	exit $$status
 
 # Release: the same runs under the release bars, which also hold the main figures to
 # those of the last recorded runs in runs/signoff.csv. An open item fails a level there,
@@ -63,10 +79,12 @@ signoff: signoff-quad signoff-top handoff netlist-checks flat-checks
 .PHONY: release
 release: gds
 	@status=0; \
-	for config in hdrf_quad hdrf_top; do \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1 || status=1; \
+	for config in hdrf_quad hdrf_top hdrf_top_eco1; do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --release || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff netlist-checks flat-checks || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff-eco1 netlist-checks-eco1 flat-checks-eco1 || status=1; \
 	exit $$status
 
 # The synthesized netlists under the names that the sign-off configurations give
