@@ -27,8 +27,9 @@ MACRO_LIBS_eco1 := $(MACRO_LIBS_top)
 ECO1_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
 strict_sdc = $(if $(filter constraints/% $(ECO1_SRC)/constraints/%,$(SDC_$(1))),1,0)
 
-$(ECO1)/synth.sum: FORCE $(ECO1)/src.sum $(B)/quad/abstract.sum
-	$(call update_sum,$@,$(ECO1)/src.sum $(B)/quad/abstract.sum tools/synth.tcl tools/flow.mk Makefile,$(DONT_USE))
+# Only the patched RTL and constraints count, so that a change of the bench leaves the layout.
+$(ECO1)/synth.sum: FORCE $(B)/quad/abstract.sum | $(ECO1)/src.done
+	$(call update_sum,$@,$(ECO1_RTL) $(SDC_eco1) $(B)/quad/abstract.sum tools/synth.tcl tools/flow.mk Makefile,$(DONT_USE))
 $(ECO1)/synth.done: private RTL_FILES := $(ECO1_RTL)
 $(ECO1)/synth.done: $(ECO1)/synth.sum | $(ECO1)/src.done $(B)/quad/abstract.done
 	$(call run_synth,eco1)
