@@ -249,8 +249,9 @@ Reset              Effect on FRAME
 ``hresetn``        clears ``STATUS.FRAME`` and ``IRQ_EN[2]``. A beat taken
                    while ``hresetn`` is low is not recorded.
 ``core_rst_n``     ``STATUS.FRAME`` keeps its value. A beat taken in the
-                   three ``hclk`` cycles before ``core_rst_n`` falls may be
-                   lost. The first beat after the reset sets it as usual.
+                   three ``hclk`` cycles (12 ns) before ``core_rst_n``
+                   falls, or after it falls, may be lost. The first beat
+                   after the reset sets it as usual.
 ``rx_rst_n<N>``    none. Port 0's output simply has no frame start until its
                    sensor sends a new frame.
 =================  =========================================================
@@ -317,6 +318,10 @@ Configuration against a running frame
 Commit against commit
    A second commit waits for the first to be acknowledged. Each partition then
    holds only the newest snapshot that it has not applied.
+
+A read of STATUS returns the register as it stands in the transfer's wait
+state. Two first beats less than four ``hclk`` cycles apart could merge into
+one set, which rows of 320 beats rule out.
 
 STATUS write against a new FRAME (1.1)
    A write of 1 to ``STATUS[2]`` clears FRAME in the wait state of the
