@@ -241,7 +241,10 @@ other register, field, reset value or port. FRAME is set once a frame, by the
 beat on ``axis0`` that carries ``axis0_tuser``, with the latency given in the
 specification (Frame interrupt): STATUS reads it from the third or fourth
 rising edge of ``hclk`` after the ``core_clk`` edge that takes the beat, and
-``irq`` rises one edge later. Each reset acts on it as follows.
+``irq`` rises one edge later. A read of STATUS returns the register as it
+stands in the transfer's wait state. Two first beats less than four ``hclk``
+cycles apart could merge into one set, which rows of 320 beats rule out. Each
+reset acts on it as follows.
 
 =================  =========================================================
 Reset              Effect on FRAME
@@ -318,10 +321,6 @@ Configuration against a running frame
 Commit against commit
    A second commit waits for the first to be acknowledged. Each partition then
    holds only the newest snapshot that it has not applied.
-
-A read of STATUS returns the register as it stands in the transfer's wait
-state. Two first beats less than four ``hclk`` cycles apart could merge into
-one set, which rows of 320 beats rule out.
 
 STATUS write against a new FRAME (1.1)
    A write of 1 to ``STATUS[2]`` clears FRAME in the wait state of the
