@@ -18,6 +18,12 @@ set prefix eco1_
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Names from the netlist keep their brackets escaped, as the database holds those of 1.0,
+# so that the netlist and parasitics written from it read back with the same names.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc is_fill {inst} {
   return [string match FILLER_* [$inst getName]]
 }
@@ -128,7 +134,7 @@ foreach name [dict keys $net_of] {
 # new cells and their nets; added registers keep their names, so that the netlists pair
 set new_registers [dict create]
 foreach entry $eco_registers {
-  dict set new_registers [lindex $entry 0] [lrange $entry 1 end]
+  dict set new_registers [escaped [lindex $entry 0]] [lrange $entry 1 end]
 }
 foreach entry $eco_cells {
   lassign $entry name master_name pins
@@ -136,12 +142,12 @@ foreach entry $eco_cells {
   if {$master eq "NULL" || $master eq ""} {
     error "no master $master_name"
   }
-  set inst_name [expr {[dict exists $new_registers $name] ? $name : "$prefix$name"}]
+  set inst_name [escaped [expr {[dict exists $new_registers [escaped $name]] ? $name : "$prefix$name"}]]
   set inst [odb::dbInst_create $block $master $inst_name]
   lappend added $inst
   foreach {pin net_name} $pins {
     if {![dict exists $net_of $net_name]} {
-      dict set net_of $net_name [odb::dbNet_create $block "$prefix$net_name"]
+      dict set net_of $net_name [odb::dbNet_create $block [escaped "$prefix$net_name"]]
     }
     [$inst findITerm $pin] connect [dict get $net_of $net_name]
   }
@@ -400,44 +406,62 @@ foreach inst $added {
 }
 
 # Fill is taken out over a window around each new cell, twice its width on each side and
-# one row above and below, which leaves the legalizer room near the cone.
+# one row above and below, which leaves the legalizer room by the cell. Then only the new
+# cells are legalized.
 set freed {}
-set windows {}
-foreach inst $added {
-  set box [$inst getBBox]
-  set reach [expr {2 * [[$inst getMaster] getWidth] + 4 * $site_width}]
-  lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $row_height}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $row_height}]]
-}
-foreach inst [$block getInsts] {
-  if {![is_fill $inst]} {
-    continue
+proc free_sites {insts} {
+  set windows {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set reach [expr {2 * [[$inst getMaster] getWidth] + 4 * $::site_width}]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $::row_height}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $::row_height}]]
   }
-  set box [$inst getBBox]
-  foreach window $windows {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      lappend freed $inst
-      break
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![is_fill $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend found $inst
+        break
+      }
     }
   }
-}
-foreach inst $freed {
-  lappend removed [list [$inst getName] [[$inst getMaster] getName]]
-  odb::dbInst_destroy $inst
-}
-
-foreach inst [$block getInsts] {
-  if {![dict exists $added_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  foreach inst $found {
+    lappend ::removed [list [$inst getName] [[$inst getMaster] getName]]
+    lappend ::freed [$inst getName]
+    odb::dbInst_destroy $inst
   }
 }
-detailed_placement
-check_placement
+
+proc legalize_new_cells {} {
+  set movable {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_status $name]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } elseif {![is_fill $inst]} {
+      dict set ::added_names $name 1
+      lappend movable $inst
+    }
+  }
+  free_sites $movable
+  detailed_placement
+  check_placement
+}
+
+legalize_new_cells
 
 # An added register hangs on the clock net of the nearest 1.0 register of its clock.
 foreach entry $eco_registers {
   lassign $entry name clock same_clock
+  set name [escaped $name]
   lassign [location [$block findInst $name]] x y
   set best ""
   set best_distance 0
@@ -461,35 +485,44 @@ foreach entry $eco_registers {
 }
 global_connect
 
+# Repair on the placement's wires, with every 1.0 cell and net dont_touch, so that only the
+# new cells are sized and only the new nets buffered: the patch's long nets (the frame
+# toggle crosses some 230 um to the synchronizer) need buffers for slew.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]] && ![is_fill $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {![string match "${prefix}*" [$net getName]] && [$net getSigType] in {SIGNAL CLOCK}} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+read_constraints
+repair_design -slew_margin $slew_margin
+repair_timing -setup_margin 0 -hold_margin $hold_margin
+legalize_new_cells
+
 # new wires, and the wires of the nets whose pins changed
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit
 
+# The port budgets take their reference from the clock arrivals when the constraints are
+# read, so they are read again on each extraction.
 proc read_extraction {} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(RESULTS)/route.spef
   read_spef $::env(RESULTS)/route.spef
+  read_constraints
 }
 read_extraction
-read_constraints
 
-# Only the paths through the new cells can miss. The 1.0 cells are dont_touch, so the
-# repair sizes new cells and buffers new nets alone.
+# A second round on the extracted wires where a new path still misses
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-  foreach inst [$block getInsts] {
-    if {![dict exists $added_names [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
   global_route -start_incremental
   repair_timing -setup_margin 0 -hold_margin $hold_margin
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      continue
-    }
-    dict set added_names [$inst getName] 1
-  }
-  detailed_placement
+  legalize_new_cells
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit
   read_extraction
