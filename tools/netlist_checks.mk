@@ -58,7 +58,7 @@ $(B)/$(1)/handoff.done: $(B)/$(1)/handoff/netlist.done $(B)/$(1)/final.gds \
 	cp $(HANDOFF_VIEWS_$(1)) $(B)/$(1)/handoff/
 	@for mode in func shift; do \
 	  $(PYTHON) scripts/handoff_sdc.py --sdc $(call sdc_dir,$(1))/$(DESIGN_$(1)).$$$$mode.sdc \
-	    --arrivals $(B)/$(1)/reports/handoff_arrivals.rpt --run "$(HANDOFF_RUN)" \
+	    --arrivals $(B)/$(1)/reports/handoff_arrivals.rpt --run "$(HANDOFF_RUN)" $(HANDOFF_ORIGIN_$(1)) \
 	    --out $(B)/$(1)/handoff/$(DESIGN_$(1)).$$$$mode.sdc || exit 1; \
 	done
 	@$(PYTHON) scripts/scan_description.py --chains $(B)/$(1)/scan_chains.txt $(SCAN_BLOCKS_$(1)) \
