@@ -82,6 +82,7 @@ ECO1_CHECKS := $(B)/checks/eco1
 HANDOFF_VIEWS_eco1 := $(ECO1_CHECKS)/port_capture.csv $(ECO1_CHECKS)/port_capture.rpt
 HANDOFF_NEEDS_eco1 := $(B)/quad/handoff.done $(ECO1_CHECKS)/port_capture.csv
 HANDOFF_FLAGS_eco1 := --block-dir $(B)/quad/handoff
+HANDOFF_ORIGIN_eco1 = --origin "constraints/$(DESIGN_eco1).$$$$mode.sdc with eco/constraints.patch"
 
 $(ECO1)/scan_chains.txt: $(B)/top/scan_chains.txt
 	cp $< $@
@@ -101,3 +102,15 @@ flat-checks-eco1:
 $(ECO1_CHECKS)/port_capture.csv: $(ECO1)/route.done $(B)/signoff/hdrf_top_eco1/report.json scripts/port_capture.tcl
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-capture $(ECO1_FLAT)
 $(ECO1_CHECKS)/port_capture.rpt: $(ECO1_CHECKS)/port_capture.csv
+
+# The netlist comparison on a bad input: with the two netlists swapped, the patch would have
+# to remove the six new registers, which the stage script does not do, so it must stop.
+.PHONY: eco1-bad-inputs
+eco1-bad-inputs: $(ECO1)/patch.done
+	@mkdir -p $(ECO1)/bad
+	@if python3 eco/netlist_diff.py $(ECO1)/synth/hdrf_top.v $(B)/top/synth/hdrf_top.v $(ECO1)/bad/patch.tcl \
+	    $(ECO1)/bad/patch.rpt --lef $(LEFS_top) --lib $(LIBS_SS) > $(ECO1)/bad/out.txt 2>&1; then \
+	  echo "the netlist comparison passed swapped netlists"; exit 1; fi
+	@grep -q "registers were removed" $(ECO1)/bad/out.txt || { cat $(ECO1)/bad/out.txt; \
+	  echo "the netlist comparison failed for another reason"; exit 1; }
+	@echo "netlist comparison on swapped netlists: $$(tail -1 $(ECO1)/bad/out.txt)"
