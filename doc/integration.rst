@@ -329,6 +329,20 @@ a transfer. The register map, the counters and the outcome of every access
 that meets the core's own use of a resource are in the Chengdu-HDRF interface
 document, sections Register map, Counters and Requests that meet.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top alone, by ECO 1 on the routed database of
+release 1.0: ``STATUS[2]`` (FRAME) and ``IRQ_EN[2]`` give ``irq`` once a
+frame, as the interface document describes. No port, pin, outline or
+partition changes, and 1.0's cells keep their places. The chip team takes
+the ECO'd top's views from ``make handoff-eco1`` (``build/eco1/handoff/``),
+which has the same files as the 1.0 top's and the same partition views.
+Timing at the ports is that of 1.0, since the patch reads 1.0 nets only
+through an isolation buffer beside each driver (run record 19). The new
+crossing from ``core_clk`` to ``hclk`` is covered by the existing bound
+between the two clocks.
+
 Open items
 ----------
 

@@ -10,7 +10,9 @@ placement. Routed figures come from extracted wires. Rows whose stage is ``signo
 ``partial`` are sign-off's own figures from a whole or a partial run (record
 09); the top's partial hold is shift mode against the partition's view, and the
 DRC column of a sign-off row counts failed deck items. A ``release`` row is a
-whole run under the release bars.
+whole run under the release bars. An ``eco1`` row is the ECO'd top of release
+1.1: its ``route`` row is the stage on the 1.0 routed top (record 19), and run
+34's partial row was a whole run stopped after its first failures.
 
 Run 00 is the flow as it was found, with nine chains a partition and the scan
 outputs ungated. In run 01 the top's placement stopped at the flow's check on
@@ -91,6 +93,10 @@ Run    State     Level      Stage    Setup WNS (ps)    TNS (ps)      Hold (ps)  
 31     00361ae   top        signoff  13.0              0             8.5          0         0    --         49,302
 32     b8f7497   partition  release  34.7              0             9.7          0         0    --         113,120
 33     b8f7497   top        release  13.0              0             8.5          0         0    --         49,302
+34     8b14edc   eco1       route    10.3              0             8.8          0         0    --         --
+34     8b14edc   eco1       partial  --                --            --           0         --   --         --
+35     571a0e5   eco1       route    10.5              0             8.8          0         0    --         --
+35     571a0e5   eco1       signoff  14.0              0             8.5          0         0    --         49,430
 =====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
@@ -142,6 +148,9 @@ The records of the runs that decided something:
 * ``18_release.rst``: the fifth whole sign-off runs (30 and 31) from a clean
   checkout, the flat checks and hand-off on them, further DRC draws, and the
   release runs of 1.0 (32 and 33)
+* ``19_eco1_frame_interrupt.rst``: ECO 1 on the routed top (release 1.1), the
+  first whole run of the ECO'd top stopped on slew and parasitics (run 34),
+  and the whole run, hand-off and flat checks of the ECO'd top (run 35)
 
 Run 05 is ``make ci`` on a clean checkout. Its top lost setup between global
 and detailed routing, to -5.5 ps; the worst paths after routing were not read

@@ -29,3 +29,18 @@ hdrf_top,setup_slack_ns,0.012963
 hdrf_top,synth_cells,38304
 hdrf_top,timed_endpoints,48976
 hdrf_top,wire_length_um,420730
+hdrf_top_eco1,bench_flood_drops,0
+hdrf_top_eco1,bench_flood_rate,2
+hdrf_top_eco1,cell_area_um2,7854.3
+hdrf_top_eco1,core_area_um2,216890
+hdrf_top_eco1,die_area_um2,221253
+hdrf_top_eco1,excepted_endpoints,917
+hdrf_top_eco1,exceptions,19
+hdrf_top_eco1,hold_slack_ns,0.008511
+hdrf_top_eco1,max_delays_ns,20.7184
+hdrf_top_eco1,period_ns,0.7092
+hdrf_top_eco1,power_mw,564.389
+hdrf_top_eco1,setup_slack_ns,0.014045
+hdrf_top_eco1,synth_cells,38272
+hdrf_top_eco1,timed_endpoints,48988
+hdrf_top_eco1,wire_length_um,422264

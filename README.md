@@ -7,6 +7,8 @@ moving cells take less of the long exposure. Four identical hardened
 partitions (`hdrf_quad`), one per 960-column quadrant, and a top (`hdrf_top`)
 with the threshold estimator, an AHB-Lite register block and four AXI4-Stream
 outputs make up the block. It is built in ASAP7 for a 1.41 GHz core clock.
+Release 1.1 adds a frame interrupt to the top, made as a functional ECO on
+the routed top of release 1.0 (`eco/`).
 
 ![Top level after routing: four partitions (the two on the east mirrored), the TSV keep-out on the south edge, the estimator RAMs above it and the north strip](doc/layout_top.png)
 
@@ -109,8 +111,17 @@ its windows over three draws (record 18); the partition's, 59.8% over five.
 
 ## Release 1.0
 
-Release 1.0 is the layout of commit 00361ae (partition GDS sha256
-`ced69c99...`), with its release runs on b8f7497. It is not signed off.
+Release 1.0 is the layout of commit 00361ae, with its release runs on
+b8f7497. It is not signed off. Its GDS files have these sha256:
+
+| GDS | sha256 |
+|---|---|
+| `build/quad/final.gds` (`hdrf_quad`) | `ced69c992b46cad3c6c115db7f74962572470b7213fa770592adddf22853fbf7` |
+| `build/top/final.gds` (`hdrf_top`, partitions merged) | `77efd059437c169f670ee0aa2e8fcc70d1765ffe5777653a643cfbf9685f306a` |
+
+The `rtl/`, `tb/`, `model/`, `constraints/` and `flow/` of 1.0 are unchanged
+since, and `make gds` from an empty build gave both files byte for byte on
+clean checkouts of 8925c6e and of the ECO's commits (run record 19).
 Commit c455059 later changed only how the bench's reference model reads the
 head of a queue, after one Verilator build dereferenced an empty queue; CI's
 bench, mutant and coverage checks of both levels on it gave the figures of
@@ -134,16 +145,89 @@ runs 30 and 31 (record 18), and the release runs were not repeated.
   with both benches, 22 by the top's bench alone; each survivor is argued
   there) and the top's levels item that reads it.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1 on the top: `STATUS[2]` (FRAME) and
+`IRQ_EN[2]` raise `irq` once a frame, from port 0's first beat of each frame
+(specification, frame interrupt; interface, register map). It changes the
+top alone. The partitions keep the 1.0 layout, views and GDS byte for byte,
+and the 1.0 sources still rebuild 1.0 (`make gds`). `eco/` holds the RTL,
+model, bench and constraints patches, which make applies to a copy under
+`build/eco1/src`; the netlist comparison (`eco/netlist_diff.py`); and the
+stage script on the 1.0 routed top (`eco/eco1.tcl`). The ECO'd top is
+signed off by `signoff/hdrf_top_eco1.toml`, which includes the top's locked
+limits, freezes ports, pins, outline, placement and clock tree against the
+1.0 routed DEF, and bounds what the ECO may disturb (run record 19).
+
+The figures below are from run 35, the whole sign-off run of the ECO'd top
+on commit 571a0e5 from a clean checkout (SIGNOFF OPEN, 29 checks passed, only
+the levels item open, which reads the partition's run 30 on the same
+partition GDS and RTL), and from the project's checks on it. ECO'd top GDS
+sha256 `9666f4fae72ddd5ea67c0fae634369e2d3f402ef9a8c60653e398d5ae56ba55f`.
+
+| Target | Limit or goal | 1.0 top (run 31) | ECO'd top (run 35) |
+|---|---|---|---|
+| Setup, func, SS / FF | >= 0 | +13.0 / +163.6 ps | +14.0 / +163.5 ps |
+| Hold, func, SS / FF | >= 0 | +27.2 / +8.5 ps | +27.2 / +8.5 ps |
+| Setup, shift, SS | >= 0 | +1380.4 ps | +1380.4 ps |
+| Hold, shift, FF | >= 0 | +8.5 ps | +8.5 ps |
+| Static IR drop, top | 1.5% | 1.34% | 1.34% |
+| Mutants, own draw | 85% of 30, 70% of 20 | 90%, 85% | 90%, 90% |
+| Coverage, lines and branches | 90% | 99.6%, 98.6% | 99.6%, 98.7% |
+| Cells placed | | 49,302 | 49,430 |
+| Cell area | | 7,842.8 um2 | 7,854.3 um2 |
+| Power (workload, TT) | none | 564.4 mW, estimate | 564.4 mW, estimate |
+| 1.0 cells moved or resized | 0 | | 0, 0 |
+| Cells removed | 8 | | 8 |
+| Cells added | 147 | | 136 |
+| Nets rerouted | 230 | | 202 |
+| DRC, LVS | no class beyond a stock block's | pass | pass |
+
+The project's checks on the ECO'd top with the partition (runs 35 and 30),
+made in the same checkout, all pass, as on 1.0 (1.0's figures in brackets):
+
+| Check | Limit | ECO'd top with the partition |
+|---|---|---|
+| Flat setup and hold, func | >= 0 | setup +5.7 ps at SS (+5.8), hold +8.2 ps at FF (+8.2) |
+| Flat setup and hold, shift | >= 0 | +1629.3 ps, +8.2 ps (the same) |
+| Port capture, all 34 bits of all four ports | slack > 0, spread 60 ps | setup +90.6 ps, hold +74.1 ps, spread 1.5 ps at most (the same) |
+| core_clk insertion and skew, flat | 650 ps, 120 ps | 594.2 ps, 46.2 ps (593.4, 46.2) |
+| rx_clk insertion and skew | 380 ps, 60 ps | 274.2 ps, 16.1 ps (the same) |
+| Static IR drop, summed | 2.5% per rail | 1.96% VDD, 1.80% VSS (the same) |
+| SLVT share | 35% | 1.8% top, 7.7% chip (the same) |
+| Scan shift, every chain | all 68 | 68 of 68; the six new flops are on no chain |
+| Reset simulation, control outputs known | all | 16 of 16 (83 bits) |
+| Equivalence with the patched RTL | equivalent | EQUIVALENT |
+| Hand-off (`make handoff-eco1`) | every item | 21 of 21 |
+
+- `hdrf_top_eco1`: SIGNOFF OPEN in run 35 on its levels item alone, as the
+  1.0 top's. Its equivalence against the resynthesized patched RTL, its
+  frozen items and its goals pass.
+- Still listed in `signoff/pending`: the partition's mutant draw (23 of 30
+  with both benches, 22 by the top's bench alone, bar 85%; each survivor is
+  argued there), limited by survivors that the specification's inputs can't
+  reach, and the levels items of both tops, which read it.
+- The bench's twelve runs now take 43 s together, over the 40 s that the
+  sign-off asks for speed; the commit run grew from 21 to 30 us of
+  simulated time.
+- The six flops that the ECO adds are on no scan chain, so scan can't test
+  them; the chains and the scan description stay those of 1.0.
+- DRC of the ECO'd top: run 35's draw judged 445 of its 2240 windows
+  (19.9%, counted by `scripts/drc_windows.py`); further `--seed` draws on the
+  ECO'd GDS are recorded in run record 19.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the sources, bench, mutants and coverage, the flow at full size through detailed routing at both levels, the early sign-off of each placed level, the floorplan check, and the scan shift and reset simulations and equivalence of both routed netlists |
-| `make place`, `make route`, `make gds` | the flow of both levels up to that stage, into `build/` |
+| `make ci` | the test command: sign-off checks of the sources, bench, mutants and coverage, the flow at full size through detailed routing at both levels, the early sign-off of each placed level, the floorplan check, and the scan shift and reset simulations and equivalence of both routed netlists; for ECO 1, the sign-off checks of its patched sources and bench, its stage on the 1.0 routed top through detailed routing, and the equivalence of its routed netlist |
+| `make place`, `make route`, `make gds` | the flow of both levels up to that stage, into `build/`: the layout of release 1.0 |
+| `make eco1` | ECO 1 (release 1.1): the patches of `eco/` applied to a copy in `build/eco1/src`, its synthesis, the netlist comparison, the stage on the 1.0 routed top, and its GDS with the partitions merged |
 | `make handoff` | the hand-off views of each level in `build/LEVEL/handoff/`: GDS, DEF, netlists, SPEF a corner, stand-alone SDC for both modes, the scan description, the port capture report, and the partition's LEF and Liberty at SS, TT and FF, all held against each other by `scripts/check_handoff.py` |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, then the project's own checks |
-| `make release` | both levels to GDS, the whole sign-off run of each level under the release bars (which also hold the figures to `runs/signoff.csv`), then the hand-off views and the project's own checks |
-| `make flat-checks` | flat timing, port capture, clock trees, SLVT share, floorplan and summed IR drop, from both levels' sign-off runs |
+| `make signoff` | every level and ECO 1 from a clean checkout to GDS, the whole sign-off run of the partition, the top and the ECO'd top, then the project's own checks on 1.0 and on the ECO'd top with the partition |
+| `make release` | the same runs under the release bars (which also hold the figures to `runs/signoff.csv`), then the hand-off views and the project's own checks |
+| `make flat-checks`, `make flat-checks-eco1` | flat timing, port capture, clock trees, SLVT share, floorplan and summed IR drop, from the partition's sign-off run and the top's or the ECO'd top's |
+| `make handoff-eco1`, `make netlist-checks-eco1` | the hand-off views of the ECO'd top in `build/eco1/handoff/`, and its equivalence, scan shift and reset simulation |
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS signs a level off. It also needs
@@ -157,6 +241,7 @@ simulation and equivalence tools, whose versions and use by step are in
 | `tb/`, `model/` | the self-checking top-level testbench, the SRAM simulation models and the reference model |
 | `constraints/` | SDC for the `func` and `shift` modes at both levels |
 | `flow/`, `tools/` | the layout stages as OpenROAD scripts, and the tool layer |
+| `eco/` | ECO 1: the RTL, model, bench and constraints patches, the netlist comparison and the stage script on the routed top |
 | `signoff/` | the sign-off configurations, the locked limits and the pending list |
 | `scripts/`, `tests/cases/` | the project's own checks, and the bad inputs that each is seen to fail on |
 | `doc/` | the specification, the interface, the design review, the integration notes |
