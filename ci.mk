@@ -19,13 +19,13 @@ ci-sources-top:
 ci-sources-quad:
 	signoff run signoff/hdrf_quad.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_quad_sources
 
-ci-sources-eco1: $(ECO1)/src.done
+ci-sources-eco1: $(B)/eco1/src.done
 	signoff run signoff/hdrf_top_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco1_sources
 
 # The ECO on the 1.0 routed top through detailed routing, and its routed netlist proved
 # equal to the patched RTL
 .PHONY: ci-eco1
-ci-eco1: $(ECO1)/route.done eq-eco1
+ci-eco1: $(B)/eco1/route.done eq-eco1
 
 # Constraints and taps of each placed level
 ci-early: $(B)/quad/place.done $(B)/top/place.done
@@ -61,7 +61,7 @@ signoff-quad: $(B)/quad/final.gds
 signoff-top: $(B)/top/final.gds signoff-quad
 	signoff run signoff/hdrf_top.toml -j $(SIGNOFF_CORES)
 
-signoff-eco1: $(ECO1)/final.gds $(ECO1)/synth.v signoff-quad
+signoff-eco1: $(B)/eco1/final.gds $(B)/eco1/synth.v signoff-quad
 	signoff run signoff/hdrf_top_eco1.toml -j $(SIGNOFF_CORES)
 
 # Then the project's own checks: the hand-off views, the simulations and equivalence of the
