@@ -84,6 +84,7 @@ HANDOFF_NEEDS_eco1 := $(B)/quad/handoff.done $(ECO1_CHECKS)/port_capture.csv
 HANDOFF_FLAGS_eco1 := --block-dir $(B)/quad/handoff
 HANDOFF_ORIGIN_eco1 = --origin "constraints/$(DESIGN_eco1).$$$$mode.sdc with eco/constraints.patch"
 
+$(B)/top/scan_chains.txt: $(B)/top/scan.done
 $(ECO1)/scan_chains.txt: $(B)/top/scan_chains.txt
 	cp $< $@
 $(ECO1)/handoff/netlist.done: $(ECO1)/scan_chains.txt
