@@ -120,10 +120,13 @@ nets), with a fifth again for neighbours that the router moves. The fill
 taken out and placed again is not counted by the check, since fill names
 follow their sites.
 
-The layout of 1.0 is unchanged: ``make gds`` on a clean checkout of this work
-gives the partition GDS ``ced69c99...`` and the top GDS ``77efd059...`` of
-release 1.0 byte for byte, and ``make eco1`` gives the ECO'd top GDS
-``9666f4fa...`` at 8 threads in two checkouts.
+The layout of 1.0 is unchanged. On a clean checkout of 8d018ab with an empty
+HOME, ``.ci/run`` (``make ci`` at 8 threads) passed in 1,944 s, with two DRC
+draws running beside it, and ``make gds eco1`` on the same build then gave
+the partition GDS ``ced69c99...`` and the top GDS ``77efd059...`` of release
+1.0 byte for byte, and the ECO'd top GDS ``9666f4fa...``, the same as in the
+checkout of run 35. A clean checkout of 8925c6e had given the two 1.0 files
+too.
 
 Whole sign-off run of the ECO'd top
 -----------------------------------

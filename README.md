@@ -59,9 +59,10 @@ need more.
 ## Status
 
 RTL freeze is declared at commit 43d5a5e: later RTL changes need a reason
-from a report, a review or a failing test. Neither level is signed off: the
-partition's mutant draw misses its bar, and the top's levels item reads the
-partition's run.
+from a report, a review or a failing test, and the change of release 1.1 is
+an ECO whose RTL stands in `eco/` as a patch. No level is signed off: the
+partition's mutant draw misses its bar, and the levels items of the top and
+of the ECO'd top read the partition's run.
 
 Closed:
 - The specification, the interface (with what every output holds while its
@@ -92,6 +93,9 @@ Closed:
   `scripts/check_handoff.py`), the integration notes
   ([doc/integration.rst](doc/integration.rst)), and CI through detailed
   routing.
+- ECO 1 (release 1.1): the frame interrupt, specified and made as patches
+  and a stage script on the 1.0 routed top; its whole sign-off run 35 is
+  OPEN on its levels item alone, and every project check of it passes.
 - The project's own checks: scan shift through every chain, the four-state
   reset simulation, equivalence of both routed netlists, flat timing, the
   port capture report, flat clock trees, SLVT share, utilization and channels,
@@ -104,10 +108,13 @@ Open, each listed in `signoff/pending` with its figure:
 - The partition's mutant draw: 23 of 30 in run 30, 22 by the top's bench
   alone, which binds at a release (bar 26). The survivors are argued in the
   pending row as out of reach of the specification's inputs.
-- The top's levels item, which reads the partition's run as OPEN.
+- The levels items of the top and of the ECO'd top, which read the
+  partition's run as OPEN.
 
-Also open, and not a sign-off item: the top's DRC deck has judged 37.7% of
-its windows over three draws (record 18); the partition's, 59.8% over five.
+Also open, and not sign-off items: the 1.0 top's DRC deck has judged 37.7%
+of its windows over three draws (record 18), the partition's 59.8% over
+five, and the ECO'd top's as release 1.1 gives; the six flops of ECO 1 are on
+no scan chain.
 
 ## Release 1.0
 
@@ -121,7 +128,7 @@ b8f7497. It is not signed off. Its GDS files have these sha256:
 
 The `rtl/`, `tb/`, `model/`, `constraints/` and `flow/` of 1.0 are unchanged
 since, and `make gds` from an empty build gave both files byte for byte on
-clean checkouts of 8925c6e and of the ECO's commits (run record 19).
+clean checkouts of 8925c6e and of 8d018ab (run record 19).
 Commit c455059 later changed only how the bench's reference model reads the
 head of a queue, after one Verilator build dereferenced an empty queue; CI's
 bench, mutant and coverage checks of both levels on it gave the figures of
