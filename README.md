@@ -236,9 +236,15 @@ made in the same checkout, all pass, as on 1.0 (1.0's figures in brackets):
 | `make flat-checks`, `make flat-checks-eco1` | flat timing, port capture, clock trees, SLVT share, floorplan and summed IR drop, from the partition's sign-off run and the top's or the ECO'd top's |
 | `make handoff-eco1`, `make netlist-checks-eco1` | the hand-off views of the ECO'd top in `build/eco1/handoff/`, and its equivalence, scan shift and reset simulation |
 
+`make ci` took 32 minutes on a clean checkout of 8d018ab with an empty HOME
+(run record 19). The whole sign-off runs with their DRC, LVS, power, IR,
+gate-level and mutant checks of the layouts, the hand-off views, and the
+flat checks run only in `make signoff`, for 1.0 and for the ECO'd top alike.
+
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS signs a level off. It also needs
-OpenROAD, Verilator, Yosys and KLayout, and the team's synthesis, layout,
+OpenROAD, Verilator, Yosys, KLayout and the z3 solver (Debian's `z3`, for
+the ECO's netlist comparison), and the team's synthesis, layout,
 simulation and equivalence tools, whose versions and use by step are in
 [tools/README.rst](tools/README.rst).
 
