@@ -237,9 +237,9 @@ made in the same checkout, all pass, as on 1.0 (1.0's figures in brackets):
 | `make handoff-eco1`, `make netlist-checks-eco1` | the hand-off views of the ECO'd top in `build/eco1/handoff/`, and its equivalence, scan shift and reset simulation |
 
 `make ci` took 32 minutes on a clean checkout of 8d018ab with an empty HOME
-(run record 19). The whole sign-off runs with their DRC, LVS, power, IR,
-gate-level and mutant checks of the layouts, the hand-off views, and the
-flat checks run only in `make signoff`, for 1.0 and for the ECO'd top alike.
+(run record 19). The ECO's mutants and coverage, the whole sign-off runs
+with their gate-level simulation, timing, power, IR, DRC and LVS, the
+hand-off views and the flat checks run only in `make signoff`.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS signs a level off. It also needs
