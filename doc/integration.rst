@@ -360,5 +360,8 @@ Hand-off arrivals        measured on the flow's extraction: late 558.4 ps for th
                          registers, against 561.9 ps in the flat check on the sign-off's
                          extraction
 DRC windows              the top's deck judged 448 of 2240 windows a run; the windows
-                         judged over all draws are counted in run record 18
+                         judged over all draws are counted in run records 18 (1.0) and 19
+                         (the ECO'd top of 1.1)
+ECO 1 flops              the six flops that release 1.1 adds are on no scan chain, so
+                         scan can't test them; the chains are those of 1.0
 =======================  ==================================================================
