@@ -210,6 +210,10 @@ made in the same checkout, all pass, as on 1.0 (1.0's figures in brackets):
 - `hdrf_top_eco1`: SIGNOFF OPEN in run 35 on its levels item alone, as the
   1.0 top's. Its equivalence against the resynthesized patched RTL, its
   frozen items and its goals pass.
+- `make signoff` was not run whole at one commit in this release: run 35
+  stands for the ECO'd top, and runs 30 and 31 (00361ae) for the partition
+  and the 1.0 top, whose GDS files a clean checkout of 8d018ab rebuilds byte
+  for byte. No release-bar runs were made for 1.1.
 - Still listed in `signoff/pending`: the partition's mutant draw (23 of 30
   with both benches, 22 by the top's bench alone, bar 85%; each survivor is
   argued there), limited by survivors that the specification's inputs can't
