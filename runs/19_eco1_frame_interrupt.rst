@@ -32,7 +32,11 @@ can't tell apart equal with the z3 solver::
    cone cells to create 82
    boundary nets 39
 
-Random values alone missed ``hrdata[2]``, whose new term needs the STATUS
+An answer of the solver other than sat or unsat, a cell without a
+function, or a register that would have to be removed stops the script; ``make
+eco1-bad-inputs`` feeds it the two netlists swapped and sees it stop on the
+six registers that it would have to remove. Random values alone missed
+``hrdata[2]``, whose new term needs the STATUS
 address in ``addr_q`` (one value in 1,024) and a read in the wait state; the
 solver found it. The hand-placed reset bypass cell of ``hdrf_reset_sync``
 and other cells that keep their name and are proved equal are reused, so the
