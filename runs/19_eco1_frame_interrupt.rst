@@ -190,3 +190,26 @@ passes 21 of 21.
 The six added flops are on no scan chain, so scan can't test them, and the
 chains and the scan description are those of 1.0. The bench's twelve runs
 take 43 s together, over the 40 s that the sign-off asks for speed.
+
+DRC draws on the ECO'd top
+--------------------------
+
+Beside the runs, ``signoff run signoff/hdrf_top_eco1.toml --only drc --seed N
+-j 3`` (``-j 4`` for seeds 4 and 5), each with an ``--out`` of its own, drew
+further windows of the ECO'd GDS (``9666f4fa...``). Each draw judged 448 of
+the 2240 windows, and every one passed. ``scripts/drc_windows.py`` counts
+the windows judged over the draws::
+
+   run 35 (its own draw)   448 clips on 445 windows
+   seed 2                  448 clips on 444 windows
+   seed 3                  448 clips on 445 windows
+   seed 4                  448 clips on 443 windows
+   seed 5                  448 clips on 445 windows
+   judged over all runs: 1138 of 2240 windows (50.8%)
+
+A seed draws the same windows on the 1.0 top as on the ECO'd top (run 35
+and seeds 2 and 3 give the 845 windows of record 18), so seeds 4 and 5 were
+the first to reach windows that no draw of either layout had judged. The
+script places clips by overlap and can be off by a few windows, so 50.8% is
+only just over half. Draws of seeds 6 and 7 were still running when this
+record was written and are not counted.
