@@ -207,9 +207,9 @@ the windows judged over the draws::
    seed 5                  448 clips on 445 windows
    judged over all runs: 1138 of 2240 windows (50.8%)
 
-A seed draws the same windows on the 1.0 top as on the ECO'd top (run 35
-and seeds 2 and 3 give the 845 windows of record 18), so seeds 4 and 5 were
-the first to reach windows that no draw of either layout had judged. The
+Run 35 and seeds 2 and 3 judged 845 windows together, as the same three
+draws did on the 1.0 top in record 18, which suggests that a seed draws the
+same windows on both layouts; seeds 4 and 5 then added 293. The
 script places clips by overlap and can be off by a few windows, so 50.8% is
 only just over half. Draws of seeds 6 and 7 were still running when this
 record was written and are not counted.
