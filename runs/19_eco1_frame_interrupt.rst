@@ -206,10 +206,12 @@ the windows judged over the draws::
    seed 4                  448 clips on 443 windows
    seed 5                  448 clips on 445 windows
    judged over all runs: 1138 of 2240 windows (50.8%)
+   seed 6                  448 clips on 448 windows
+   judged over all runs: 1260 of 2240 windows (56.2%)
 
 Run 35 and seeds 2 and 3 judged 845 windows together, as the same three
 draws did on the 1.0 top in record 18, which suggests that a seed draws the
-same windows on both layouts; seeds 4 and 5 then added 293. The
-script places clips by overlap and can be off by a few windows, so 50.8% is
-only just over half. Draws of seeds 6 and 7 were still running when this
-record was written and are not counted.
+same windows on both layouts; seeds 4 and 5 then added 293. Seed 6
+added 122 more. The script places clips by overlap and can be off by a few
+windows. The draw of seed 7 was still running when this record was written
+and is not counted.

@@ -113,7 +113,7 @@ Open, each listed in `signoff/pending` with its figure:
 
 Also open, and not sign-off items: the 1.0 top's DRC deck has judged 37.7%
 of its windows over three draws (record 18), the partition's 59.8% over
-five, and the ECO'd top's 50.8% over five; the six flops of ECO 1 are on no
+five, and the ECO'd top's 56.2% over six; the six flops of ECO 1 are on no
 scan chain.
 
 ## Release 1.0
@@ -224,10 +224,10 @@ made in the same checkout, all pass, as on 1.0 (1.0's figures in brackets):
 - The six flops that the ECO adds are on no scan chain, so scan can't test
   them; the chains and the scan description stay those of 1.0.
 - DRC of the ECO'd top, every draw passing: run 35's own draw and `--seed`
-  draws 2, 3, 4 and 5 on the same GDS judged 1,138 of its 2240 windows
-  (50.8%, counted by `scripts/drc_windows.py`; run record 19). The count can
-  be off by a few windows, so the margin over half is small. Seeds 6 and 7
-  were still running when this landed and are not counted.
+  draws 2 to 6 on the same GDS judged 1,260 of its 2240 windows (56.2%,
+  counted by `scripts/drc_windows.py`, which can be off by a few windows;
+  run record 19). Seed 7 was still running when this landed and is not
+  counted.
 
 ## Using the repository
 
