@@ -8,6 +8,9 @@ FLAT_TIMEOUT ?= 1800
 CHECKS := $(B)/checks
 FLAT_PARTITIONS := u_quad0 u_quad1 u_quad2 u_quad3
 FLAT_SDC_DIR ?= constraints
+# Each mode's constraints of the flat chip; a grade names its own func file
+FLAT_SDC_func ?= $(FLAT_SDC_DIR)/hdrf_top.func.sdc
+FLAT_SDC_shift ?= $(FLAT_SDC_DIR)/hdrf_top.shift.sdc
 FLAT_SRAM_LIBS := $(sort $(foreach m,$(MACROS_quad) $(MACROS_top),$(LIB_DIR)/$(m).lib))
 
 # Inputs: each level's whole sign-off run, or with FLAT_FROM=flow the flow's routed files,
@@ -84,13 +87,13 @@ flat-checks:
 flat-timing: flat-timing-func flat-timing-shift
 
 flat-timing-func flat-timing-shift: flat-timing-%: $(if $(filter flow,$(FLAT_FROM)),$(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST))
-	$(call run_flat,flat_timing_$*,scripts/flat_timing.tcl,$(flat_env) MODE=$* SDC=$(FLAT_SDC_DIR)/hdrf_top.$*.sdc)
+	$(call run_flat,flat_timing_$*,scripts/flat_timing.tcl,$(flat_env) MODE=$* SDC=$(FLAT_SDC_$*))
 
 port-capture: $(if $(filter flow,$(FLAT_FROM)),$(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST))
-	$(call run_flat,port_capture,scripts/port_capture.tcl,$(flat_env) SDC=$(FLAT_SDC_DIR)/hdrf_top.func.sdc)
+	$(call run_flat,port_capture,scripts/port_capture.tcl,$(flat_env) SDC=$(FLAT_SDC_func))
 
 clock-trees: $(if $(filter flow,$(FLAT_FROM)),$(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST))
-	$(call run_flat,clock_tree,scripts/clock_tree.tcl,$(flat_env) SDC=$(FLAT_SDC_DIR)/hdrf_top.func.sdc)
+	$(call run_flat,clock_tree,scripts/clock_tree.tcl,$(flat_env) SDC=$(FLAT_SDC_func))
 
 slvt-share: $(if $(filter flow,$(FLAT_FROM)),$(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST))
 	$(call run_flat,slvt,scripts/slvt.tcl,$(flat_env))
