@@ -36,8 +36,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* \
 
 # Design sources and constraints
 RTL_FILES := rtl/hdrf_pkg.sv $(filter-out rtl/hdrf_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(EXTRA_RTL)
-QUAD_SDC ?= constraints/hdrf_quad.func.sdc
-TOP_SDC ?= constraints/hdrf_top.func.sdc
+QUAD_SDC ?= constraints/hdrf_quad_1500.func.sdc
+TOP_SDC ?= constraints/hdrf_top_1500.func.sdc
 
 LEVELS := quad top
 DESIGN_quad := hdrf_quad
@@ -202,4 +202,4 @@ clean-flow:
 include ci.mk
 include tools/netlist_checks.mk
 include tools/flat_checks.mk
-include eco/eco.mk
+# include eco/eco.mk

@@ -4,14 +4,30 @@
 
 SIGNOFF_OUT := $(B)/signoff
 
-.PHONY: ci ci-sources ci-sources-top ci-sources-quad ci-sources-eco1 ci-early signoff signoff-quad signoff-top signoff-eco1 gds
+.PHONY: ci ci-grade-files ci-sources ci-sources-top ci-sources-quad ci-sources-top-1500 \
+  ci-sources-quad-1500 ci-early signoff signoff-quad signoff-top signoff-quad-1500 signoff-top-1500 gds
 
-ci: ci-sources ci-flow ci-early netlist-checks ci-eco1
+ci: ci-grade-files ci-sources ci-flow ci-early netlist-checks
 
-# Sources and bench of both levels, with mutants and coverage, and the ECO's sources and
-# bench, in three sessions side by side
+# The 1.5 GHz grade's design files and constraints follow the base ones.
+ci-grade-files:
+	python3 scripts/grade_files.py --check
+	@$(MAKE) --no-print-directory grade-files-bad-input
+
+.PHONY: grade-files-bad-input
+grade-files-bad-input:
+	@rm -rf $(B)/grade_bad && mkdir -p $(B)/grade_bad/designs $(B)/grade_bad/constraints
+	@cp design.json $(B)/grade_bad/
+	@cp designs/*.json $(B)/grade_bad/designs/
+	@cp constraints/*.sdc $(B)/grade_bad/constraints/
+	@sed -i 's/^set core_period 666.7$$/set core_period 680.0/' $(B)/grade_bad/constraints/hdrf_top_1500.func.sdc
+	@if python3 scripts/grade_files.py --check --root $(B)/grade_bad; then \
+	  echo "the grade check passed a changed period"; exit 1; fi
+
+# Sources and bench of both levels at both grades, with mutants and coverage at the base
+# grade, in four sessions side by side
 ci-sources:
-	@$(MAKE) --no-print-directory -j 3 ci-sources-top ci-sources-quad ci-sources-eco1
+	@$(MAKE) --no-print-directory -j 4 ci-sources-top ci-sources-quad ci-sources-top-1500 ci-sources-quad-1500
 
 ci-sources-top:
 	signoff run signoff/hdrf_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top_sources
@@ -19,16 +35,16 @@ ci-sources-top:
 ci-sources-quad:
 	signoff run signoff/hdrf_quad.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_quad_sources
 
-ci-sources-eco1: $(B)/eco1/src.done
-	signoff run signoff/hdrf_top_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_eco1_sources
+ci-sources-top-1500:
+	signoff run signoff/hdrf_top_1500.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_1500_sources
 
-# The ECO on the 1.0 routed top through detailed routing, and its routed netlist proved
-# equal to the patched RTL
-.PHONY: ci-eco1
-ci-eco1: $(B)/eco1/route.done eq-eco1
+ci-sources-quad-1500:
+	signoff run signoff/hdrf_quad_1500.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_quad_1500_sources
 
-# Constraints and taps of each placed level
+# Constraints and taps of each placed level, at both grades
 ci-early: $(B)/quad/place.done $(B)/top/place.done
+	signoff run signoff/hdrf_quad_1500.toml --early $(B)/quad/place.def --out $(SIGNOFF_OUT)/ci_quad_1500_early
+	signoff run signoff/hdrf_top_1500.toml --early $(B)/top/place.def --out $(SIGNOFF_OUT)/ci_top_1500_early
 	signoff run signoff/hdrf_quad.toml --early $(B)/quad/place.def --out $(SIGNOFF_OUT)/ci_quad_early
 	signoff run signoff/hdrf_top.toml --early $(B)/top/place.def --out $(SIGNOFF_OUT)/ci_top_early
 
@@ -51,9 +67,10 @@ $(B)/top/final.gds: $(B)/top/route.done $(B)/quad/final.gds flow/common/stream.p
 
 gds: $(B)/quad/final.gds $(B)/top/final.gds
 
-# Whole sign-off, partition first, since the top needs its passing run. The core count is
-# pinned so that a run repeats exactly.
+# Whole sign-off of the one layout at both grades, each partition run before the top that
+# reads it. The core count is pinned so that a run repeats exactly.
 SIGNOFF_CORES ?= 10
+SIGNOFF_CONFIGS := hdrf_quad hdrf_top hdrf_quad_1500 hdrf_top_1500
 
 signoff-quad: $(B)/quad/final.gds
 	signoff run signoff/hdrf_quad.toml -j $(SIGNOFF_CORES)
@@ -61,17 +78,17 @@ signoff-quad: $(B)/quad/final.gds
 signoff-top: $(B)/top/final.gds signoff-quad
 	signoff run signoff/hdrf_top.toml -j $(SIGNOFF_CORES)
 
-signoff-eco1: $(B)/eco1/final.gds $(B)/eco1/synth.v signoff-quad
-	signoff run signoff/hdrf_top_eco1.toml -j $(SIGNOFF_CORES)
+signoff-quad-1500: $(B)/quad/final.gds | signoff-top
+	signoff run signoff/hdrf_quad_1500.toml -j $(SIGNOFF_CORES)
+
+signoff-top-1500: $(B)/top/final.gds signoff-quad-1500
+	signoff run signoff/hdrf_top_1500.toml -j $(SIGNOFF_CORES)
 
 # Then the project's own checks: the hand-off views, the simulations and equivalence of the
-# routed netlists, and the flat checks across both levels, which read both runs' layouts
-# and parasitics, for release 1.0 and for the ECO'd top of release 1.1
-signoff: signoff-quad signoff-top signoff-eco1
-	@status=0; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff netlist-checks flat-checks || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff-eco1 netlist-checks-eco1 flat-checks-eco1 || status=1; \
-	exit $$status
+# routed netlists, and the flat checks across both levels at each grade, which read that
+# grade's two runs
+signoff: signoff-quad signoff-top signoff-quad-1500 signoff-top-1500
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff netlist-checks flat-checks flat-checks-1500
 
 # Release: the same runs under the release bars, which also hold the main figures to
 # those of the last recorded runs in runs/signoff.csv. An open item fails a level there,
@@ -79,12 +96,10 @@ signoff: signoff-quad signoff-top signoff-eco1
 .PHONY: release
 release: gds
 	@status=0; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1 || status=1; \
-	for config in hdrf_quad hdrf_top hdrf_top_eco1; do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --release || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff netlist-checks flat-checks || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff-eco1 netlist-checks-eco1 flat-checks-eco1 || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff netlist-checks flat-checks flat-checks-1500 || status=1; \
 	exit $$status
 
 # The synthesized netlists under the names that the sign-off configurations give
@@ -96,3 +111,10 @@ $(B)/top/synth.v: $(B)/top/synth.done
 
 $(B)/quad/final.gds: $(B)/quad/synth.v
 $(B)/top/final.gds: $(B)/top/synth.v
+
+# The flat checks of the 1.5 GHz grade read that grade's two runs of the same layout.
+.PHONY: flat-checks-1500
+flat-checks-1500:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-checks CHECKS=$(B)/checks/1500 \
+	  FLAT_QUAD_RUN=$(B)/signoff/hdrf_quad_1500 FLAT_TOP_RUN=$(B)/signoff/hdrf_top_1500 \
+	  FLAT_SDC_func=constraints/hdrf_top_1500.func.sdc

@@ -69,6 +69,7 @@ module hdrf_top
   logic                        core_reset_n;
   logic                        core_rst;
   logic [PARTITIONS-1:0]       quad_reset_n;
+  logic                        frame_toggle;
 
   logic                        link_up;
   logic                        core_running;
@@ -163,6 +164,7 @@ module hdrf_top
     .hrdata         (hrdata),
     .hresp          (hresp),
     .irq            (irq),
+    .frame_toggle   (frame_toggle),
     .link_up        (link_up),
     .core_running   (core_running),
     .snapshot_start (snapshot_start),
@@ -339,6 +341,15 @@ module hdrf_top
     .access_done    (ram_done[3]),
     .access_rdata   (ram_rdata[3])
   );
+
+  // STATUS.FRAME: the first beat of each frame on port 0 flips the toggle
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      frame_toggle <= 1'b0;
+    end else if (axis0_tvalid && axis0_tready && axis0_tuser) begin
+      frame_toggle <= !frame_toggle;
+    end
+  end
 
   // output ports
   hdrf_axis_out u_axis0 (

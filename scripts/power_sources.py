@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the [power.sources] table of signoff/hdrf_top.toml from the bump plan."""
+"""Writes the [power.sources] table of signoff/hdrf_top.common.toml from the bump plan."""
 
 import argparse
 import sys
