@@ -36,12 +36,15 @@ Clocks, modes and resets
 Clock          Level      Source                 func      shift
 =============  =========  =====================  ========  =====
 ``core_clk``   both       SoC PLL                709.2 ps  10 ns
+                                                 666.7 ps
 ``rx_clk0-3``  top        pixel die, one a port  1.25 ns   10 ns
 ``rx_clk``     partition  its port's ``rx_clk``  1.25 ns   10 ns
 ``hclk``       top        fabric                 4 ns      10 ns
 =============  =========  =====================  ========  =====
 
-All clocks are asynchronous to each other in both modes. The sensor port uses
+``core_clk`` runs at 709.2 ps (1.41 GHz) in the base grade and at 666.7 ps
+(1.50 GHz) in the 1.5 GHz grade, which `Speed grades`_ describes. All clocks
+are asynchronous to each other in both modes. The sensor port uses
 both edges of ``rx_clk``. In ``func`` both ``scan_en`` and ``test_mode`` are
 0. In ``shift`` both are 1, every clock runs at 100 MHz and the chains shift.
 
@@ -619,7 +622,8 @@ buffers at their pins make up the rest of the macros' 50 ps hold.
 Partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins on
 M6. The top adds M7 straps to the partitions' M6 pins and an M8 and M9 mesh,
 fed at one VDD and one VSS bump every 50 um each way. The static drop limit of
-2.5% is shared as 1.0% inside each partition and 1.5% at the top.
+2.5% is shared as 1.0% inside each partition and 1.5% at the top in the base
+grade, and as 0.8% and 1.7% in the 1.5 GHz grade.
 
 The top carries the whole chip's current, about 0.8 A, and each partition
 draws a quarter of it through its own M6 pins. The kit's M7 to M9 are thin
@@ -678,6 +682,68 @@ only on the D pins of scan flops carries the condition ``!scan_en``. In
 ``scan_en`` then switches those checks off. Without the condition, a sensor
 bit that changes at the ``rx_clk`` pin, as the shift budget allows, missed
 the view's capture hold by 39 ps at FF, although no flop samples it.
+
+Speed grades
+------------
+
+Release 2.0 is one layout that is signed off at two grades. The base grade
+runs ``core_clk`` at 709.2 ps (1.41 GHz) and the 1.5 GHz grade at 666.7 ps.
+Everything else is the same at both grades: the ``rx_clk`` and ``hclk``
+periods, the uncertainties, the port budgets in ns, the clock tree targets,
+the capture window, the SLVT share, the routing layers, the outlines and the
+48 macros. The flow is driven by the 1.5 GHz constraints. Nothing changes at
+the ports or in the registers, and the bench and the reference model are
+those of release 1.1.
+
+================================  =========  ===========
+Figure                            Base       1.5 GHz
+================================  =========  ===========
+``core_clk`` period               709.2 ps   666.7 ps
+Register-to-register stage at SS  about 635  about 595 ps
+``tready`` to its capture         359.2 ps   316.7 ps
+AXI outputs, flop to pin          389.2 ps   346.7 ps
+Partition link ports (40%)        283.7 ps   266.7 ps
+Crossing bounds (one period)      709.2 ps   666.7 ps
+Static drop, partition and top    1.0, 1.5%  0.8, 1.7%
+Power budget, block at TT         none       630 mW
+================================  =========  ===========
+
+A stage loses 42.5 ps against the base grade. With 20 ps of setup
+uncertainty, about 12 ps of flop setup and the 5% derate, a stage has about
+595 ps at SS for clock-to-output, logic and wire. That is 14 LVT gate levels,
+or 16 with SLVT on the critical stages. SLVT cells have the footprints of the
+LVT ones, so the setup repair may swap a failing stage's cells to SLVT at no
+cost in area or placement. Each level holds its SLVT share to 25%, which
+leaves room for late repair within the 35% limit.
+
+The ``tready`` input arrives 330 ps after the mean clock arrival, which leaves
+316.7 ps to its capture. The port's 67 output flops must still load under the
+pin itself, because the ISP takes a beat at every edge where the pin is high.
+Everything behind the output register works from a registered copy of
+``tready`` instead, with a two-entry skid register between the top's FIFO and
+the output register (`Output`_). The output flops of each port are placed as a
+cluster beside its ``tready`` pin and clocked at the mean arrival, so that
+the pin's load select needs no hold buffers. The frame toggle stays on the
+pin's handshake, since a copy one cycle late would set ``STATUS.FRAME`` an
+``hclk`` edge later than the interface allows.
+
+The AXI outputs come straight from flops by the north edge, which leaves
+346.7 ps from the mean arrival for clock-to-output, the port buffer and the
+wire. The partition's link ports keep 60% of the period inside and leave 40%
+to the top at both grades. Every bound that the constraints derive from the
+``core_clk`` period follows it, because each one keeps a word or pointer
+settled within one period of the faster clock of its crossing: the capture
+FIFO's Gray pointers and drop counters, the register link's toggles and held
+words, the frame toggle, and the reset pins. The shift mode is the same at
+both grades.
+
+Dynamic power scales with the clock, from 564.4 mW for the block at TT in
+release 1.1 to about 600 mW before the extra SLVT and sizing, so the block is
+budgeted at 630 mW at TT. The top's drop is mostly the partitions' current
+crossing its grid, and its M8 and M9 straps are already at full density, so
+the 1.5 GHz grade moves the split of the 2.5% to 0.8% in each partition and
+1.7% at the top. The summed drop stays within 2.5% on each rail at both
+grades, and the base grade keeps the 1.0% and 1.5% split at its lower power.
 
 Test
 ----
