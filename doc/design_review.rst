@@ -296,3 +296,65 @@ listed with its fix, or with the reason why it was left as it is.
      - ``stagger`` (the cases of 19 to 19.5), ``rx_reset`` (a reset two words
        into a long row with ``tready`` low for 600 cycles, so that the next
        frame's first long row is skipped)
+
+The 1.5 GHz grade
+-----------------
+
+The plan for release 2.0, one new layout closed at 1.50 GHz and signed off at
+both grades, was reviewed in one round against the requirements, the first
+plan and the released design, for faults against the budgets and at limits
+and mode changes. The findings were checked against the released sources,
+flow scripts and the sign-off command's help. No requirement was eased: the
+split of the summed 2.5% drop budget moved and the sum did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - A registered ``tready`` driving the output flops: with the pin 1 at
+       edge n-1 and 0 at edge n, the stage moves from beat A to B at n
+       although A was not taken, and with 0 then 1 beat A is taken twice, so
+       a row has 321 beats. The bench's random ``tready`` (90% and 72% high)
+       hits both in the first row.
+     - serious
+     - The pin stays the load select of a port's 67 output flops. Only the
+       FIFO's pop and count take the registered copy, with a two-entry skid
+       between the FIFO and the output register, counted within the FIFO's 16
+       beats. The output flops sit as a cluster by the pin at the mean
+       arrival, so the select needs no hold buffers. The frame toggle stays
+       on the pin's handshake.
+     - The bench's random and swept ``tready`` runs on the RTL and the
+       netlists at both grades; flat func setup of the ``tready`` paths at SS
+       on the 2.0 layout
+   * - 21
+     - The top's drop, 1.34% at 564.4 mW, becomes about 1.43% at 1.5 GHz from
+       the frequency alone, and its M8 and M9 straps are already 1.96 um on a
+       6.25 um pitch a net, so a stronger grid gains about 0.03%.
+     - serious
+     - The 1.5 GHz grade splits the 2.5% as 0.8% in the partition and 1.7% at
+       the top. The block's power is budgeted at 630 mW at TT.
+     - IR of both levels at the first placed run of the grade and in every
+       whole sign-off run; the summed drop at both grades
+   * - 22
+     - The fold retires ECO 1's configuration, which alone listed the frame
+       toggle's crossing into ``hclk``, so the crossings check would fail at
+       both tops.
+     - minor
+     - The crossing entry moves into the part of the configuration that both
+       tops share.
+     - Crossings of ``hdrf_top`` and ``hdrf_top_1500`` in their first whole
+       runs
+   * - 23
+     - Without a report path the top's levels item reads the newest partition
+       run on the same GDS, so the base top could read the 1.5 GHz run and
+       fail for a setup miss that only 1.5 GHz has.
+     - minor
+     - Each top configuration names its own grade's partition report, and
+       each top has its own levels row while the partition is open.
+     - The levels item of each top in the clean-checkout ``make signoff``
