@@ -202,4 +202,4 @@ clean-flow:
 include ci.mk
 include tools/netlist_checks.mk
 include tools/flat_checks.mk
-# include eco/eco.mk
+include eco/eco.mk

@@ -1,8 +1,7 @@
-# ECO 1 on the routed top of release 1.0: the frame interrupt
+# Functional ECO on the routed top, from the patch that eco/netlist_diff.py wrote
 #
-# The patch comes from eco/netlist_diff.py, which compared the 1.0 netlist with the
-# resynthesized patched RTL. Every 1.0 cell stays where it is; only the new cells are
-# legalized, into sites freed of fill next to their fan-in.
+# Every cell of the routed top stays where it is. Only the new cells are legalized, into
+# sites freed of fill next to their fan-in.
 
 set constraints_later 1
 source $::env(FLOW_DIR)/common/open.tcl
@@ -14,12 +13,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(ECO_PATCH)
 
 set db [ord::get_db]
-set prefix eco1_
+set prefix "$::env(ECO_NAME)_"
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Names from the netlist keep their brackets escaped, as the database holds those of 1.0,
-# so that the netlist and parasitics written from it read back with the same names.
+# Names from the netlist keep their brackets escaped, as the database holds those of the
+# routed top, so that the netlist and parasitics written from it read back with the same
+# names.
 proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
@@ -86,7 +86,15 @@ proc pin_net {inst_name pin} {
   return $net
 }
 
-# 1.0 cells, as they stand
+# The prefix marks the change's own nets for the repair below, so no name of the routed top
+# may carry it already.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[string match "${prefix}*" [$object getName]]} {
+    error "[$object getName] of the routed top already carries the prefix $prefix"
+  }
+}
+
+# cells of the routed top, as they stand
 set start_status [dict create]
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
@@ -105,8 +113,8 @@ foreach entry $eco_boundary {
   }
 }
 
-# The new loads hang on the 1.0 nets through one buffer each, beside the driver, so that
-# a 1.0 path sees one small input more and none of the new wire.
+# The new loads hang on the old nets through one buffer each, beside the driver, so that
+# an old path sees one small input more and none of the new wire.
 set isolation_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set isolated [dict create]
 set isolated_driver [dict create]
@@ -216,9 +224,7 @@ while {[llength $work] > 0} {
   }
 }
 
-# Each new cell starts at the mean of the 1.0 cells and ports that it connects to, then of
-# its new neighbours, and the fill around it is taken out.
-# Anchors of a new cell: the 1.0 cells on its nets, with an isolation buffer standing for
+# Anchors of a new cell: the old cells on its nets, with an isolation buffer standing for
 # the driver beside it, and those of its new neighbours, up to three cells out.
 proc anchors {inst added_names} {
   set points {}
@@ -267,7 +273,7 @@ set added_names [dict create]
 foreach inst $added {
   dict set added_names [$inst getName] 1
 }
-# A new register stands by the 1.0 cells that drive its data cone, or else by the nearest
+# A new register stands by the old cells that drive its data cone, or else by the nearest
 # register of its clock. The median keeps it by its data when one far input, such as a
 # reset, would pull a mean away.
 proc median {points} {
@@ -353,7 +359,7 @@ foreach inst $added {
   if {[llength $own] == 0} {
     set points [anchors $inst $added_names]
     if {[llength $points] == 0} {
-      error "new register $name connects to no 1.0 cell"
+      error "new register $name connects to no cell of the routed top"
     }
     set own [list [location [nearest_register [median $points] $same_clock]]]
   }
@@ -458,7 +464,7 @@ proc legalize_new_cells {} {
 
 legalize_new_cells
 
-# An added register hangs on the clock net of the nearest 1.0 register of its clock.
+# An added register hangs on the clock net of the nearest old register of its clock.
 foreach entry $eco_registers {
   lassign $entry name clock same_clock
   set name [escaped $name]
@@ -478,16 +484,16 @@ foreach entry $eco_registers {
     }
   }
   if {$best eq ""} {
-    error "no 1.0 register on $clock for $name"
+    error "no register of the routed top on $clock for $name"
   }
   [[$block findInst $name] findITerm CLK] connect [[$best findITerm CLK] getNet]
   puts [format "%s clocked from the net of %s, %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 global_connect
 
-# Repair on the placement's wires, with every 1.0 cell and net dont_touch, so that only the
-# new cells are sized and only the new nets buffered: the patch's long nets (the frame
-# toggle crosses some 230 um to the synchronizer) need buffers for slew.
+# Repair on the placement's wires, with every old cell and net dont_touch, so that only the
+# new cells are sized and only the new nets buffered. A new net that crosses to a far
+# register needs buffers for slew.
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]] && ![is_fill $inst]} {
     $inst setDoNotTouch 1
@@ -539,7 +545,7 @@ foreach flavour {L R SL} {
 filler_placement $fill_cells
 check_placement
 
-# 1.0 cells go back to their own status, so that the database reads as the flow left it
+# Old cells go back to their own status, so that the database reads as the flow left it.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_status $name] && [$inst getPlacementStatus] ne [dict get $start_status $name]} {
