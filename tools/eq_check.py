@@ -89,9 +89,21 @@ def main():
 
     # netlist copy without the scan outputs
     status = run([sys.executable, str(SCRIPTS / "drop_ports.py"), "--module", args.top, "--port", "scan_out",
-                  os.path.realpath(args.netlist), str(work / "in/net.v")], work / "out/drop_ports.log", 300)
+                  os.path.realpath(args.netlist), str(work / "in/net_ports.v")], work / "out/drop_ports.log", 300)
     if status != 0:
         finish(False, "the netlist copy without scan_out was not written (out/drop_ports.log)")
+
+    # Spare cells for metal-only ECOs have tied inputs and open outputs, and their flops are
+    # registers that the RTL lacks. The idle ones are left out of the copy, so that the proof
+    # covers the design's own logic alone, and a spare that an ECO has wired in stays and is
+    # compared like any other cell.
+    status = run([sys.executable, str(SCRIPTS / "drop_spares.py"), "--module", args.top,
+                  "--netlist", str(work / "in/net_ports.v"), "-o", str(work / "in/net.v"),
+                  "--libs", *[os.path.realpath(lib) for lib in args.libs]], work / "out/drop_spares.log", 300)
+    if status != 0:
+        finish(False, "the netlist copy without idle spare cells was not written (out/drop_spares.log)")
+    spares = (work / "out/drop_spares.log").read_text().strip().splitlines()[-1].split(": ", 1)[1]
+    (work / "in/net_ports.v").unlink()
 
     job = work / "job.yaml"
     job.write_text("\n".join([
@@ -117,7 +129,7 @@ def main():
     ]))
 
     lines.append(f"Reference: gatesyn ref of {len(args.rtl)} RTL files, scan_out removed.")
-    lines.append(f"Netlist: {args.netlist}, scan_out turned into wires.")
+    lines.append(f"Netlist: {args.netlist}, scan_out turned into wires, {spares}.")
     lines.append(f"Clocks: {', '.join(clocks)}. Held: scan_en = 0. Mode replace, control_rule off, "
                  "golden_x free, and the reference holds no open value.")
     for item in kinds.get("warning", []):

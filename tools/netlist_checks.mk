@@ -141,6 +141,9 @@ netlist-bad-inputs: $(B)/quad/handoff.done
 	@$(PYTHON) scripts/netlist_patch.py --patch tests/cases/eq_gate_swap.patch \
 	  $(call routed_netlist,quad) $(BAD)/eq.v
 	@$(call must_fail,$(call eq_check,quad,$(BAD)/eq.v,$(B)/eq/quad_bad,$(BAD)/eq.rpt,tests/cases/eq_gate_swap.patch),eq,NOT-EQUIVALENT)
+	@$(PYTHON) scripts/netlist_patch.py --patch tests/cases/eq_spare_inverter.patch \
+	  $(call routed_netlist,quad) $(BAD)/eq_spare.v
+	@$(call must_fail,$(call eq_check,quad,$(BAD)/eq_spare.v,$(B)/eq/quad_spare,$(BAD)/eq_spare.rpt,tests/cases/eq_spare_inverter.patch),eq_spare,NOT-EQUIVALENT)
 	@patch -s -o - rtl/hdrf_aligner.sv tests/cases/eq_open_value.patch > $(BAD)/hdrf_aligner.sv
 	@$(call must_fail,$(call eq_check,quad,$(call routed_netlist,quad),$(B)/eq/quad_open,$(BAD)/eq_open.rpt,tests/cases/eq_open_value.patch,$(filter-out rtl/hdrf_aligner.sv,$(RTL_FILES)) $(BAD)/hdrf_aligner.sv),eq_open,holds open values)
 	@rm -f $(BAD)/*.v $(BAD)/*.sv
