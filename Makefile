@@ -182,18 +182,38 @@ $(B)/%.png: $(B)/%.done flow/common/image.tcl
 	@LEF_FILES="$(LEFS_$(firstword $(subst /, ,$*)))" DEF_FILE=$(B)/$*.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/common/image.tcl > $(B)/$*_image.log 2>&1
 
-# Floorplan and scan targets held against the placed levels
+# Floorplan and scan targets held against the placed levels: $(1) level, $(2) placed DEF,
+# $(3) chain list
+floorplan_check = LEVEL=$(1) FLOW_DIR=flow LEF_FILES="$(LEFS_$(1))" FLOORPLAN_DEF=$(B)/$(1)/pdn.def \
+  PLACED_DEF=$(2) CHAINS=$(3) openroad -exit -no_splash scripts/check_floorplan.tcl
 check-floorplan: check-floorplan-quad check-floorplan-top
 define check_rule
 check-floorplan-$(1): $(B)/$(1)/place.done
 	@echo "floorplan check of $(1)"
-	@LEVEL=$(1) FLOW_DIR=flow LEF_FILES="$(LEFS_$(1))" FLOORPLAN_DEF=$(B)/$(1)/pdn.def \
-	  PLACED_DEF=$(B)/$(1)/place.def CHAINS=$(B)/$(1)/scan_chains.txt \
-	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(B)/$(1)/logs/check_floorplan.log 2>&1 \
+	@$(call floorplan_check,$(1),$(B)/$(1)/place.def,$(B)/$(1)/scan_chains.txt) > $(B)/$(1)/logs/check_floorplan.log 2>&1 \
 	  && status=0 || status=$$$$?; grep -E "^(PASS|FAIL)|floorplan check" $(B)/$(1)/logs/check_floorplan.log \
 	    | tee $(B)/$(1)/reports/check_floorplan.rpt; exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
+
+# Spare flops stand on no chain. The partition's chain list with one put on chain 0 must fail
+# the floorplan check, the scan description and the scan bench, and its placement with one
+# under another name must fail the floorplan check.
+.PHONY: spare-bad-inputs
+spare-bad-inputs: $(B)/quad/place.done $(B)/quad/handoff/netlist.done
+	@mkdir -p $(BAD)
+	@spare=$$(grep -o -m1 -E 'spare_c[0-9]+r[0-9]+_flop_core_clk' $(B)/quad/place.def); \
+	test -n "$$spare" || { echo "no spare flop in $(B)/quad/place.def"; exit 1; }; \
+	awk -v spare=$$spare '$$1 == "chain" && $$2 == 0 { $$6++; print; print spare " rise"; next } { print }' \
+	  $(B)/quad/scan_chains.txt > $(BAD)/spare_on_chain.txt; \
+	sed -E "s/\b$$spare\b/u_extra_flop/g" $(B)/quad/place.def > $(BAD)/extra_flop.def
+	@$(call must_fail,$(call floorplan_check,quad,$(B)/quad/place.def,$(BAD)/spare_on_chain.txt),floorplan-spare,FAIL registers on chains .* spare spare_c[0-9]+r[0-9]+_flop_core_clk on a chain)
+	@$(call must_fail,$(call floorplan_check,quad,$(BAD)/extra_flop.def,$(B)/quad/scan_chains.txt),floorplan-extra,FAIL registers on chains .* u_extra_flop off the chains)
+	@$(call must_fail,python3 scripts/scan_description.py --chains $(BAD)/spare_on_chain.txt --design hdrf_quad \
+	  --out-dir $(BAD)/scan_description,scan-description,spare flop spare_c[0-9]+r[0-9]+_flop_core_clk on a chain)
+	@$(call must_fail,python3 scripts/scan_shift.py bench --design designs/hdrf_quad.json --netlist $(B)/quad/handoff/hdrf_quad.v \
+	  --chains $(BAD)/spare_on_chain.txt --out $(BAD)/scan_bench,scan-bench,spare flop spare_c[0-9]+r[0-9]+_flop_core_clk on a chain)
+	@rm -f $(BAD)/extra_flop.def
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(B)/$(level))

@@ -7,7 +7,7 @@ SIGNOFF_OUT := $(B)/signoff
 .PHONY: ci ci-grade-files ci-sources ci-sources-top ci-sources-quad ci-sources-top-1500 \
   ci-sources-quad-1500 ci-early signoff signoff-quad signoff-top signoff-quad-1500 signoff-top-1500 gds
 
-ci: ci-grade-files ci-sources ci-flow ci-early netlist-checks eco-bad-inputs
+ci: ci-grade-files ci-sources ci-flow ci-early netlist-checks eco-bad-inputs spare-bad-inputs
 
 # The 1.5 GHz grade's design files and constraints follow the base ones.
 ci-grade-files:

@@ -528,6 +528,15 @@ while {[gets $list_file line] >= 0} {
 }
 close $list_file
 
+# DEF keeps the escapes of bus brackets in instance names.
+proc listed_flop {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 set counts [dict create]
 foreach chain $chains {
   lassign $chain input output clock flops
@@ -540,13 +549,13 @@ foreach chain $chains {
   set edges {}
   set clocks {}
   foreach name $flops {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      # DEF keeps the escapes of bus brackets in instance names
-      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    }
+    set inst [listed_flop $name]
     if {$inst eq "NULL"} {
       lappend problems "no flop $name"
+      break
+    }
+    if {[$inst findITerm SI] eq "NULL"} {
+      lappend problems "$name has no scan input"
       break
     }
     if {[root_of [[$inst findITerm SI] getNet]] ne [list $net 0]} {
@@ -575,6 +584,40 @@ dict for {clock count} $scan_plan {
   set found [expr {[dict exists $counts $clock] ? [dict get $counts $clock] : 0}]
   item "chains on $clock" [expr {$found == $count}] "$found of $count"
 }
+
+# Every register of the level stands on a chain, but the spare flops. These are scan-less
+# cells kept for metal-only ECOs, with D tied low and the output open, so the chains leave
+# them out, and a spare on a chain is a fault.
+foreach chain $chains {
+  foreach name [lindex $chain 3] {
+    set inst [listed_flop $name]
+    if {$inst ne "NULL"} {
+      set on_chain([$inst getName]) 1
+    }
+  }
+}
+set spares 0
+set problems {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    incr spares
+    if {[info exists on_chain($name)]} {
+      lappend problems "spare $name on a chain"
+    }
+  } elseif {![info exists on_chain($name)]} {
+    lappend problems "$name off the chains"
+  }
+}
+set found "[array size on_chain] listed, $spares spare flops left out"
+if {[llength $problems] > 0} {
+  append found ", [llength $problems] wrong: [join [lrange $problems 0 3] {, }]"
+}
+item "registers on chains" [expr {[llength $problems] == 0}] $found
+
 # Partition q's chain i runs from the top's scan_in[15q+i] to its scan_out[15q+i], whose
 # gate is inside the partition.
 if {$level eq "top"} {

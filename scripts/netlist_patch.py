@@ -12,6 +12,9 @@ next:
                                  reset reaches it
   swap-cell CELL NEW NAME        the first instance of CELL whose name contains NAME
                                  becomes a NEW, which has the same pins
+  use-spare KIND PORT            the cell that drives output PORT takes its input through
+                                 the first spare cell of KIND (spare_*_KIND), as a
+                                 metal-only ECO would wire it
 """
 
 import argparse
@@ -24,6 +27,9 @@ INSTANCE = re.compile(r"^\s+(\w+)\s+(\\\S+|[\w$]+)\s+\(")
 class Netlist:
     def __init__(self, path):
         self.lines = open(path).read().split("\n")
+        self.find_instances()
+
+    def find_instances(self):
         self.instances = {}
         self.order = []
         index = 0
@@ -62,6 +68,17 @@ class Netlist:
                 if other.strip() == net.strip() and pin in ("Y", "QN", "L", "H"):
                     return name, cell
         return None, None
+
+    def add_pin(self, name, pin, net):
+        cell, start, end = self.instances[name]
+        if pin in self.pins(name):
+            sys.exit(f"{name} has {pin} connected already")
+        self.lines[end] = re.sub(r"\)\s*;\s*$", f",\n    .{pin}({net}));", self.lines[end])
+
+    def declare(self, net):
+        first = next(index for index, line in enumerate(self.lines) if re.match(r"^\s*wire\s", line))
+        self.lines.insert(first, f" wire {net};")
+        self.find_instances()
 
     def write(self, path):
         with open(path, "w") as out:
@@ -121,6 +138,28 @@ def swap_cell(netlist, cell, new, part):
     sys.exit(f"no instance of {cell} with {part} in its name")
 
 
+def use_spare(netlist, kind, port):
+    name, cell = netlist.driver(port)
+    if name is None:
+        sys.exit(f"no cell drives {port}")
+    pins = netlist.pins(name)
+    inputs = [pin for pin in pins if pin not in ("Y", "QN")]
+    if len(inputs) != 1:
+        sys.exit(f"{port} is driven by {name} ({cell}), not a buffer or inverter")
+    spare = next((other for other in netlist.order if re.fullmatch(rf"spare_\w+_{kind}", other)), None)
+    if spare is None:
+        sys.exit(f"no spare cell of kind {kind}")
+    spare_inputs = list(netlist.pins(spare))
+    if len(spare_inputs) != 1:
+        sys.exit(f"{spare} has {len(spare_inputs)} pins connected, not one input")
+    net = f"{spare}_eco"
+    netlist.declare(net)
+    netlist.connect(spare, spare_inputs[0], pins[inputs[0]])
+    netlist.add_pin(spare, "Y", net)
+    netlist.connect(name, inputs[0], net)
+    return f"{name} ({cell}, driving {port}): {inputs[0]} through {spare}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--patch", required=True)
@@ -143,6 +182,8 @@ def main():
             done = self_hold(netlist, *operands)
         elif operation == "swap-cell" and len(operands) == 3:
             done = swap_cell(netlist, *operands)
+        elif operation == "use-spare" and len(operands) == 2:
+            done = use_spare(netlist, *operands)
         else:
             sys.exit(f"{args.patch}:{number}: unparsed operation")
         print(f"patched {done}")

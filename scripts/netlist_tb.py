@@ -106,6 +106,9 @@ def read_chains(path, block_chains=None):
                 chains[bit_of(current.scan_in)] = current
                 current = None
             elif len(words) == 2 and words[1] in ("rise", "fall") and current is not None:
+                # Spare flops are scan-less, so one on a chain is a fault of the list.
+                if words[0].rsplit("/", 1)[-1].startswith("spare_"):
+                    raise SystemExit(f"{where}: spare flop {words[0]} on a chain")
                 counted += 1
             else:
                 raise SystemExit(f"{where}: unparsed line")

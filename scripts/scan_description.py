@@ -25,6 +25,12 @@ def bit_of(port, where):
     return int(match.group(1))
 
 
+def is_spare(flop):
+    """Spare flops for metal-only ECOs are scan-less, with D tied low and the output open, so
+    they stand on no chain."""
+    return flop.rsplit("/", 1)[-1].startswith("spare_")
+
+
 def read_chains(path):
     """Own chains and the block chains that pass through, by the level's scan_in bit."""
     chains = {}
@@ -52,6 +58,8 @@ def read_chains(path):
                 chains[bit_of(current.scan_in, where)] = current
                 current = None
             elif len(words) == 2 and words[1] in ("rise", "fall") and current is not None:
+                if is_spare(words[0]):
+                    raise ValueError(f"{where}: spare flop {words[0]} on a chain")
                 current.flops.append((words[0].replace("\\", ""), words[1]))
             else:
                 raise ValueError(f"{where}: unparsed line")
@@ -112,7 +120,9 @@ def main():
         text.write("Shift with scan_en = 1 and test_mode = 1, every clock at 10 ns. Position 1 is the flop\n")
         text.write("that takes scan_in; scan_out gives the bit applied N shift cycles earlier (N flops),\n")
         text.write("inverted when N is odd, because every flop shifts SI in and drives QN out. Each chain\n")
-        text.write(f"lists its flops in {order.name}.\n\n")
+        text.write(f"lists its flops in {order.name}.\n")
+        text.write("The spare flops for metal-only ECOs (spare_*) are on no chain: they have no scan input,\n")
+        text.write("their D is tied low and their output is open.\n\n")
         text.write(f"{'chain':<6}{'scan_in':<14}{'scan_out':<14}{'clock':<10}{'flops':>6}  {'scan_out is':<12}"
                    f"{'edge':<30}through\n")
         for bit, chain in sorted(chains.items()):

@@ -176,6 +176,8 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+source $::env(FLOW_DIR)/common/spares.tcl
+
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/common/report_place.tcl
 source $::env(FLOW_DIR)/common/report_timing.tcl

@@ -24,6 +24,24 @@ set scan_plan {core_clk 14 rx_clk 1}
 set async_inputs {rx_rst_n}
 set max_chain_length 2000
 
+# Spare cells for metal-only ECOs: a group at every free point of a square grid, with a flop
+# on each clock. The pitch sets the share of the level's cells, taps aside, which the step
+# holds within a quarter of spare_share (13 um gives 144 groups of eight, 1.06 %).
+# The kit has no 2:1 mux cell, so an AO22 stands for one, with a spare inverter on its select.
+set spare_cells {
+  inverter1 INVx2_ASAP7_75t_L
+  inverter2 INVx2_ASAP7_75t_L
+  nand NAND2x1_ASAP7_75t_L
+  nor NOR2x1_ASAP7_75t_L
+  mux AO22x1_ASAP7_75t_L
+  buffer BUFx2_ASAP7_75t_L
+}
+set spare_flop DFFHQNx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_clocks {core_clk}
+set spare_pitch 13.0
+set spare_share 0.01
+
 # Clock trees: LVT buffers on M4-M6, a bound on skew so that the builder doesn't spend it
 # on timing, and a small hold margin for the top's view of the partition
 set clock_layers M4-M6

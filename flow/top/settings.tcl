@@ -23,6 +23,24 @@ set scan_plan {core_clk 7 hclk 1}
 set async_inputs {core_rst_n}
 set max_chain_length 2000
 
+# Spare cells for metal-only ECOs: a group at every free point of a square grid, with a flop
+# on each clock. The pitch sets the share of the level's own cells, taps aside, which the
+# step holds within a quarter of spare_share (29 um gives 45 groups of nine, 0.96 %).
+# The kit has no 2:1 mux cell, so an AO22 stands for one, with a spare inverter on its select.
+set spare_cells {
+  inverter1 INVx2_ASAP7_75t_L
+  inverter2 INVx2_ASAP7_75t_L
+  nand NAND2x1_ASAP7_75t_L
+  nor NOR2x1_ASAP7_75t_L
+  mux AO22x1_ASAP7_75t_L
+  buffer BUFx2_ASAP7_75t_L
+}
+set spare_flop DFFHQNx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_clocks {core_clk hclk}
+set spare_pitch 29.0
+set spare_share 0.01
+
 # Clock trees: LVT buffers on M4-M7, skew bounded as in the partitions
 set clock_layers M4-M7
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
