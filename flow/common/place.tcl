@@ -154,6 +154,13 @@ global_placement -timing_driven -density $place_density
 source $::env(FLOW_DIR)/common/stitch.tcl
 global_placement -timing_driven -incremental -density $place_density
 
+# The top's AXI output registers in clusters beside their ports' pins
+if {[info exists port_register_count]} {
+  source $::env(FLOW_DIR)/common/clocks.tcl
+  source $::env(FLOW_DIR)/$::env(LEVEL)/port_registers.tcl
+  cluster_port_registers [port_register_groups]
+}
+
 # A net under case analysis shows no slew to the repair, but sign-off times the scan_en
 # tree and the scan outputs in both modes, so the analysis is lifted while the repair runs.
 estimate_parasitics -placement

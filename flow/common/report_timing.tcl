@@ -95,6 +95,27 @@ proc report_stage_timing {stage reports {with_hold 0}} {
       break
     }
   }
+
+  # SLVT share of the level's cells, held below the settings' cap so that late repair has
+  # room within the specification's limit
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+  }
+  set share [expr {100.0 * $slvt / max(1, $cells)}]
+  puts $out ""
+  puts $out [format "SLVT share %.1f %% of %d cells (at most %s %%)" $share $cells $::slvt_share_max]
   close $out
   puts [exec cat $reports/${stage}_timing.rpt]
+  if {$share > $::slvt_share_max} {
+    error [format "SLVT share %.1f %% is over the cap of %s %%" $share $::slvt_share_max]
+  }
 }

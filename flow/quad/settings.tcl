@@ -24,6 +24,10 @@ set scan_plan {core_clk 14 rx_clk 1}
 set async_inputs {rx_rst_n}
 set max_chain_length 2000
 
+# SLVT share of the level's cells at every stage, in percent, under the specification's
+# 35% so that late repair has room
+set slvt_share_max 25
+
 # Spare cells for metal-only ECOs: a group at every free point of a square grid, with a flop
 # on each clock. The pitch sets the share of the level's cells, taps aside, which the step
 # holds within a quarter of spare_share (13 um gives 144 groups of eight, 1.06 %).

@@ -23,6 +23,10 @@ set scan_plan {core_clk 7 hclk 1}
 set async_inputs {core_rst_n}
 set max_chain_length 2000
 
+# SLVT share of the level's cells at every stage, in percent, under the specification's
+# 35% so that late repair has room
+set slvt_share_max 25
+
 # Spare cells for metal-only ECOs: a group at every free point of a square grid, with a flop
 # on each clock. The pitch sets the share of the level's own cells, taps aside, which the
 # step holds within a quarter of spare_share (29 um gives 45 groups of nine, 0.96 %).
@@ -75,6 +79,15 @@ set trunk_layers M6-M7
 # The kit's tables of widths on M4 to M7 have no double width, and the router writes a rule of
 # double width as taper, so the trunk keeps the least width and takes double spacing.
 set trunk_rule_spacing {M4:M7 *2}
+
+# AXI output registers: the 67 flops of each port stand in a cluster of this width under the
+# port's pins, so that its tready pin reaches every load select on short wires, and hang on a
+# clock buffer of their own at the mean arrival of the top's registers, which the port budgets
+# count from.
+set port_register_count 67
+set port_cluster_width 12.0
+set port_cluster_reach 60
+set port_cluster_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Routing: detailed routing starts only from global routes without overflow and with
 # setup and hold nearly met, and stops after an hour. The routed stage repairs hold again
