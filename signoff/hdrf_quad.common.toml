@@ -82,6 +82,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 workload = "test=workload"
+# the functional mode, whose file each grade gives after this shared part
+mode = "func"
 
 # Bench of the partition alone, at its own ports
 [[extra_bench]]
