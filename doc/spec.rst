@@ -453,6 +453,24 @@ beat, and ``tuser`` the first beat of the first row after a start of frame. A
 dispatch, and the capture FIFO fills. Pixel words are then kept by the
 reserve until the FIFO is full, and then dropped and counted.
 
+At the top each port has a 16-beat FIFO between the partition's beats and the
+port's output register. The output register loads under the ``tready`` pin
+itself: it takes the next beat at every edge where ``tvalid`` is low or the pin
+is high, and holds its beat otherwise. The FIFO gives up its head as soon as
+the head is offered, and a one-beat skid register keeps that beat, so the pin
+never reaches the FIFO's pop or fill level. A copy of the pin registered at the
+same edge tells in the next cycle whether the output register took the offered
+beat or the skid still holds it, and the FIFO does not pop while the skid holds
+a beat. With the output register the skid holds the two beats that are in
+flight while the registered copy trails the pin. The skid's beat counts with
+the FIFO's, so ``axis_tready`` towards the partition falls once eight beats or
+more are held, as in release 1.1, and the point at which a held output stalls
+the partition does not move. Reset clears the registered copy and the skid with
+``tvalid`` and the FIFO. In the first cycle after reset the FIFO and the skid
+are empty and ``tvalid`` is low, and while the skid is empty the output
+register takes the FIFO's head directly, so a beat reaches the port in the same
+cycle as in release 1.1.
+
 Configuration
 -------------
 
@@ -720,8 +738,9 @@ The ``tready`` input arrives 330 ps after the mean clock arrival, which leaves
 316.7 ps to its capture. The port's 67 output flops must still load under the
 pin itself, because the ISP takes a beat at every edge where the pin is high.
 Everything behind the output register works from a registered copy of
-``tready`` instead, with a two-entry skid register between the top's FIFO and
-the output register (`Output`_). The output flops of each port are placed as a
+``tready`` instead, with a skid register between the top's FIFO and the
+output register that keeps the beat the FIFO gave up while the copy trails
+the pin (`Output`_). The output flops of each port are placed as a
 cluster beside its ``tready`` pin and clocked at the mean arrival, so that
 the pin's load select needs no hold buffers. The frame toggle stays on the
 pin's handshake, since a copy one cycle late would set ``STATUS.FRAME`` an

@@ -1,7 +1,9 @@
-// AXI4-Stream output stage of one port: input registers, a 16-beat FIFO and output registers.
-// The partition presents beats without a handshake. It sees axis_tready low,
-// registered from the fill level, once at most eight entries are free, and
-// stops within the beats that those entries hold.
+// AXI4-Stream output stage of one port: input registers, a 16-beat FIFO, a
+// one-beat skid register and the output registers. The partition presents
+// beats without a handshake and sees axis_tready low, registered from the
+// number of beats held, once at most eight of the 16 are free. The FIFO pops
+// on a registered copy of tready, so the pin only chooses between load and
+// hold at the output registers.
 module hdrf_axis_out (
   input  logic        core_clk,
   input  logic        rst,
@@ -27,7 +29,14 @@ module hdrf_axis_out (
   logic [65:0]              head;
   logic                     empty;
   logic [$clog2(DEPTH):0]   count;
-  logic                     load;
+  logic                     pop;
+  logic                     tready_q;
+  logic                     skid_valid;
+  logic [65:0]              skid_beat;
+  logic                     skid_held;
+  logic                     next_valid;
+  logic [65:0]              next_beat;
+  logic [$clog2(DEPTH):0]   stored;
   logic                     valid_ready;
   logic                     valid_waiting;
   logic [65:0]              beat_ready;
@@ -43,6 +52,13 @@ module hdrf_axis_out (
     in_beat <= {part_tuser, part_tlast, part_tdata};
   end
 
+  // The FIFO gives up its head as soon as the head is offered to a valid
+  // output register, before the pin has said whether it takes it. The skid
+  // keeps that beat, and the registered tready tells in the next cycle
+  // whether the skid still holds it.
+  assign skid_held = skid_valid && !tready_q;
+  assign pop = !empty && !skid_held;
+
   hdrf_top_fifo #(
     .WIDTH (66),
     .DEPTH (DEPTH)
@@ -51,30 +67,48 @@ module hdrf_axis_out (
     .rst       (rst),
     .push      (in_valid),
     .push_data (in_beat),
-    .pop       (load && !empty),
+    .pop       (pop),
     .head      (head),
     .empty     (empty),
     .count     (count)
   );
 
+  // next beat, oldest first
+  assign next_valid = skid_held || !empty;
+  assign next_beat = skid_held ? skid_beat : head;
+
+  // skid
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      tready_q <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      tready_q <= tready;
+      skid_valid <= tvalid && next_valid;
+    end
+    if (pop) begin
+      skid_beat <= head;
+    end
+  end
+
   // room for the beats still on their way
+  assign stored = count + ($clog2(DEPTH) + 1)'(skid_held);
+
   always_ff @(posedge core_clk) begin
     if (rst) begin
       part_tready <= 1'b0;
     end else begin
-      part_tready <= (count < ($clog2(DEPTH) + 1)'(DEPTH - STOP_LEVEL));
+      part_tready <= (stored < ($clog2(DEPTH) + 1)'(DEPTH - STOP_LEVEL));
     end
   end
 
   // The pin's tready only picks between two next states worked out ahead,
   // because the beat must change on the edge that takes it and the pin
   // arrives late in the cycle.
-  assign load = !tvalid || tready;
-
   always_comb begin
-    valid_ready = !empty;
-    valid_waiting = tvalid || !empty;
-    beat_ready = empty ? {tuser, tlast, tdata} : head;
+    valid_ready = next_valid;
+    valid_waiting = tvalid || next_valid;
+    beat_ready = next_valid ? next_beat : {tuser, tlast, tdata};
     beat_waiting = tvalid ? {tuser, tlast, tdata} : beat_ready;
   end
 
@@ -91,5 +125,8 @@ module hdrf_axis_out (
     end
     tdata <= tready ? beat_ready[63:0] : beat_waiting[63:0];
   end
+
+  // A beat that the skid still holds must never be overwritten.
+  no_skid_overflow: assert property (@(posedge core_clk) disable iff (rst !== 1'b0) !(pop && skid_held));
 
 endmodule
