@@ -36,6 +36,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* \
 
 # Design sources and constraints
 RTL_FILES := rtl/hdrf_pkg.sv $(filter-out rtl/hdrf_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(EXTRA_RTL)
+# Speed grades beside the base one, each with its core_clk period in ps. The flow runs
+# against the 1.5 GHz grade's constraints, which scripts/grade_files.py writes.
+GRADES := 1500=666.7
 QUAD_SDC ?= constraints/hdrf_quad_1500.func.sdc
 TOP_SDC ?= constraints/hdrf_top_1500.func.sdc
 
