@@ -48,9 +48,12 @@ HANDOFF_NEEDS_top := $(B)/quad/handoff.done $(B)/checks/port_capture.csv
 HANDOFF_FLAGS_quad := --partition
 HANDOFF_FLAGS_top := --block-dir $(B)/quad/handoff
 SCAN_BLOCKS_top := --block-chains $(B)/quad/scan_chains.txt
+grade_names = $(foreach grade,$(GRADES),$(firstword $(subst =, ,$(grade))))
+grade_flags = $(foreach grade,$(GRADES),--grade $(grade))
 define handoff_rule
 $(B)/$(1)/handoff.done: $(B)/$(1)/handoff/netlist.done $(B)/$(1)/final.gds \
-    $(call sdc_dir,$(1))/$(DESIGN_$(1)).func.sdc $(call sdc_dir,$(1))/$(DESIGN_$(1)).shift.sdc $(HANDOFF_NEEDS_$(1)) \
+    $(call sdc_dir,$(1))/$(DESIGN_$(1)).func.sdc $(call sdc_dir,$(1))/$(DESIGN_$(1)).shift.sdc \
+    $(foreach name,$(grade_names),$(call sdc_dir,$(1))/$(DESIGN_$(1))_$(name).func.sdc) $(HANDOFF_NEEDS_$(1)) \
     scripts/handoff_sdc.py scripts/scan_description.py scripts/check_handoff.py
 	@rm -f $$@
 	cp $(B)/$(1)/final.gds $(B)/$(1)/handoff/$(DESIGN_$(1)).gds
@@ -61,10 +64,15 @@ $(B)/$(1)/handoff.done: $(B)/$(1)/handoff/netlist.done $(B)/$(1)/final.gds \
 	    --arrivals $(B)/$(1)/reports/handoff_arrivals.rpt --run "$(HANDOFF_RUN)" $(HANDOFF_ORIGIN_$(1)) \
 	    --out $(B)/$(1)/handoff/$(DESIGN_$(1)).$$$$mode.sdc || exit 1; \
 	done
+	@for name in $(grade_names); do \
+	  $(PYTHON) scripts/handoff_sdc.py --sdc $(call sdc_dir,$(1))/$(DESIGN_$(1))_$$$$name.func.sdc \
+	    --arrivals $(B)/$(1)/reports/handoff_arrivals.rpt --run "$(HANDOFF_RUN)" \
+	    --out $(B)/$(1)/handoff/$(DESIGN_$(1))_$$$$name.func.sdc || exit 1; \
+	done
 	@$(PYTHON) scripts/scan_description.py --chains $(B)/$(1)/scan_chains.txt $(SCAN_BLOCKS_$(1)) \
 	  --design $(DESIGN_$(1)) --out-dir $(B)/$(1)/handoff
 	@$(PYTHON) scripts/check_handoff.py --dir $(B)/$(1)/handoff --design $(DESIGN_$(1)) \
-	  $(HANDOFF_FLAGS_$(1)) --report $(B)/$(1)/reports/handoff.rpt
+	  $(HANDOFF_FLAGS_$(1)) $(grade_flags) --report $(B)/$(1)/reports/handoff.rpt
 	@touch $$@
 .PHONY: handoff-$(1)
 handoff-$(1): $(B)/$(1)/handoff.done
@@ -156,7 +164,7 @@ define handoff_fault
 	@rm $(BAD)/handoff/$(1)
 	$(if $(2),@sed -f tests/cases/$(2) $(B)/quad/handoff/$(or $(5),$(1)) > $(BAD)/handoff/$(1))
 	@$(call must_fail,$(PYTHON) scripts/check_handoff.py --dir $(BAD)/handoff --design hdrf_quad --partition \
-	  --report $(BAD)/$(3).rpt,$(3),$(4))
+	  $(grade_flags) --report $(BAD)/$(3).rpt,$(3),$(4))
 endef
 
 .PHONY: handoff-bad-inputs
@@ -167,4 +175,5 @@ handoff-bad-inputs: $(B)/quad/handoff.done
 	$(call handoff_fault,hdrf_quad_FF.lib,handoff_slow_ff_view.sed,handoff-view,FAIL clock-to-output by corner,hdrf_quad_SS.lib)
 	$(call handoff_fault,hdrf_quad.shift.sdc,handoff_sdc_helper.sed,handoff-sdc,FAIL hdrf_quad.shift.sdc: sources a file)
 	$(call handoff_fault,hdrf_quad_scan.txt,handoff_scan_port.sed,handoff-scan,FAIL scan ports and netlist: not ports)
+	$(call handoff_fault,hdrf_quad_1500.func.sdc,handoff_grade_period.sed,handoff-grade,FAIL hdrf_quad_1500.func.sdc: core_clk period,hdrf_quad.func.sdc)
 	@rm -rf $(BAD)/handoff
