@@ -105,7 +105,7 @@ SETTINGS_quad := flow/top/settings.tcl flow/quad/settings.tcl
 SETTINGS_top := flow/top/settings.tcl
 # scripts that one level's stage sources beyond its own
 STAGE_INPUTS_top_place := flow/top/port_registers.tcl
-STAGE_INPUTS_top_cts := flow/top/clock_trunk.tcl flow/top/port_registers.tcl
+STAGE_INPUTS_top_cts := flow/top/clock_trunk.tcl
 
 # Synthesis
 $(B)/quad/synth.sum: FORCE

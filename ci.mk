@@ -70,24 +70,24 @@ gds: $(B)/quad/final.gds $(B)/top/final.gds
 # Whole sign-off of the one layout at both grades, each partition run before the top that
 # reads it. The core count is pinned so that a run repeats exactly.
 SIGNOFF_CORES ?= 10
-SIGNOFF_CONFIGS := hdrf_quad hdrf_top hdrf_quad_1500 hdrf_top_1500
+SIGNOFF_CONFIGS := hdrf_quad_1500 hdrf_top_1500 hdrf_quad hdrf_top
 
-signoff-quad: $(B)/quad/final.gds
-	signoff run signoff/hdrf_quad.toml -j $(SIGNOFF_CORES)
-
-signoff-top: $(B)/top/final.gds signoff-quad
-	signoff run signoff/hdrf_top.toml -j $(SIGNOFF_CORES)
-
-signoff-quad-1500: $(B)/quad/final.gds | signoff-top
+signoff-quad-1500: $(B)/quad/final.gds
 	signoff run signoff/hdrf_quad_1500.toml -j $(SIGNOFF_CORES)
 
 signoff-top-1500: $(B)/top/final.gds signoff-quad-1500
 	signoff run signoff/hdrf_top_1500.toml -j $(SIGNOFF_CORES)
 
+signoff-quad: $(B)/quad/final.gds | signoff-top-1500
+	signoff run signoff/hdrf_quad.toml -j $(SIGNOFF_CORES)
+
+signoff-top: $(B)/top/final.gds signoff-quad
+	signoff run signoff/hdrf_top.toml -j $(SIGNOFF_CORES)
+
 # Then the project's own checks: the hand-off views, the simulations and equivalence of the
 # routed netlists, and the flat checks across both levels at each grade, which read that
 # grade's two runs
-signoff: signoff-quad signoff-top signoff-quad-1500 signoff-top-1500
+signoff: signoff-quad-1500 signoff-top-1500 signoff-quad signoff-top
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff netlist-checks flat-checks flat-checks-1500
 
 # Release: the same runs under the release bars, which also hold the main figures to

@@ -19,13 +19,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The top's AXI output registers off the tree too, each port's to be hung on a buffer of its own
-if {[info exists port_register_count]} {
-  source $::env(FLOW_DIR)/$::env(LEVEL)/port_registers.tcl
-  set port_groups [port_register_groups]
-  unhang_port_registers $port_groups
-}
-
 # options of the layout tool's own come through its hook
 set tree_options {}
 if {[llength [info commands hook_cts_options]] > 0} {

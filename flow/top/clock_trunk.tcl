@@ -179,9 +179,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_
 
 estimate_parasitics -placement
 hang_srams [lmap item $srams {list [lindex $item 0] $top_tap}] $sram_clock_lead $sram_clock_reach $sram_clock_buffers
-if {[info exists port_groups]} {
-  hang_port_registers $port_groups $top_tap [own_register_mean $trunk_clock] $port_cluster_reach $port_cluster_buffers
-}
 
 # Partition pins onto the mean of the top's registers less the partition's own latency. On the
 # estimate the pins still come late, so the top's tap takes delay stages until they are within

@@ -81,13 +81,12 @@ set trunk_layers M6-M7
 set trunk_rule_spacing {M4:M7 *2}
 
 # AXI output registers: the 67 flops of each port stand in a cluster of this width under the
-# port's pins, so that its tready pin reaches every load select on short wires, and hang on a
-# clock buffer of their own at the mean arrival of the top's registers, which the port budgets
-# count from.
+# port's pins, so that its tready pin reaches every load select on short wires. They stay on
+# the tree builder's own tree, which puts them a little ahead of the mean arrival: hung on a
+# buffer of their own at the mean, they missed hold by 10.9 ps at global routing, because the
+# pin's minimum delay of 0 counts from the mean with no credit for the common clock path.
 set port_register_count 67
 set port_cluster_width 12.0
-set port_cluster_reach 60
-set port_cluster_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Routing: detailed routing starts only from global routes without overflow and with
 # setup and hold nearly met, and stops after an hour. The routed stage repairs hold again
