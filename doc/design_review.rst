@@ -324,11 +324,13 @@ split of the summed 2.5% drop budget moved and the sum did not.
        hits both in the first row.
      - serious
      - The pin stays the load select of a port's 67 output flops. Only the
-       FIFO's pop and count take the registered copy, with a two-entry skid
-       between the FIFO and the output register, counted within the FIFO's 16
-       beats. The output flops sit as a cluster by the pin at the mean
-       arrival, so the select needs no hold buffers. The frame toggle stays
-       on the pin's handshake.
+       FIFO's pop and count take the registered copy, with a skid between the
+       FIFO and the output register, counted within the FIFO's 16 beats; the
+       skid and the output register hold the two beats in flight. The output
+       flops sit as a cluster under the port's pins. Clocked at the mean
+       arrival, as first planned, they missed hold at FF, so they stay on
+       the tree builder's tree (run record 20). The frame toggle stays on
+       the pin's handshake.
      - The bench's random and swept ``tready`` runs on the RTL and the
        netlists at both grades; flat func setup of the ``tready`` paths at SS
        on the 2.0 layout

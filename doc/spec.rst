@@ -741,9 +741,14 @@ Everything behind the output register works from a registered copy of
 ``tready`` instead, with a skid register between the top's FIFO and the
 output register that keeps the beat the FIFO gave up while the copy trails
 the pin (`Output`_). The output flops of each port are placed as a
-cluster beside its ``tready`` pin and clocked at the mean arrival, so that
-the pin's load select needs no hold buffers. The frame toggle stays on the
-pin's handshake, since a copy one cycle late would set ``STATUS.FRAME`` an
+cluster under the port's pins, so that the pin reaches every load select on
+short wires, and they stay on the tree builder's own tree, a little ahead of
+the mean arrival. The pin's minimum delay of 0 also counts from the mean
+arrival, and no common clock path is credited between the reference register
+and a capture flop, so the derate takes about 60 ps of the setup budget at SS
+and about 35 ps of hold at FF. Clocked at the mean, the flops missed hold by
+about 27 ps at FF (run record 20). The frame toggle stays on the pin's
+handshake, since a copy one cycle late would set ``STATUS.FRAME`` an
 ``hclk`` edge later than the interface allows.
 
 The AXI outputs come straight from flops by the north edge, which leaves
