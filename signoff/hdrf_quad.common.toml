@@ -5,10 +5,6 @@ synth = "build/quad/synth.v"
 def = "build/quad/final.def"
 gds = "build/quad/final.gds"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/hdrf_quad.shift.sdc"]
-
 # Port budgets of the partition. Every port but the sensor port is registered on
 # both sides, so 40% of the period is left outside for the top's register and route.
 [[timing.port]]
@@ -82,7 +78,6 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 workload = "test=workload"
-# the functional mode, whose file each grade gives after this shared part
 mode = "func"
 
 # Bench of the partition alone, at its own ports

@@ -6,3 +6,7 @@ patience = 3
 [[mode]]
 name = "func"
 sdc = ["constraints/hdrf_quad.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hdrf_quad.shift.sdc"]

@@ -11,6 +11,10 @@ quad_views = "build/quad/abstract"
 name = "func"
 sdc = ["constraints/hdrf_top.func.sdc"]
 
+[[mode]]
+name = "shift"
+sdc = ["constraints/hdrf_top.shift.sdc"]
+
 # The levels item reads this grade's run of the partition.
 [[macro]]
 name = "hdrf_quad"
