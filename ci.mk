@@ -21,8 +21,11 @@ grade-files-bad-input:
 	@cp designs/*.json $(B)/grade_bad/designs/
 	@cp constraints/*.sdc $(B)/grade_bad/constraints/
 	@sed -i 's/^set core_period 666.7$$/set core_period 680.0/' $(B)/grade_bad/constraints/hdrf_top_1500.func.sdc
-	@if python3 scripts/grade_files.py --check --root $(B)/grade_bad; then \
+	@if python3 scripts/grade_files.py --check --root $(B)/grade_bad > $(B)/grade_bad/check.out; then \
 	  echo "the grade check passed a changed period"; exit 1; fi
+	@grep -q "FAIL grade files out of date: constraints/hdrf_top_1500.func.sdc" $(B)/grade_bad/check.out \
+	  || { cat $(B)/grade_bad/check.out; echo "the grade check failed for another reason"; exit 1; }
+	@echo "grade check on a changed period: $$(cat $(B)/grade_bad/check.out)"
 
 # Sources and bench of both levels at both grades, with mutants and coverage at the base
 # grade, in four sessions side by side
