@@ -44,12 +44,14 @@ ci-sources-top-1500:
 ci-sources-quad-1500:
 	signoff run signoff/hdrf_quad_1500.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_quad_1500_sources
 
-# Constraints and taps of each placed level, at both grades
+# Constraints and taps of each placed level, at both grades, in four sessions side by side
+EARLY_RUNS := $(foreach config,hdrf_quad_1500 hdrf_top_1500 hdrf_quad hdrf_top,ci-early-$(config))
+.PHONY: $(EARLY_RUNS)
 ci-early: $(B)/quad/place.done $(B)/top/place.done
-	signoff run signoff/hdrf_quad_1500.toml --early $(B)/quad/place.def --out $(SIGNOFF_OUT)/ci_quad_1500_early
-	signoff run signoff/hdrf_top_1500.toml --early $(B)/top/place.def --out $(SIGNOFF_OUT)/ci_top_1500_early
-	signoff run signoff/hdrf_quad.toml --early $(B)/quad/place.def --out $(SIGNOFF_OUT)/ci_quad_early
-	signoff run signoff/hdrf_top.toml --early $(B)/top/place.def --out $(SIGNOFF_OUT)/ci_top_early
+	@$(MAKE) --no-print-directory -j 4 $(EARLY_RUNS)
+
+$(EARLY_RUNS): ci-early-%:
+	signoff run signoff/$*.toml --early $(B)/$(if $(findstring quad,$*),quad,top)/place.def --out $(SIGNOFF_OUT)/ci_$*_early
 
 # Streamed layouts: the kit's cell layouts merged into the routed DEF; the SRAMs
 # have no layout in the kit and stay black boxes.
