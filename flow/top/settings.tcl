@@ -59,12 +59,13 @@ set sram_clock_reach 60
 set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Partitions' core_clk pins are hung on the tree net within reach that brings their
 # registers to the mean arrival of the top's own. The placement's estimate puts the top's
-# deep tree about 50 ps later than it comes out routed, and the partitions' pins only about
-# 15 ps later, so the pins aim 38 ps ahead of the estimate's target (run 22). On the routed
-# wires their buffers are sized again.
+# deep tree later than it comes out routed, so the pins aim ahead of the estimate's target,
+# and on the routed wires their buffers are sized again. A lead of 38 ps (run 22) left the
+# 2.0 partitions' pins 20 ps early on the routed wires with their slowest buffer, so their
+# registers came 14 ps before the top's; at 18 ps the routed buffers land within 1.1 ps.
 set block_clock_pin core_clk
 set block_clock_reach 150
-set block_clock_lead 38
+set block_clock_lead 18
 
 # core_clk trunk: LVT repeaters along the north strip to the partitions' pins and to a tap
 # above the centre column, below which the tree builder builds the top's own tree. With 0 the
