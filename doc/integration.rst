@@ -28,6 +28,7 @@ Netlist, routed, with scan  ``hdrf_top.v``,              ``hdrf_quad.v``, ``hdrf
 SPEF                        ``hdrf_top_SS.spef``,        ``hdrf_quad_SS.spef``, ``_TT``,
                             ``_TT``, ``_FF``             ``_FF``
 SDC                         ``hdrf_top.func.sdc``,       ``hdrf_quad.func.sdc``,
+                            ``hdrf_top_1500.func.sdc``,  ``hdrf_quad_1500.func.sdc``,
                             ``hdrf_top.shift.sdc``       ``hdrf_quad.shift.sdc``
 Scan description            ``hdrf_top_scan.txt``,       ``hdrf_quad_scan.txt``,
                             ``hdrf_top_scan_order.csv``  ``hdrf_quad_scan_order.csv``
@@ -43,6 +44,10 @@ decaps), which the ``.pg.v`` netlists keep with their supply pins.
 The kit has one set of extraction rules, so the three SPEF files of a level
 carry the same extraction and differ only in the comment under the header that
 names their corner. Corner differences come from the Liberty views alone.
+
+The ``_1500`` SDC files are the func constraints of the 1.5 GHz grade, which
+differ from the base grade's only in the ``core_clk`` period and the bounds
+derived from it. Shift mode is the same at both grades.
 
 The SDC files stand alone. They are generated from the project's constraints
 by ``scripts/handoff_sdc.py``, as their first line says, and must be changed
@@ -297,7 +302,7 @@ core is not reset.
 Scan
 ----
 
-The block has 68 chains on ``scan_in[67:0]`` and ``scan_out[67:0]``, 112,302
+The block has 68 chains on ``scan_in[67:0]`` and ``scan_out[67:0]``, 112,580
 flops in all.
 
 =============  ==================  =============  ===================================
@@ -306,8 +311,8 @@ Chains         Clock               Flops          Contents
 15N to 15N+13  ``core_clk``        1,675          partition N's chains 0 to 13
 15N+14         ``rx_clkN``         1,672          partition N's chain 14: 1,638
                                                   rising-edge flops, then 34 falling
-60 to 66       ``core_clk``        1,619-1,625    the top's own logic
-67             ``hclk``            445            the top's register block
+60 to 66       ``core_clk``        1,658-1,664    the top's own logic
+67             ``hclk``            450            the top's register block
 =============  ==================  =============  ===================================
 
 Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs every clock at
@@ -319,7 +324,36 @@ scan outputs are gated low by ``scan_en``. The scan table and the flop order
 of every chain are in the hand-off's scan description, and the project's
 scan shift simulation of the routed netlists checks each chain's length and
 polarity. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 has no
-constraints of its own yet.
+constraints of its own yet. The six flops of the frame interrupt are on the
+chains since release 2.0, and the spare flops are on none.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs, placed at the end of
+placement by ``flow/common/spares.tcl`` on a square grid over the free rows,
+clear of macros, partitions, halos and the TSV keep-out. Each group has a
+tie cell of its own, to which every spare input is tied low, and every spare
+output is open. The flops hang on their clock's tree like any register, with
+a constant D, and stand on no scan chain. The repairs and the fill keep the
+spares in place.
+
+==========  ============  ==========  ==================================================
+Level       Grid          Groups      Cells a group
+==========  ============  ==========  ==================================================
+partition   13.0 um       144         two ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AO22x1``
+                                      (a 2:1 multiplexer with one inverter on its
+                                      select), ``BUFx2``, ``DFFHQNx1`` on ``core_clk``,
+                                      ``TIELOx1``
+top         29.0 um       45          the same, with a second ``DFFHQNx1`` on ``hclk``
+==========  ============  ==========  ==================================================
+
+That is 1,152 cells in each partition (1.04% of its cells) and 405 at the
+top's own level (0.91%), all LVT. Their names are
+``spare_cCCrRR_KIND``, by grid column and row. The equivalence check leaves
+idle spares out of its proof, and a spare that an ECO wires in is compared
+like any other cell. The ECO stage of ``eco/`` places new cells and does not
+use the spares yet.
 
 Registers
 ---------
@@ -335,9 +369,10 @@ Release 1.1
 Release 1.1 changes the top alone, by ECO 1 on the routed database of
 release 1.0: ``STATUS[2]`` (FRAME) and ``IRQ_EN[2]`` give ``irq`` once a
 frame, as the interface document describes. No port, pin, outline or
-partition changes, and 1.0's cells keep their places. The chip team takes
-the ECO'd top's views from ``make handoff-eco1`` (``build/eco1/handoff/``),
-which has the same files as the 1.0 top's and the same partition views.
+partition changes, and 1.0's cells keep their places. Its views come from
+``make handoff-eco1`` on commit 8d018ab (``build/eco1/handoff/``), which has
+the same files as the 1.0 top's and the same partition views. Release 2.0
+holds the same function in a new layout.
 Timing at the ports is that of 1.0, since the patch reads 1.0 nets only
 through an isolation buffer beside each driver (run record 19). The new
 crossing from ``core_clk`` to ``hclk`` is covered by the existing bound

@@ -781,4 +781,7 @@ being the ``rx_clk`` one. The top brings partition q's chains to
 ``scan_in[15q+14:15q]`` and ``scan_out[15q+14:15q]``, and its own seven
 ``core_clk`` chains and one ``hclk`` chain to bits 60 to 67. In ``func`` each
 scan output is gated by ``scan_en``, so that no mission path reaches it. The scan ports stand in the RTL
-with outputs tied low until the flow stitches the chains.
+with outputs tied low until the flow stitches the chains. Every flop of the
+RTL is on a chain. The spare flops that the layout adds for metal-only ECOs
+are on none, since they hold a constant and serve no function until an ECO
+wires them in.
