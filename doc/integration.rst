@@ -4,11 +4,14 @@ Chengdu-HDRF integration notes
 Chengdu-HDRF is delivered as one hardened block, ``hdrf_top``, which holds four
 placements of the hardened partition ``hdrf_quad`` (``u_quad0`` to
 ``u_quad3``) and its own logic and RAMs. The chip team places ``hdrf_top``
-and needs the partition's views only to read the top's timing. The figures
-come from the fifth whole sign-off runs, run 31 (top) and run 30
-(partition), both from a clean checkout of commit 00361ae, from the flat
-checks on those two runs, and from ``make handoff`` on the same layout (run
-record 18).
+and needs the partition's views only to read the top's timing. Release 2.0
+is a new layout of the same function, signed off at two grades: the base
+grade with ``core_clk`` at 709.2 ps and the 1.5 GHz grade at 666.7 ps. The
+clock, power and scan figures below come from its whole sign-off runs 40,
+42 and 43 and the flat checks on them (run record 21). The port reference
+arrivals and the hand-off views' figures are still those of release 1.0's
+layout (runs 30 and 31, run record 18), since ``make handoff`` was not run
+on the 2.0 layout.
 
 Hand-off views
 --------------
@@ -156,13 +159,14 @@ configuration lists each strap under a pad at five points 4 um apart
 (``scripts/power_sources.py``). The chip's bumps must feed the straps at least
 this densely.
 
-=========  ==============  =====================  =====================
-Level      Share of limit  VDD drop               VSS drop
-=========  ==============  =====================  =====================
-partition  1.0%            0.62% (run 30)         0.63% (run 30)
-top        1.5%            1.34% (run 31)         1.17% (run 31)
-sum        2.5%            1.96% (runs 30, 31)    1.80% (runs 30, 31)
-=========  ==============  =====================  =====================
+=========  ====================  ====================  ====================
+Level      Share of limit        VDD drop              VSS drop
+=========  ====================  ====================  ====================
+partition  1.0% base, 0.8% 1500  0.57% (run 42),       0.65% (run 42),
+                                 0.60% (run 40)        0.69% (run 40)
+top        1.5% base, 1.7% 1500  1.41% (run 43)        1.23% (run 43)
+sum        2.5%                  2.02% (runs 40, 43)   1.93% (runs 40, 43)
+=========  ====================  ====================  ====================
 
 The drop is static and rests on power from the typical SRAM views, so it is
 an estimate. The sum is that of the summed check of ``make flat-checks`` on
@@ -179,21 +183,21 @@ edge. Integration balances ``core_clk`` and ``hclk`` to the mean insertion.
 ==============  ===========  ======  ======================  ====================  ========================
 Clock           Period       Shift   Registers               Insertion at SS       Insertion at FF
 ==============  ===========  ======  ======================  ====================  ========================
-``core_clk``    709.2 ps     10 ns   105,169 in the block    mean 567.8 ps,        mean 359.1 ps,
-                                                             max 593.4 ps          max 378.9 ps
+``core_clk``    709.2 ps,    10 ns   106,063 in the block    mean 541.1 ps,        mean 350.3 ps,
+                666.7 ps                                     max 572.0 ps          max 374.8 ps
 ``hclk``        4 ns         10 ns   445 in the top          mean 195.3 ps         not measured
-``rx_clk0-3``   1.25 ns,     10 ns   68 capture flops        mean 266.0 to         mean 175.1 to
-                both edges           a port                  266.2 ps, max 274.2   175.4 ps, max 181.4
+``rx_clk0-3``   1.25 ns,     10 ns   68 capture flops        mean 267.5 ps,        mean 173.6 ps,
+                both edges           a port                  max 273.1             max 178.5
 ==============  ===========  ======  ======================  ====================  ========================
 
 The ``core_clk`` and ``rx_clk`` figures come from the flat clock check on
-runs 30 and 31 (late edge, derated), where the ``core_clk`` skew is 46.2 ps
-at SS and the capture flops' ``rx_clk`` skew 16.1 ps. The ``hclk`` figure is
-the late mean of the hand-off session on the same layout. The partitions'
-clock pins are hung so that their registers arrive with the top's own 11,369
-``core_clk`` registers (561.9 ps in the flat check); on the sign-off's
-extraction the partitions' registers lie at 564.5 to 571.8 ps, so the chip's
-mean is 5.9 ps after the top's.
+runs 40 and 43 (late edge, derated), where the ``core_clk`` skew is 46.3 ps
+at SS and the capture flops' ``rx_clk`` skew 11.8 ps. The ``hclk`` figure is
+the late mean of the hand-off session on release 1.0's layout. The
+partitions' clock pins are hung so that their registers arrive with the
+top's own 11,687 ``core_clk`` registers (542.7 ps at SS in the flat check);
+on the sign-off's extraction the partitions' registers lie at 540.1 to
+541.6 ps, so the chip's mean (541.1 ps) is 1.6 ps before the top's.
 
 Port budgets count from these references:
 
@@ -225,7 +229,10 @@ budget: the mean of the top's own ``core_clk`` registers, 521.5 ps at SS
 registers' mean (late 561.9 ps on its extraction in the flat clock check).
 The flat check takes the mean over every register of the chip, 5.9 ps
 later (567.8 ps), and the top's routed stage repairs setup to 10 ps, which
-covers the difference: flat func setup at SS is +5.8 ps on runs 30 and 31. In shift mode every port has 2.5 ns each way from the same
+covers the difference: flat func setup at SS is +5.8 ps on runs 30 and 31.
+On the 2.0 layout the chip's mean is 1.6 ps before the top's, and flat func
+setup at SS is +13.4 ps at the 1.5 GHz grade and +55.9 ps at the base grade,
+with hold at FF +8.9 ps (runs 40, 42 and 43). In shift mode every port has 2.5 ns each way from the same
 references. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load
 10 fF in every budget.
 
@@ -384,19 +391,16 @@ Open items
 =======================  ==================================================================
 Item                     Figure
 =======================  ==================================================================
-Partition mutants        23 of 30 caught (bar 85%) in run 30, 22 of 30 by the top's bench
-                         alone, which binds at a release, so the partition's sign-off is
-                         OPEN and the top's levels item reads it as open
-Port reference           the flat check counts the port budgets from the chip's mean
-                         ``core_clk`` arrival, 5.9 ps after the top's own registers' mean
-                         that the top's sign-off and the SDC count from; the routed 10 ps
-                         margin covers it (flat setup +5.8 ps)
-Hand-off arrivals        measured on the flow's extraction: late 558.4 ps for the top's
-                         registers, against 561.9 ps in the flat check on the sign-off's
-                         extraction
-DRC windows              the top's deck judged 448 of 2240 windows a run; the windows
-                         judged over all draws are counted in run records 18 (1.0) and 19
-                         (the ECO'd top of 1.1)
-ECO 1 flops              the six flops that release 1.1 adds are on no scan chain, so
-                         scan can't test them; the chains are those of 1.0
+Partition mutants        23 of 30 caught (bar 85%) at both grades in runs 40 and 42, 22 of
+                         30 by the top's bench alone, which binds at a release, so the
+                         partition's sign-off is OPEN and both tops' levels items read it
+                         as open
+Record of the 1.5 GHz    run 40 was made without ``--record``, so ``runs/signoff.csv`` has
+partition                no row for ``hdrf_quad_1500`` yet
+Base grade top           no whole run on the 2.0 layout; its timing comes from the partial
+                         run 44 and the flat checks
+Hand-off arrivals        measured on release 1.0's layout; ``make handoff`` was not run on
+                         the 2.0 layout
+DRC windows              one draw at each level on the 2.0 layout (76 of 378 partition
+                         windows, 448 of 2,240 top windows)
 =======================  ==================================================================

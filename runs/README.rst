@@ -12,7 +12,13 @@ placement. Routed figures come from extracted wires. Rows whose stage is ``signo
 DRC column of a sign-off row counts failed deck items. A ``release`` row is a
 whole run under the release bars. An ``eco1`` row is the ECO'd top of release
 1.1: its ``route`` row is the stage on the 1.0 routed top (record 19), and run
-34's partial row was a whole run stopped after its first failures.
+34's partial row was a whole run stopped after its first failures. From run
+36 on, the flow runs against the 1.5 GHz constraints (``core_clk`` at 666.7
+ps). Sign-off rows 40, 41 and 43 are the 1.5 GHz grade's configurations and
+42 and 44 the base grade's (record 21). Runs 38 and 39 took
+run 37's placement (38) or its synthesis (39) through the later stages with
+the change of their record, and their state is the commit they started
+from.
 
 Run 00 is the flow as it was found, with nine chains a partition and the scan
 outputs ungated. In run 01 the top's placement stopped at the flow's check on
@@ -97,6 +103,20 @@ Run    State     Level      Stage    Setup WNS (ps)    TNS (ps)      Hold (ps)  
 34     8b14edc   eco1       partial  --                --            --           0         --   --         --
 35     571a0e5   eco1       route    10.5              0             8.8          0         0    --         --
 35     571a0e5   eco1       signoff  14.0              0             8.5          0         0    --         49,430
+36     165984f   partition  route    21.4              0             10.0         0         0    25,376     --
+36     165984f   top        grt      -14.2             -125.1        -3.3         0         --   162,100    --
+36     165984f   top        route    -2.3              -2.4          2.3          0         0    162,154    --
+37     6960c89   partition  route    15.4              0             9.9          0         0    25,592     117,612
+37     6960c89   top        grt      0.3               0             -10.9        0         --   162,570    53,043
+38     6960c89   top        grt      -5.9              -19.7         -1.4         0         --   162,445    51,247
+38     6960c89   top        route    10.1              0             5.1          0         0    162,462    51,481
+39     6960c89   top        grt      0.5               0             -30.4        0         --   162,408    50,776
+40     92c5046   partition  signoff  21.3              0             9.7          0         0    --         117,612
+41     50b13d4   top        signoff  11.8              0             4.5          0         0    --         51,481
+42     50b13d4   partition  signoff  63.8              0             9.7          0         0    --         117,612
+43     880bb92   top        route    9.9               0             9.9          0         0    162,358    50,462
+43     880bb92   top        signoff  11.6              0             10.0         0         0    --         50,462
+44     880bb92   top        partial  54.1              0             10.0         0         --   --         --
 =====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
@@ -148,6 +168,11 @@ The records of the runs that decided something:
 * ``18_release.rst``: the fifth whole sign-off runs (30 and 31) from a clean
   checkout, the flat checks and hand-off on them, further DRC draws, and the
   release runs of 1.0 (32 and 33)
+* ``20_speed_grade.rst``: the first runs of the 1.5 GHz grade on the folded
+  sources, the ``tready`` skid, the output clusters and how the flow's view
+  of the ``tready`` paths differs from sign-off's (runs 36 to 39)
+* ``21_release_2_0.rst``: the whole sign-off runs of the 2.0 layout at both
+  grades (runs 40 to 43) and the project's checks on them
 * ``19_eco1_frame_interrupt.rst``: ECO 1 on the routed top (release 1.1), the
   first whole run of the ECO'd top stopped on slew and parasitics (run 34),
   and the whole run, hand-off and flat checks of the ECO'd top (run 35)

@@ -1,19 +1,19 @@
 name,figure,value
 hdrf_quad,bench_flood_drops,0
 hdrf_quad,bench_flood_rate,2
-hdrf_quad,cell_area_um2,18060.7
+hdrf_quad,cell_area_um2,18437
 hdrf_quad,core_area_um2,34317.4
 hdrf_quad,die_area_um2,35174.9
 hdrf_quad,excepted_endpoints,8762
 hdrf_quad,exceptions,16
-hdrf_quad,hold_slack_ns,0.009721
+hdrf_quad,hold_slack_ns,0.009683
 hdrf_quad,max_delays_ns,18.2092
 hdrf_quad,period_ns,0.7092
-hdrf_quad,power_mw,126.504
-hdrf_quad,setup_slack_ns,0.034669
-hdrf_quad,synth_cells,103480
+hdrf_quad,power_mw,126.689
+hdrf_quad,setup_slack_ns,0.063771
+hdrf_quad,synth_cells,105057
 hdrf_quad,timed_endpoints,102267
-hdrf_quad,wire_length_um,559854
+hdrf_quad,wire_length_um,562975
 hdrf_top,bench_flood_drops,0
 hdrf_top,bench_flood_rate,2
 hdrf_top,cell_area_um2,7842.84
@@ -29,6 +29,21 @@ hdrf_top,setup_slack_ns,0.012963
 hdrf_top,synth_cells,38304
 hdrf_top,timed_endpoints,48976
 hdrf_top,wire_length_um,420730
+hdrf_top_1500,bench_flood_drops,0
+hdrf_top_1500,bench_flood_rate,2
+hdrf_top_1500,cell_area_um2,7942.13
+hdrf_top_1500,core_area_um2,216890
+hdrf_top_1500,die_area_um2,221253
+hdrf_top_1500,excepted_endpoints,917
+hdrf_top_1500,exceptions,19
+hdrf_top_1500,hold_slack_ns,0.010018
+hdrf_top_1500,max_delays_ns,20.6334
+hdrf_top_1500,period_ns,0.6667
+hdrf_top_1500,power_mw,594.415
+hdrf_top_1500,setup_slack_ns,0.011645
+hdrf_top_1500,synth_cells,40882
+hdrf_top_1500,timed_endpoints,50088
+hdrf_top_1500,wire_length_um,436508
 hdrf_top_eco1,bench_flood_drops,0
 hdrf_top_eco1,bench_flood_rate,2
 hdrf_top_eco1,cell_area_um2,7854.3
