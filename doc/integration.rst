@@ -7,11 +7,9 @@ placements of the hardened partition ``hdrf_quad`` (``u_quad0`` to
 and needs the partition's views only to read the top's timing. Release 2.0
 is a new layout of the same function, signed off at two grades: the base
 grade with ``core_clk`` at 709.2 ps and the 1.5 GHz grade at 666.7 ps. The
-clock, power and scan figures below come from its whole sign-off runs 40,
-42 and 43 and the flat checks on them (run record 21). The port reference
-arrivals and the hand-off views' figures are still those of release 1.0's
-layout (runs 30 and 31, run record 18), since ``make handoff`` was not run
-on the 2.0 layout.
+figures below come from its whole sign-off runs 40, 42 and 43, the flat
+checks on them and ``make handoff`` on the same layout (run record 21),
+except where a paragraph names release 1.0's runs.
 
 Hand-off views
 --------------
@@ -185,7 +183,7 @@ Clock           Period       Shift   Registers               Insertion at SS    
 ==============  ===========  ======  ======================  ====================  ========================
 ``core_clk``    709.2 ps,    10 ns   106,063 in the block    mean 541.1 ps,        mean 350.3 ps,
                 666.7 ps                                     max 572.0 ps          max 374.8 ps
-``hclk``        4 ns         10 ns   445 in the top          mean 195.3 ps         not measured
+``hclk``        4 ns         10 ns   495 in the top          mean 328.1 ps         not measured
 ``rx_clk0-3``   1.25 ns,     10 ns   68 capture flops        mean 267.5 ps,        mean 173.6 ps,
                 both edges           a port                  max 273.1             max 178.5
 ==============  ===========  ======  ======================  ====================  ========================
@@ -193,7 +191,8 @@ Clock           Period       Shift   Registers               Insertion at SS    
 The ``core_clk`` and ``rx_clk`` figures come from the flat clock check on
 runs 40 and 43 (late edge, derated), where the ``core_clk`` skew is 46.3 ps
 at SS and the capture flops' ``rx_clk`` skew 11.8 ps. The ``hclk`` figure is
-the late mean of the hand-off session on release 1.0's layout. The
+the late mean of the hand-off session, over its 450 registers and 45 spare
+flops. The
 partitions' clock pins are hung so that their registers arrive with the
 top's own 11,687 ``core_clk`` registers (542.7 ps at SS in the flat check);
 on the sign-off's extraction the partitions' registers lie at 540.1 to
@@ -207,12 +206,12 @@ Ports                         Clock           Budget (func)            Counts fr
 ``rx_dataN``, ``rx_tagN``     ``rx_clkN``,    valid 180 ps either      the ``rx_clkN`` pin
                               both edges      side of each edge
 AXI outputs                   ``core_clk``    300 ps output delay      mean ``core_clk`` arrival at the top's
-                                                                       registers, 521.5 ps (early 484.6, late
-                                                                       558.4)
+                                                                       registers, 505.7 ps (early 470.5, late
+                                                                       541.0)
 ``axisN_tready``              ``core_clk``    330 ps input delay       the same
 AHB-Lite                      ``hclk``        1.8 ns each way          mean ``hclk`` arrival at the top's
-                                                                       registers, 181.2 ps (early 167.2, late
-                                                                       195.3)
+                                                                       registers, 306.7 ps (early 285.2, late
+                                                                       328.1)
 ``irq``                       ``hclk``        1.6 ns output delay      the same
 Scan ports                    chain's clock   40% of the period        that clock's mean arrival, or the
                                                                        ``rx_clkN`` pin for chain 15N+14
@@ -221,18 +220,16 @@ Reset pins                    none            709.2 ps to the first    asynchron
 ============================  ==============  =======================  ==========================================
 
 The arrivals in the table are the hand-off session's, at SS on the flow's
-extraction of the layout of runs 30 and 31 (means midway between the early
-and late arrival); the hand-off SDC gives the same numbers. This reference
-is the one for the ISP's 330 ps ``tready`` budget and the 300 ps output
-budget: the mean of the top's own ``core_clk`` registers, 521.5 ps at SS
-(late 558.4 ps). The top's sign-off times the ports from the same
-registers' mean (late 561.9 ps on its extraction in the flat clock check).
-The flat check takes the mean over every register of the chip, 5.9 ps
-later (567.8 ps), and the top's routed stage repairs setup to 10 ps, which
-covers the difference: flat func setup at SS is +5.8 ps on runs 30 and 31.
-On the 2.0 layout the chip's mean is 1.6 ps before the top's, and flat func
-setup at SS is +13.4 ps at the 1.5 GHz grade and +55.9 ps at the base grade,
-with hold at FF +8.9 ps (runs 40, 42 and 43). In shift mode every port has 2.5 ns each way from the same
+extraction of the 2.0 layout (means midway between the early and late
+arrival); the hand-off SDC of both grades gives the same numbers. This
+reference is the one for the ISP's 330 ps ``tready`` budget and the 300 ps
+output budget: the mean of the top's own ``core_clk`` registers, 505.7 ps at
+SS (late 541.0 ps). The top's sign-off times the ports from the same
+registers' mean (late 542.7 ps on its extraction in the flat clock check).
+The flat check takes the mean over every register of the chip, 1.6 ps
+earlier (541.1 ps): flat func setup at SS is +13.4 ps at the 1.5 GHz grade
+and +55.9 ps at the base grade, with hold at FF +8.9 ps (runs 40, 42 and
+43). In shift mode every port has 2.5 ns each way from the same
 references. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load
 10 fF in every budget.
 
@@ -399,8 +396,6 @@ Record of the 1.5 GHz    run 40 was made without ``--record``, so ``runs/signoff
 partition                no row for ``hdrf_quad_1500`` yet
 Base grade top           no whole run on the 2.0 layout; its timing comes from the partial
                          run 44 and the flat checks
-Hand-off arrivals        measured on release 1.0's layout; ``make handoff`` was not run on
-                         the 2.0 layout
 DRC windows              one draw at each level on the 2.0 layout (76 of 378 partition
                          windows, 448 of 2,240 top windows)
 =======================  ==================================================================

@@ -157,8 +157,16 @@ Cells placed, partition, top       113,120, 49,430    117,612, 50,462    the sam
 Spare cells, partition, top        none               1,152, 405         the same
 =================================  =================  =================  ====================
 
+``make handoff`` on the same build (commit 4f4fba5, which adds only
+documents) passed 24 of 24 items at the partition and 22 of 22 at the top,
+with the stand-alone func SDC of both grades, and ``make
+handoff-bad-inputs`` saw the grade SDC's check fail on the base period
+under the grade's name::
+
+   FAIL hdrf_quad_1500.func.sdc: core_clk period ['709.2'], the 1500 grade runs it at 666.7 ps
+
 Not run or not seen here: the base grade's top has no whole run on the
 final layout (run 44 gives its timing), so its power, drop, DRC and mutants
 at that grade were not judged; ``hdrf_quad_1500`` has no row in
-``runs/signoff.csv``; ``make handoff`` was not run on the 2.0 layout; DRC
-judged one draw at each level; no release-bar runs were made.
+``runs/signoff.csv``; DRC judged one draw at each level; no release-bar runs
+were made.

@@ -88,6 +88,10 @@ Closed in release 2.0:
 - The six flops of the frame interrupt are on scan chains.
 - `eco/` is a flow for the next change (below), shown to rebuild release
   1.1's ECO'd top byte for byte.
+- The hand-off views of the 2.0 layout, with the stand-alone SDC of both
+  grades: `make handoff` on a clean checkout of 4f4fba5 passed 24 of 24
+  items at the partition and 22 of 22 at the top, and the grade SDC's check
+  failed on its bad input (base period under the grade's name).
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -110,9 +114,7 @@ Also open:
   windows, 448 of 2,240 top windows); further `--seed` draws were not run.
 - The bench's twelve runs take 45 s together, over the 40 s that sign-off
   asks for speed.
-- `make handoff` was not run on the 2.0 layout, so the hand-off's new
-  1.5 GHz SDC and its check (`scripts/check_handoff.py --grade`, with its
-  bad input) have not run yet.
+
 
 ## Release 1.1
 
