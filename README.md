@@ -45,7 +45,7 @@ power and IR drop, is an estimate.
 | SLVT share | 35% (flow's own cap 25%) | 4.6% top, 10.4% partition, 9.9% chip | the same layout |
 | Starting utilization, partition | 62% | 60.5% at the floorplan | the same layout |
 | Die area | 35,200 um2 partition, 221,300 um2 top | 35,175 um2, 221,253 um2 | the same layout |
-| DRC, LVS | no class of error beyond a stock block's | pass at both levels | pass at both levels |
+| DRC, LVS | no class of error beyond a stock block's | pass at the partition (run 42); the top's GDS is run 43's | pass at both levels (runs 40, 43) |
 | Flood drops, rate | 0, 1.99 or more | 0, 2.000 | 0, 2.000 |
 | Coverage, lines and branches | 90% | 99.7%, 98.5% partition; 99.6%, 98.7% top | the same |
 | Mutants | 85% of 30, 70% of 20 in control | partition 23 of 30 and 19 of 20 | partition 23 of 30, 19 of 20; top 28 of 30 and 17 of 20 |
