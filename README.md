@@ -227,8 +227,8 @@ are not yet used by the stage, which places new cells.
 | `make netlist-checks` | equivalence, scan shift through every chain and the reset simulation of both routed netlists |
 | `make eco ECO=NAME` | a functional ECO on the routed top, from the patches in `eco/NAME/` |
 
-`make ci` took 38 minutes on a clean checkout of ace13c3 with an empty HOME,
-beside a whole sign-off run (run record 21), where the target is about 30. The whole sign-off runs with
+`make ci` took 25 minutes on a clean checkout of d124770 with an empty HOME
+(38 minutes on ace13c3 beside a whole sign-off run). The whole sign-off runs with
 their gate-level simulation, timing, power, IR, DRC and LVS, the hand-off
 views and the flat checks run only in `make signoff`.
 
