@@ -135,15 +135,15 @@ Outputs without a valid and in reset
 ------------------------------------
 
 Every output has a defined value in every cycle, also when no valid qualifies
-it. Outputs that carry data next to a valid either drop to zero or keep the
-value of the last valid cycle, as the tables below give. No output depends on
-``rx_rst_n``.
+it. Outputs that carry data next to a valid either drop to zero or keep a
+value, as the tables give. No output depends on ``rx_rst_n``.
 
 A core reset reaches the outputs after its synchronizer stages. At the
 partition, ``axis_tvalid``, ``axis_tlast``, ``axis_tuser``, ``est_*``,
 ``sts_data`` and ``axis_tdata`` hold their reset values from the fourth
 ``core_clk`` edge at which the partition's ``core_rst_n`` is low. At the top,
-the AXI outputs hold them from the fifth edge at which ``core_rst_n`` is low.
+the AXI outputs hold them from the fourth or fifth edge at which ``core_rst_n``
+is low, as the synchronizer's first flop resolves; before it they run as usual.
 The register block takes ``hresetn`` on the first ``hclk`` edge. The values
 stay until the first valid cycle after the reset ends.
 
@@ -174,7 +174,7 @@ Top outputs:
 ================================================ ================== ===================
 Output                                           While valid is low In reset
 ================================================ ================== ===================
-``axis<N>_tdata``                                last value         last value
+``axis<N>_tdata``                                last value         last value; it can change once, at the edge at which the reset reaches the port
 ``axis<N>_tlast``, ``axis<N>_tuser``             last value         0
 ``axis<N>_tvalid``                               -                  0
 ``hrdata``                                       last value         0 (``hresetn``)
@@ -187,7 +187,8 @@ Output                                           While valid is low In reset
 For ``hrdata`` the valid cycle is the one in which ``hreadyout`` rises at the
 end of a transfer, so the read data stays on the bus until the next transfer
 completes. ``hresp`` is high only in the two cycles of an ERROR response, the
-first with ``hreadyout`` low and the second with it high.
+first with ``hreadyout`` low and the second with it high. An ERROR response
+leaves ``hrdata`` as it was.
 
 Register map
 ------------
@@ -197,7 +198,8 @@ each bus output comes from a flop. Transfers other than a 32-bit access at an al
 address, accesses to an address not listed, and writes to a read-only register
 get a two-cycle ERROR response and have no effect. Fields not listed read as
 zero. The configuration registers (0x010 to 0x024) take effect only through
-``COMMIT``.
+``COMMIT``, or through the resend after a reset, which carries the registers
+as they stand.
 
 ======  =============  ====  =======================================================
 Offset  Name           Type  Fields (reset value)
@@ -220,8 +222,10 @@ Offset  Name           Type  Fields (reset value)
 0x044   RAM_WDATA_HI   RW    [6:0] bits 38:32 of the next RAM write (0)
 0x048   RAM_DATA       RW    write: word := {RAM_WDATA_HI, data}; read: bits 31:0,
                              and bits 38:32 into RAM_RDATA_HI
-0x04C   RAM_RDATA_HI   RO    [6:0] bits 38:32 of the last RAM read
-0x100   COUNT          RO    0x100 + 0x40 q + 4 i: counter i of partition q
+0x04C   RAM_RDATA_HI   RO    [6:0] bits 38:32 of the last RAM read (0)
+0x100   COUNT          RO    0x100 + 0x40 q + 4 i: counter i (0 to 12) of
+                             partition q (0 to 3); the addresses of i = 13 to 15
+                             are not listed
 ======  =============  ====  =======================================================
 
 ``irq`` is high while any bit of STATUS AND IRQ_EN is set. It is registered,
@@ -230,9 +234,10 @@ so it follows STATUS one ``hclk`` cycle later.
 A write to COMMIT while BUSY is set waits (``hreadyout`` low) until the earlier
 commit is acknowledged. BUSY is set from the write until the core acknowledges
 the snapshot, and ``STATUS.COMMIT_DONE`` is set then. ``STATUS.CORE_RESET`` is
-set when ``core_rst_n`` is released while ``hresetn`` is high. The snapshot
-that the register block sends again after a reset does not set COMMIT_DONE,
-unless it carries a commit that the reset cut off. BUSY reads 1
+set at the third or fourth rising edge of ``hclk`` after ``core_rst_n`` rises,
+if ``hresetn`` is high there. The snapshot that the register block sends again
+after a reset does not set COMMIT_DONE, unless it carries a commit that the
+reset cut off. BUSY reads 1
 while a commit or a resend is outstanding, so it reads 1 during a core reset.
 RAM_ADDR does not advance after an access, and writes return ``hrdata`` = 0.
 
@@ -332,4 +337,5 @@ STATUS write against a new FRAME (1.1)
 AHB access against a reset
    During ``hresetn`` the register block takes no transfer. An access that
    needs the core waits while ``core_rst_n`` is asserted and completes after
-   it, with the counters reset.
+   it, with the counters reset. An access to RAM_DATA also waits until the
+   estimator RAMs have been cleared.

@@ -108,6 +108,9 @@ Effect of each reset alone
    start of frame, whatever frame number it carries. ``STATUS.CORE_RESET`` is
    set. Outputs that were in flight are lost. An AXI beat that was presented
    is withdrawn with ``tvalid`` low, so a row can end without ``tlast``.
+   Words that reach a sensor port in the first 8 ``rx_clk`` cycles after
+   ``core_rst_n`` rises may be dropped, and are not counted. An access to
+   RAM_DATA also waits until the estimator RAMs have been cleared.
 
 ``hresetn`` alone
    The register block returns to its defaults. The core is not reset. When the
@@ -141,15 +144,17 @@ Tag     Kind     Data
 3       control  [31:28] opcode, the rest by opcode
 ======  =======  =====================================================
 
-======  ==================  ====================================
-Opcode  Meaning             Fields
-======  ==================  ====================================
-1       start of frame      [15:0] frame number
-2       start of short row  [11:0] row index y, [20:12] row time
-3       start of long row   [11:0] row index y, [20:12] row time
-4       end of frame        none
-other   ignored             none
-======  ==================  ====================================
+======  ========================  ====================================
+Opcode  Meaning                   Fields
+======  ========================  ====================================
+1       start of frame            [15:0] frame number
+2       start of short row        [11:0] row index y, [20:12] row time
+3       start of long row         [11:0] row index y, [20:12] row time
+4       end of frame              none
+other   no action, but it ends    none
+        the row in progress like
+        every control word
+======  ========================  ====================================
 
 A row is 480 pixel words (960 pixels) and follows its start-of-row word. A
 frame has ``FRAME.ROWS`` rows, a multiple of 64 from 64 to 2176. Row y's short
@@ -187,7 +192,9 @@ A dropped word becomes idle within its entry, and an entry with no word left
 is not written. Idle words are never written. Each dropped event, pixel and
 control word increments its own counter (counters 0, 1 and 2), which is
 Gray-coded and read in ``core_clk`` through a synchronizer. When a control word
-is dropped the next written entry carries ``lost`` = 1.
+is dropped the next written entry carries ``lost`` = 1. Dispatch takes
+``lost`` before the entry's own words, so a start of frame in that entry is
+taken.
 
 Dispatch
 ~~~~~~~~
@@ -361,7 +368,8 @@ merged. Start of frame clears the band (all flags at once, in one cycle, after
 the bank pipelines drain) only after a reset or a broken frame, or when the
 frame height changes there, and then sets the head to 0. Such a clear is not a
 band reset and is not counted in counter 12. Dispatch stalls for at most a few
-cycles for it.
+cycles for it. A first long row whose cell row is not in the band reads its
+slot as it stands, so its motion flags are free until the next band reset.
 
 Bank pipeline
 ~~~~~~~~~~~~~
@@ -433,10 +441,10 @@ Contrast
 
 Tiles are 32 x 32 pixels: tile column x / 32 (0-29) and tile row y / 32. For
 every long pixel word each lane adds ``|l0 - l1|`` (the difference of the word's
-two long pixels) to its partial sum for the word's tile. At the end of each
-tile row's last long row (y mod 32 = 31, or the frame's last row) the four
-lanes' partial sums are added, and the 30 tile sums (21 bits each) are sent to
-the estimator in tile order. The first row of the next tile row that is output
+two long pixels) to its partial sum for the word's tile. In each tile row's
+last long row (y mod 32 = 31, or the frame's last row) the four lanes'
+partial sums of a tile are added, and each tile's sum (21 bits) is sent to the
+estimator, in tile order, once the four lanes have added its words of that row. The first row of the next tile row that is output
 starts the partial sums anew instead of adding to them, so no clearing pass is
 needed. The sums of a tile row whose last row was skipped are dropped in this
 way, and a sum never covers more than 32 rows.
@@ -501,10 +509,13 @@ Bits   Field
 =====  ===============================================
 
 At the start of tile row t (the first of its long rows that is output) a
-partition asks for tile row t + 1's thresholds (and for tile row 0 at start of frame). The engine reads
-the 30 words and returns each threshold, or ``EST.BASE`` for a word that is not
-valid. The partition keeps two sets of 30 thresholds. A threshold that has not
-arrived when its tile row starts reads as 15. The engine keeps at most the two
+partition asks for tile row t + 1's thresholds, and at start of frame for tile
+row 0. The first row of a frame that is output asks for its own tile row t
+first and then for t + 1, unless it is in tile row 0 and tile row 0 was
+already asked for at start of frame. The engine reads the 30 words and returns
+each threshold, or ``EST.BASE`` for a word that is not valid. The partition
+keeps two sets of 30 thresholds. Each threshold lookup reads 15 until the
+threshold of that tile row's request has arrived. The engine keeps at most the two
 newest requests of its partition: a request that arrives while two wait
 replaces the older one, since the partition has no set left for it.
 
