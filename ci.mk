@@ -75,19 +75,21 @@ gds: $(B)/quad/final.gds $(B)/top/final.gds
 # Whole sign-off of the one layout at both grades, each partition run before the top that
 # reads it. The core count is pinned so that a run repeats exactly.
 SIGNOFF_CORES ?= 10
+# SIGNOFF_FLAGS=--record writes each run's main figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := hdrf_quad_1500 hdrf_top_1500 hdrf_quad hdrf_top
 
 signoff-quad-1500: $(B)/quad/final.gds
-	signoff run signoff/hdrf_quad_1500.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/hdrf_quad_1500.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-1500: $(B)/top/final.gds signoff-quad-1500
-	signoff run signoff/hdrf_top_1500.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/hdrf_top_1500.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-quad: $(B)/quad/final.gds | signoff-top-1500
-	signoff run signoff/hdrf_quad.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/hdrf_quad.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: $(B)/top/final.gds signoff-quad
-	signoff run signoff/hdrf_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/hdrf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Then the project's own checks: the hand-off views, the simulations and equivalence of the
 # routed netlists, and the flat checks across both levels at each grade, which read that
