@@ -30,6 +30,10 @@ define run_pnr
 	$(call sdc_gate,$(B)/$(1)/logs/$(3).log,$(call strict_sdc,$(1)))
 endef
 
+# A scratch session on one script, whose output goes to standard output and whose status is
+# the script's: $(1) the session's environment, $(2) the script
+pnr_session = $(1) PNR_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -exit -no_splash -threads $(NUM_THREADS) $(2)
+
 # Warnings of the timer for objects that a constraint names and the design lacks, and for
 # exceptions left empty by that
 SDC_MISS_PATTERN := \[WARNING STA-[0-9]+\] .*( not found\.| does nothing)
