@@ -7,7 +7,8 @@ SIGNOFF_OUT := $(B)/signoff
 .PHONY: ci ci-grade-files ci-sources ci-sources-top ci-sources-quad ci-sources-top-1500 \
   ci-sources-quad-1500 ci-early signoff signoff-quad signoff-top signoff-quad-1500 signoff-top-1500 gds
 
-ci: ci-grade-files ci-sources ci-flow ci-early netlist-checks eco-bad-inputs spare-bad-inputs
+ci: ci-grade-files ci-sources ci-flow ci-early netlist-checks eco-bad-inputs spare-bad-inputs \
+  route-checks-bad-inputs
 
 # The 1.5 GHz grade's design files and constraints follow the base ones.
 ci-grade-files:
@@ -26,6 +27,38 @@ grade-files-bad-input:
 	@grep -q "FAIL grade files out of date: constraints/hdrf_top_1500.func.sdc" $(B)/grade_bad/check.out \
 	  || { cat $(B)/grade_bad/check.out; echo "the grade check failed for another reason"; exit 1; }
 	@echo "grade check on a changed period: $$(cat $(B)/grade_bad/check.out)"
+
+# The route stage's gates on the routed partition, a scratch session a case: the database as
+# it stands must pass; a removed wire and a disconnected VDD pin must fail. With 40 ps more
+# setup and 22 ps more hold uncertainty on core_clk, the slack gate must fail without pending
+# rows and with rows of other figures, and pass with rows of the measured ones.
+ROUTE_BAD_SDC = $(BAD)/route_slack.sdc
+route_case = $(call pnr_session,CASE=$(1) $(call stage_env,quad,route,$(B)/quad/route.odb,$(2),$(LIBS_SS) $(MACRO_LIBS_quad)) $(3),scripts/route_check_case.tcl)
+
+.PHONY: route-checks-bad-inputs
+route-checks-bad-inputs: $(B)/quad/route.done
+	@mkdir -p $(BAD)
+	@$(call route_case,good,$(QUAD_SDC)) > $(BAD)/route-good.out 2>&1 \
+	  || { cat $(BAD)/route-good.out; echo "the route gates failed the routed partition"; exit 1; }
+	@echo "route gates on the routed partition: $$(grep -E '^PASS' $(BAD)/route-good.out)"
+	@$(call must_fail,$(call route_case,unrouted,$(QUAD_SDC)),route-unrouted,FAIL unrouted nets: 1 of)
+	@$(call must_fail,$(call route_case,supply,$(QUAD_SDC)),route-supply,FAIL supply pins: 1 of [0-9]+ open. \S+/VDD on no net)
+	@sed -E -e 's/^(set_clock_uncertainty -setup) 20 (\[get_clocks core_clk\])$$/\1 60 \2/' \
+	  -e 's/^(set_clock_uncertainty -hold) 8 (\[get_clocks core_clk\])$$/\1 30 \2/' $(QUAD_SDC) > $(ROUTE_BAD_SDC)
+	@test "$$(diff $(QUAD_SDC) $(ROUTE_BAD_SDC) | grep -c '^>')" = 2 \
+	  || { echo "the slack case found no core_clk uncertainty to raise in $(QUAD_SDC)"; exit 1; }
+	@$(call must_fail,$(call route_case,slack,$(ROUTE_BAD_SDC)),route-slack,FAIL slack: hdrf_quad:flow:route_.* not listed)
+	@sed -nE 's/^FAIL slack: (\S+) at (-[0-9.]+) ps.*/\1 \2/p' $(BAD)/route-slack.out > $(BAD)/route_slack_items.txt
+	@{ cat signoff/pending; awk '{ printf "%s  scratch row at %.1f ps\n", $$1, $$2 - 1.0 }' $(BAD)/route_slack_items.txt; } \
+	  > $(BAD)/route_pending_other
+	@$(call must_fail,$(call route_case,slack,$(ROUTE_BAD_SDC),ROUTE_PENDING=$(BAD)/route_pending_other),route-slack-other,FAIL slack: .* not listed with that figure)
+	@{ cat signoff/pending; awk '{ printf "%s  scratch row at %s ps\n", $$1, $$2 }' $(BAD)/route_slack_items.txt; } \
+	  > $(BAD)/route_pending_listed
+	@$(call route_case,slack,$(ROUTE_BAD_SDC),ROUTE_PENDING=$(BAD)/route_pending_listed) > $(BAD)/route-slack-listed.out 2>&1 \
+	  || { cat $(BAD)/route-slack-listed.out; echo "the slack gate failed figures that the pending rows list"; exit 1; }
+	@test "$$(grep -c -E 'ps +hdrf_quad:flow:route_\S+ listed$$' $(BAD)/route-slack-listed.out)" = "$$(wc -l < $(BAD)/route_slack_items.txt)" \
+	  || { cat $(BAD)/route-slack-listed.out; echo "the slack gate did not read the listed rows"; exit 1; }
+	@echo "slack gate with rows of the measured figures: $$(grep -E ' listed$$' $(BAD)/route-slack-listed.out | tr -s ' ' | paste -sd ';')"
 
 # Sources and bench of both levels at both grades, with mutants and coverage at the base
 # grade, in four sessions side by side

@@ -6,7 +6,8 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
 
 # slow corner alone, or slow and fast together from the clock tree on
 if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
-  define_corners SS FF
+  set corners {SS FF}
+  define_corners {*}$corners
   foreach lib $::env(LIB_FILES) {
     read_liberty -corner SS $lib
   }

@@ -66,13 +66,28 @@ report_check_types -violators > $reports/route_limits.rpt
 
 source $::env(FLOW_DIR)/common/save.tcl
 
+# Gates of the routed level, each with its figures in the summary. Slack rows may come from
+# another pending list through ROUTE_PENDING.
+source $::env(FLOW_DIR)/common/route_checks.tcl
+set pending signoff/pending
+if {[info exists ::env(ROUTE_PENDING)]} {
+  set pending $::env(ROUTE_PENDING)
+}
 set summary [open $reports/route_summary.rpt w]
 puts $summary [format "routing violations  %8d" $violations]
 puts $summary [format "antenna violations  %8d" $antennas]
 puts $summary [format "worst setup slack   %8.1f ps" [sta::worst_slack -max]]
 puts $summary [format "worst hold slack    %8.1f ps" [sta::worst_slack -min]]
+set failures {}
+if {$violations > 0 || $antennas > 0} {
+  lappend failures "FAIL detailed routing left $violations violations and $antennas antenna violations"
+}
+lappend failures {*}[check_route_slack $summary $corners $pending]
+lappend failures {*}[check_unrouted_nets $summary $block]
+lappend failures {*}[check_supply_pins $summary $block]
 close $summary
 puts [exec cat $reports/route_summary.rpt]
-if {$violations > 0 || $antennas > 0} {
-  error "detailed routing left $violations violations and $antennas antenna violations"
+if {[llength $failures] > 0} {
+  puts [join $failures "\n"]
+  error "the routed level fails [llength $failures] gates"
 }

@@ -218,7 +218,7 @@ are not yet used by the stage, which places new cells.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the grade files against their base files; lock, design and bench of both levels at both grades, with mutants and coverage at the base grade; the flow at full size through detailed routing at both levels; the early sign-off of each placed level at both grades; the floorplan check; the scan shift and reset simulations and equivalence of both routed netlists; and the bad inputs of the ECO's netlist comparison and of the spare cells |
+| `make ci` | the test command: the grade files against their base files; lock, design and bench of both levels at both grades, with mutants and coverage at the base grade; the flow at full size through detailed routing at both levels, with the route stage's gates; the early sign-off of each placed level at both grades; the floorplan check; the scan shift and reset simulations and equivalence of both routed netlists; and the bad inputs of the ECO's netlist comparison, of the spare cells and of the route stage's gates |
 | `make place`, `make route`, `make gds` | the flow of both levels up to that stage, into `build/`, against the 1.5 GHz constraints: the layout of release 2.0 |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the partition and the top at the 1.5 GHz grade and then at the base grade, and the project's checks at both grades |
 | `make release` | the same runs under the release bars (which also hold the figures to `runs/signoff.csv`), then the hand-off views and the project's checks |
@@ -226,6 +226,12 @@ are not yet used by the stage, which places new cells.
 | `make flat-checks`, `make flat-checks-1500` | flat timing, port capture, clock trees, SLVT share, floorplan and summed IR drop at each grade, from that grade's sign-off runs |
 | `make netlist-checks` | equivalence, scan shift through every chain and the reset simulation of both routed netlists |
 | `make eco ECO=NAME` | a functional ECO on the routed top, from the patches in `eco/NAME/` |
+
+The route stage of each level fails on a routing or antenna violation, an
+unrouted net, a supply pin off its supply net, and on negative setup or hold
+slack at SS or FF unless `signoff/pending` has a row for that item (such as
+`hdrf_top:flow:route_setup_SS`) whose reason gives the figure to 0.1 ps.
+`reports/route_summary.rpt` gives each corner's figures.
 
 `make ci` took 25 minutes on a clean checkout of d124770 with an empty HOME
 (38 minutes on ace13c3 beside a whole sign-off run). The whole sign-off runs with
