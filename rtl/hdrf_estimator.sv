@@ -4,17 +4,18 @@
 // stages and a write. Writes take the RAM first, a read waits while its word
 // has an update in flight, and a register access waits until no update is in
 // flight at all. After reset we write zero to every word, so that all words
-// start out not valid.
+// start out not valid. Each sum brings the EST of its frame and each request
+// the BASE of its frame, and both travel with their operation to the RAM.
 module hdrf_estimator (
   input  logic        core_clk,
   input  logic        rst,
-  input  logic [3:0]  est_base,
-  input  logic [4:0]  est_shift,
-  input  logic [2:0]  est_k,
-
   input  logic [9:0]  est_frame,
+  input  logic [3:0]  est_sum_base,
+  input  logic [4:0]  est_sum_shift,
+  input  logic [2:0]  est_sum_k,
   input  logic        est_req_valid,
   input  logic [6:0]  est_req_row,
+  input  logic [3:0]  est_req_base,
   input  logic        est_sum_valid,
   input  logic [6:0]  est_sum_row,
   input  logic [4:0]  est_sum_tile,
@@ -40,11 +41,15 @@ module hdrf_estimator (
     logic [10:0] addr;
     logic [20:0] sum;
     logic [9:0]  frame;
+    logic [3:0]  base;
+    logic [4:0]  shift;
+    logic [2:0]  k;
   } sum_entry_t;
 
   typedef struct packed {
     logic [6:0]  row;
     logic [10:0] addr;
+    logic [3:0]  base;
   } request_entry_t;
 
   // word of tile (row, tile) is 30 row + tile
@@ -55,8 +60,12 @@ module hdrf_estimator (
   endfunction
 
   logic [9:0]     frame_q;
+  logic [3:0]     base_q;
+  logic [4:0]     shift_q;
+  logic [2:0]     k_q;
   logic           request_valid_q;
   logic [6:0]     request_row_q;
+  logic [3:0]     request_base_q;
   logic           sum_valid_q;
   logic [6:0]     sum_row_q;
   logic [4:0]     sum_tile_q;
@@ -81,6 +90,7 @@ module hdrf_estimator (
   logic [6:0]     job_row;
   logic [4:0]     job_tile;
   logic [10:0]    job_addr;
+  logic [3:0]     job_base;
   logic           clear_active;
   logic [10:0]    clear_addr;
   logic           access_pending;
@@ -97,6 +107,7 @@ module hdrf_estimator (
   logic [2:0]                     threshold_valid;
   logic [2:0][6:0]                threshold_row;
   logic [2:0][4:0]                threshold_tile;
+  logic [2:0][3:0]                threshold_base;
   logic [2:0]                     access_read_valid;
   logic                           access_write_valid;
 
@@ -120,9 +131,9 @@ module hdrf_estimator (
   logic [9:0]         frame_4;
   logic [23:0]        average_5;
   logic [9:0]         frame_5;
-  logic [3:0]         threshold_base;
-  logic [4:0]         threshold_shift;
-  logic [2:0]         smoothing_shift;
+  logic [3:0][2:0]    k_stage;
+  logic [5:0][4:0]    shift_stage;
+  logic [5:0][3:0]    base_stage;
 
   logic               match;
   logic signed [24:0] difference;
@@ -140,13 +151,6 @@ module hdrf_estimator (
   logic               sum_blocked;
   logic               job_blocked;
 
-  // a copy of the settings beside each engine
-  always_ff @(posedge core_clk) begin
-    threshold_base <= est_base;
-    threshold_shift <= est_shift;
-    smoothing_shift <= est_k;
-  end
-
   // partition outputs
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -157,7 +161,11 @@ module hdrf_estimator (
       sum_valid_q <= est_sum_valid;
     end
     frame_q <= est_frame;
+    base_q <= est_sum_base;
+    shift_q <= est_sum_shift;
+    k_q <= est_sum_k;
     request_row_q <= est_req_row;
+    request_base_q <= est_req_base;
     sum_row_q <= est_sum_row;
     sum_tile_q <= est_sum_tile;
     sum_q <= est_sum;
@@ -167,6 +175,9 @@ module hdrf_estimator (
   assign sum_in.addr = word_address(sum_row_q, sum_tile_q);
   assign sum_in.sum = sum_q;
   assign sum_in.frame = frame_q;
+  assign sum_in.base = base_q;
+  assign sum_in.shift = shift_q;
+  assign sum_in.k = k_q;
 
   hdrf_top_fifo #(
     .WIDTH ($bits(sum_entry_t)),
@@ -184,6 +195,7 @@ module hdrf_estimator (
 
   assign request_in.row = request_row_q;
   assign request_in.addr = word_address(request_row_q, 5'd0);
+  assign request_in.base = request_base_q;
 
   // The next sum waits in a register, so that the arbiter compares its
   // address without the FIFO's read multiplexer in front.
@@ -297,6 +309,7 @@ module hdrf_estimator (
       job_row <= '0;
       job_tile <= '0;
       job_addr <= '0;
+      job_base <= '0;
       access_pending <= 1'b0;
     end else begin
       if (clear_active) begin
@@ -310,6 +323,7 @@ module hdrf_estimator (
         job_row <= request_head.row;
         job_tile <= '0;
         job_addr <= request_head.addr;
+        job_base <= request_head.base;
       end
       // A job is popped only while none is active, so never with an issue.
       if (issue_threshold) begin
@@ -343,6 +357,14 @@ module hdrf_estimator (
     update_addr <= {update_addr[UPDATE_STAGES-2:0], sum_head.addr};
     threshold_row <= {threshold_row[1:0], job_row};
     threshold_tile <= {threshold_tile[1:0], job_tile};
+    threshold_base <= {threshold_base[1:0], job_base};
+  end
+
+  // EST of each update, used at stages 3 and 5
+  always_ff @(posedge core_clk) begin
+    k_stage <= {k_stage[2:0], sum_head.k};
+    shift_stage <= {shift_stage[4:0], sum_head.shift};
+    base_stage <= {base_stage[4:0], sum_head.base};
   end
 
   // update, stages 0 and 1: carry the sum and frame
@@ -372,7 +394,7 @@ module hdrf_estimator (
   // update, stage 3: scale the difference
   always_ff @(posedge core_clk) begin
     match_4 <= match_3;
-    step_4 <= difference_3 >>> smoothing_shift;
+    step_4 <= difference_3 >>> k_stage[3];
     average_4 <= average_3;
     sum_4 <= sum_3;
     frame_4 <= frame_3;
@@ -388,8 +410,8 @@ module hdrf_estimator (
   end
 
   // update, stage 5: new threshold and word
-  assign scaled = average_5 >> threshold_shift;
-  assign threshold_sum = {1'b0, threshold_base} + {1'b0, scaled[3:0]};
+  assign scaled = average_5 >> shift_stage[5];
+  assign threshold_sum = {1'b0, base_stage[5]} + {1'b0, scaled[3:0]};
   assign threshold_next = (|scaled[23:4] || threshold_sum[4]) ? 4'd15 : threshold_sum[3:0];
   assign update_word = {1'b1, threshold_next, average_5, frame_5};
 
@@ -403,7 +425,7 @@ module hdrf_estimator (
     if (threshold_valid[2]) begin
       est_thr_row <= threshold_row[2];
       est_thr_tile <= threshold_tile[2];
-      est_thr <= word[38] ? word[37:34] : threshold_base;
+      est_thr <= word[38] ? word[37:34] : threshold_base[2];
     end
   end
 

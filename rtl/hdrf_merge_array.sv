@@ -6,6 +6,9 @@ module hdrf_merge_array (
   input  logic                         clk,
   input  logic                         rst,
   input  hdrf_pkg::lane_cfg_t          cfg,
+  input  logic [3:0]                   applied_base,
+  input  logic [4:0]                   applied_shift,
+  input  logic [2:0]                   applied_k,
   input  logic [15:0]                  frame_number,
   input  logic                         frame_start,
   input  logic                         lanes_idle,
@@ -21,8 +24,12 @@ module hdrf_merge_array (
   output logic [3:0]                   clear_done,
   output logic                         row_done,
   output logic [15:0]                  est_frame,
+  output logic [3:0]                   est_sum_base,
+  output logic [4:0]                   est_sum_shift,
+  output logic [2:0]                   est_sum_k,
   output logic                         est_req_valid,
   output logic [6:0]                   est_req_row,
+  output logic [3:0]                   est_req_base,
   input  logic                         est_thr_valid,
   input  logic [6:0]                   est_thr_row,
   input  logic [4:0]                   est_thr_tile,
@@ -102,9 +109,14 @@ module hdrf_merge_array (
   end
 
   // thresholds
-  logic lane0_row_start;
+  logic       lane0_row_start;
+  logic       lane0_frame_first;
+  logic [3:0] next_base;
+  logic [4:0] next_shift;
+  logic [2:0] next_k;
 
-  assign lane0_row_start = entry_valid[0] && entry_word[0].w == '0;
+  assign lane0_row_start   = entry_valid[0] && entry_word[0].w == '0;
+  assign lane0_frame_first = lane0_row_start && entry_word[0].frame_first;
 
   hdrf_thresholds u_thresholds (
     .clk             (clk),
@@ -114,11 +126,14 @@ module hdrf_merge_array (
     .row_frame_first (entry_word[0].frame_first),
     .frame_start     (frame_start),
     .lanes_idle      (lanes_idle),
+    .applied_base    (applied_base),
+    .row_base        (next_base),
     .look_row        (look_row),
     .look_tile       (look_tile),
     .look_threshold  (entry_threshold),
     .est_req_valid   (est_req_valid),
     .est_req_row     (est_req_row),
+    .est_req_base    (est_req_base),
     .est_thr_valid   (est_thr_valid),
     .est_thr_row     (est_thr_row),
     .est_thr_tile    (est_thr_tile),
@@ -165,20 +180,37 @@ module hdrf_merge_array (
     .row_done     (row_done)
   );
 
-  // frame number of the rows being output
+  // frame number and EST of the rows being output
   // est_frame moves to the new frame only when that frame's first beat is packed,
-  // after the old frame's last contrast sums have been sent.
+  // after the old frame's last contrast sums have been sent. The EST is taken
+  // with the frame number at the frame's first row, where the lanes take their
+  // settings too, so the sums of a tile row that ends after the next start of
+  // frame still carry their own frame's EST.
   logic [15:0] next_frame;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_frame <= '0;
-      est_frame  <= '0;
+      next_frame    <= '0;
+      next_base     <= '0;
+      next_shift    <= '0;
+      next_k        <= '0;
+      est_frame     <= '0;
+      est_sum_base  <= '0;
+      est_sum_shift <= '0;
+      est_sum_k     <= '0;
     end else begin
-      if (lane0_row_start && entry_word[0].frame_first)
+      if (lane0_frame_first) begin
         next_frame <= frame_number;
-      if (frame_beat)
-        est_frame <= next_frame;
+        next_base  <= applied_base;
+        next_shift <= applied_shift;
+        next_k     <= applied_k;
+      end
+      if (frame_beat) begin
+        est_frame     <= next_frame;
+        est_sum_base  <= next_base;
+        est_sum_shift <= next_shift;
+        est_sum_k     <= next_k;
+      end
     end
   end
 

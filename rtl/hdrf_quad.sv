@@ -21,14 +21,21 @@ module hdrf_quad #(
   input  logic [1:0]  cfg_pol_mask,
   input  logic [8:0]  cfg_max_age,
   input  logic [11:0] cfg_rows,
+  input  logic [3:0]  cfg_est_base,
+  input  logic [4:0]  cfg_est_shift,
+  input  logic [2:0]  cfg_est_k,
   input  logic [15:0] cfg_frame,
   input  logic        cfg_now,
   input  logic        cfg_seq,
   input  logic [3:0]  sts_sel,
   output logic [31:0] sts_data,
   output logic [15:0] est_frame,
+  output logic [3:0]  est_sum_base,
+  output logic [4:0]  est_sum_shift,
+  output logic [2:0]  est_sum_k,
   output logic        est_req_valid,
   output logic [6:0]  est_req_row,
+  output logic [3:0]  est_req_base,
   input  logic        est_thr_valid,
   input  logic [6:0]  est_thr_row,
   input  logic [4:0]  est_thr_tile,
@@ -115,6 +122,9 @@ module hdrf_quad #(
   logic [8:0]          active_max_age;
   logic [11:0]         active_rows;
   hdrf_pkg::lane_cfg_t lane_cfg;
+  logic [3:0]          active_est_base;
+  logic [4:0]          active_est_shift;
+  logic [2:0]          active_est_k;
 
   hdrf_quad_config u_config (
     .clk              (core_clk),
@@ -127,6 +137,9 @@ module hdrf_quad #(
     .cfg_pol_mask     (cfg_pol_mask),
     .cfg_max_age      (cfg_max_age),
     .cfg_rows         (cfg_rows),
+    .cfg_est_base     (cfg_est_base),
+    .cfg_est_shift    (cfg_est_shift),
+    .cfg_est_k        (cfg_est_k),
     .cfg_frame        (cfg_frame),
     .cfg_now          (cfg_now),
     .cfg_seq          (cfg_seq),
@@ -141,7 +154,10 @@ module hdrf_quad #(
     .active_pol_mask  (active_pol_mask),
     .active_max_age   (active_max_age),
     .active_rows      (active_rows),
-    .lane_cfg         (lane_cfg)
+    .lane_cfg         (lane_cfg),
+    .active_est_base  (active_est_base),
+    .active_est_shift (active_est_shift),
+    .active_est_k     (active_est_k)
   );
 
   // ---------------------------------------------------------------------------
@@ -345,6 +361,9 @@ module hdrf_quad #(
     .clk           (core_clk),
     .rst           (rst_lanes),
     .cfg           (lane_cfg),
+    .applied_base  (active_est_base),
+    .applied_shift (active_est_shift),
+    .applied_k     (active_est_k),
     .frame_number  (frame_number),
     .frame_start   (frame_taken),
     .lanes_idle    (lanes_idle),
@@ -360,8 +379,12 @@ module hdrf_quad #(
     .clear_done    (clear_done),
     .row_done      (row_done),
     .est_frame     (est_frame),
+    .est_sum_base  (est_sum_base),
+    .est_sum_shift (est_sum_shift),
+    .est_sum_k     (est_sum_k),
     .est_req_valid (est_req_valid),
     .est_req_row   (est_req_row),
+    .est_req_base  (est_req_base),
     .est_thr_valid (est_thr_valid),
     .est_thr_row   (est_thr_row),
     .est_thr_tile  (est_thr_tile),

@@ -5,7 +5,8 @@
 // first. Each set is tagged with the tile row it was asked for, and a threshold
 // reads as 15 until it has arrived for that request. The lanes look thresholds up
 // as words enter their FIFOs, so a set is refilled only after all its words have
-// passed.
+// passed. Each request carries the BASE of its frame for the words that are not
+// valid.
 module hdrf_thresholds (
   input  logic                 clk,
   input  logic                 rst,
@@ -16,6 +17,10 @@ module hdrf_thresholds (
   // start of frame in dispatch, and no word on its way to the lanes
   input  logic                 frame_start,
   input  logic                 lanes_idle,
+  // BASE applied at the latest start of frame, and BASE of the frame whose
+  // rows reach lane 0, taken at its first row
+  input  logic [3:0]           applied_base,
+  input  logic [3:0]           row_base,
   // lookups of the words entering the lanes
   input  logic [3:0][6:0]      look_row,
   input  logic [3:0][4:0]      look_tile,
@@ -23,6 +28,7 @@ module hdrf_thresholds (
   // estimator link
   output logic                 est_req_valid,
   output logic [6:0]           est_req_row,
+  output logic [3:0]           est_req_base,
   input  logic                 est_thr_valid,
   input  logic [6:0]           est_thr_row,
   input  logic [4:0]           est_thr_tile,
@@ -45,6 +51,7 @@ module hdrf_thresholds (
   logic [6:0] second_row;
   logic       fire;
   logic [6:0] fire_row;
+  logic [3:0] fire_base;
   logic       frame_wait;
   logic       early_fire;
   logic       early_done;
@@ -65,6 +72,10 @@ module hdrf_thresholds (
   // a first row whose tile row has not been asked for yet asks for it first
   assign own_row    = tile_start && row_frame_first && !(early_done && tile_row == '0);
   assign early_fire = frame_wait && lanes_idle && !second && !tile_start;
+
+  // A frame's first row and the early request come before row_base holds the
+  // frame's BASE, so they take the applied one.
+  assign fire_base = (second || (tile_start && !row_frame_first)) ? row_base : applied_base;
 
   always_comb begin
     fire     = 1'b0;
@@ -110,9 +121,11 @@ module hdrf_thresholds (
     if (rst) begin
       est_req_valid <= 1'b0;
       est_req_row   <= '0;
+      est_req_base  <= '0;
     end else begin
       est_req_valid <= fire;
       est_req_row   <= fire_row;
+      est_req_base  <= fire_base;
     end
   end
 

@@ -100,15 +100,15 @@ module hdrf_top
   logic [PARTITIONS-1:0][1:0]  cfg_pol_mask;
   logic [PARTITIONS-1:0][8:0]  cfg_max_age;
   logic [PARTITIONS-1:0][11:0] cfg_rows;
+  logic [PARTITIONS-1:0][3:0]  cfg_est_base;
+  logic [PARTITIONS-1:0][4:0]  cfg_est_shift;
+  logic [PARTITIONS-1:0][2:0]  cfg_est_k;
   logic [PARTITIONS-1:0][15:0] cfg_frame;
   logic [PARTITIONS-1:0]       cfg_now;
   logic [PARTITIONS-1:0]       cfg_seq;
   logic [PARTITIONS-1:0][3:0]  sts_sel;
   logic [PARTITIONS-1:0][31:0] sts_data;
 
-  logic [3:0]                  est_base;
-  logic [4:0]                  est_shift;
-  logic [2:0]                  est_k;
   logic [PARTITIONS-1:0]       ram_request;
   logic                        ram_write;
   logic [10:0]                 ram_addr;
@@ -117,8 +117,12 @@ module hdrf_top
   logic [PARTITIONS-1:0][38:0] ram_rdata;
 
   logic [PARTITIONS-1:0][15:0] est_frame;
+  logic [PARTITIONS-1:0][3:0]  est_sum_base;
+  logic [PARTITIONS-1:0][4:0]  est_sum_shift;
+  logic [PARTITIONS-1:0][2:0]  est_sum_k;
   logic [PARTITIONS-1:0]       est_req_valid;
   logic [PARTITIONS-1:0][6:0]  est_req_row;
+  logic [PARTITIONS-1:0][3:0]  est_req_base;
   logic [PARTITIONS-1:0]       est_thr_valid;
   logic [PARTITIONS-1:0][6:0]  est_thr_row;
   logic [PARTITIONS-1:0][4:0]  est_thr_tile;
@@ -225,14 +229,14 @@ module hdrf_top
     .cfg_pol_mask     (cfg_pol_mask),
     .cfg_max_age      (cfg_max_age),
     .cfg_rows         (cfg_rows),
+    .cfg_est_base     (cfg_est_base),
+    .cfg_est_shift    (cfg_est_shift),
+    .cfg_est_k        (cfg_est_k),
     .cfg_frame        (cfg_frame),
     .cfg_now          (cfg_now),
     .cfg_seq          (cfg_seq),
     .sts_sel          (sts_sel),
     .sts_data         (sts_data),
-    .est_base         (est_base),
-    .est_shift        (est_shift),
-    .est_k            (est_k),
     .ram_request      (ram_request),
     .ram_write        (ram_write),
     .ram_addr         (ram_addr),
@@ -245,12 +249,13 @@ module hdrf_top
   hdrf_estimator u_estimator0 (
     .core_clk       (core_clk),
     .rst            (core_rst),
-    .est_base       (est_base),
-    .est_shift      (est_shift),
-    .est_k          (est_k),
     .est_frame      (est_frame[0][9:0]),
+    .est_sum_base   (est_sum_base[0]),
+    .est_sum_shift  (est_sum_shift[0]),
+    .est_sum_k      (est_sum_k[0]),
     .est_req_valid  (est_req_valid[0]),
     .est_req_row    (est_req_row[0]),
+    .est_req_base   (est_req_base[0]),
     .est_sum_valid  (est_sum_valid[0]),
     .est_sum_row    (est_sum_row[0]),
     .est_sum_tile   (est_sum_tile[0]),
@@ -270,12 +275,13 @@ module hdrf_top
   hdrf_estimator u_estimator1 (
     .core_clk       (core_clk),
     .rst            (core_rst),
-    .est_base       (est_base),
-    .est_shift      (est_shift),
-    .est_k          (est_k),
     .est_frame      (est_frame[1][9:0]),
+    .est_sum_base   (est_sum_base[1]),
+    .est_sum_shift  (est_sum_shift[1]),
+    .est_sum_k      (est_sum_k[1]),
     .est_req_valid  (est_req_valid[1]),
     .est_req_row    (est_req_row[1]),
+    .est_req_base   (est_req_base[1]),
     .est_sum_valid  (est_sum_valid[1]),
     .est_sum_row    (est_sum_row[1]),
     .est_sum_tile   (est_sum_tile[1]),
@@ -295,12 +301,13 @@ module hdrf_top
   hdrf_estimator u_estimator2 (
     .core_clk       (core_clk),
     .rst            (core_rst),
-    .est_base       (est_base),
-    .est_shift      (est_shift),
-    .est_k          (est_k),
     .est_frame      (est_frame[2][9:0]),
+    .est_sum_base   (est_sum_base[2]),
+    .est_sum_shift  (est_sum_shift[2]),
+    .est_sum_k      (est_sum_k[2]),
     .est_req_valid  (est_req_valid[2]),
     .est_req_row    (est_req_row[2]),
+    .est_req_base   (est_req_base[2]),
     .est_sum_valid  (est_sum_valid[2]),
     .est_sum_row    (est_sum_row[2]),
     .est_sum_tile   (est_sum_tile[2]),
@@ -320,12 +327,13 @@ module hdrf_top
   hdrf_estimator u_estimator3 (
     .core_clk       (core_clk),
     .rst            (core_rst),
-    .est_base       (est_base),
-    .est_shift      (est_shift),
-    .est_k          (est_k),
     .est_frame      (est_frame[3][9:0]),
+    .est_sum_base   (est_sum_base[3]),
+    .est_sum_shift  (est_sum_shift[3]),
+    .est_sum_k      (est_sum_k[3]),
     .est_req_valid  (est_req_valid[3]),
     .est_req_row    (est_req_row[3]),
+    .est_req_base   (est_req_base[3]),
     .est_sum_valid  (est_sum_valid[3]),
     .est_sum_row    (est_sum_row[3]),
     .est_sum_tile   (est_sum_tile[3]),
@@ -433,14 +441,21 @@ module hdrf_top
     .cfg_pol_mask   (cfg_pol_mask[0]),
     .cfg_max_age    (cfg_max_age[0]),
     .cfg_rows       (cfg_rows[0]),
+    .cfg_est_base   (cfg_est_base[0]),
+    .cfg_est_shift  (cfg_est_shift[0]),
+    .cfg_est_k      (cfg_est_k[0]),
     .cfg_frame      (cfg_frame[0]),
     .cfg_now        (cfg_now[0]),
     .cfg_seq        (cfg_seq[0]),
     .sts_sel        (sts_sel[0]),
     .sts_data       (sts_data[0]),
     .est_frame      (est_frame[0]),
+    .est_sum_base   (est_sum_base[0]),
+    .est_sum_shift  (est_sum_shift[0]),
+    .est_sum_k      (est_sum_k[0]),
     .est_req_valid  (est_req_valid[0]),
     .est_req_row    (est_req_row[0]),
+    .est_req_base   (est_req_base[0]),
     .est_thr_valid  (est_thr_valid[0]),
     .est_thr_row    (est_thr_row[0]),
     .est_thr_tile   (est_thr_tile[0]),
@@ -475,14 +490,21 @@ module hdrf_top
     .cfg_pol_mask   (cfg_pol_mask[1]),
     .cfg_max_age    (cfg_max_age[1]),
     .cfg_rows       (cfg_rows[1]),
+    .cfg_est_base   (cfg_est_base[1]),
+    .cfg_est_shift  (cfg_est_shift[1]),
+    .cfg_est_k      (cfg_est_k[1]),
     .cfg_frame      (cfg_frame[1]),
     .cfg_now        (cfg_now[1]),
     .cfg_seq        (cfg_seq[1]),
     .sts_sel        (sts_sel[1]),
     .sts_data       (sts_data[1]),
     .est_frame      (est_frame[1]),
+    .est_sum_base   (est_sum_base[1]),
+    .est_sum_shift  (est_sum_shift[1]),
+    .est_sum_k      (est_sum_k[1]),
     .est_req_valid  (est_req_valid[1]),
     .est_req_row    (est_req_row[1]),
+    .est_req_base   (est_req_base[1]),
     .est_thr_valid  (est_thr_valid[1]),
     .est_thr_row    (est_thr_row[1]),
     .est_thr_tile   (est_thr_tile[1]),
@@ -517,14 +539,21 @@ module hdrf_top
     .cfg_pol_mask   (cfg_pol_mask[2]),
     .cfg_max_age    (cfg_max_age[2]),
     .cfg_rows       (cfg_rows[2]),
+    .cfg_est_base   (cfg_est_base[2]),
+    .cfg_est_shift  (cfg_est_shift[2]),
+    .cfg_est_k      (cfg_est_k[2]),
     .cfg_frame      (cfg_frame[2]),
     .cfg_now        (cfg_now[2]),
     .cfg_seq        (cfg_seq[2]),
     .sts_sel        (sts_sel[2]),
     .sts_data       (sts_data[2]),
     .est_frame      (est_frame[2]),
+    .est_sum_base   (est_sum_base[2]),
+    .est_sum_shift  (est_sum_shift[2]),
+    .est_sum_k      (est_sum_k[2]),
     .est_req_valid  (est_req_valid[2]),
     .est_req_row    (est_req_row[2]),
+    .est_req_base   (est_req_base[2]),
     .est_thr_valid  (est_thr_valid[2]),
     .est_thr_row    (est_thr_row[2]),
     .est_thr_tile   (est_thr_tile[2]),
@@ -559,14 +588,21 @@ module hdrf_top
     .cfg_pol_mask   (cfg_pol_mask[3]),
     .cfg_max_age    (cfg_max_age[3]),
     .cfg_rows       (cfg_rows[3]),
+    .cfg_est_base   (cfg_est_base[3]),
+    .cfg_est_shift  (cfg_est_shift[3]),
+    .cfg_est_k      (cfg_est_k[3]),
     .cfg_frame      (cfg_frame[3]),
     .cfg_now        (cfg_now[3]),
     .cfg_seq        (cfg_seq[3]),
     .sts_sel        (sts_sel[3]),
     .sts_data       (sts_data[3]),
     .est_frame      (est_frame[3]),
+    .est_sum_base   (est_sum_base[3]),
+    .est_sum_shift  (est_sum_shift[3]),
+    .est_sum_k      (est_sum_k[3]),
     .est_req_valid  (est_req_valid[3]),
     .est_req_row    (est_req_row[3]),
+    .est_req_base   (est_req_base[3]),
     .est_thr_valid  (est_thr_valid[3]),
     .est_thr_row    (est_thr_row[3]),
     .est_thr_tile   (est_thr_tile[3]),

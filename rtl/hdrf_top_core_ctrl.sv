@@ -22,15 +22,15 @@ module hdrf_top_core_ctrl
   output logic [PARTITIONS-1:0][1:0]  cfg_pol_mask,
   output logic [PARTITIONS-1:0][8:0]  cfg_max_age,
   output logic [PARTITIONS-1:0][11:0] cfg_rows,
+  output logic [PARTITIONS-1:0][3:0]  cfg_est_base,
+  output logic [PARTITIONS-1:0][4:0]  cfg_est_shift,
+  output logic [PARTITIONS-1:0][2:0]  cfg_est_k,
   output logic [PARTITIONS-1:0][15:0] cfg_frame,
   output logic [PARTITIONS-1:0]       cfg_now,
   output logic [PARTITIONS-1:0]       cfg_seq,
   output logic [PARTITIONS-1:0][3:0]  sts_sel,
   input  logic [PARTITIONS-1:0][31:0] sts_data,
 
-  output logic [3:0]                  est_base,
-  output logic [4:0]                  est_shift,
-  output logic [2:0]                  est_k,
   output logic [PARTITIONS-1:0]       ram_request,
   output logic                        ram_write,
   output logic [10:0]                 ram_addr,
@@ -56,7 +56,7 @@ module hdrf_top_core_ctrl
   logic [2:0]                  wait_count;
   logic [PARTITIONS-1:0][31:0] sts_data_q;
 
-  // snapshot into every partition's registers and the estimator settings
+  // snapshot into every partition's registers
   always_ff @(posedge core_clk) begin
     if (rst) begin
       load <= 1'b0;
@@ -78,13 +78,13 @@ module hdrf_top_core_ctrl
         cfg_pol_mask[q] <= 2'd3;
         cfg_max_age[q] <= 9'd64;
         row_groups[q] <= 6'd34;
+        cfg_est_base[q] <= 4'd4;
+        cfg_est_shift[q] <= 5'd12;
+        cfg_est_k[q] <= 3'd2;
         cfg_frame[q] <= 16'd0;
         cfg_now[q] <= 1'b1;
         cfg_seq[q] <= 1'b0;
       end
-      est_base <= 4'd4;
-      est_shift <= 5'd12;
-      est_k <= 3'd2;
     end else if (load) begin
       for (int q = 0; q < PARTITIONS; q++) begin
         cfg_gain[q] <= snapshot.gain;
@@ -95,13 +95,13 @@ module hdrf_top_core_ctrl
         cfg_pol_mask[q] <= snapshot.pol_mask;
         cfg_max_age[q] <= snapshot.max_age;
         row_groups[q] <= snapshot.row_groups;
+        cfg_est_base[q] <= snapshot.est_base;
+        cfg_est_shift[q] <= snapshot.est_shift;
+        cfg_est_k[q] <= snapshot.est_k;
         cfg_frame[q] <= snapshot.frame;
         cfg_now[q] <= snapshot.now;
         cfg_seq[q] <= !cfg_seq[q];
       end
-      est_base <= snapshot.est_base;
-      est_shift <= snapshot.est_shift;
-      est_k <= snapshot.est_k;
     end
   end
 

@@ -34,14 +34,21 @@ module hdrf_quad_tb;
   logic [1:0] cfg_pol_mask;
   logic [8:0] cfg_max_age;
   logic [11:0] cfg_rows;
+  logic [3:0] cfg_est_base = 4'd4;
+  logic [4:0] cfg_est_shift = 5'd12;
+  logic [2:0] cfg_est_k = 3'd2;
   logic [15:0] cfg_frame = '0;
   logic cfg_now = 0;
   logic cfg_seq = 0;
   logic [3:0] sts_sel = '0;
   wire [31:0] sts_data;
   wire [15:0] est_frame;
+  wire [3:0] est_sum_base;
+  wire [4:0] est_sum_shift;
+  wire [2:0] est_sum_k;
   wire est_req_valid;
   wire [6:0] est_req_row;
+  wire [3:0] est_req_base;
   logic est_thr_valid = 0;
   logic [6:0] est_thr_row = '0;
   logic [4:0] est_thr_tile = '0;
@@ -75,14 +82,21 @@ module hdrf_quad_tb;
     .cfg_pol_mask(cfg_pol_mask),
     .cfg_max_age(cfg_max_age),
     .cfg_rows(cfg_rows),
+    .cfg_est_base(cfg_est_base),
+    .cfg_est_shift(cfg_est_shift),
+    .cfg_est_k(cfg_est_k),
     .cfg_frame(cfg_frame),
     .cfg_now(cfg_now),
     .cfg_seq(cfg_seq),
     .sts_sel(sts_sel),
     .sts_data(sts_data),
     .est_frame(est_frame),
+    .est_sum_base(est_sum_base),
+    .est_sum_shift(est_sum_shift),
+    .est_sum_k(est_sum_k),
     .est_req_valid(est_req_valid),
     .est_req_row(est_req_row),
+    .est_req_base(est_req_base),
     .est_thr_valid(est_thr_valid),
     .est_thr_row(est_thr_row),
     .est_thr_tile(est_thr_tile),
