@@ -80,6 +80,9 @@ Port                     Dir   Width  Use
 ``cfg_pol_mask``         in    2
 ``cfg_max_age``          in    9
 ``cfg_rows``             in    12     rows a frame, a multiple of 64
+``cfg_est_base``         in    4      EST fields, applied with the snapshot
+``cfg_est_shift``        in    5
+``cfg_est_k``            in    3
 ``cfg_frame``            in    16     frame from which the snapshot applies
 ``cfg_now``              in    1      apply at the next start of frame
 ``cfg_seq``              in    1      toggles once for each new snapshot
@@ -88,6 +91,7 @@ Port                     Dir   Width  Use
 ``est_frame``            out   16     number of the frame in progress
 ``est_req_valid``        out   1      threshold request, one cycle
 ``est_req_row``          out   7      tile row asked for
+``est_req_base``         out   4      EST.BASE of the request's frame
 ``est_thr_valid``        in    1      one threshold
 ``est_thr_row``          in    7
 ``est_thr_tile``         in    5
@@ -96,6 +100,9 @@ Port                     Dir   Width  Use
 ``est_sum_row``          out   7
 ``est_sum_tile``         out   5
 ``est_sum``              out   21
+``est_sum_base``         out   4      EST of frame ``est_frame``, for its
+``est_sum_shift``        out   5      sums
+``est_sum_k``            out   3
 ``scan_en``              in    1
 ``test_mode``            in    1
 ``scan_in``              in    15     chains 0-13 ``core_clk``, 14 ``rx_clk``
@@ -156,18 +163,22 @@ Output                                           While valid is low In core rese
 ``axis_tlast``, ``axis_tuser``                   0                  0
 ``axis_tvalid``                                  -                  0
 ``est_req_row``                                  next row (note)    0
+``est_req_base``                                 next BASE (note)   0
 ``est_req_valid``                                -                  0
 ``est_sum_row``, ``est_sum_tile``, ``est_sum``   last value         0
 ``est_sum_valid``                                -                  0
 ``est_frame``                                    (no valid)         0
+``est_sum_base``, ``est_sum_shift``              (no valid)         0
+``est_sum_k``                                    (no valid)         0
 ``sts_data``                                     (no valid)         0
 ``scan_out``                                     0                  0
 ================================================ ================== ===================
 
-Note that ``est_req_row`` is loaded in every cycle with the tile row that the
-partition's next threshold request will name, so while ``est_req_valid`` is low
-it can move to the next row before the request is sent. It is read only with
-``est_req_valid``, and the bench checks it only then and in reset.
+Note that ``est_req_row`` and ``est_req_base`` are loaded in every cycle with
+the tile row and BASE that the partition's next threshold request will name,
+so while ``est_req_valid`` is low they can move on before the request is sent.
+They are read only with ``est_req_valid``. The bench checks ``est_req_row``
+only then and in reset.
 
 Top outputs:
 

@@ -515,14 +515,20 @@ first and then for t + 1, unless it is in tile row 0 and tile row 0 was
 already asked for at start of frame. The engine reads the 30 words and returns
 each threshold, or ``EST.BASE`` for a word that is not valid. The partition
 keeps two sets of 30 thresholds. Each threshold lookup reads 15 until the
-threshold of that tile row's request has arrived. The engine keeps at most the two
-newest requests of its partition: a request that arrives while two wait
+threshold of that tile row's request has arrived. The engine keeps at most the
+two newest requests of its partition: a request that arrives while two wait
 replaces the older one, since the partition has no set left for it.
 
 The engine serves, in this order of priority, the write of an update, the
 read of an update, threshold reads and AHB accesses. A read waits while its
 word has an update in flight, and an AHB access waits until no update is in
 flight.
+
+EST travels with the rest of the configuration snapshot, so each request and
+each sum carries the EST that applies to its partition's frame, and the
+engine uses that one. A commit for frame F thus changes neither the threshold
+reads nor the updates of earlier frames, also where a frame's last sums reach
+the engine after the next start of frame.
 
 After tile row t the engine updates each word from its new sum S:
 
