@@ -1,12 +1,9 @@
 // The aligner keeps eight short rows in three RAMs (768 words of ten pixels,
-// 96 words a slot) and attaches them to the long pixel words. Accesses go out
-// in dispatch order, at most one a cycle, and a long word waits three cycles
-// for its read data before it enters the buffer of its lane. Dispatch sends a
-// long word only when every lane buffer has room for the words on their way,
-// so nothing here stalls. A short row cut short keeps its length and reads as
-// zeros beyond it, and a long row cut short is padded here while dispatch goes on.
-// Dispatch skips a long row that starts while more than 16 padding words are
-// still to be sent, so it never waits for a long padding.
+// 96 words a slot) and attaches them to the long pixel words, which wait three
+// cycles for their read data before they enter the buffer of their lane.
+// Dispatch sends in one cycle the words, cut and row starts of one entry, and
+// sends a long word only when every lane buffer has room for it, so nothing
+// here stalls. A long row cut short is padded here while dispatch goes on.
 module hdrf_aligner (
   input  logic                         clk,
   input  logic                         rst,
@@ -18,10 +15,11 @@ module hdrf_aligner (
   input  logic [11:0]                  pix_y,
   input  logic                         pix_first,
   input  logic                         pix_tile_end,
-  input  logic                         cmd_valid,
-  input  logic                         cmd_long,
-  input  logic [11:0]                  cmd_y,
+  input  logic [1:0]                   cmd_valid,
+  input  logic [1:0]                   cmd_long,
+  input  logic [1:0][11:0]             cmd_y,
   input  logic                         cmd_before,
+  input  logic                         cmd_ended,
   input  logic                         cut_valid,
   input  logic                         cut_long,
   input  logic [8:0]                   cut_count,
@@ -51,8 +49,8 @@ module hdrf_aligner (
   // slot tags and the row in progress
 
   logic [7:0]       slot_valid;
-  logic [11:0]      slot_tag [8];
-  logic [8:0]       slot_length [8];
+  logic [7:0][11:0] slot_tag;
+  logic [7:0][8:0]  slot_length;
   logic             row_hit;
   logic [2:0]       row_slot;
   logic [8:0]       row_length;
@@ -62,23 +60,25 @@ module hdrf_aligner (
   logic [3:0][23:0] short_buffer;
 
   logic [7:0]       next_valid;
+  logic [7:0][11:0] next_tag;
+  logic [7:0][8:0]  next_slot_length;
   logic             next_hit;
   logic [2:0]       next_slot;
   logic [8:0]       next_length;
   logic [9:0]       next_address;
   logic [2:0]       next_position;
   logic [3:0][23:0] next_buffer;
-  logic             tag_write;
-  logic             length_write;
-  logic [2:0]       length_slot;
-  logic [8:0]       length_value;
   logic             miss;
+  logic             miss_twice;
+  logic             cut_hit;
 
-  // access of this cycle
-  logic             access_valid;
-  logic             access_write;
-  logic [9:0]       access_address;
-  logic [119:0]     access_data;
+  // accesses of the words and of a cut short row
+  logic             word_access;
+  logic             word_write;
+  logic [9:0]       word_address;
+  logic [119:0]     word_data;
+  logic             cut_write;
+  logic [119:0]     cut_data;
 
   // per word position in its RAM word, fresh read and end of its short row
   logic [1:0][2:0]  word_position;
@@ -86,165 +86,231 @@ module hdrf_aligner (
   logic [1:0]       word_beyond;
   logic             word_hit;
 
+  // The entry's parts come in stream order: the cut of the row in progress and
+  // the first row start, ahead of the words when cmd_before is set and behind
+  // them otherwise, then the end of that row after no word and the second row
+  // start. Only two of them reach the RAM: a word access and the last part word
+  // of a cut short row.
   always_comb begin
-    logic read_seen;
-    logic read_second;
+    logic       ahead;
+    logic       read_seen;
+    logic       read_second;
+    logic       second;
+    logic       ends;
+    logic       ends_long;
+    logic [8:0] ends_count;
+    logic [2:0] slot;
+    logic       ahead_empty;
 
-    next_valid    = slot_valid;
-    next_hit      = row_hit;
-    next_slot     = row_slot;
-    next_length   = row_length;
-    next_address  = row_address;
-    next_position = row_position;
-    next_buffer   = short_buffer;
-    tag_write     = 1'b0;
-    length_write  = 1'b0;
-    length_slot   = row_slot;
-    length_value  = ROW_END;
-    miss          = 1'b0;
+    next_valid       = slot_valid;
+    next_tag         = slot_tag;
+    next_slot_length = slot_length;
+    next_hit         = row_hit;
+    next_slot        = row_slot;
+    next_length      = row_length;
+    next_address     = row_address;
+    next_position    = row_position;
+    next_buffer      = short_buffer;
+    miss             = 1'b0;
+    miss_twice       = 1'b0;
+    cut_hit          = row_hit;
 
-    access_valid   = 1'b0;
-    access_write   = 1'b0;
-    access_address = '0;
-    access_data    = '0;
-    word_position  = '0;
-    word_fresh     = 2'b00;
-    word_beyond    = 2'b00;
-    word_hit       = row_hit;
-    read_seen      = 1'b0;
-    read_second    = 1'b0;
+    word_access   = 1'b0;
+    word_write    = 1'b0;
+    word_address  = row_address;
+    word_data     = '0;
+    cut_write     = 1'b0;
+    cut_data      = '0;
+    word_position = '0;
+    word_fresh    = 2'b00;
+    word_beyond   = 2'b00;
+    word_hit      = row_hit;
+    read_seen     = 1'b0;
+    read_second   = 1'b0;
+    ahead         = cmd_valid[0] && cmd_before;
 
-    // row start ahead of this cycle's words
-    if (cmd_valid && cmd_before) begin
-      next_slot     = cmd_y[2:0];
-      next_address  = slot_base(cmd_y[2:0]);
-      next_position = 3'd0;
-      if (cmd_long) begin
-        next_hit    = slot_valid[cmd_y[2:0]] && slot_tag[cmd_y[2:0]] == cmd_y;
-        next_length = slot_length[cmd_y[2:0]];
-        miss        = !next_hit;
-      end else begin
-        next_valid[cmd_y[2:0]] = 1'b0;
-        tag_write              = 1'b1;
-      end
-    end
-    word_hit = next_hit;
+    // A row started ahead of the words has only its first word here, so that
+    // word is beyond the short row only if it has no pixel. This is the
+    // length that the start below takes, found without the start's chain.
+    slot        = cmd_y[0][2:0];
+    ahead_empty = cut_valid && !cut_long && row_slot == slot ? cut_count == 9'd0 : slot_length[slot] == 9'd0;
 
-    for (int i = 0; i < 2; i++) begin
-      if (pix_valid[i]) begin
-        word_position[i] = next_position;
-        word_beyond[i]   = pix_w[i] >= next_length;
-        if (pix_long) begin
-          if (next_position == 3'd0 && next_hit) begin
-            access_valid = 1'b1;
-            read_seen    = 1'b1;
-            read_second  = i == 1;
+    for (int step = 0; step < 4; step++) begin
+      second     = step == 3;
+      ends       = second ? cmd_ended : cut_valid;
+      ends_long  = second ? cmd_long[0] : cut_long;
+      ends_count = second ? 9'd0 : cut_count;
+      slot       = cmd_y[second][2:0];
+
+      if (step == 1) begin
+        // words
+        word_hit = next_hit;
+        for (int i = 0; i < 2; i++) begin
+          if (pix_valid[i]) begin
+            word_position[i] = next_position;
+            word_beyond[i]   = ahead ? ahead_empty : pix_w[i] >= next_length;
+            if (pix_long) begin
+              if (next_position == 3'd0 && next_hit) begin
+                word_access = 1'b1;
+                read_seen   = 1'b1;
+                read_second = i == 1;
+              end
+            end else if (next_position == 3'd4) begin
+              word_access = 1'b1;
+              word_write  = 1'b1;
+              word_data   = {pix_data[i], next_buffer[3], next_buffer[2], next_buffer[1], next_buffer[0]};
+            end else begin
+              next_buffer[next_position[1:0]] = pix_data[i];
+            end
+            word_fresh[i] = read_seen;
+
+            if (next_position == 3'd4) begin
+              next_position = 3'd0;
+              next_address  = next_address + 10'd1;
+            end else begin
+              next_position = next_position + 3'd1;
+            end
+
+            // A short row becomes valid with its last word, and a long row gives
+            // its slot up after its last word.
+            if (pix_w[i] == LAST_WORD) begin
+              next_valid[next_slot] = !pix_long;
+            end
           end
-        end else if (next_position == 3'd4) begin
-          access_valid = 1'b1;
-          access_write = 1'b1;
-          access_data  = {pix_data[i], next_buffer[3], next_buffer[2], next_buffer[1], next_buffer[0]};
-        end else begin
-          next_buffer[next_position[1:0]] = pix_data[i];
         end
-        word_fresh[i] = read_seen;
+      end else if (step == 3 || (step == 0) == ahead) begin
+        // A cut long row gives its slot up. A cut short row writes its last
+        // part word, zeros after its pixels, and becomes valid with its length.
+        if (ends) begin
+          if (ends_long) begin
+            next_valid[next_slot] = 1'b0;
+            cut_hit               = next_hit;
+          end else begin
+            next_valid[next_slot]       = 1'b1;
+            next_slot_length[next_slot] = ends_count;
+            if (next_position != 3'd0) begin
+              cut_write = 1'b1;
+              for (int p = 0; p < 4; p++) begin
+                cut_data[24*p +: 24] = 3'(p) < next_position ? next_buffer[p] : 24'd0;
+              end
+            end
+          end
+        end
 
-        if (next_position == 3'd4) begin
+        if (cmd_valid[second]) begin
+          next_slot     = slot;
+          next_address  = slot_base(slot);
           next_position = 3'd0;
-          next_address  = next_address + 10'd1;
-        end else begin
-          next_position = next_position + 3'd1;
-        end
-
-        // A short row becomes valid with its last word, and a long row gives
-        // its slot up after its last word.
-        if (pix_w[i] == LAST_WORD) begin
-          next_valid[next_slot] = !pix_long;
-          if (!pix_long) begin
-            length_write = 1'b1;
-            length_slot  = next_slot;
-            length_value = ROW_END;
+          if (cmd_long[second]) begin
+            next_hit    = next_valid[slot] && next_tag[slot] == cmd_y[second];
+            next_length = next_slot_length[slot];
+            miss_twice  = miss && !next_hit;
+            miss        = miss || !next_hit;
+          end else begin
+            // A short row takes the whole length until a cut sets its own, so
+            // that its last word leaves the length as it is.
+            next_valid[slot]       = 1'b0;
+            next_tag[slot]         = cmd_y[second];
+            next_slot_length[slot] = ROW_END;
           end
         end
       end
     end
 
-    // A cut short row writes its last part word, zeros after its pixels, and
-    // becomes valid with its length. Dispatch sends a cut in a cycle of its own.
-    if (cut_valid) begin
-      if (cut_long) begin
-        next_valid[row_slot] = 1'b0;
-      end else begin
-        next_valid[row_slot] = 1'b1;
-        length_write         = 1'b1;
-        length_slot          = row_slot;
-        length_value         = cut_count;
-        if (row_position != 3'd0) begin
-          access_valid = 1'b1;
-          access_write = 1'b1;
-          for (int p = 0; p < 4; p++) begin
-            access_data[24*p +: 24] = 3'(p) < row_position ? short_buffer[p] : 24'd0;
-          end
-        end
-      end
-    end
-
-    // A write never shares its cycle with a row start, because a row's first
-    // two words are at positions 0 and 1, so its word is the row's current
-    // one. A read is the first word of a row, the current word, or the next one
-    // when the first word of the pair ends the current word.
-    if (access_write) begin
-      access_address = row_address;
-    end else if (cmd_valid && cmd_before) begin
-      access_address = slot_base(cmd_y[2:0]);
+    // A write of the words never meets a row start ahead of them, because a
+    // row's first two words are at positions 0 and 1, so it is at the row's
+    // current word. So is the last part word of a cut, which follows no write
+    // of the words. A read is the first word of a row, the current word, or
+    // the next one when the first word of the pair ends the current word.
+    if (word_write) begin
+      word_address = row_address;
+    end else if (ahead) begin
+      word_address = slot_base(cmd_y[0][2:0]);
     end else if (read_second) begin
-      access_address = row_address_next;
+      word_address = row_address_next;
     end else begin
-      access_address = row_address;
-    end
-
-    // row start after this cycle's words
-    if (cmd_valid && !cmd_before) begin
-      next_slot     = cmd_y[2:0];
-      next_address  = slot_base(cmd_y[2:0]);
-      next_position = 3'd0;
-      if (cmd_long) begin
-        next_hit    = next_valid[cmd_y[2:0]] && slot_tag[cmd_y[2:0]] == cmd_y;
-        next_length = length_write && length_slot == cmd_y[2:0] ? length_value : slot_length[cmd_y[2:0]];
-        miss        = !next_hit;
-      end else begin
-        next_valid[cmd_y[2:0]] = 1'b0;
-        tag_write              = 1'b1;
-      end
+      word_address = row_address;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid   <= '0;
-      row_hit      <= 1'b0;
-      row_slot     <= '0;
-      row_length   <= ROW_END;
+      slot_valid       <= '0;
+      row_hit          <= 1'b0;
+      row_slot         <= '0;
+      row_length       <= ROW_END;
       row_address      <= '0;
       row_address_next <= 10'd1;
       row_position     <= '0;
-      align_miss   <= 1'b0;
+      align_miss       <= 1'b0;
     end else begin
-      slot_valid   <= next_valid;
-      row_hit      <= next_hit;
-      row_slot     <= next_slot;
-      row_length   <= next_length;
+      slot_valid       <= next_valid;
+      row_hit          <= next_hit;
+      row_slot         <= next_slot;
+      row_length       <= next_length;
       row_address      <= next_address;
       row_address_next <= next_address + 10'd1;
       row_position     <= next_position;
-      align_miss   <= miss;
+      align_miss       <= miss;
     end
     short_buffer <= next_buffer;
-    if (tag_write) begin
-      slot_tag[cmd_y[2:0]] <= cmd_y;
+    slot_tag     <= next_tag;
+    slot_length  <= next_slot_length;
+  end
+
+  // ---------------------------------------------------------------------------
+  // RAM port
+  //
+  // A cut short row ahead of a long row whose first word reads in the same
+  // cycle keeps its last part word for one cycle and writes it then, when no
+  // word can reach the RAM: the long row's next words are at positions 1 and
+  // 2, and a control word behind them starts the padding of that row. If the
+  // read is for the kept word itself, it takes the word from the hold instead,
+  // as bank 3.
+
+  logic         hold_valid;
+  logic [9:0]   hold_address;
+  logic [119:0] hold_data;
+  logic         defer;
+  logic         bypass;
+  logic         ram_valid;
+  logic         ram_write;
+  logic [9:0]   ram_address;
+  logic [119:0] ram_data;
+
+  assign defer  = cut_write && word_access;
+  assign bypass = defer && word_address == row_address;
+
+  always_comb begin
+    ram_valid   = 1'b0;
+    ram_write   = 1'b0;
+    ram_address = word_address;
+    ram_data    = word_data;
+    if (hold_valid) begin
+      ram_valid   = 1'b1;
+      ram_write   = 1'b1;
+      ram_address = hold_address;
+      ram_data    = hold_data;
+    end else if (cut_write && !word_access) begin
+      ram_valid   = 1'b1;
+      ram_write   = 1'b1;
+      ram_address = row_address;
+      ram_data    = cut_data;
+    end else if (word_access && !bypass) begin
+      ram_valid = 1'b1;
+      ram_write = word_write;
     end
-    if (length_write) begin
-      slot_length[length_slot] <= length_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= defer;
+    end
+    if (defer) begin
+      hold_address <= row_address;
+      hold_data    <= cut_data;
     end
   end
 
@@ -259,14 +325,21 @@ module hdrf_aligner (
   logic             pad_hit;
   logic [1:0]       pad_send;
   logic [3:0][3:0]  committed;
+  logic             long_cut;
+  logic [8:0]       long_cut_count;
 
-  assign pad_busy = pad_active || (cut_valid && cut_long);
+  // Dispatch cuts at most one long row a cycle, either the row in progress or
+  // the long row that it started in that cycle and ended after no word.
+  assign long_cut       = (cut_valid && cut_long) || (cmd_ended && cmd_long[0]);
+  assign long_cut_count = cut_valid && cut_long ? cut_count : 9'd0;
 
-  // More than 16 words still to send, counting a cut registered this cycle. The
-  // engine's part is kept in a flop, because dispatch decides on it late in its cycle.
+  // The engine runs, and has more than 16 words still to send. Both are flops,
+  // because dispatch decides on them late in its cycle, and dispatch adds the
+  // cut that it registered in the last cycle itself.
   logic pad_rest_long;
 
-  assign pad_long = (cut_valid && cut_long && cut_count < PAD_HOLD_END) || pad_rest_long;
+  assign pad_busy = pad_active;
+  assign pad_long = pad_rest_long;
 
   // Dispatch sends no long word while the engine runs, so the buffer counts
   // here are exact and a pad word may take the last place.
@@ -282,24 +355,24 @@ module hdrf_aligner (
   always_ff @(posedge clk) begin
     if (rst) begin
       pad_active <= 1'b0;
-    end else if (cut_valid && cut_long) begin
+    end else if (long_cut) begin
       pad_active <= 1'b1;
     end else if (pad_send[0] && pad_w >= LAST_WORD - 9'd1) begin
       pad_active <= 1'b0;
     end
     if (rst) begin
       pad_rest_long <= 1'b0;
-    end else if (cut_valid && cut_long) begin
-      pad_rest_long <= cut_count < PAD_HOLD_END;
+    end else if (long_cut) begin
+      pad_rest_long <= long_cut_count < PAD_HOLD_END;
     end else if (pad_send[0]) begin
       pad_rest_long <= pad_w + 9'd2 < PAD_HOLD_END;
     end
-    if (cut_valid && cut_long) begin
-      pad_w        <= cut_count;
+    if (long_cut) begin
+      pad_w        <= long_cut_count;
       pad_y        <= pix_y;
       pad_first    <= pix_first;
       pad_tile_end <= pix_tile_end;
-      pad_hit      <= row_hit;
+      pad_hit      <= cut_hit;
     end else if (pad_send[0]) begin
       pad_w <= pad_w + 9'd2;
     end
@@ -320,12 +393,12 @@ module hdrf_aligner (
       if (rst) begin
         ram_ce[b] <= 1'b0;
       end else begin
-        ram_ce[b] <= access_valid && access_address[9:8] == 2'(b);
+        ram_ce[b] <= ram_valid && ram_address[9:8] == 2'(b);
       end
-      ram_we[b]   <= access_write;
-      ram_addr[b] <= access_address[7:0];
-      if (access_write && access_address[9:8] == 2'(b)) begin
-        ram_wdata[b] <= access_data;
+      ram_we[b]   <= ram_write;
+      ram_addr[b] <= ram_address[7:0];
+      if (ram_write && ram_address[9:8] == 2'(b)) begin
+        ram_wdata[b] <= ram_data;
       end
     end
 
@@ -391,8 +464,8 @@ module hdrf_aligner (
       stage_in.first    = pix_first;
       stage_in.tile_end = pix_tile_end;
     end
-    stage_in.read      = access_valid && !access_write;
-    stage_in.read_bank = access_address[9:8];
+    stage_in.read      = word_access && !word_write;
+    stage_in.read_bank = bypass ? 2'd3 : word_address[9:8];
   end
 
   always_ff @(posedge clk) begin
@@ -429,8 +502,16 @@ module hdrf_aligner (
   logic [119:0]     held_word;
   lane_word_t [1:0] joined;
 
-  // Bank 3 is never read. It selects bank 2, so that the index stays in range.
-  assign fresh_word = stage[2].read_bank[1] ? read_data[2] : read_data[stage[2].read_bank[0]];
+  // Bank 3 is the held part word of a cut short row, which stays in place
+  // until the read that took it has passed.
+  always_comb begin
+    case (stage[2].read_bank)
+      2'd0:    fresh_word = read_data[0];
+      2'd1:    fresh_word = read_data[1];
+      2'd2:    fresh_word = read_data[2];
+      default: fresh_word = hold_data;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (stage[2].read) begin
@@ -577,20 +658,35 @@ module hdrf_aligner (
     if (rst) begin
       lanes_idle <= 1'b0;
     end else begin
-      lanes_idle <= !pad_busy && stage_in.valid == 2'b00 && committed == '0;
+      lanes_idle <= !pad_active && !long_cut && stage_in.valid == 2'b00 && committed == '0;
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(access_write && cmd_valid && cmd_before))
-    else $error("aligner write in the cycle of a row start");
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(hold_valid && (word_access || cut_write)))
+    else $error("aligner access in the cycle of a held write");
 
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(access_valid && access_address > 10'd767))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(cut_write && word_write))
+    else $error("aligner write of the words in the cycle of a cut");
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+                   !(defer && (stage[0].read && stage[0].read_bank == 2'd3 || stage[1].read && stage[1].read_bank == 2'd3)))
+    else $error("held part word replaced before its read");
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(ram_valid && ram_address > 10'd767))
     else $error("aligner address out of range");
 
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(pad_active && pix_long && pix_valid != 2'b00))
     else $error("long word from dispatch while a cut row is padded");
 
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) cut_valid |-> pix_valid == 2'b00 && !cmd_valid)
-    else $error("cut row shares its cycle");
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+                   !(pad_active && long_cut) && !(cut_valid && cut_long && cmd_ended && cmd_long[0]))
+    else $error("long row cut while a padding runs");
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !miss_twice)
+    else $error("two long rows start in one cycle");
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+                   cmd_valid[0] && cmd_before |-> pix_valid[1] == 1'b0 && (!pix_valid[0] || pix_w[0] == 9'd0))
+    else $error("words after a row start that are not its first word");
 
 endmodule

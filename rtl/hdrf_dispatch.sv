@@ -1,12 +1,12 @@
-// Dispatch decodes one capture FIFO entry (two words) a cycle in stream order,
-// and one decision stage that keeps the row, frame and resync state makes every
-// decision for both words. A two-entry buffer keeps rd_ready on a flop, a
-// predecode stage splits each event address ahead of the decision, and the
-// event checks that need no state run one stage after it. The decision stage
-// holds its entry while the motion band is busy, and holds a long pixel word
-// while the aligner pads a cut row or the lane buffers are full. A long row that
-// starts while more than 16 words of a padding are still to be sent is skipped,
-// so that its words never wait for a long padding.
+// Dispatch decodes one capture FIFO entry (two words) a cycle in stream order.
+// One decision stage keeps the row, frame and resync state and decides both
+// words in the cycle of their entry, so a control word cuts the row in progress
+// and starts its own row in that cycle. A two-entry buffer keeps rd_ready on a
+// flop, a predecode stage splits each event address and compares each frame
+// number with the pending snapshot, and the event checks that need no state run
+// one stage after the decision. The stage holds only for the motion band, a full
+// lane buffer and the end of a padding, and skips a long row that starts while
+// more than 16 words of a padding are still to be sent.
 module hdrf_dispatch (
   input  logic                  clk,
   input  logic                  rst,
@@ -20,6 +20,9 @@ module hdrf_dispatch (
   input  logic                  pending_now,
   input  logic [15:0]           pending_frame,
   input  logic                  pending_update,
+  input  logic [15:0]           arriving_frame,
+  input  logic                  arriving_now,
+  input  logic [11:0]           arriving_rows,
   input  logic [1:0]            pending_pol_mask,
   input  logic [8:0]            pending_max_age,
   input  logic [11:0]           pending_rows,
@@ -49,10 +52,11 @@ module hdrf_dispatch (
   output logic [11:0]           pix_y,
   output logic                  pix_first,
   output logic                  pix_tile_end,
-  output logic                  cmd_valid,
-  output logic                  cmd_long,
-  output logic [11:0]           cmd_y,
+  output logic [1:0]            cmd_valid,
+  output logic [1:0]            cmd_long,
+  output logic [1:0][11:0]      cmd_y,
   output logic                  cmd_before,
+  output logic                  cmd_ended,
   output logic                  cut_valid,
   output logic                  cut_long,
   output logic [8:0]            cut_count,
@@ -64,9 +68,9 @@ module hdrf_dispatch (
   // counter strobes
   output logic [1:0]            event_accept,
   output logic [1:0]            event_discard,
-  output logic                  row_padded,
+  output logic [1:0]            row_padded,
   output logic                  frame_broken,
-  output logic                  frame_taken
+  output logic [1:0]            frame_taken
 );
 
   import hdrf_pkg::*;
@@ -170,15 +174,15 @@ module hdrf_dispatch (
   logic             entry_same_row;
   logic             entry_same_slot;
   logic [1:0]       entry_sof_due;
-  logic             entry_due_stale;
   logic             rows_differ;
+  logic [11:0]      active_last_row;
+  logic [11:0]      pending_last_row;
 
   logic             consume;
   logic             done0;
   logic             lost_handled;
   logic             entry_load;
   word_t [1:0]      next_word;
-  logic [1:0][15:0] frame_distance;
   logic             band_hold;
 
   assign entry_load = buffer_count != 2'd0 && (!entry_valid || consume);
@@ -187,9 +191,36 @@ module hdrf_dispatch (
   always_comb begin
     next_word[0] = predecode(buffer_head[33:0]);
     next_word[1] = predecode(buffer_head[67:34]);
+  end
+
+  // Start-of-frame comparison for the next cycle. Both the entry loaded and the
+  // entry held are compared with the snapshot pending now and with the one
+  // arriving, and pending_update picks the one that is pending next cycle, so
+  // the flags are never stale and the subtraction stays off the decision's
+  // path. pending_valid itself is taken live in the decision.
+  logic [11:0] due_rows;
+  logic [1:0]  load_due;
+  logic [1:0]  held_due;
+
+  always_comb begin
+    logic [15:0] distance;
+    logic [1:0]  load_pending;
+    logic [1:0]  load_arriving;
+    logic [1:0]  held_pending;
+    logic [1:0]  held_arriving;
     for (int i = 0; i < 2; i++) begin
-      frame_distance[i] = entry_word[i].data[15:0] - pending_frame;
+      distance         = next_word[i].data[15:0] - pending_frame;
+      load_pending[i]  = pending_now || !distance[15];
+      distance         = next_word[i].data[15:0] - arriving_frame;
+      load_arriving[i] = arriving_now || !distance[15];
+      distance         = entry_word[i].data[15:0] - pending_frame;
+      held_pending[i]  = pending_now || !distance[15];
+      distance         = entry_word[i].data[15:0] - arriving_frame;
+      held_arriving[i] = arriving_now || !distance[15];
     end
+    load_due = pending_update ? load_arriving : load_pending;
+    held_due = pending_update ? held_arriving : held_pending;
+    due_rows = pending_update ? arriving_rows : pending_rows;
   end
 
   always_ff @(posedge clk) begin
@@ -214,14 +245,12 @@ module hdrf_dispatch (
         entry_done0 <= 1'b1;
       end
     end
+    entry_sof_due <= entry_load ? load_due : held_due;
 
-    // Recomputed every cycle from the entry held, so a start of frame waits one
-    // cycle after its entry arrives or the pending snapshot changes.
-    for (int i = 0; i < 2; i++) begin
-      entry_sof_due[i] <= pending_valid && (pending_now || !frame_distance[i][15]);
-    end
-    entry_due_stale <= entry_load || pending_update || cfg_apply;
-    rows_differ     <= pending_rows != active_rows;
+    // active_rows takes pending_rows when a start of frame applies it
+    rows_differ      <= cfg_apply ? due_rows != pending_rows : due_rows != active_rows;
+    active_last_row  <= cfg_apply ? pending_rows - 12'd1 : active_rows - 12'd1;
+    pending_last_row <= due_rows - 12'd1;
   end
 
   // ---------------------------------------------------------------------------
@@ -260,6 +289,11 @@ module hdrf_dispatch (
   logic        row_tile_end;
   logic        row_open;
   logic        row_last;
+  logic        row_last_two;
+  logic        row_pad_long;
+  logic        row_pad_long_next;
+  logic        cut_pad;
+  logic        cut_pad_long;
   logic        first_pending;
   logic        clear_flag;
 
@@ -267,6 +301,7 @@ module hdrf_dispatch (
   logic        next_frame_open;
   logic [1:0]  next_kind;
   logic [8:0]  next_count;
+  logic        next_open;
   logic [11:0] next_y;
   logic [8:0]  next_time;
   logic        next_first;
@@ -283,10 +318,11 @@ module hdrf_dispatch (
   logic [11:0]      decided_pix_y;
   logic             decided_pix_first;
   logic             decided_pix_tile_end;
-  logic             decided_cmd_valid;
-  logic             decided_cmd_long;
-  logic [11:0]      decided_cmd_y;
+  logic [1:0]       decided_cmd_valid;
+  logic [1:0]       decided_cmd_long;
+  logic [1:0][11:0] decided_cmd_y;
   logic             decided_cmd_before;
+  logic             decided_cmd_ended;
   logic [1:0]       decided_event;
   logic [1:0]       decided_in_band;
   logic [1:0]       decided_gen;
@@ -301,9 +337,11 @@ module hdrf_dispatch (
   logic             decided_cut_valid;
   logic             decided_cut_long;
   logic [8:0]       decided_cut_count;
-  logic             decided_padded;
+  logic             decided_pad;
+  logic             decided_pad_long;
+  logic [1:0]       decided_padded;
   logic             decided_broken;
-  logic             decided_frame;
+  logic [1:0]       decided_frame;
 
   always_comb begin
     logic        stop;
@@ -317,28 +355,45 @@ module hdrf_dispatch (
     logic [1:0]  cfg_pol_mask;
     logic [8:0]  cfg_max_age;
     logic [11:0] cfg_rows;
+    logic [11:0] cfg_last_row;
     logic        pix_index;
+    logic        cmd_index;
+    logic        pad_wait;
+    logic        pad_skip;
+    logic        open_pad_long;
+    logic        lost_wait;
     logic        apply;
     logic        clear;
     logic        open;
+    logic        started;
+    logic        pixel_seen;
     word_t       word;
 
-    stop         = 1'b0;
-    handled      = 1'b0;
-    stop_after   = 1'b0;
-    taken        = 2'b00;
-    pending_left = pending_valid;
-    band_ready   = !band_clearing && !band_started_last;
-    sof_ready    = !band_started_last;
-    band_started = 1'b0;
-    cfg_pol_mask = active_pol_mask;
-    cfg_max_age  = active_max_age;
-    cfg_rows     = active_rows;
-    pix_index    = 1'b0;
-    apply        = 1'b0;
-    clear        = 1'b0;
-    open         = row_open;
-    word         = entry_word[0];
+    stop          = 1'b0;
+    handled       = 1'b0;
+    stop_after    = 1'b0;
+    taken         = 2'b00;
+    pending_left  = pending_valid;
+    band_ready    = !band_clearing && !band_started_last;
+    sof_ready     = !band_started_last;
+    band_started  = 1'b0;
+    cfg_pol_mask  = active_pol_mask;
+    cfg_max_age   = active_max_age;
+    cfg_rows      = active_rows;
+    cfg_last_row  = active_last_row;
+    pix_index     = 1'b0;
+    cmd_index     = 1'b0;
+    // the engine's state, and a long row cut in the last cycle
+    pad_wait      = pad_busy || cut_pad;
+    pad_skip      = pad_long || cut_pad_long;
+    open_pad_long = row_pad_long;
+    lost_wait     = 1'b0;
+    apply         = 1'b0;
+    clear         = 1'b0;
+    open          = row_open;
+    started       = 1'b0;
+    pixel_seen    = 1'b0;
+    word          = entry_word[0];
 
     next_sync          = sync;
     next_frame_open    = frame_open;
@@ -369,10 +424,11 @@ module hdrf_dispatch (
     decided_pix_y        = row_y;
     decided_pix_first    = row_first;
     decided_pix_tile_end = row_tile_end;
-    decided_cmd_valid    = 1'b0;
-    decided_cmd_long     = 1'b0;
+    decided_cmd_valid    = 2'b00;
+    decided_cmd_long     = 2'b00;
     decided_cmd_y        = '0;
     decided_cmd_before   = 1'b0;
+    decided_cmd_ended    = 1'b0;
     decided_event        = 2'b00;
     decided_in_band      = event_in_band;
     decided_gen          = event_gen;
@@ -383,9 +439,11 @@ module hdrf_dispatch (
     decided_cut_valid    = 1'b0;
     decided_cut_long     = row_kind == ROW_LONG;
     decided_cut_count    = row_count;
-    decided_padded       = 1'b0;
+    decided_pad          = 1'b0;
+    decided_pad_long     = 1'b0;
+    decided_padded       = 2'd0;
     decided_broken       = 1'b0;
-    decided_frame        = 1'b0;
+    decided_frame        = 2'd0;
 
     // A port reset breaks the frame only between its start and its end.
     // Entries still buffered are dropped.
@@ -397,70 +455,99 @@ module hdrf_dispatch (
     end
 
     // A row cut short ends here. The aligner pads a long row in the
-    // background and keeps the length of a short row, so dispatch goes on with
-    // the next word in the following cycle. A long row waits until the padding
-    // of the one before has finished, and if the port reset is over by then,
-    // the next control word cuts it.
+    // background and keeps the length of a short row. A long row waits until
+    // the padding of the one before has finished, and if the port reset is
+    // over by then, the next control word cuts it.
     if (port_reset_seen) begin
-      if (row_open && (row_kind != ROW_LONG || !pad_busy)) begin
+      if (row_open && (row_kind != ROW_LONG || !pad_wait)) begin
         decided_cut_valid = row_kind != ROW_SKIP;
-        decided_padded    = row_kind != ROW_SKIP;
+        decided_padded    = 2'(row_kind != ROW_SKIP);
+        decided_pad       = row_kind == ROW_LONG;
+        decided_pad_long  = row_kind == ROW_LONG && row_pad_long;
         next_count        = ROW_END;
-      end
-    end else if (entry_valid && !band_hold && entry_lost) begin
-      // A control word was lost before this entry. End the frame and the row,
-      // and take the words next cycle with dispatch out of step.
-      if (!(row_open && row_kind == ROW_LONG && pad_busy)) begin
-        decided_broken  = sync;
-        next_sync       = 1'b0;
-        next_frame_open = 1'b0;
-        next_clear_flag = 1'b1;
-        lost_handled    = 1'b1;
-        if (row_open) begin
-          decided_cut_valid = row_kind != ROW_SKIP;
-          decided_padded    = row_kind != ROW_SKIP;
-          next_count        = ROW_END;
-        end
+        open              = 1'b0;
       end
     end else if (entry_valid && !band_hold) begin
+      // A control word was lost before this entry. End the frame and the row,
+      // and take the words with dispatch out of step.
+      if (entry_lost) begin
+        if (row_open && row_kind == ROW_LONG && pad_wait) begin
+          lost_wait = 1'b1;
+        end else begin
+          decided_broken  = sync;
+          next_sync       = 1'b0;
+          next_frame_open = 1'b0;
+          next_clear_flag = 1'b1;
+          lost_handled    = 1'b1;
+          if (row_open) begin
+            if (row_kind != ROW_SKIP) begin
+              decided_cut_valid = 1'b1;
+              decided_padded    = 2'd1;
+              if (row_kind == ROW_LONG) begin
+                decided_pad      = 1'b1;
+                decided_pad_long = row_pad_long;
+                pad_wait         = 1'b1;
+                pad_skip         = pad_skip || row_pad_long;
+              end
+            end
+            next_count = ROW_END;
+            open       = 1'b0;
+          end
+        end
+      end
+
       for (int i = 0; i < 2; i++) begin
         word       = entry_word[i];
         handled    = 1'b1;
         stop_after = 1'b0;
         if (i == 0 && entry_done0) begin
           handled = 1'b1;
-        end else if (stop) begin
+        end else if (stop || lost_wait) begin
+          handled = 1'b0;
+        end else if (word.is_ctrl && open && next_kind == ROW_LONG && pad_wait) begin
+          // the padding before must be sent before this row is cut
           handled = 1'b0;
         end else if (word.is_ctrl) begin
+          // End of the row in progress, sent as a cut of the row held at the
+          // start of the cycle or as the end of the row started before it.
           if (open) begin
-            // row cut short, ended in a cycle of its own before this word
-            handled = 1'b0;
-            if (decided_pix_valid == 2'b00 && !decided_cmd_valid
-                && (next_kind != ROW_LONG || !pad_busy)) begin
-              // a skipped row ends without padding
-              if (next_kind != ROW_SKIP) begin
+            if (next_kind != ROW_SKIP) begin
+              decided_padded = decided_padded + 2'd1;
+              if (cmd_index) begin
+                decided_cmd_ended = 1'b1;
+              end else begin
                 decided_cut_valid = 1'b1;
-                decided_padded    = 1'b1;
+                decided_cut_long  = next_kind == ROW_LONG;
+                decided_cut_count = next_count;
               end
-              decided_cut_count = next_count;
-              next_count        = ROW_END;
-              open              = 1'b0;
+              if (next_kind == ROW_LONG) begin
+                decided_pad          = 1'b1;
+                decided_pad_long     = open_pad_long;
+                pad_wait             = 1'b1;
+                pad_skip             = pad_skip || open_pad_long;
+                decided_pix_y        = next_y;
+                decided_pix_first    = next_first;
+                decided_pix_tile_end = next_tile_end;
+              end
             end
-          end else if (word.is_sof) begin
+            next_count = ROW_END;
+            open       = 1'b0;
+          end
+
+          if (word.is_sof) begin
             apply = pending_left && entry_sof_due[i];
             clear = next_clear_flag || (apply && rows_differ);
             // The clear does not wait for the lanes to finish a row that
             // leaves the band. The banks turn its remaining clearing reads
             // into plain reads once the flags are cleared.
-            if (entry_due_stale || (clear && !sof_ready)) begin
+            if (clear && !sof_ready) begin
               handled = 1'b0;
             end else begin
-              decided_frame      = 1'b1;
+              decided_frame      = decided_frame + 2'd1;
               next_frame         = word.data[15:0];
               next_sync          = 1'b1;
               next_frame_open    = 1'b1;
               next_kind          = ROW_NONE;
-              open               = 1'b0;
               next_first_pending = 1'b1;
               if (apply) begin
                 cfg_apply    = 1'b1;
@@ -468,6 +555,7 @@ module hdrf_dispatch (
                 cfg_pol_mask = pending_pol_mask;
                 cfg_max_age  = pending_max_age;
                 cfg_rows     = pending_rows;
+                cfg_last_row = pending_last_row;
               end
               if (clear) begin
                 decided_sof_clear = 1'b1;
@@ -477,14 +565,15 @@ module hdrf_dispatch (
             end
           end else if (!next_sync) begin
             handled = 1'b1;
-          end else if (word.is_lrow && pad_long) begin
+          end else if (word.is_lrow && pad_skip) begin
             // A skipped row keeps its row time for the events and is counted
             // with the padded rows. Nothing of it reaches the aligner or the band.
             next_kind      = ROW_SKIP;
             next_count     = 9'd0;
             open           = 1'b1;
+            started        = 1'b1;
             next_time      = word.data[20:12];
-            decided_padded = 1'b1;
+            decided_padded = decided_padded + 2'd1;
           end else if (word.is_lrow || word.is_srow) begin
             if (word.is_lrow && word.data[0] && !band_ready) begin
               handled = 1'b0;
@@ -505,29 +594,33 @@ module hdrf_dispatch (
               next_kind     = word.is_lrow ? ROW_LONG : ROW_SHORT;
               next_count    = 9'd0;
               open          = 1'b1;
+              started       = 1'b1;
+              open_pad_long = 1'b1;
               next_y        = word.data[11:0];
               next_time     = word.data[20:12];
-              next_tile_end = &word.data[4:0] || (word.data[11:0] + 12'd1 == cfg_rows);
+              next_tile_end = &word.data[4:0] || word.data[11:0] == cfg_last_row;
               if (word.is_lrow) begin
                 next_first         = next_first_pending;
                 next_first_pending = 1'b0;
               end
-              decided_cmd_valid  = 1'b1;
-              decided_cmd_long   = word.is_lrow;
-              decided_cmd_y      = word.data[11:0];
-              decided_cmd_before = decided_pix_valid == 2'b00;
+              decided_cmd_valid[cmd_index] = 1'b1;
+              decided_cmd_long[cmd_index]  = word.is_lrow;
+              decided_cmd_y[cmd_index]     = word.data[11:0];
+              if (!cmd_index) begin
+                decided_cmd_before = decided_pix_valid == 2'b00;
+              end
+              cmd_index = 1'b1;
             end
           end else begin
-            // end of frame and unknown opcodes end the row
+            // end of frame and unknown opcodes
             next_kind = ROW_NONE;
-            open      = 1'b0;
             if (word.is_eof) begin
               next_frame_open = 1'b0;
             end
           end
         end else if (word.is_pixel) begin
           if (next_sync && open) begin
-            if (next_kind == ROW_LONG && (!lane_space || pad_busy)) begin
+            if (next_kind == ROW_LONG && (!lane_space || pad_wait)) begin
               handled = 1'b0;
             end else begin
               if (next_kind != ROW_SKIP) begin
@@ -535,14 +628,20 @@ module hdrf_dispatch (
                 decided_pix_data[pix_index]  = word.data[23:0];
                 decided_pix_w[pix_index]     = next_count;
                 decided_pix_long             = next_kind == ROW_LONG;
-                decided_pix_y                = next_y;
-                decided_pix_first            = next_first;
-                decided_pix_tile_end         = next_tile_end;
-                pix_index                    = 1'b1;
+                if (next_kind == ROW_LONG) begin
+                  decided_pix_y        = next_y;
+                  decided_pix_first    = next_first;
+                  decided_pix_tile_end = next_tile_end;
+                end
+                pix_index = 1'b1;
               end
-              next_count                   = next_count + 9'd1;
-              // only a second word can follow, and it sees the first one's count
-              open                         = open && !row_last;
+              next_count = next_count + 9'd1;
+              // A row started in this cycle has one word at most. The row held
+              // at the start of the cycle ends with its 480th word, which the
+              // count flops tell ahead of the increment.
+              open          = open && (started || !(pixel_seen ? row_last_two : row_last));
+              open_pad_long = row_pad_long_next;
+              pixel_seen    = 1'b1;
             end
           end
         end else if (word.is_event) begin
@@ -570,7 +669,13 @@ module hdrf_dispatch (
       consume = taken == 2'b11;
       done0   = taken[0] && !taken[1];
     end
+
+    next_open = open;
   end
+
+  // a cut now, or after one more word, leaves more than 16 words to pad
+  assign row_pad_long      = row_count < ROW_END - 9'd16;
+  assign row_pad_long_next = row_count < ROW_END - 9'd17;
 
   // state registers
   always_ff @(posedge clk) begin
@@ -585,6 +690,7 @@ module hdrf_dispatch (
       row_tile_end  <= 1'b0;
       row_open      <= 1'b0;
       row_last      <= 1'b0;
+      row_last_two  <= 1'b0;
       first_pending <= 1'b0;
       clear_flag    <= 1'b1;
       frame_number  <= '0;
@@ -597,8 +703,9 @@ module hdrf_dispatch (
       row_time      <= next_time;
       row_first     <= next_first;
       row_tile_end  <= next_tile_end;
-      row_open      <= next_kind != ROW_NONE && next_count != ROW_END;
+      row_open      <= next_open;
       row_last      <= next_count == ROW_END - 9'd1;
+      row_last_two  <= next_count == ROW_END - 9'd2;
       first_pending <= next_first_pending;
       clear_flag    <= next_clear_flag;
       frame_number  <= next_frame;
@@ -619,13 +726,16 @@ module hdrf_dispatch (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pix_valid    <= 2'b00;
-      cmd_valid    <= 1'b0;
-      cut_valid    <= 1'b0;
-      check_valid  <= 2'b00;
-      row_padded   <= 1'b0;
-      frame_broken <= 1'b0;
-      frame_taken  <= 1'b0;
+      pix_valid      <= 2'b00;
+      cmd_valid      <= 2'b00;
+      cmd_ended      <= 1'b0;
+      cut_valid      <= 1'b0;
+      cut_pad        <= 1'b0;
+      cut_pad_long   <= 1'b0;
+      check_valid    <= 2'b00;
+      row_padded     <= 2'd0;
+      frame_broken   <= 1'b0;
+      frame_taken    <= 2'd0;
       band_row_start <= 1'b0;
       band_row_reset <= 1'b0;
       band_sof_clear <= 1'b0;
@@ -633,13 +743,16 @@ module hdrf_dispatch (
       band_row_start <= decided_band_start;
       band_row_reset <= decided_band_reset;
       band_sof_clear <= decided_sof_clear;
-      pix_valid    <= decided_pix_valid;
-      cmd_valid    <= decided_cmd_valid;
-      cut_valid    <= decided_cut_valid;
-      check_valid  <= decided_event;
-      row_padded   <= decided_padded;
-      frame_broken <= decided_broken;
-      frame_taken  <= decided_frame;
+      pix_valid      <= decided_pix_valid;
+      cmd_valid      <= decided_cmd_valid;
+      cmd_ended      <= decided_cmd_ended;
+      cut_valid      <= decided_cut_valid;
+      cut_pad        <= decided_pad;
+      cut_pad_long   <= decided_pad_long;
+      check_valid    <= decided_event;
+      row_padded     <= decided_padded;
+      frame_broken   <= decided_broken;
+      frame_taken    <= decided_frame;
     end
     band_row       <= decided_band_row;
     pix_data       <= decided_pix_data;

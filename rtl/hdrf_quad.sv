@@ -107,6 +107,9 @@ module hdrf_quad #(
   logic                pending_now;
   logic [15:0]         pending_frame;
   logic                pending_update;
+  logic [15:0]         arriving_frame;
+  logic                arriving_now;
+  logic [11:0]         arriving_rows;
   logic [1:0]          pending_pol_mask;
   logic [8:0]          pending_max_age;
   logic [11:0]         pending_rows;
@@ -134,6 +137,9 @@ module hdrf_quad #(
     .pending_now      (pending_now),
     .pending_frame    (pending_frame),
     .pending_update   (pending_update),
+    .arriving_frame   (arriving_frame),
+    .arriving_now     (arriving_now),
+    .arriving_rows    (arriving_rows),
     .pending_pol_mask (pending_pol_mask),
     .pending_max_age  (pending_max_age),
     .pending_rows     (pending_rows),
@@ -165,10 +171,11 @@ module hdrf_quad #(
   logic [11:0]       pix_y;
   logic              pix_first;
   logic              pix_tile_end;
-  logic              cmd_valid;
-  logic              cmd_long;
-  logic [11:0]       cmd_y;
+  logic [1:0]        cmd_valid;
+  logic [1:0]        cmd_long;
+  logic [1:0][11:0]  cmd_y;
   logic              cmd_before;
+  logic              cmd_ended;
   logic              cut_valid;
   logic              cut_long;
   logic [8:0]        cut_count;
@@ -180,9 +187,9 @@ module hdrf_quad #(
   logic [15:0]       frame_number;
   logic [1:0]        event_accept;
   logic [1:0]        rule_discard;
-  logic              row_padded;
+  logic [1:0]        row_padded;
   logic              frame_broken;
-  logic              frame_taken;
+  logic [1:0]        frame_taken;
 
   hdrf_dispatch u_dispatch (
     .clk              (core_clk),
@@ -195,6 +202,9 @@ module hdrf_quad #(
     .pending_now      (pending_now),
     .pending_frame    (pending_frame),
     .pending_update   (pending_update),
+    .arriving_frame   (arriving_frame),
+    .arriving_now     (arriving_now),
+    .arriving_rows    (arriving_rows),
     .pending_pol_mask (pending_pol_mask),
     .pending_max_age  (pending_max_age),
     .pending_rows     (pending_rows),
@@ -226,6 +236,7 @@ module hdrf_quad #(
     .cmd_long         (cmd_long),
     .cmd_y            (cmd_y),
     .cmd_before       (cmd_before),
+    .cmd_ended        (cmd_ended),
     .cut_valid        (cut_valid),
     .cut_long         (cut_long),
     .cut_count        (cut_count),
@@ -263,6 +274,7 @@ module hdrf_quad #(
     .cmd_long     (cmd_long),
     .cmd_y        (cmd_y),
     .cmd_before   (cmd_before),
+    .cmd_ended    (cmd_ended),
     .cut_valid    (cut_valid),
     .cut_long     (cut_long),
     .cut_count    (cut_count),
@@ -346,7 +358,7 @@ module hdrf_quad #(
     .rst           (rst_lanes),
     .cfg           (lane_cfg),
     .frame_number  (frame_number),
-    .frame_start   (frame_taken),
+    .frame_start   (frame_taken != 2'd0),
     .lanes_idle    (lanes_idle),
     .lane_valid    (lane_valid),
     .lane_ready    (lane_ready),

@@ -18,6 +18,9 @@ module hdrf_quad_config (
   output logic                pending_now,
   output logic [15:0]         pending_frame,
   output logic                pending_update,
+  output logic [15:0]         arriving_frame,
+  output logic                arriving_now,
+  output logic [11:0]         arriving_rows,
   output logic [1:0]          pending_pol_mask,
   output logic [8:0]          pending_max_age,
   output logic [11:0]         pending_rows,
@@ -68,6 +71,11 @@ module hdrf_quad_config (
 
   assign snapshot_new   = in_seq != last_seq;
   assign pending_update = !rst && snapshot_new;
+
+  // the snapshot that becomes pending at the end of a cycle with pending_update
+  assign arriving_frame = in_frame;
+  assign arriving_now   = in_now;
+  assign arriving_rows  = in_rows;
 
   // pending snapshot
   hdrf_pkg::lane_cfg_t pending_lane;

@@ -15,10 +15,10 @@ module hdrf_quad_status (
   input  logic [1:0]  rule_discard,
   input  logic [6:0]  bank_discard,
   input  logic        row_out,
-  input  logic        row_padded,
+  input  logic [1:0]  row_padded,
   input  logic        align_miss,
   input  logic        frame_broken,
-  input  logic        frame_taken,
+  input  logic [1:0]  frame_taken,
   input  logic        band_reset
 );
 
