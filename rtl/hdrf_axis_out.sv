@@ -37,10 +37,7 @@ module hdrf_axis_out (
   logic                     next_valid;
   logic [65:0]              next_beat;
   logic [$clog2(DEPTH):0]   stored;
-  logic                     valid_ready;
-  logic                     valid_waiting;
   logic [65:0]              beat_ready;
-  logic [65:0]              beat_waiting;
 
   // beats from the partition
   always_ff @(posedge core_clk) begin
@@ -102,15 +99,18 @@ module hdrf_axis_out (
     end
   end
 
-  // The pin's tready only picks between two next states worked out ahead,
+  // The pin only picks between loading the next beat and holding this one,
   // because the beat must change on the edge that takes it and the pin
   // arrives late in the cycle.
-  always_comb begin
-    valid_ready = next_valid;
-    valid_waiting = tvalid || next_valid;
-    beat_ready = next_valid ? next_beat : {tuser, tlast, tdata};
-    beat_waiting = tvalid ? {tuser, tlast, tdata} : beat_ready;
-  end
+  logic load;
+
+  hdrf_axis_load u_load (
+    .tready (tready),
+    .tvalid (tvalid),
+    .load   (load)
+  );
+
+  assign beat_ready = next_valid ? next_beat : {tuser, tlast, tdata};
 
   // The sideband bits are reset with tvalid, so that no framing output is
   // unknown after reset; the data bits need no reset.
@@ -119,11 +119,13 @@ module hdrf_axis_out (
       tvalid <= 1'b0;
       tuser <= 1'b0;
       tlast <= 1'b0;
-    end else begin
-      tvalid <= tready ? valid_ready : valid_waiting;
-      {tuser, tlast} <= tready ? beat_ready[65:64] : beat_waiting[65:64];
+    end else if (load) begin
+      tvalid <= next_valid;
+      {tuser, tlast} <= beat_ready[65:64];
     end
-    tdata <= tready ? beat_ready[63:0] : beat_waiting[63:0];
+    if (load) begin
+      tdata <= beat_ready[63:0];
+    end
   end
 
   // A beat that the skid still holds must never be overwritten.
