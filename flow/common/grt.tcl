@@ -23,6 +23,11 @@ route_globally $reports
 estimate_parasitics -global_routing
 read_constraints
 repair_timing -setup_margin 0 -hold_margin $hold_margin
+if {[info exists port_register_count]} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)/port_registers.tcl
+  join_tready_branches $port_hold_margin
+  pad_tready_hold $port_hold_margin $port_hold_setup_floor $port_hold_buffer
+}
 detailed_placement
 check_placement
 

@@ -159,6 +159,7 @@ if {[info exists port_register_count]} {
   source $::env(FLOW_DIR)/common/clocks.tcl
   source $::env(FLOW_DIR)/$::env(LEVEL)/port_registers.tcl
   cluster_port_registers [port_register_groups]
+  keep_tready_cones
 }
 
 # A net under case analysis shows no slew to the repair, but sign-off times the scan_en

@@ -35,6 +35,11 @@ foreach pins $constant_pins {
   set_case_analysis 0 [get_pins $pins]
 }
 repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
+if {[info exists port_register_count]} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)/port_registers.tcl
+  join_tready_branches $port_hold_margin
+  pad_tready_hold $port_hold_margin $port_hold_setup_floor $port_hold_buffer
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit

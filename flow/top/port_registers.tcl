@@ -77,3 +77,147 @@ proc cluster_port_registers {groups} {
       $::port_cluster_width [expr {([$core yMax] - $y) / double($::dbu)}] [expr {$left / double($::dbu)}]]
   }
 }
+
+# Each tready pin reaches its port's output registers through one load gate, which the
+# repairs leave as synthesized. Rebuilt, the multiplexers took a second, short branch from
+# the pin beside the long one through the load net's tree, and then no hold buffer at a
+# register could be placed without costing the long branch its setup.
+proc keep_tready_cones {} {
+  foreach bterm [$::block getBTerms] {
+    if {![regexp {^axis([0-9]+)_tready$} [$bterm getName] -> port]} {
+      continue
+    }
+    set gates 0
+    foreach inst [$::block getInsts] {
+      if {[string match "u_axis${port}.u_load.*" [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr gates
+      }
+    }
+    if {$gates == 0} {
+      error "no load gate of port $port"
+    }
+    puts "port $port: $gates load gates kept as synthesized"
+  }
+}
+
+# Sign-off times each corner alone and takes as the port reference the register nearest
+# that corner's mean, while this session, with both corners, takes the one nearest both
+# means. The offsets turn this session's slack at a port register into sign-off's.
+proc reference_offsets {} {
+  set found [::clock_arrival::sinks core_clk]
+  if {[dict size $found] != 2} {
+    error "port reference offsets need two corners, not [dict keys $found]"
+  }
+  set means [dict map {corner pins} $found {::clock_arrival::mean $pins}]
+  lassign [lsort -real -stride 2 -index 1 $means] fast fast_mean slow slow_mean
+  set ranked {}
+  dict for {pin at_slow} [dict get $found $slow] {
+    if {![dict exists $found $fast $pin]} {
+      continue
+    }
+    set at_fast [dict get $found $fast $pin]
+    set off_slow [expr {abs($at_slow - $slow_mean)}]
+    set off_fast [expr {abs($at_fast - $fast_mean)}]
+    lappend ranked [list [get_full_name $pin] [expr {max($off_slow, $off_fast)}] $off_slow $off_fast \
+      $at_slow $at_fast]
+  }
+  set ranked [lsort -index 0 $ranked]
+  set both [lindex [lsort -real -index 1 $ranked] 0]
+  set alone_slow [lindex [lsort -real -index 2 $ranked] 0]
+  set alone_fast [lindex [lsort -real -index 3 $ranked] 0]
+  set setup [expr {[lindex $both 4] - [lindex $alone_slow 4]}]
+  set hold [expr {[lindex $alone_fast 5] - [lindex $both 5]}]
+  puts [format "port reference: sign-off reads setup %+.1f ps and hold %+.1f ps from this session" $setup $hold]
+  return [list $setup $hold]
+}
+
+# Hold behind the tready pins, mended at each register's own pin in sign-off's reading,
+# where the register keeps the setup floor. The driver of the D pin first goes to RVT,
+# which gives a few ps and keeps its footprint, and a buffer follows where that is short.
+# The repair's own hold buffers went near the pin, where they delay every register of the
+# port on its long branch too.
+proc pad_tready_hold {margin setup_floor buffer_cell} {
+  lassign [reference_offsets] setup_offset hold_offset
+  set swapped 0
+  set added 0
+  set left {}
+  foreach step {swap buffer} {
+    set left {}
+    foreach path [find_timing_paths -from [get_ports axis*_tready] -path_delay min \
+                    -group_path_count 2000 -endpoint_path_count 1 -slack_max [expr {$margin - $hold_offset}]] {
+      set pin [get_property $path endpoint]
+      set hold [expr {[get_property $pin slack_min] + $hold_offset}]
+      set setup [expr {[get_property $pin slack_max] + $setup_offset}]
+      set need [expr {$margin - $hold}]
+      set name [get_full_name $pin]
+      if {$need <= 0} {
+        continue
+      }
+      set driver [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]]
+      set master [get_property $driver ref_name]
+      if {$step eq "swap" && [regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem]
+          && $setup - 2.0 * $need >= $setup_floor} {
+        replace_cell $driver ${stem}R
+        incr swapped
+      } elseif {$step eq "buffer" && $setup - max(2.0 * $need, 20.0) >= $setup_floor} {
+        insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -buffer_name tready_hold \
+          -net_name tready_hold
+        incr added
+      } else {
+        lappend left [format "%s hold %.1f setup %.1f" $name $hold $setup]
+      }
+    }
+  }
+  puts "tready hold: $swapped drivers to RVT, $added buffers; [llength $left] pins left below $margin ps"
+  foreach item $left {
+    puts "  $item"
+  }
+}
+
+# The multiplexers behind a port's load gate read the load net twice, and the repairs may
+# hang one reading on the net's tree and the other straight on its root. That short branch
+# sets hold and the long one setup, so the short reading moves to the long one's buffer,
+# where a register then sees one arrival. Only chains of buffers count as the same net.
+proc join_tready_branches {margin} {
+  set joined 0
+  foreach path [find_timing_paths -from [get_ports axis*_tready] -path_delay min -corner FF \
+                  -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    set end [get_property $path endpoint]
+    set late [lindex [find_timing_paths -to $end -path_delay max -corner SS] 0]
+    set early_pins [lmap point [get_property $path points] {get_property $point pin}]
+    set late_pins [lmap point [get_property $late points] {get_property $point pin}]
+    foreach pin $early_pins {
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_hierarchical]} {
+        continue
+      }
+      set gate [get_full_name [get_cells -of_objects $pin]]
+      foreach other $late_pins {
+        if {$other eq $pin || [get_property $other direction] ne "input"
+            || [get_full_name [get_cells -of_objects $other]] ne $gate} {
+          continue
+        }
+        set root [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        set branch [sta::sta_to_db_net [get_nets -of_objects $other]]
+        set net $branch
+        set found 0
+        for {set depth 0} {$depth < 4 && !$found} {incr depth} {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+          }
+          set net [[[$driver getInst] findITerm A] getNet]
+          set found [expr {$net eq $root}]
+        }
+        if {$found} {
+          set iterm [sta::sta_to_db_pin $pin]
+          $iterm disconnect
+          $iterm connect $branch
+          incr joined
+        }
+      }
+    }
+  }
+  puts "tready branches joined: $joined"
+  return $joined
+}

@@ -88,13 +88,19 @@ set trunk_rule_spacing {M4:M7 *2}
 # pin's minimum delay of 0 counts from the mean with no credit for the common clock path.
 set port_register_count 67
 set port_cluster_width 12.0
+# After each repair, hold behind the tready pins is brought to this margin at the registers'
+# own pins, read as sign-off reads it, as long as each register keeps the setup floor.
+set port_hold_margin 3
+set port_hold_setup_floor 3
+set port_hold_buffer BUFx2_ASAP7_75t_R
 
 # Routing: detailed routing starts only from global routes without overflow and with
 # setup and hold nearly met, and stops after an hour. The routed stage repairs hold again
 # on the extracted wires, so the top may start with a few ps of hold left on a handful of
-# paths (-6.4 ps on three estimator scan paths with the trunk and the denser grid).
+# paths (-6.4 ps on three estimator scan paths with the trunk and the denser grid, -11.6 ps
+# behind axis0_tready with the per-frame EST).
 set route_min_setup -35
-set route_min_hold -10
+set route_min_hold -12
 set route_time_limit 3600
 # On the extracted wires the top repairs setup to 10 ps. The flat check counts the ISP
 # budgets from the chip's mean core_clk arrival, which the sign-off's extraction put 5.9 ps
