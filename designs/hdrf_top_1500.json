@@ -118,7 +118,7 @@
       "+test=rx_reset",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=commit",
+      "+test=commit+est_frame",
       "+test=reset_mix",
       "+test=forward",
       "+test=frame_flood"

@@ -500,7 +500,6 @@ package hdrf_model;
     bit pending_valid;
     int pending_frame;
     bit pending_now;
-    config_t engine;
 
     // Requests wait while the estimator RAM is zeroed after a core reset, and a
     // threshold that has not arrived reads as 15
@@ -570,7 +569,6 @@ package hdrf_model;
       this.id = id;
       this.ram = ram;
       active = to_config(default_regs());
-      engine = active;
       pending_valid = 0;
       position = 0;
       cycle = 0;
@@ -668,7 +666,6 @@ package hdrf_model;
       pending_frame = frame_number & 16'hffff;
       pending_now = now;
       pending_valid = 1;
-      engine = c;
     endfunction
 
     // Resets
@@ -822,9 +819,14 @@ package hdrf_model;
       endcase
     endfunction
 
+    // A start of frame that the model did not follow may have applied the pending
+    // snapshot, so either EST may have updated the words
     function void note_hidden_long_row(int y);
-      if (y % 32 == 31 || y == active.rows - 1)
-        ram.maybe_updated(y / 32, engine);
+      if (y % 32 == 31 || y == active.rows - 1) begin
+        ram.maybe_updated(y / 32, active);
+        if (pending_valid)
+          ram.maybe_updated(y / 32, pending);
+      end
     endfunction
 
     function void take_control(logic [31:0] data);
@@ -875,7 +877,7 @@ package hdrf_model;
 
     function void fetch(int tile_row, bit late = 0);
       for (int i = 0; i < TILES; i++)
-        ram.threshold(tile_row * TILES + i, engine, thresholds_late || late, threshold_low[tile_row % 2][i],
+        ram.threshold(tile_row * TILES + i, active, thresholds_late || late, threshold_low[tile_row % 2][i],
                       threshold_high[tile_row % 2][i]);
     endfunction
 
@@ -1279,10 +1281,12 @@ package hdrf_model;
         count(ROWS_PADDED);
       if (row_y % 32 == 31 || row_y == active.rows - 1) begin
         tile_row = row_y / 32;
+        // The frame's own EST, also where the design writes the words after the next
+        // start of frame has applied a new snapshot
         if (row.maybe)
-          ram.maybe_updated(tile_row, engine);
+          ram.maybe_updated(tile_row, active);
         else
-          ram.update(tile_row, sums, !sums_unknown, frame, engine);
+          ram.update(tile_row, sums, !sums_unknown, frame, active);
         for (int t = 0; t < TILES; t++)
           sums[t] = 0;
         sums_active = 0;

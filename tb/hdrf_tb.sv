@@ -3027,14 +3027,110 @@ module hdrf_tb;
     end
   endtask
 
+  // est_frame: EST changes with a commit for frame 202, written on port 0 once frame 201's
+  // tile row 0 is updated, and on port 1 before its frame 201 starts. Port 1 starts four
+  // rows behind port 0's row 32, so its tile row 0 ends a few rows after port 0's start
+  // of frame 202. Each port's next frame follows at once, so that the update of its last
+  // tile row lands after that start of frame. Rows are long rows alone, since the
+  // estimator reads only the long pixels.
+  localparam logic [31:0] EST_FIRST = {13'd0, 3'd0, 3'd0, 5'd18, 4'd0, 4'd1};
+  localparam logic [31:0] EST_NEXT = {13'd0, 3'd1, 3'd0, 5'd20, 4'd0, 4'd7};
+  bit second_port_go;
+
+  task automatic send_long_only(int p, int first, int last);
+    for (int y = first; y < last; y++)
+      send_row(p, 1, y, (row_clock[p] + y) % 512, (y + 1 < last) ? y + 1 : -1);
+  endtask
+
+  task automatic est_word_check(int partition, int address, string what);
+    logic [38:0] value;
+    logic [38:0] expected;
+    ram_read(partition, address, value);
+    expected = ram[partition].word[address];
+    if (!ram[partition].known[address])
+      fail($sformatf("est_frame: partition %0d word %0d is not known to the model", partition, address));
+    else if (value !== expected)
+      fail({$sformatf("est_frame: partition %0d word %0d (%s): valid %0b threshold %0d average %0d frame %0d", partition,
+                      address, what, value[38], value[37:34], value[33:10], value[9:0]),
+            $sformatf(", expected valid %0b threshold %0d average %0d frame %0d", expected[38], expected[37:34],
+                      expected[33:10], expected[9:0])});
+  endtask
+
+  task automatic test_est_frame();
+    regs_t r;
+    deadline = $realtime + 150us;
+    start_up();
+    r = random_regs();
+    r.motion = 32'd0;
+    r.frame = 32'd1;
+    r.est = EST_FIRST;
+    configure(r);
+    commit(0, 1);
+
+    // Frame 200 applies the snapshot on both ports. Its rows are left out, and RAM writes
+    // leave what its update would: words of both tile rows valid and from frame 200, so
+    // that K shows in the averages. One threshold and averages below 2^22 keep
+    // RAM_WDATA_HI unchanged.
+    for (int p = 0; p < 2; p++) begin
+      send_frame_start(p, 200);
+      send_frame_end(p);
+    end
+    for (int q = 0; q < 2; q++)
+      for (int w = 0; w < 2 * TILES; w++)
+        ram_write(q, w, {1'b1, 4'd5, 24'($urandom_range(2000000, 0)), 10'd200});
+
+    new_tile_amplitudes(0);
+    send_frame_start(0, 201);
+    send_long_only(0, 0, 32);
+
+    // An ignored control word ends row 31 in the model, as its 480th word did in the design
+    send(0, TAG_CONTROL, 32'd0);
+    wait_rows_out(0, 20000, "est_frame: tile row 0 of frame 201 never came out");
+    core_cycles(300);
+    est_word_check(0, TILES - 1, "tile row 0 of frame 201, before the commit");
+    reg_write(REG_EST, EST_NEXT);
+    commit(202, 0);
+
+    second_port_go = 0;
+    fork
+      begin
+        send_long_only(0, 32, 36);
+        second_port_go = 1;
+        send_long_only(0, 36, 64);
+        send_frame_end(0);
+        new_tile_amplitudes(0);
+        send_frame_start(0, 202);
+        send_long_only(0, 0, 32);
+        send_frame_end(0);
+      end
+      begin
+        wait (second_port_go);
+        new_tile_amplitudes(1);
+        send_frame_start(1, 201);
+        send_long_only(1, 0, 64);
+        send_frame_end(1);
+        send_frame_start(1, 202);
+        send_frame_end(1);
+      end
+    join
+    row_clock[0] += 96;
+    row_clock[1] += 64;
+    wait_drain();
+
+    // Frame 201 with the first EST on both ports, and frame 202 of port 0 with the next
+    for (int w = 0; w < TILES; w++)
+      est_word_check(0, w, "tile row 0 of frame 202");
+    for (int w = TILES; w < 2 * TILES; w++)
+      est_word_check(0, w, "tile row 1 of frame 201");
+    for (int w = 0; w < TILES; w++)
+      est_word_check(1, w, "tile row 0 of frame 201, after port 0's switch");
+    for (int w = TILES; w < 2 * TILES; w++)
+      est_word_check(1, w, "tile row 1 of frame 201, after port 1's start of frame 202");
+  endtask
+
   // Run selection
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "basic";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "basic": test_basic();
       "stagger": test_stagger();
@@ -3047,8 +3143,33 @@ module hdrf_tb;
       "reset_mix": test_reset_mix();
       "forward": test_forward();
       "frame_flood": test_frame_flood();
-      default: fail($sformatf("unknown test %s", test_name));
+      "est_frame": test_est_frame();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // One run may take several tests in turn, joined by +, each from its own start-up
+  initial begin
+    string names[$];
+    int start;
+    int errors_before;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name.getc(i) == "+") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (names[i]) begin
+      errors_before = errors;
+      run_test(names[i]);
+      if (errors > errors_before)
+        $display("test %s: %0d errors", names[i], errors - errors_before);
+    end
     finish_run();
   end
 
