@@ -78,7 +78,7 @@
       "+test=commit+est_frame",
       "+test=reset_mix",
       "+test=forward",
-      "+test=frame_flood"
+      "+test=frame_flood+dispatch_rate"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3128,6 +3128,114 @@ module hdrf_tb;
       est_word_check(1, w, "tile row 1 of frame 201, after port 1's start of frame 202");
   endtask
 
+  // dispatch_rate: control words at the port's full rate with tready high. Dispatch takes
+  // one entry a cycle, whatever its words, so the capture FIFO never fills. First short
+  // rows cut after no word, each word ending the row before it, then starts of frame one
+  // an rx_clk cycle with events behind them. Port 3's run of cut rows, and the run of
+  // starts of frame, are long enough that a dispatch taking two cycles for such entries
+  // overflows the FIFO at either core_clk period.
+  int cut_run[PORTS] = '{16, 32, 48, 512};
+  localparam int FRAME_RUN = 192;
+
+  task automatic cut_run_port(int p, int number);
+    int field;
+    field = row_clock[p] % 512;
+    new_tile_amplitudes(p);
+    send_frame_start(p, number);
+    send_row(p, 0, 0, field, 0);
+    for (int i = 0; i < cut_run[p]; i++)
+      send_row_start(p, 0, 8 + i % 56, field);
+    send_row(p, 1, 0, (field + 1) % 512, -1);
+    row_clock[p] += 2;
+    send_frame_end(p);
+  endtask
+
+  task automatic frame_run_port(int p, int number);
+    for (int i = 0; i < FRAME_RUN; i++) begin
+      send_frame_start(p, number + i);
+      send_idle(p, 1);
+    end
+    send_noise_flood(p, 256);
+    send_frame_end(p);
+  endtask
+
+  // Counters 0 to 2 of every port since the last call
+  task automatic check_drops(inout logic [31:0] earlier[PORTS][3], input string behind[PORTS]);
+    logic [31:0] value[3];
+    for (int q = 0; q < PORTS; q++) begin
+      for (int i = 0; i < 3; i++)
+        read_counter(q, i, value[i]);
+      if (value[FIFO_EVENT_DROP] != earlier[q][FIFO_EVENT_DROP] || value[FIFO_PIXEL_DROP] != earlier[q][FIFO_PIXEL_DROP] ||
+          value[FIFO_CTRL_DROP] != earlier[q][FIFO_CTRL_DROP])
+        fail($sformatf("dispatch_rate: port %0d dropped %0d events, %0d pixel and %0d control words behind %s", q,
+                       value[FIFO_EVENT_DROP] - earlier[q][FIFO_EVENT_DROP],
+                       value[FIFO_PIXEL_DROP] - earlier[q][FIFO_PIXEL_DROP],
+                       value[FIFO_CTRL_DROP] - earlier[q][FIFO_CTRL_DROP], behind[q]));
+      for (int i = 0; i < 3; i++)
+        earlier[q][i] = value[i];
+    end
+  endtask
+
+  task automatic test_dispatch_rate();
+    regs_t r;
+    logic [31:0] drops[PORTS][3];
+    string behind[PORTS];
+    deadline = $realtime + 100us;
+    start_up();
+    r = random_regs();
+    r.motion = 32'd0;
+    configure(r);
+    commit(0, 1);
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_idle(p, 13 * p);
+          cut_run_port(p, 600 + p);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+
+    // Bounded, since a port that loses a control word never sends long row 0. Such a
+    // row is reported once and then no longer waited for.
+    for (int p = 0; p < PORTS; p++) begin
+      wait_rows_out(p, 8000, $sformatf("dispatch_rate: long row 0 never came out behind %0d start-of-row words",
+                                       cut_run[p]));
+      if (rows_pending(p))
+        model[p].expected.delete();
+    end
+    core_cycles(200);
+    for (int q = 0; q < PORTS; q++) begin
+      for (int i = 0; i < 3; i++)
+        drops[q][i] = 0;
+      behind[q] = $sformatf("%0d start-of-row words", cut_run[q]);
+      if (padded_seen[q] != 0)
+        fail($sformatf("dispatch_rate: port %0d: long row 0 came out padded behind %s", q, behind[q]));
+    end
+    check_drops(drops, behind);
+
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          send_idle(p, 13 * p);
+          frame_run_port(p, 700 + FRAME_RUN * p);
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+    wait_drain();
+    for (int q = 0; q < PORTS; q++)
+      behind[q] = $sformatf("%0d starts of frame", FRAME_RUN);
+    check_drops(drops, behind);
+    check_all_counters();
+  endtask
+
   // Run selection
   task automatic run_test(string name);
     case (name)
@@ -3144,6 +3252,7 @@ module hdrf_tb;
       "forward": test_forward();
       "frame_flood": test_frame_flood();
       "est_frame": test_est_frame();
+      "dispatch_rate": test_dispatch_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
