@@ -76,10 +76,10 @@
       "+test=rx_reset",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=commit",
+      "+test=commit+est_frame",
       "+test=reset_mix",
       "+test=forward",
-      "+test=frame_flood"
+      "+test=frame_flood+dispatch_rate"
     ],
     "timescale": "1ns/1ps"
   },
