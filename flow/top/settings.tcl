@@ -89,8 +89,9 @@ set trunk_rule_spacing {M4:M7 *2}
 set port_register_count 67
 set port_cluster_width 12.0
 # After each repair, hold behind the tready pins is brought to this margin at the registers'
-# own pins, read as sign-off reads it, as long as each register keeps the setup floor.
-set port_hold_margin 3
+# own pins, as long as each register keeps the setup floor. Sign-off read the worst of them
+# about 5 ps below this session (+4.8 against -0.3 ps at FF) with a margin of 3 ps.
+set port_hold_margin 8
 set port_hold_setup_floor 3
 set port_hold_buffer BUFx2_ASAP7_75t_R
 
