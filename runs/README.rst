@@ -117,6 +117,18 @@ Run    State     Level      Stage    Setup WNS (ps)    TNS (ps)      Hold (ps)  
 43     880bb92   top        route    9.9               0             9.9          0         0    162,358    50,462
 43     880bb92   top        signoff  11.6              0             10.0         0         0    --         50,462
 44     880bb92   top        partial  54.1              0             10.0         0         --   --         --
+45     8534582   partition  route    1.0               0             9.9          0         0    --         --
+45     8534582   top        grt      4.0               0             -22.9        0         --   --         --
+46     d017c26   partition  route    5.5               0             9.8          0         0    25,752     --
+46     d017c26   top        grt      -4.7              -8.3          -28.1        0         --   --         --
+47     d017c26   top        grt      6.5               0             -31.7        0         --   --         --
+48     d017c26   top        grt      -5.8              -13.3         -11.4        0         --   --         --
+49     d017c26   top        grt      5.3               0             -10.8        0         --   --         --
+50     d017c26   top        route    -5.2              --            4.4          0         0    --         --
+50     d017c26   top        partial  --                --            -0.6         --        --   --         --
+51     d017c26   top        route    11.2              0             4.8          0         0    --         --
+51     d017c26   top        partial  16.4              0             -0.3         --        --   --         --
+52     46377db   top        route    9.1               0             5.3          0         0    163,145    55,030
 =====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
@@ -173,6 +185,9 @@ The records of the runs that decided something:
   of the ``tready`` paths differs from sign-off's (runs 36 to 39)
 * ``21_release_2_0.rst``: the whole sign-off runs of the 2.0 layout at both
   grades (runs 40 to 43) and the project's checks on them
+* ``22_release_2_1.rst``: EST at each start of frame, dispatch at full rate,
+  and the top's ``tready`` paths on the new layout (runs 45 to 52), then the
+  whole sign-off runs of release 2.1
 * ``19_eco1_frame_interrupt.rst``: ECO 1 on the routed top (release 1.1), the
   first whole run of the ECO'd top stopped on slew and parasitics (run 34),
   and the whole run, hand-off and flat checks of the ECO'd top (run 35)

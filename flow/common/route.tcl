@@ -58,6 +58,9 @@ filler_placement $fill_cells
 check_placement
 
 read_extraction
+if {[info exists port_register_count]} {
+  slow_tready_paths $port_hold_margin $port_hold_setup_floor
+}
 report_stage_timing route $reports 1
 set srams {}
 foreach inst [$block getInsts] {

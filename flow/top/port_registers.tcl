@@ -221,3 +221,47 @@ proc join_tready_branches {margin} {
   puts "tready branches joined: $joined"
   return $joined
 }
+
+# On the routed wires, the register behind tready that is furthest short of the margin gets
+# the cell nearest to it on its short path that is not kept one threshold flavour slower
+# (SLVT to LVT to RVT), a cell a round, while every path through that cell keeps the setup
+# floor with room for the step, which costs a few ps. A swap keeps the footprint and wires.
+proc slow_tready_paths {margin setup_floor {step_cost 6} {rounds 40}} {
+  set swapped {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -from [get_ports axis*_tready] -path_delay min \
+                 -group_path_count 1 -endpoint_path_count 1 -slack_max $margin]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set done 0
+    foreach point [lreverse [get_property [lindex $paths 0] points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
+      set master [get_property $cell ref_name]
+      if {[$inst isDoNotTouch] || [string match *_port_buffer [get_full_name $cell]]
+          || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+        continue
+      }
+      if {[get_property $pin slack_max] - $step_cost < $setup_floor} {
+        continue
+      }
+      set slower [expr {$flavour eq "SL" ? "L" : "R"}]
+      replace_cell $cell ${stem}$slower
+      lappend swapped "[get_full_name $cell] $master to ${stem}$slower"
+      set done 1
+      break
+    }
+    if {!$done} {
+      break
+    }
+  }
+  puts "tready paths slowed on the routed wires: [llength $swapped] cells"
+  foreach item $swapped {
+    puts "  $item"
+  }
+}
