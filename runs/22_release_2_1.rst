@@ -1,5 +1,5 @@
 Release 2.1: EST at each start of frame, dispatch at full rate, one new layout
-=============================================================================
+==============================================================================
 
 Release 2.1 mends two design bugs of 2.0 and lays the design out once more:
 
@@ -77,3 +77,43 @@ Run    State     Level      Stage   Setup (ps)  Hold (ps)  Note
 =====  ========  =========  ======  ==========  =========  ==========================================
 
 Runs 47 to 51 carried the flow edits of the next commit before it was made.
+
+Sign-off runs
+-------------
+
+Run 53, the whole run of ``hdrf_top_1500`` on the layout of 46377db, failed
+slack by 0.3 ps of hold at FF on two registers behind ``axis0_tready``
+(``u_axis0.tdata[60]``), which the flow had read at +5.3 ps. It was stopped
+after its timing, equivalence, RTL and macro checks had passed, and the
+route stage gained the swaps of commit 3812428. Three cells changed
+flavour, and a partial run on that layout read setup +16.5 ps and hold
++2.4 ps.
+
+Run 54 is the whole run of ``hdrf_top_1500`` with ``--record`` on the 2.1
+layout (commit 3812428; partition GDS ``c8d48b98...``, top GDS
+``0c7f6b79...``), and run 55 a partial run of ``hdrf_quad_1500`` on the same
+partition GDS, side by side with it. Their verdicts and figures:
+
+* Run 54: slack passed at every mode and corner (setup +16.5 ps at SS in
+  ``func``, hold +2.4 ps at FF), and so did lock, design, bench, coverage,
+  gate-level simulation, equivalence, RTL match, structure, crossings,
+  placement, grid, routing, macros, LVS, clocks, electrical and the
+  constraints checks. Power and IR stopped with an error, since they read
+  the partition's power from its whole run at the same grade, and this build
+  had none. Its mutant draw, DRC, levels, goals and record items had not
+  finished when this record was written.
+* Run 55: slack passed (setup +6.6 ps, hold +9.7 ps), and so did placement,
+  structure, grid, routing, macros, equivalence, LVS, clocks, electrical,
+  the constraints checks and power (133.3 mW at TT, 133.1 in release 2.0).
+  IR failed: 0.814% on VDD and 0.803% on VSS against 0.8%, at the clock
+  buffer of aligner RAM 0, where release 2.0 read 0.60% and 0.69%.
+* Run 56, a partial run of ``hdrf_top`` at the base grade: slack passed,
+  setup +59.0 ps and hold +2.4 ps.
+
+On the same layout ``make netlist-checks check-floorplan`` passed (both
+netlists equal to their synthesis, 15 and 68 chains shift, every control
+output known after reset, both floorplans), and ``make ci-sources`` on the
+2.1 RTL passed except the partition's mutant draw, 21 of 30.
+
+Not run: the partition's whole runs, any whole run at the base grade, the
+flat checks, the summed IR drop and the hand-off views.

@@ -15,7 +15,9 @@ whole run under the release bars. An ``eco1`` row is the ECO'd top of release
 34's partial row was a whole run stopped after its first failures. From run
 36 on, the flow runs against the 1.5 GHz constraints (``core_clk`` at 666.7
 ps). Sign-off rows 40, 41 and 43 are the 1.5 GHz grade's configurations and
-42 and 44 the base grade's (record 21). Runs 38 and 39 took
+42 and 44 the base grade's (record 21), and of 2.1 rows 53 to 55 are the
+1.5 GHz grade's and 56 the base grade's (record 22); run 53 was stopped
+after its timing checks. Runs 38 and 39 took
 run 37's placement (38) or its synthesis (39) through the later stages with
 the change of their record, and their state is the commit they started
 from.
@@ -129,6 +131,11 @@ Run    State     Level      Stage    Setup WNS (ps)    TNS (ps)      Hold (ps)  
 51     d017c26   top        route    11.2              0             4.8          0         0    --         --
 51     d017c26   top        partial  16.4              0             -0.3         --        --   --         --
 52     46377db   top        route    9.1               0             5.3          0         0    163,145    55,030
+53     46377db   top        partial  --                --            -0.3         --        --   --         --
+54     3812428   top        route    7.0               0             8.0          0         0    163,145    55,030
+54     3812428   top        signoff  16.5              0             2.4          --        --   --         55,030
+55     3812428   partition  partial  6.6               0             9.7          --        --   --         118,724
+56     3812428   top        partial  59.0              0             2.4          --        --   --         --
 =====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
@@ -187,7 +194,7 @@ The records of the runs that decided something:
   grades (runs 40 to 43) and the project's checks on them
 * ``22_release_2_1.rst``: EST at each start of frame, dispatch at full rate,
   and the top's ``tready`` paths on the new layout (runs 45 to 52), then the
-  whole sign-off runs of release 2.1
+  sign-off runs of release 2.1 (53 to 56)
 * ``19_eco1_frame_interrupt.rst``: ECO 1 on the routed top (release 1.1), the
   first whole run of the ECO'd top stopped on slew and parasitics (run 34),
   and the whole run, hand-off and flat checks of the ECO'd top (run 35)

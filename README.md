@@ -6,12 +6,57 @@ linear HDR pixels, and it counts the sensor's events per 2x2-pixel cell so that
 moving cells take less of the long exposure. Four identical hardened
 partitions (`hdrf_quad`), one per 960-column quadrant, and a top (`hdrf_top`)
 with the threshold estimator, an AHB-Lite register block and four AXI4-Stream
-outputs make up the block. It is built in ASAP7. Release 2.0 is one new
-layout of release 1.1's function, closed against a 1.50 GHz core clock and
-signed off at two grades: the base grade at 1.41 GHz (709.2 ps) and the
-1.5 GHz grade (666.7 ps). It carries spare cells for metal-only ECOs.
+outputs make up the block. It is built in ASAP7. Release 2.1 mends two
+design bugs of release 2.0 and is laid out anew, closed against a 1.50 GHz
+core clock and run through sign-off at two grades: the base grade at 1.41 GHz
+(709.2 ps) and the 1.5 GHz grade (666.7 ps). It carries spare cells for
+metal-only ECOs. No level is signed off.
 
-![Top level of release 2.0 after routing: four partitions (the two on the east mirrored), the TSV keep-out on the south edge, the estimator RAMs above it and the north strip](doc/layout_top.png)
+![Top level of release 2.1 after routing: four partitions (the two on the east mirrored), the TSV keep-out on the south edge, the estimator RAMs above it and the north strip](doc/layout_top.png)
+
+## Release 2.1
+
+Release 2.1 is one new layout of release 2.0's function with two design bugs
+mended (Status, below). Its figures come from run 54, the whole `signoff
+run` of `hdrf_top_1500` on commit 3812428, run 55, a partial run of
+`hdrf_quad_1500` on the same partition layout, and the project's checks on
+the same layout (run record 22). The partition's GDS (`build/quad/final.gds`)
+has sha256 `c8d48b98b7729af805337a2ae47fcb0e2c67be3876d387259482937395ff92f6`
+and the block's (`build/top/final.gds`, partitions merged)
+`0c7f6b7968a785a4d5dc9348758969fbce50e3adb9cb7baf2e8a457fef135674`, both
+built by make from commit 3812428. The SRAM views are typical only, so every
+figure on an SRAM path, and power and IR drop, is an estimate.
+
+| Target | Limit | 1.5 GHz grade, 666.7 ps | Base grade, 709.2 ps |
+|---|---|---|---|
+| Setup, func, SS, top (partition views) | >= 0 | +16.5 ps (run 54) | +59.0 ps (run 56, partial) |
+| Hold, func and shift, FF, top | >= 0 | +2.4 ps (run 54) | +2.4 ps (run 56) |
+| Setup and hold, partition | >= 0 | setup +6.6 ps, hold +9.7 ps (run 55, partial) | not run |
+| Routed slack in the flow's view, SS setup and FF hold | >= 0 | partition +5.5 and +9.8 ps, top +7.0 and +8.0 ps | the same layout |
+| Top: lock, design, bench, coverage, gate-level simulation, equivalence, RTL match, structure, crossings, placement, grid, routing, macros, LVS, clocks, electrical, constraints | pass | all pass (run 54) | not run |
+| Partition: placement, structure, grid, routing, macros, equivalence, LVS, clocks, electrical, constraints | pass | all pass (run 55) | not run |
+| Mutants | 85% of 30, 70% of 20 in control | not read from run 54 | top passes, partition 21 of 30 (CI) |
+| DRC | no class of error beyond a stock block's | not read from run 54 | not run |
+| Power, partition, TT | | 133.3 mW (run 55) | not run |
+| Static IR drop, partition | 0.8% | 0.814% VDD, 0.803% VSS (run 55): fails | not run |
+| Power and IR drop, top | 630 mW; 1.7% | not judged: run 54 found no whole partition run to read | not run |
+| Cells after routing, with fill left out (flow report) | | 118,724 a partition, 55,030 top; SLVT 6.9% and 6.2% | the same layout |
+
+Run 54's mutant draw, DRC, levels, goals and record items had not finished
+when these figures were written, so its verdict is not given here.
+
+Checks on the same layout: the floorplan check passes at both levels, both
+routed netlists are proved equal to their synthesized ones (934 and 1,235
+compare points), all 15 and 68 scan chains shift, and every control output is
+known after each reset. In CI's sources step on the 2.1 RTL, the bench passes
+at both grades (20 of 20 items at the top, 16 of 16 at the partition), line
+and branch coverage pass at both levels, the top's mutant draw passes and the
+partition's is 21 of 30.
+
+Not run on the 2.1 layout: a whole run of the partition at either grade,
+any whole run at the base grade, the flat checks, the summed IR drop, the
+hand-off views, `make signoff` at one commit and the release bars. The
+partition has no figure at the base grade.
 
 ## Release 2.0: targets and results
 
@@ -60,14 +105,7 @@ and the partition's (`build/quad/final.gds`)
 from commit 880bb92. Run record 21 compares release 1.1 with 2.0 at both
 grades.
 
-## Status
-
-RTL freeze is declared at commit 43d5a5e: later RTL changes need a reason
-from a report, a review or a failing test. Release 2.0 made two: the fold of
-ECO 1 into the sources and the `tready` skid of the top's output stage (run
-record 20). No level is signed off.
-
-Closed in release 2.0:
+What release 2.0 closed:
 - ECO 1 folded into `rtl/`, `model/`, `tb/` and `constraints/`; the bench
   and reference model equal the locked copies, and the lock holds the 1500
   limits.
@@ -93,28 +131,74 @@ Closed in release 2.0:
   items at the partition and 22 of 22 at the top, and the grade SDC's check
   failed on its bad input (base period under the grade's name).
 
+
+## Status
+
+RTL freeze is declared at commit 43d5a5e: later RTL changes need a reason
+from a report, a review or a failing test. Release 2.1 made three: the two
+bugs below, each with a bench test that fails on release 2.0, and the load
+gate of the AXI output registers, which the new layout needed (run record
+22). No level is signed off.
+
+Closed in release 2.1:
+- EST takes effect at each partition's own start of frame F. It travels with
+  the partition's configuration snapshot, and each threshold request and
+  contrast sum carries the EST of its own frame to the estimator engine
+  (specification, Estimator; interface, partition ports). The bench's
+  `est_frame` test commits a new EST for frame 202 while port 0 is in frame
+  201 and port 1 has not started it, and compares 60 words of both
+  partitions: 90 of them were wrong on release 2.0. The reference model
+  applied EST at commit time too, and is mended.
+- Dispatch decides both words of a capture FIFO entry in the entry's cycle,
+  also when control words cut open rows or start frames. The bench's
+  `dispatch_rate` test sends 16 to 512 start-of-row words and 192 starts of
+  frame back to back at the port's full rate with `tready` high: release 2.0
+  dropped up to 56 control words, 42 pixel words and 74 events, and 2.1 drops
+  none.
+- The route stage of each level fails on negative slack at SS or FF that
+  `signoff/pending` doesn't list, on an unrouted net and on an open supply
+  pin, each seen to fail on a bad input (`make route-checks-bad-inputs`, in
+  CI). It stopped one routed top of this release at -5.2 ps (record 22).
+- The specification and interface state the cases that a reader had to
+  guess (reset values and edges, counter addresses, the estimator's requests,
+  the contrast sums' timing, a start of frame in a lost entry).
+
 Open, each listed in `signoff/pending` with its figure:
 
-- The partition's mutant draw at both grades: 23 of 30 (bar 26), 22 by the
-  top's bench alone. The survivors are argued in the pending row.
+- The partition's mutant draw: 21 of 30 on the 2.1 RTL (bar 26). Four
+  survivors are of the kinds argued for release 2.0; five lie in the new
+  dispatch and aligner logic and have neither a test nor an argument yet.
 - The levels items of both tops, which read the partition's runs.
-- The record item of `hdrf_quad_1500`: run 40 had no `--record`, so
-  `runs/signoff.csv` has no row for it yet.
+- The record item of `hdrf_quad_1500`, which has no row in
+  `runs/signoff.csv`: the partition had no whole run in 2.1.
+- The partition's static drop at the 1.5 GHz grade: 0.814% on VDD and 0.803%
+  on VSS against 0.8% (run 55), at the clock buffer of an aligner RAM. Release
+  2.0 read 0.60% and 0.69% on the same grid.
+- The top's power and IR items at the 1.5 GHz grade, which read the
+  partition's whole run, of which there is none for 2.1.
 
 Also open:
-- `make signoff` has not run whole at one commit: the runs above come from
-  three commits with the same partition layout. The base grade's top has no
-  whole run on the final layout, and its row in `runs/signoff.csv` is still
-  release 1.0's. No release-bar runs were made for 2.0.
-- The bench can't see the stall point of the new skid: a version that leaves
-  the skid's beat out of the fill level passes all twelve runs, with flood
-  drops 0 and rate 2. The bench is locked in this release, so a better test
-  waits for the next one.
-- DRC of the 2.0 layouts has judged one draw each (76 of 378 partition
-  windows, 448 of 2,240 top windows); further `--seed` draws were not run.
-- The bench's twelve runs take 45 s together, over the 40 s that sign-off
-  asks for speed.
-
+- Whole runs: only `hdrf_top_1500` ran whole on the 2.1 layout (run 54).
+  The partition ran partly at the 1.5 GHz grade (run 55) and the top's slack
+  at the base grade (run 56). `make signoff` did not run, and neither did the
+  flat checks, the summed IR drop, the hand-off views or the release bars.
+  The base grade's rows in `runs/signoff.csv` are release 2.0's and 1.0's.
+- The bench's twelve runs take about 52 s together, over the 40 s that
+  sign-off asks for speed. Each new test runs inside an existing run
+  (`+test=commit+est_frame`, `+test=frame_flood+dispatch_rate`), since
+  sign-off takes at most twelve.
+- Weaknesses of the new tests: `est_frame` writes frame 200's words instead of
+  sending its rows, runs with MOTION.EN at 0 and all words valid, so the
+  thresholds that reach the lanes and BASE for a word that is not valid are
+  not compared around the switch. `dispatch_rate` sees a slow dispatch only
+  through FIFO drops, so a rare one-cycle stall would pass. The case of a
+  frame whose first 12 rows are each cut after no word was not added.
+- The bench can't see the stall point of the `tready` skid of release 2.0: a
+  version that leaves the skid's beat out of the fill level passes all runs.
+- Dispatch still holds whole entries while the motion band resets (a second
+  long row that is not the head's) and while a second long row waits for the
+  band to clear the previous row. The specification lists the band clear's
+  stall; the band reset's is not listed.
 
 ## Release 1.1
 
@@ -219,7 +303,7 @@ are not yet used by the stage, which places new cells.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the grade files against their base files; lock, design and bench of both levels at both grades, with mutants and coverage at the base grade; the flow at full size through detailed routing at both levels, with the route stage's gates; the early sign-off of each placed level at both grades; the floorplan check; the scan shift and reset simulations and equivalence of both routed netlists; and the bad inputs of the ECO's netlist comparison, of the spare cells and of the route stage's gates |
-| `make place`, `make route`, `make gds` | the flow of both levels up to that stage, into `build/`, against the 1.5 GHz constraints: the layout of release 2.0 |
+| `make place`, `make route`, `make gds` | the flow of both levels up to that stage, into `build/`, against the 1.5 GHz constraints: the layout of release 2.1 |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the partition and the top at the 1.5 GHz grade and then at the base grade, and the project's checks at both grades |
 | `make release` | the same runs under the release bars (which also hold the figures to `runs/signoff.csv`), then the hand-off views and the project's checks |
 | `make handoff` | the hand-off views of each level in `build/LEVEL/handoff/`: GDS, DEF, netlists, SPEF a corner, stand-alone SDC for both modes and for the 1.5 GHz grade's func mode, the scan description, the port capture report, and the partition's LEF and Liberty at SS, TT and FF, all held against each other by `scripts/check_handoff.py` |
@@ -234,8 +318,10 @@ slack at SS or FF unless `signoff/pending` has a row for that item (such as
 `reports/route_summary.rpt` gives each corner's figures.
 
 `make ci` took 25 minutes on a clean checkout of d124770 with an empty HOME
-(38 minutes on ace13c3 beside a whole sign-off run). The whole sign-off runs with
-their gate-level simulation, timing, power, IR, DRC and LVS, the hand-off
+(38 minutes on ace13c3 beside a whole sign-off run); release 2.1 adds the
+route gates' bad inputs (under a minute) and about 7 s of bench. The whole
+sign-off runs with their gate-level simulation, timing, power, IR, DRC and
+LVS, the hand-off
 views and the flat checks run only in `make signoff`.
 
 The project needs the installed sign-off command `signoff`, which is the
