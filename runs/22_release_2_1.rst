@@ -98,10 +98,10 @@ partition GDS, side by side with it. Their verdicts and figures:
   ``func``, hold +2.4 ps at FF), and so did lock, design, bench, coverage,
   gate-level simulation, equivalence, RTL match, structure, crossings,
   placement, grid, routing, macros, LVS, clocks, electrical and the
-  constraints checks. Power and IR stopped with an error, since they read
+  constraints checks, and the top's mutant draw. Power and IR stopped with an error, since they read
   the partition's power from its whole run at the same grade, and this build
-  had none. Its mutant draw, DRC, levels, goals and record items had not
-  finished when this record was written.
+  had none. Its DRC, levels, goals and record items had not finished when
+  this record was written.
 * Run 55: slack passed (setup +6.6 ps, hold +9.7 ps), and so did placement,
   structure, grid, routing, macros, equivalence, LVS, clocks, electrical,
   the constraints checks and power (133.3 mW at TT, 133.1 in release 2.0).

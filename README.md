@@ -35,15 +35,15 @@ figure on an SRAM path, and power and IR drop, is an estimate.
 | Routed slack in the flow's view, SS setup and FF hold | >= 0 | partition +5.5 and +9.8 ps, top +7.0 and +8.0 ps | the same layout |
 | Top: lock, design, bench, coverage, gate-level simulation, equivalence, RTL match, structure, crossings, placement, grid, routing, macros, LVS, clocks, electrical, constraints | pass | all pass (run 54) | not run |
 | Partition: placement, structure, grid, routing, macros, equivalence, LVS, clocks, electrical, constraints | pass | all pass (run 55) | not run |
-| Mutants | 85% of 30, 70% of 20 in control | not read from run 54 | top passes, partition 21 of 30 (CI) |
+| Mutants | 85% of 30, 70% of 20 in control | top passes (run 54); partition 21 of 30 (CI, base grade) | top passes, partition 21 of 30 (CI) |
 | DRC | no class of error beyond a stock block's | not read from run 54 | not run |
 | Power, partition, TT | | 133.3 mW (run 55) | not run |
 | Static IR drop, partition | 0.8% | 0.814% VDD, 0.803% VSS (run 55): fails | not run |
 | Power and IR drop, top | 630 mW; 1.7% | not judged: run 54 found no whole partition run to read | not run |
 | Cells after routing, with fill left out (flow report) | | 118,724 a partition, 55,030 top; SLVT 6.9% and 6.2% | the same layout |
 
-Run 54's mutant draw, DRC, levels, goals and record items had not finished
-when these figures were written, so its verdict is not given here.
+Run 54's DRC, levels, goals and record items had not finished when these
+figures were written, so its verdict is not given here.
 
 Checks on the same layout: the floorplan check passes at both levels, both
 routed netlists are proved equal to their synthesized ones (934 and 1,235
