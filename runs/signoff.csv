@@ -14,6 +14,21 @@ hdrf_quad,setup_slack_ns,0.063771
 hdrf_quad,synth_cells,105057
 hdrf_quad,timed_endpoints,102267
 hdrf_quad,wire_length_um,562975
+hdrf_quad_1500,bench_flood_drops,0
+hdrf_quad_1500,bench_flood_rate,2
+hdrf_quad_1500,cell_area_um2,18596.8
+hdrf_quad_1500,core_area_um2,34317.4
+hdrf_quad_1500,die_area_um2,35174.9
+hdrf_quad_1500,excepted_endpoints,8762
+hdrf_quad_1500,exceptions,16
+hdrf_quad_1500,hold_slack_ns,0.009651
+hdrf_quad_1500,max_delays_ns,18.1667
+hdrf_quad_1500,period_ns,0.6667
+hdrf_quad_1500,power_mw,133.318
+hdrf_quad_1500,setup_slack_ns,0.006644
+hdrf_quad_1500,synth_cells,106583
+hdrf_quad_1500,timed_endpoints,103251
+hdrf_quad_1500,wire_length_um,562410
 hdrf_top,bench_flood_drops,0
 hdrf_top,bench_flood_rate,2
 hdrf_top,cell_area_um2,7842.84
