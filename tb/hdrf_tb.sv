@@ -961,6 +961,7 @@ module hdrf_tb;
   int flood_cycles[PORTS];
   int frame_gap[PORTS];
   int early_row[PORTS];
+  int early_short[PORTS];
 
   task automatic send(int p, logic [1:0] tag, logic [31:0] data, bit early = 0);
     while (tx[p].size() >= 6)
@@ -987,7 +988,8 @@ module hdrf_tb;
   endtask
 
   task automatic send_row_start(int p, bit is_long, int y, int time_field);
-    send(p, TAG_CONTROL, {is_long ? OP_LONG : OP_SHORT, 7'd0, 9'(time_field), 12'(y)}, is_long && y == early_row[p]);
+    send(p, TAG_CONTROL, {is_long ? OP_LONG : OP_SHORT, 7'd0, 9'(time_field), 12'(y)},
+         y == (is_long ? early_row[p] : early_short[p]));
     row_time_now[p] = time_field;
   endtask
 
@@ -1110,14 +1112,18 @@ module hdrf_tb;
     end
   endfunction
 
-  task automatic send_row_words(int p, bit is_long, int y, int first, int last);
+  // Words first to last - 1 of a row, with their inserts. Where the row ends at last,
+  // the inserts beyond it follow its last word.
+  task automatic send_row_words(int p, bit is_long, int y, int first, int last, bit row_end = 0);
     insert_t plan[$];
     int place;
+
+    row_end |= last == ROW_WORDS;
 
     // Stable insertion by index. Verilator ignores the with clause of sort() on this queue.
     foreach (inserts[p][i])
       if (inserts[p][i].y == y && inserts[p][i].is_long == is_long && inserts[p][i].index >= first &&
-          (inserts[p][i].index < last || last == ROW_WORDS)) begin
+          (inserts[p][i].index < last || row_end)) begin
         place = plan.size();
         while (place > 0 && plan[place - 1].index > inserts[p][i].index)
           place--;
@@ -1133,7 +1139,7 @@ module hdrf_tb;
       send(p, TAG_PIXELS, pixel_word(p, is_long, w));
       send_idle(p, idle_after_pixel[p]);
     end
-    if (last == ROW_WORDS)
+    if (row_end)
       foreach (plan[i])
         send(p, plan[i].word[33:32], plan[i].word[31:0]);
   endtask
@@ -1146,7 +1152,7 @@ module hdrf_tb;
         void'(long_history[p].pop_front());
     end
     refresh_unsafe(p, next_long);
-    send_row_words(p, is_long, y, 0, is_long ? long_words[p][y % 256] : short_words[p][y % 256]);
+    send_row_words(p, is_long, y, 0, is_long ? long_words[p][y % 256] : short_words[p][y % 256], 1);
   endtask
 
   // Two events on every rx cycle, anywhere in the band
@@ -1255,6 +1261,7 @@ module hdrf_tb;
       idle_after_pixel[p] = 0;
       frame_gap[p] = 200;
       early_row[p] = -1;
+      early_short[p] = -1;
       contrast_high[p] = 0;
       plain_stagger(p, 1);
     end
@@ -3236,6 +3243,94 @@ module hdrf_tb;
     check_all_counters();
   endtask
 
+  // entry_pairs: row starts and cuts that share a capture FIFO entry with the word before
+  // or after them, one case a port. A row start marked early opens an entry, and with no
+  // events or idle words between, the stream keeps its pairing from there.
+  task automatic test_entry_pairs();
+    regs_t r;
+    deadline = $realtime + 60us;
+    start_up();
+    r = random_regs();
+    r.motion = 32'd0;
+    r.event_cfg = {15'd0, 9'd511, 6'd0, 2'd3};
+    r.frame = 32'd1;
+
+    // KNEE.LO 64 and SLOPE 1.0 give every long pixel above 320 a weight of zero, so that
+    // such a pixel comes out as its short pixel alone
+    r.knee = {16'd256, 4'd0, 12'd64};
+    configure(r);
+    commit(0, 1);
+    for (int p = 0; p < PORTS; p++)
+      inserts[p].delete();
+
+    // Port 0: long row 31 is cut 10 words short by the start of long row 32, whose first
+    // word shares the entry and waits for the padding. The padding ends tile row 0, so
+    // the sum of its last tile must still reach the estimator.
+    skip_short[0][32] = 1;
+    long_words[0][31] = 470;
+    early_row[0] = 32;
+
+    // Port 1: long row 1 starts with an event for its own cell row in the same entry,
+    // which the band rule discards. The row is cut 10 words short by long row 2, and a
+    // short row start in the next entry cuts row 2 after no word while row 1 is still
+    // being padded. That cut waits for the padding, and both rows come out padded.
+    early_row[1] = 1;
+    inserts[1].push_back('{1, 1, 0, {TAG_EVENT, event_word(954, 1, 1'b1, 0)}});
+    skip_short[1][2] = 1;
+    long_words[1][1] = 470;
+    long_words[1][2] = 0;
+    early_short[1] = 3;
+
+    // Port 2: the frame's first long row is cut after no word by short row 1, which an
+    // ignored control word ends in the same entry. Row 0 comes out as padding with
+    // tuser, and long row 1, right behind the cut, is skipped.
+    early_short[2] = 0;
+    long_words[2][0] = 0;
+    short_words[2][1] = 0;
+    inserts[2].push_back('{1, 0, 0, {TAG_CONTROL, 32'd0}});
+
+    // Port 3: short row 4 is cut after 20 words, and the start of long row 3 follows
+    // its last word in one entry. Long row 4 must read short pixels up to word 20 and
+    // zeros beyond.
+    plain_stagger(3, 2);
+    short_words[3][4] = 20;
+    early_short[3] = 4;
+
+    for (int i = 0; i < PORTS; i++) begin
+      automatic int p = i;
+      jobs++;
+      fork
+        begin
+          case (p)
+            0: send_frame_span(p, 60, 30, 33);
+            1: send_frame_span(p, 61, 1, 4);
+            2: send_frame(p, 62, 3);
+            default: send_frame_span(p, 63, 3, 5);
+          endcase
+          jobs--;
+        end
+      join_none
+    end
+    wait_jobs();
+    wait_drain();
+    check_all_counters();
+    expect_outcome(0, 60, 32, ROW_OUTPUT);
+    expect_outcome(1, 61, 2, ROW_OUTPUT);
+    expect_outcome(1, 61, 3, ROW_OUTPUT);
+    expect_outcome(2, 62, 1, ROW_SKIPPED);
+    expect_outcome(2, 62, 2, ROW_OUTPUT);
+    for (int i = TILES - 3; i < TILES; i++)
+      ram_compare(0, i);
+
+    // plain rows again
+    for (int p = 0; p < PORTS; p++) begin
+      inserts[p].delete();
+      early_row[p] = -1;
+      early_short[p] = -1;
+      plain_stagger(p, 1);
+    end
+  endtask
+
   // Run selection
   task automatic run_test(string name);
     case (name)
@@ -3253,6 +3348,7 @@ module hdrf_tb;
       "frame_flood": test_frame_flood();
       "est_frame": test_est_frame();
       "dispatch_rate": test_dispatch_rate();
+      "entry_pairs": test_entry_pairs();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
