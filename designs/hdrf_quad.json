@@ -66,7 +66,7 @@
       "+test=stagger",
       "+test=band",
       "+test=overload",
-      "+test=rx_reset",
+      "+test=rx_reset+entry_pairs",
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=commit+est_frame",
