@@ -1,19 +1,19 @@
 name,figure,value
 hdrf_quad,bench_flood_drops,0
 hdrf_quad,bench_flood_rate,2
-hdrf_quad,cell_area_um2,18437
+hdrf_quad,cell_area_um2,18596.8
 hdrf_quad,core_area_um2,34317.4
 hdrf_quad,die_area_um2,35174.9
 hdrf_quad,excepted_endpoints,8762
 hdrf_quad,exceptions,16
-hdrf_quad,hold_slack_ns,0.009683
+hdrf_quad,hold_slack_ns,0.009651
 hdrf_quad,max_delays_ns,18.2092
 hdrf_quad,period_ns,0.7092
-hdrf_quad,power_mw,126.689
-hdrf_quad,setup_slack_ns,0.063771
-hdrf_quad,synth_cells,105057
-hdrf_quad,timed_endpoints,102267
-hdrf_quad,wire_length_um,562975
+hdrf_quad,power_mw,126.915
+hdrf_quad,setup_slack_ns,0.049144
+hdrf_quad,synth_cells,106583
+hdrf_quad,timed_endpoints,103251
+hdrf_quad,wire_length_um,562410
 hdrf_quad_1500,bench_flood_drops,0
 hdrf_quad_1500,bench_flood_rate,2
 hdrf_quad_1500,cell_area_um2,18596.8
