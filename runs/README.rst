@@ -17,7 +17,10 @@ whole run under the release bars. An ``eco1`` row is the ECO'd top of release
 ps). Sign-off rows 40, 41 and 43 are the 1.5 GHz grade's configurations and
 42 and 44 the base grade's (record 21), and of 2.1 rows 53 to 55 are the
 1.5 GHz grade's and 56 the base grade's (record 22); run 53 was stopped
-after its timing checks. Runs 38 and 39 took
+after its timing checks. Rows 59 and 61 are the 1.5 GHz grade's and 62
+and 65 the base grade's (record 23); runs 57 to 60 are a trial of a denser
+partition grid that was not merged, and the partial runs 63 and 64 read
+only power and drop. Runs 38 and 39 took
 run 37's placement (38) or its synthesis (39) through the later stages with
 the change of their record, and their state is the commit they started
 from.
@@ -136,6 +139,14 @@ Run    State     Level      Stage    Setup WNS (ps)    TNS (ps)      Hold (ps)  
 54     3812428   top        signoff  16.5              0             2.4          --        --   --         55,030
 55     3812428   partition  partial  6.6               0             9.7          --        --   --         118,724
 56     3812428   top        partial  59.0              0             2.4          --        --   --         --
+57     243a777   partition  route    -0.1              -0.1          9.9          0         0    --         --
+58     243a777   partition  route    6.4               0             9.9          0         0    --         --
+58     243a777   top        grt      -16.5             -96.5         -12.1        0         --   --         --
+59     243a777   partition  partial  8.6               0             9.2          --        --   --         --
+60     243a777   top        route    -15.6             -163.7        0.5          0         0    --         --
+61     243a777   partition  signoff  6.6               0             9.7          --        0    --         118,724
+62     0e9f976   partition  signoff  49.1              0             9.7          --        0    --         118,724
+65     0bc0963   top        signoff  59.0              0             2.4          --        0    --         55,030
 =====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
@@ -195,6 +206,9 @@ The records of the runs that decided something:
 * ``22_release_2_1.rst``: EST at each start of frame, dispatch at full rate,
   and the top's ``tready`` paths on the new layout (runs 45 to 52), then the
   sign-off runs of release 2.1 (53 to 56)
+* ``23_release_2_1_signoff.rst``: the partition's mutant test, a trial of a
+  denser partition grid for its drop (runs 57 to 60), and the whole sign-off
+  runs of the 2.1 layout (61, 62 and 65)
 * ``19_eco1_frame_interrupt.rst``: ECO 1 on the routed top (release 1.1), the
   first whole run of the ECO'd top stopped on slew and parasitics (run 34),
   and the whole run, hand-off and flat checks of the ECO'd top (run 35)
