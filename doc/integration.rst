@@ -11,6 +11,13 @@ figures below come from its whole sign-off runs 40, 42 and 43, the flat
 checks on them and ``make handoff`` on the same layout (run record 21),
 except where a paragraph names release 1.0's runs.
 
+Release 2.1 mends two design bugs and is laid out once more with the same
+ports, outline and views. Its partition and top are signed off at the base
+grade (runs 62 and 65, run record 23), and ``make handoff`` on that layout
+passed 24 of 24 items at the partition and 22 of 22 at the top. The static
+drop below is release 2.1's; the other tables still give release 2.0's
+figures, which the README's table of 2.1 supersedes where both give one.
+
 Hand-off views
 --------------
 
@@ -160,15 +167,18 @@ this densely.
 =========  ====================  ====================  ====================
 Level      Share of limit        VDD drop              VSS drop
 =========  ====================  ====================  ====================
-partition  1.0% base, 0.8% 1500  0.57% (run 42),       0.65% (run 42),
-                                 0.60% (run 40)        0.69% (run 40)
-top        1.5% base, 1.7% 1500  1.41% (run 43)        1.23% (run 43)
-sum        2.5%                  2.02% (runs 40, 43)   1.93% (runs 40, 43)
+partition  1.0% base, 0.8% 1500  0.766% (run 62),      0.756% (run 62),
+                                 0.814% (run 61)       0.803% (run 61)
+top        1.5% base, 1.7% 1500  1.35% (run 65),       1.18% (run 65),
+                                 1.41% (run 64)        1.23% (run 64)
+sum        2.5%                  2.11% (runs 62, 65)   1.93% (runs 62, 65)
 =========  ====================  ====================  ====================
 
 The drop is static and rests on power from the typical SRAM views, so it is
-an estimate. The sum is that of the summed check of ``make flat-checks`` on
-the two runs, which adds the partition's drop per rail to the top's. The sign-off draws each
+an estimate. The partition's drop at the 1.5 GHz grade is over its limit,
+at the clock buffer of aligner RAM 0, where a row ends 3.5 um from the
+nearest M5 strap that meets the rails (run record 23). The sum is that of
+the summed check of ``make flat-checks`` on the two runs, which adds the partition's drop per rail to the top's. The sign-off draws each
 partition's current along the partition's centre line, not over its area.
 
 Clocks
@@ -388,14 +398,10 @@ Open items
 =======================  ==================================================================
 Item                     Figure
 =======================  ==================================================================
-Partition mutants        23 of 30 caught (bar 85%) at both grades in runs 40 and 42, 22 of
-                         30 by the top's bench alone, which binds at a release, so the
-                         partition's sign-off is OPEN and both tops' levels items read it
-                         as open
-Record of the 1.5 GHz    run 40 was made without ``--record``, so ``runs/signoff.csv`` has
-partition                no row for ``hdrf_quad_1500`` yet
-Base grade top           no whole run on the 2.0 layout; its timing comes from the partial
-                         run 44 and the flat checks
-DRC windows              one draw at each level on the 2.0 layout (76 of 378 partition
-                         windows, 448 of 2,240 top windows)
+Partition drop at the    0.814% on VDD and 0.803% on VSS against 0.8% (run 61); the
+1.5 GHz grade            partition and the top's levels item at that grade are open
+1.5 GHz top              no finished whole run on the 2.1 layout (run 54 stopped before
+                         DRC, levels, goals and record); no flat checks at that grade
+Partition mutants at a   25 of 30 by the top's bench alone (bar 26), since mutant 9 shows
+release                  only at the partition's own ports; 26 of 30 with both benches
 =======================  ==================================================================

@@ -1,5 +1,5 @@
 Release 2.1: the partition's mutants and drop, and the whole sign-off runs
-=========================================================================
+==========================================================================
 
 The 2.1 layout of record 22 (commit 3812428) stays as it is. This record
 adds the bench test that the partition's mutant draw needed, a layout trial
@@ -148,3 +148,32 @@ The verdict lines of the two base-grade runs::
 ``make ci`` on a clean checkout of 0bc0963 with an empty HOME, beside run 65,
 passed in 46 min 45 s, and its routed DEF files equal those of the build
 above.
+
+Flat checks
+-----------
+
+``make flat-checks`` on runs 62 and 65 passed every check:
+
+=================================  ==========================================
+Check                              Figure
+=================================  ==========================================
+Flat func, SS setup and FF hold    +49.2 ps, +0.7 ps
+Flat shift, FF hold                +0.7 ps
+Port capture, four ports           setup +87.2 ps, hold +80.2 ps, spread 1.6 ps
+core_clk insertion and skew, SS    577.5 ps, 43.4 ps
+rx_clk insertion and skew, SS      269.5 ps, 12.1 ps
+SLVT share                         6.8% of the chip
+Summed static drop                 2.11% VDD, 1.93% VSS (at most 2.5%)
+Floorplans                         pass at both levels
+=================================  ==========================================
+
+The flat hold of +0.7 ps at FF is thinner than either level's own reading,
+and it is not on a path across the partition boundary (the worst of those
+is +32.9 ps); its path was not traced.
+
+``make handoff`` on the same runs passed 24 of 24 items at the partition and
+22 of 22 at the top.
+
+Not run: a whole run of ``hdrf_top_1500`` to its end, the flat checks at the
+1.5 GHz grade, ``make signoff`` and ``make release`` at one commit, and the
+release bars.

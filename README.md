@@ -10,53 +10,67 @@ outputs make up the block. It is built in ASAP7. Release 2.1 mends two
 design bugs of release 2.0 and is laid out anew, closed against a 1.50 GHz
 core clock and run through sign-off at two grades: the base grade at 1.41 GHz
 (709.2 ps) and the 1.5 GHz grade (666.7 ps). It carries spare cells for
-metal-only ECOs. No level is signed off.
+metal-only ECOs. Both levels are signed off at the base grade (runs 62 and
+65); at the 1.5 GHz grade the partition's static drop is 0.014% over its
+limit and the top has no finished whole run.
 
 ![Top level of release 2.1 after routing: four partitions (the two on the east mirrored), the TSV keep-out on the south edge, the estimator RAMs above it and the north strip](doc/layout_top.png)
 
 ## Release 2.1
 
 Release 2.1 is one new layout of release 2.0's function with two design bugs
-mended (Status, below). Its figures come from run 54, the whole `signoff
-run` of `hdrf_top_1500` on commit 3812428, run 55, a partial run of
-`hdrf_quad_1500` on the same partition layout, and the project's checks on
-the same layout (run record 22). The partition's GDS (`build/quad/final.gds`)
-has sha256 `c8d48b98b7729af805337a2ae47fcb0e2c67be3876d387259482937395ff92f6`
-and the block's (`build/top/final.gds`, partitions merged)
-`0c7f6b7968a785a4d5dc9348758969fbce50e3adb9cb7baf2e8a457fef135674`, both
-built by make from commit 3812428. The SRAM views are typical only, so every
-figure on an SRAM path, and power and IR drop, is an estimate.
+mended (Status, below). Its figures come from the whole `signoff run`s of
+that layout: run 62 (`hdrf_quad`, commit 0e9f976), run 65 (`hdrf_top`,
+commit 0bc0963), run 61 (`hdrf_quad_1500`, commit 243a777, before the bench's
+`entry_pairs` test) and run 54 (`hdrf_top_1500`, commit 3812428, not
+finished), with the partial run 64 for the top's power and drop at the
+1.5 GHz grade (run records 22 and 23). Every commit from 3812428 on builds
+the same layout: the partition's GDS (`build/quad/final.gds`) has sha256
+`c8d48b98b7729af805337a2ae47fcb0e2c67be3876d387259482937395ff92f6` and the
+block's (`build/top/final.gds`, partitions merged)
+`0c7f6b7968a785a4d5dc9348758969fbce50e3adb9cb7baf2e8a457fef135674`. The
+SRAM views are typical only, so every figure on an SRAM path, and power and
+IR drop, is an estimate.
 
-| Target | Limit | 1.5 GHz grade, 666.7 ps | Base grade, 709.2 ps |
+| Target | Limit | Base grade, 709.2 ps | 1.5 GHz grade, 666.7 ps |
 |---|---|---|---|
-| Setup, func, SS, top (partition views) | >= 0 | +16.5 ps (run 54) | +59.0 ps (run 56, partial) |
-| Hold, func and shift, FF, top | >= 0 | +2.4 ps (run 54) | +2.4 ps (run 56) |
-| Setup and hold, partition | >= 0 | setup +6.6 ps, hold +9.7 ps (run 55, partial) | not run |
-| Routed slack in the flow's view, SS setup and FF hold | >= 0 | partition +5.5 and +9.8 ps, top +7.0 and +8.0 ps | the same layout |
-| Top: lock, design, bench, coverage, gate-level simulation, equivalence, RTL match, structure, crossings, placement, grid, routing, macros, LVS, clocks, electrical, constraints | pass | all pass (run 54) | not run |
-| Partition: placement, structure, grid, routing, macros, equivalence, LVS, clocks, electrical, constraints | pass | all pass (run 55) | not run |
-| Mutants | 85% of 30, 70% of 20 in control | top passes (run 54); partition 21 of 30 (CI, base grade) | top passes, partition 21 of 30 (CI) |
-| DRC | no class of error beyond a stock block's | not read from run 54 | not run |
-| Power, partition, TT | | 133.3 mW (run 55) | not run |
-| Static IR drop, partition | 0.8% | 0.814% VDD, 0.803% VSS (run 55): fails | not run |
-| Power and IR drop, top | 630 mW; 1.7% | not judged: run 54 found no whole partition run to read | not run |
+| Verdict, partition | SIGNOFF PASS | SIGNOFF PASS (run 62) | SIGNOFF FAIL (run 61): drop and mutant draw (old bench) open, record failed on a pending row that the run made stale |
+| Verdict, top | SIGNOFF PASS | SIGNOFF PASS (run 65) | not judged: run 54 did not finish |
+| Setup, func, SS | >= 0 | partition +49.1 ps, top +59.0 ps | partition +6.6 ps, top +16.5 ps (run 54) |
+| Hold, func and shift, FF | >= 0 | partition +9.7 ps, top +2.4 ps | partition +9.7 ps, top +2.4 ps (run 54) |
+| Routed slack in the flow's view, SS setup and FF hold | >= 0 | the same layout | partition +5.5 and +9.8 ps, top +7.0 and +8.0 ps |
+| Static IR drop, partition | 1.0% (base), 0.8% (1.5 GHz) | 0.766% VDD, 0.756% VSS | 0.814% VDD, 0.803% VSS: fails |
+| Static IR drop, top | 1.5% (base), 1.7% (1.5 GHz) | 1.35% VDD, 1.18% VSS | 1.41% VDD, 1.23% VSS (run 64) |
+| Power (workload, TT) | 630 mW budget at 1.5 GHz | 126.9 mW a partition, 569.7 mW the block | 133.3 mW a partition, 598.3 mW the block (run 64) |
+| DRC, LVS | no class of error beyond a stock block's | pass at both levels (runs 62, 65) | pass at the partition (run 61); the top's LVS passes (run 54), its DRC was not read |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 17 of 20, top 27 of 30 and 16 of 20 | partition 26 of 30 and 18 of 20 on the new bench (sources check), 21 of 30 in run 61; top passes (run 54) |
+| Coverage, lines and branches | 90% | partition 99.0% and 97.7%, top 99.2% and 98.2% | the same RTL and bench |
+| Bench time, twelve runs | 40 s (a guide) | 50 s partition, 45 s top | 49 s partition, 54 s top (sources checks) |
 | Cells after routing, with fill left out (flow report) | | 118,724 a partition, 55,030 top; SLVT 6.9% and 6.2% | the same layout |
 
-Run 54's DRC, levels, goals and record items had not finished when these
-figures were written, so its verdict is not given here.
+Every other item of runs 62 and 65 passes (lock, design, bench, gate-level
+simulation, equivalence, RTL match, structure, crossings, placement, grid,
+routing, macros, clocks, electrical, parasitics, corners, goals and the
+constraints checks), and so does every other item of run 61. Run 54 passed
+every item that it finished (record 22). The base grade is the one that the specification sets for the
+block, and the 1.5 GHz grade is the faster one that the same layout is
+closed against.
 
-Checks on the same layout: the floorplan check passes at both levels, both
-routed netlists are proved equal to their synthesized ones (934 and 1,235
-compare points), all 15 and 68 scan chains shift, and every control output is
-known after each reset. In CI's sources step on the 2.1 RTL, the bench passes
-at both grades (20 of 20 items at the top, 16 of 16 at the partition), line
-and branch coverage pass at both levels, the top's mutant draw passes and the
-partition's is 21 of 30.
+The flat checks of `make flat-checks` on runs 62 and 65 pass: flat setup
++49.2 ps at SS and hold +0.7 ps at FF in func (shift hold +0.7 ps), port
+capture on all four ports (setup +87.2 ps, hold +80.2 ps, spread 1.6 ps at
+most), `core_clk` insertion 577.5 ps with 43.4 ps of skew, `rx_clk`
+insertion 269.5 ps with 12.1 ps of skew, SLVT 6.8% of the chip, both
+floorplans, and the summed static drop, 2.11% on VDD and 1.93% on VSS
+against 2.5%. The flat hold of 0.7 ps is thinner than either level's own
+(+2.4 ps at the top, +9.7 ps in the partition); the report names no path
+for it, and it was not traced. `make handoff` on the same runs passed 24 of 24
+items at the partition and 22 of 22 at the top. `make ci` passed on a clean checkout of 0bc0963 with an empty HOME
+in 47 minutes, and its routed files equal the build above.
 
-Not run on the 2.1 layout: a whole run of the partition at either grade,
-any whole run at the base grade, the flat checks, the summed IR drop, the
-hand-off views, `make signoff` at one commit and the release bars. The
-partition has no figure at the base grade.
+Not run on the 2.1 layout: a whole run of `hdrf_top_1500` to its end, the
+flat checks at the 1.5 GHz grade (they need that run), `make signoff` and
+`make release` at one commit, and the release bars.
 
 ## Release 2.0: targets and results
 
@@ -138,7 +152,8 @@ RTL freeze is declared at commit 43d5a5e: later RTL changes need a reason
 from a report, a review or a failing test. Release 2.1 made three: the two
 bugs below, each with a bench test that fails on release 2.0, and the load
 gate of the AXI output registers, which the new layout needed (run record
-22). No level is signed off.
+22). At the base grade both levels read SIGNOFF PASS (runs 62 and 65);
+at the 1.5 GHz grade neither level is signed off.
 
 Closed in release 2.1:
 - EST takes effect at each partition's own start of frame F. It travels with
@@ -162,31 +177,43 @@ Closed in release 2.1:
 - The specification and interface state the cases that a reader had to
   guess (reset values and edges, counter addresses, the estimator's requests,
   the contrast sums' timing, a start of frame in a lost entry).
+- The partition's mutant draw on the 2.1 RTL left five survivors in the new
+  dispatch and aligner logic. The bench's `entry_pairs` test sends row
+  starts and cuts that share a capture FIFO entry with the word before or
+  after them, one case a port, and catches all five: the draw is 26 of 30
+  (bar 26) at both grades. The other four survivors are of the kinds argued
+  for release 2.0 (run record 23).
+- The partition is signed off at the base grade (run 62), and the record
+  item of `hdrf_quad_1500` has its row in `runs/signoff.csv` (run 61).
+- The top's power and drop at the 1.5 GHz grade: 598.3 mW against 630 mW,
+  1.41% and 1.23% against 1.7% (run 64).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The partition's mutant draw: 21 of 30 on the 2.1 RTL (bar 26). Four
-  survivors are of the kinds argued for release 2.0; five lie in the new
-  dispatch and aligner logic and have neither a test nor an argument yet.
-- The levels items of both tops, which read the partition's runs.
-- The record item of `hdrf_quad_1500`, which has no row in
-  `runs/signoff.csv`: the partition had no whole run in 2.1.
 - The partition's static drop at the 1.5 GHz grade: 0.814% on VDD and 0.803%
-  on VSS against 0.8% (run 55), at the clock buffer of an aligner RAM. Release
-  2.0 read 0.60% and 0.69% on the same grid.
-- The top's power and IR items at the 1.5 GHz grade, which read the
-  partition's whole run, of which there is none for 2.1.
+  on VSS against 0.8% (run 61), at the clock buffer of aligner RAM 0. The
+  core rows stop 2 um short of each macro, and that buffer sits at a row's
+  end 3.5 um from the nearest M5 strap that meets the rails. M5 at half the
+  pitch took the drop to 0.38% (run 59), but the top laid out against that
+  partition missed setup behind `axis0_tready` by 15.6 ps, so the release
+  keeps the old grid (run record 23).
+- The top's levels item at the 1.5 GHz grade, which reads the partition's
+  run at that grade (run 61, open on its drop).
 
 Also open:
-- Whole runs: only `hdrf_top_1500` ran whole on the 2.1 layout (run 54).
-  The partition ran partly at the 1.5 GHz grade (run 55) and the top's slack
-  at the base grade (run 56). `make signoff` did not run, and neither did the
-  flat checks, the summed IR drop, the hand-off views or the release bars.
-  The base grade's rows in `runs/signoff.csv` are release 2.0's and 1.0's.
-- The bench's twelve runs take about 52 s together, over the 40 s that
-  sign-off asks for speed. Each new test runs inside an existing run
-  (`+test=commit+est_frame`, `+test=frame_flood+dispatch_rate`), since
-  sign-off takes at most twelve.
+- Whole runs: `hdrf_top_1500` ran whole only as run 54, which did not finish
+  its DRC, levels, goals and record items. The flat checks and the summed
+  drop at the 1.5 GHz grade, `make signoff` and `make release` at one commit
+  and the release bars were not run on the 2.1 layout.
+- The bench's twelve runs take 49 to 54 s together in the bench reports of
+  both levels at both grades (50 s in run 62), over the 40 s that sign-off
+  asks for speed. Each new test runs inside an existing run
+  (`+test=commit+est_frame`, `+test=frame_flood+dispatch_rate`,
+  `+test=rx_reset+entry_pairs`), since sign-off takes at most twelve.
+- At a release only the top's own bench counts, and the partition's draw is
+  then 25 of 30: mutant 9 (`hdrf_output_packer.sv:125`, `tlast` with no beat
+  presented) shows only at the partition's own ports, which its own bench
+  checks in every cycle.
 - Weaknesses of the new tests: `est_frame` writes frame 200's words instead of
   sending its rows, runs with MOTION.EN at 0 and all words valid, so the
   thresholds that reach the lanes and BASE for a word that is not valid are
@@ -317,12 +344,10 @@ slack at SS or FF unless `signoff/pending` has a row for that item (such as
 `hdrf_top:flow:route_setup_SS`) whose reason gives the figure to 0.1 ps.
 `reports/route_summary.rpt` gives each corner's figures.
 
-`make ci` took 25 minutes on a clean checkout of d124770 with an empty HOME
-(38 minutes on ace13c3 beside a whole sign-off run); release 2.1 adds the
-route gates' bad inputs (under a minute) and about 7 s of bench. The whole
-sign-off runs with their gate-level simulation, timing, power, IR, DRC and
-LVS, the hand-off
-views and the flat checks run only in `make signoff`.
+`make ci` took 25 minutes on a clean checkout of d124770 with an empty HOME,
+and 47 minutes on 0bc0963 beside a whole sign-off run. The whole sign-off
+runs with their gate-level simulation, timing, power, IR, DRC and LVS, the
+hand-off views and the flat checks run only in `make signoff`.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS signs a level off. It also needs
