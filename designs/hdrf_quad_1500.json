@@ -59,6 +59,7 @@
     "files": [
       "rtl/hdrf_top_pkg.sv",
       "rtl/hdrf_ahb_regs.sv",
+      "rtl/hdrf_axis_hold.sv",
       "rtl/hdrf_axis_load.sv",
       "rtl/hdrf_axis_out.sv",
       "rtl/hdrf_core_link.sv",

@@ -5,6 +5,7 @@
     "rtl/hdrf_top_pkg.sv",
     "rtl/hdrf_ahb_regs.sv",
     "rtl/hdrf_aligner.sv",
+    "rtl/hdrf_axis_hold.sv",
     "rtl/hdrf_axis_load.sv",
     "rtl/hdrf_axis_out.sv",
     "rtl/hdrf_band_control.sv",

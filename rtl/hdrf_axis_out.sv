@@ -112,6 +112,17 @@ module hdrf_axis_out (
 
   assign beat_ready = next_valid ? next_beat : {tuser, tlast, tdata};
 
+  logic [66:0] out_d;
+
+  hdrf_axis_hold #(
+    .WIDTH (67)
+  ) u_hold (
+    .load (load),
+    .next ({next_valid, beat_ready}),
+    .held ({tvalid, tuser, tlast, tdata}),
+    .d    (out_d)
+  );
+
   // The sideband bits are reset with tvalid, so that no framing output is
   // unknown after reset; the data bits need no reset.
   always_ff @(posedge core_clk) begin
@@ -119,13 +130,10 @@ module hdrf_axis_out (
       tvalid <= 1'b0;
       tuser <= 1'b0;
       tlast <= 1'b0;
-    end else if (load) begin
-      tvalid <= next_valid;
-      {tuser, tlast} <= beat_ready[65:64];
+    end else begin
+      {tvalid, tuser, tlast} <= out_d[66:64];
     end
-    if (load) begin
-      tdata <= beat_ready[63:0];
-    end
+    tdata <= out_d[63:0];
   end
 
   // A beat that the skid still holds must never be overwritten.
