@@ -74,7 +74,9 @@ set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BU
 set route_min_setup -35
 set route_min_hold -5
 set route_time_limit 3600
-set route_setup_margin 0
+# The repair on the extracted wires aims 5 ps above zero, since the detailed route and
+# the fill that follow it took a repair to 0 ps down to -0.1 ps (run record 23).
+set route_setup_margin 5
 
 # Slew and load are repaired with a tenth of each limit in hand, because the routed wires
 # come out longer than the placement's estimate.
