@@ -175,10 +175,12 @@ proc pad_tready_hold {margin setup_floor buffer_cell} {
   }
 }
 
-# The multiplexers behind a port's load gate read the load net twice, and the repairs may
-# hang one reading on the net's tree and the other straight on its root. That short branch
-# sets hold and the long one setup, so the short reading moves to the long one's buffer,
-# where a register then sees one arrival. Only chains of buffers count as the same net.
+# A gate behind a port's load gate that reads the load net on two pins may have one reading
+# on the net's tree and the other straight on its root. That short branch sets hold and the
+# long one setup, so the short reading moves to the long one's buffer, where a register then
+# sees one arrival. Only chains of buffers count as the same net. Each register's own
+# multiplexer (hdrf_axis_hold) reads the load net once, so this finds nothing unless
+# synthesis merges that multiplexer again.
 proc join_tready_branches {margin} {
   set joined 0
   foreach path [find_timing_paths -from [get_ports axis*_tready] -path_delay min -corner FF \
