@@ -12,11 +12,13 @@ checks on them and ``make handoff`` on the same layout (run record 21),
 except where a paragraph names release 1.0's runs.
 
 Release 2.1 mends two design bugs and is laid out once more with the same
-ports, outline and views. Its partition and top are signed off at the base
-grade (runs 62 and 65, run record 23), and ``make handoff`` on that layout
-passed 24 of 24 items at the partition and 22 of 22 at the top. The static
-drop below is release 2.1's; the other tables still give release 2.0's
-figures, which the README's table of 2.1 supersedes where both give one.
+ports, outline and views. Release 2.2 is laid out again with the same ports,
+outline and function: the partition's M5 straps stand at 2.16 um, and each
+AXI output register's load-or-hold multiplexer is kept apart in synthesis.
+Both levels of release 2.2 are signed off at the 1.5 GHz grade (runs 67 and
+68, run record 24). The static drop below is release 2.2's where a run gives
+it; the other tables still give release 2.0's figures, which the README's
+tables of 2.1 and 2.2 supersede where they give one.
 
 Hand-off views
 --------------
@@ -167,19 +169,21 @@ this densely.
 =========  ====================  ====================  ====================
 Level      Share of limit        VDD drop              VSS drop
 =========  ====================  ====================  ====================
-partition  1.0% base, 0.8% 1500  0.766% (run 62),      0.756% (run 62),
-                                 0.814% (run 61)       0.803% (run 61)
-top        1.5% base, 1.7% 1500  1.35% (run 65),       1.18% (run 65),
-                                 1.41% (run 64)        1.23% (run 64)
-sum        2.5%                  2.11% (runs 62, 65)   1.93% (runs 62, 65)
+partition  1.0% base, 0.8% 1500  0.361% (run 69),      0.328% (run 69),
+                                 0.383% (run 67)       0.349% (run 67)
+top        1.5% base, 1.7% 1500  not run on 2.2,       not run on 2.2,
+                                 1.42% (run 68)        1.23% (run 68)
+sum        2.5%                  1.80% (runs 67, 68)   1.58% (runs 67, 68)
 =========  ====================  ====================  ====================
 
 The drop is static and rests on power from the typical SRAM views, so it is
-an estimate. The partition's drop at the 1.5 GHz grade is over its limit,
-at the clock buffer of aligner RAM 0, where a row ends 3.5 um from the
-nearest M5 strap that meets the rails (run record 23). The sum is that of
-the summed check of ``make flat-checks`` on the two runs, which adds the partition's drop per rail to the top's. The sign-off draws each
-partition's current along the partition's centre line, not over its area.
+an estimate. The partition's M5 straps stand at 2.16 um, so that every row
+end next to a macro lies within 2.2 um of a strap that meets the rails; at
+4.32 um a clock buffer at a row's end drew its current along the rails alone
+(run record 23). The sum is that of the summed check of ``make
+flat-checks-1500`` on the two runs, which adds the partition's drop per rail
+to the top's. The sign-off draws each partition's current along the
+partition's centre line, not over its area.
 
 Clocks
 ------
@@ -398,10 +402,10 @@ Open items
 =======================  ==================================================================
 Item                     Figure
 =======================  ==================================================================
-Partition drop at the    0.814% on VDD and 0.803% on VSS against 0.8% (run 61); the
-1.5 GHz grade            partition and the top's levels item at that grade are open
-1.5 GHz top              no finished whole run on the 2.1 layout (run 54 stopped before
-                         DRC, levels, goals and record); no flat checks at that grade
+Base grade on 2.2        no whole run of the top and no flat checks at that grade
+Flat hold at FF,         -1.85 ps on seven ``axis0_tready`` inputs (TNS -8.0 ps), counted
+1.5 GHz grade            from the chip's mean ``core_clk`` arrival; the top's own run 68,
+                         which counts from the top's registers, meets them by 5.8 ps
 Partition mutants at a   25 of 30 by the top's bench alone (bar 26), since mutant 9 shows
 release                  only at the partition's own ports; 26 of 30 with both benches
 =======================  ==================================================================

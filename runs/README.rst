@@ -20,7 +20,9 @@ ps). Sign-off rows 40, 41 and 43 are the 1.5 GHz grade's configurations and
 after its timing checks. Rows 59 and 61 are the 1.5 GHz grade's and 62
 and 65 the base grade's (record 23); runs 57 to 60 are a trial of a denser
 partition grid that was not merged, and the partial runs 63 and 64 read
-only power and drop. Runs 38 and 39 took
+only power and drop. Run 66 was stopped before it judged an item, and runs
+67 on are the 2.2 layout (record 24): sign-off rows 67 and 68 are the 1.5 GHz
+grade's and 69 the base grade's. Runs 38 and 39 took
 run 37's placement (38) or its synthesis (39) through the later stages with
 the change of their record, and their state is the commit they started
 from.
@@ -147,6 +149,14 @@ Run    State     Level      Stage    Setup WNS (ps)    TNS (ps)      Hold (ps)  
 61     243a777   partition  signoff  6.6               0             9.7          --        0    --         118,724
 62     0e9f976   partition  signoff  49.1              0             9.7          --        0    --         118,724
 65     0bc0963   top        signoff  59.0              0             2.4          --        0    --         55,030
+66     8fd65f1   top        signoff  --                --            --           --        --   --         --
+67     264b4d3   partition  grt      1.7               0             4.9          0         --   25,782     --
+67     264b4d3   partition  route    6.4               0             9.9          0         0    25,823     119,450
+67     264b4d3   top        grt      -12.5             -74.5         -1.4         0         --   163,088    --
+67     264b4d3   top        route    6.5               0             8.2          0         0    163,110    54,713
+67     264b4d3   partition  signoff  8.6               0             9.2          --        0    --         119,450
+68     264b4d3   top        signoff  11.9              0             5.8          --        0    --         54,713
+69     264b4d3   partition  signoff  51.1              0             9.2          --        0    --         119,450
 =====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
@@ -209,6 +219,8 @@ The records of the runs that decided something:
 * ``23_release_2_1_signoff.rst``: the partition's mutant test, a trial of a
   denser partition grid for its drop (runs 57 to 60), and the whole sign-off
   runs of the 2.1 layout (61, 62 and 65)
+* ``24_release_2_2.rst``: the partition's denser M5 grid and the AXI output's
+  hold multiplexer, laid out as release 2.2 (run 67), and its sign-off runs
 * ``19_eco1_frame_interrupt.rst``: ECO 1 on the routed top (release 1.1), the
   first whole run of the ECO'd top stopped on slew and parasitics (run 34),
   and the whole run, hand-off and flat checks of the ECO'd top (run 35)

@@ -1,34 +1,34 @@
 name,figure,value
 hdrf_quad,bench_flood_drops,0
 hdrf_quad,bench_flood_rate,2
-hdrf_quad,cell_area_um2,18596.8
+hdrf_quad,cell_area_um2,18667.8
 hdrf_quad,core_area_um2,34317.4
 hdrf_quad,die_area_um2,35174.9
 hdrf_quad,excepted_endpoints,8762
 hdrf_quad,exceptions,16
-hdrf_quad,hold_slack_ns,0.009651
+hdrf_quad,hold_slack_ns,0.009237
 hdrf_quad,max_delays_ns,18.2092
 hdrf_quad,period_ns,0.7092
-hdrf_quad,power_mw,126.915
-hdrf_quad,setup_slack_ns,0.049144
+hdrf_quad,power_mw,126.96
+hdrf_quad,setup_slack_ns,0.051096
 hdrf_quad,synth_cells,106583
 hdrf_quad,timed_endpoints,103251
-hdrf_quad,wire_length_um,562410
+hdrf_quad,wire_length_um,566125
 hdrf_quad_1500,bench_flood_drops,0
 hdrf_quad_1500,bench_flood_rate,2
-hdrf_quad_1500,cell_area_um2,18596.8
+hdrf_quad_1500,cell_area_um2,18667.8
 hdrf_quad_1500,core_area_um2,34317.4
 hdrf_quad_1500,die_area_um2,35174.9
 hdrf_quad_1500,excepted_endpoints,8762
 hdrf_quad_1500,exceptions,16
-hdrf_quad_1500,hold_slack_ns,0.009651
+hdrf_quad_1500,hold_slack_ns,0.009237
 hdrf_quad_1500,max_delays_ns,18.1667
 hdrf_quad_1500,period_ns,0.6667
-hdrf_quad_1500,power_mw,133.318
-hdrf_quad_1500,setup_slack_ns,0.006644
+hdrf_quad_1500,power_mw,133.361
+hdrf_quad_1500,setup_slack_ns,0.008596
 hdrf_quad_1500,synth_cells,106583
 hdrf_quad_1500,timed_endpoints,103251
-hdrf_quad_1500,wire_length_um,562410
+hdrf_quad_1500,wire_length_um,566125
 hdrf_top,bench_flood_drops,0
 hdrf_top,bench_flood_rate,2
 hdrf_top,cell_area_um2,8728.89
@@ -46,19 +46,19 @@ hdrf_top,timed_endpoints,55048
 hdrf_top,wire_length_um,456486
 hdrf_top_1500,bench_flood_drops,0
 hdrf_top_1500,bench_flood_rate,2
-hdrf_top_1500,cell_area_um2,7942.13
+hdrf_top_1500,cell_area_um2,8693.72
 hdrf_top_1500,core_area_um2,216890
 hdrf_top_1500,die_area_um2,221253
 hdrf_top_1500,excepted_endpoints,917
 hdrf_top_1500,exceptions,19
-hdrf_top_1500,hold_slack_ns,0.010018
+hdrf_top_1500,hold_slack_ns,0.005828
 hdrf_top_1500,max_delays_ns,20.6334
 hdrf_top_1500,period_ns,0.6667
-hdrf_top_1500,power_mw,594.415
-hdrf_top_1500,setup_slack_ns,0.011645
-hdrf_top_1500,synth_cells,40882
-hdrf_top_1500,timed_endpoints,50088
-hdrf_top_1500,wire_length_um,436508
+hdrf_top_1500,power_mw,598.796
+hdrf_top_1500,setup_slack_ns,0.011871
+hdrf_top_1500,synth_cells,44592
+hdrf_top_1500,timed_endpoints,55048
+hdrf_top_1500,wire_length_um,459700
 hdrf_top_eco1,bench_flood_drops,0
 hdrf_top_eco1,bench_flood_rate,2
 hdrf_top_eco1,cell_area_um2,7854.3

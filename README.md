@@ -6,15 +6,80 @@ linear HDR pixels, and it counts the sensor's events per 2x2-pixel cell so that
 moving cells take less of the long exposure. Four identical hardened
 partitions (`hdrf_quad`), one per 960-column quadrant, and a top (`hdrf_top`)
 with the threshold estimator, an AHB-Lite register block and four AXI4-Stream
-outputs make up the block. It is built in ASAP7. Release 2.1 mends two
-design bugs of release 2.0 and is laid out anew, closed against a 1.50 GHz
-core clock and run through sign-off at two grades: the base grade at 1.41 GHz
-(709.2 ps) and the 1.5 GHz grade (666.7 ps). It carries spare cells for
-metal-only ECOs. Both levels are signed off at the base grade (runs 62 and
-65); at the 1.5 GHz grade the partition's static drop is 0.014% over its
-limit and the top has no finished whole run.
+outputs make up the block. It is built in ASAP7. Release 2.2 is release
+2.1's function laid out anew, with a denser M5 grid in the partition and the
+AXI output registers' load-or-hold multiplexer kept apart in synthesis. It is
+closed against a 1.50 GHz core clock and run through sign-off at two grades:
+the base grade at 1.41 GHz (709.2 ps) and the 1.5 GHz grade (666.7 ps). It
+carries spare cells for metal-only ECOs. Both levels are signed off at the
+1.5 GHz grade (runs 67 and 68). At the base grade the
+partition is signed off (run 69) and the top has no whole run on the 2.2
+layout; release 2.1's base-grade sign-off (runs 62 and 65) is of the 2.1
+layout.
 
-![Top level of release 2.1 after routing: four partitions (the two on the east mirrored), the TSV keep-out on the south edge, the estimator RAMs above it and the north strip](doc/layout_top.png)
+![Top level of release 2.2 after routing: four partitions (the two on the east mirrored), the TSV keep-out on the south edge, the estimator RAMs above it and the north strip](doc/layout_top.png)
+
+## Release 2.2
+
+Release 2.1 missed the partition's static drop limit at the 1.5 GHz grade
+(0.814% against 0.8%), because the core rows stop 2 um short of each macro
+and a clock buffer at a row's end lay 3.5 um from the nearest M5 strap that
+meets the rails. Release 2.2 sets the partition's M5 straps at 2.16 um, half
+the M6 pitch, and keeps each AXI output register's load-or-hold multiplexer
+in a module of its own (`rtl/hdrf_axis_hold.sv`), so that `tready` reaches
+each output register through one multiplexer; merged with the skid's choice,
+as before, it took a one-gate and a three-gate branch, and the top laid out
+against the denser grid missed setup behind `tready` (run records 23 and 24).
+The function is unchanged.
+
+The figures come from the whole `signoff run`s of that layout, each with
+`--record`: run 67 (`hdrf_quad_1500`), run 68 (`hdrf_top_1500`) and
+run 69 (`hdrf_quad`), all on commit 264b4d3, whose later commits change only
+documents, `runs/` and `signoff/pending`. The partition's GDS (`build/quad/final.gds`) has
+sha256 `0fec60e36ebfdf1d6cb5f6fcb1fae2df41637d8f8781ee0e35e431cf12a1463a`
+and the block's (`build/top/final.gds`, partitions merged)
+`df4589f7150e95f11e5fb974868e610e3295aae07db6baee3f71da5a06135714`. `make
+ci` on a clean checkout of 264b4d3 with an empty HOME passed in 52 minutes,
+beside run 68, and its routed DEF files equal those of the runs. The SRAM
+views are typical only, so every figure on an SRAM path, and power and IR
+drop, is an estimate.
+
+| Target | Limit | Base grade, 709.2 ps | 1.5 GHz grade, 666.7 ps |
+|---|---|---|---|
+| Verdict, partition | SIGNOFF PASS | partition SIGNOFF PASS (run 69) | SIGNOFF PASS (run 67) |
+| Verdict, top | SIGNOFF PASS | not run on the 2.2 layout | SIGNOFF PASS (run 68) |
+| Setup, func, SS | >= 0 | partition +51.1 ps, top not run | partition +8.6 ps, top +11.9 ps |
+| Hold, func and shift, FF | >= 0 | partition +9.2 ps, top not run | partition +9.2 ps, top +5.8 ps |
+| Routed slack in the flow's view, SS setup and FF hold | >= 0 | the same layout | partition +6.4 and +9.9 ps, top +6.5 and +8.2 ps |
+| Static IR drop, partition | 1.0% (base), 0.8% (1.5 GHz) | 0.361% VDD, 0.328% VSS | 0.383% VDD, 0.349% VSS |
+| Static IR drop, top | 1.5% (base), 1.7% (1.5 GHz) | not run | 1.42% VDD, 1.23% VSS |
+| Static IR drop, summed (flat check) | 2.5% | not run | 1.80% VDD, 1.58% VSS |
+| Power (workload, TT) | 630 mW budget at 1.5 GHz | 127.0 mW a partition | 133.4 mW a partition, 598.8 mW the block |
+| DRC, LVS | no class of error beyond a stock block's | pass at the partition | pass at both levels |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 17 of 20 | partition 26 of 30 and 18 of 20, top 28 of 30 and 17 of 20 |
+| Coverage, lines and branches | 90% | partition 99.0% and 97.7% | partition 99.0% and 97.7%, top 99.2% and 98.2% |
+| Bench time, twelve runs | 40 s (a guide) | 44 s partition | 48 s partition, 48 s top |
+| Flat timing (both levels' netlists and extraction) | >= 0 | not run | setup +8.5 ps at SS; hold -1.85 ps at FF on seven `axis0_tready` inputs: fails |
+| Port capture, clock trees, SLVT (flat checks) | slack > 0, spread 60 ps; 650/120 ps, 380/60 ps; 35% | not run | setup +69.4 ps, hold +101.4 ps, spread 2.0 ps; `core_clk` 617.4 ps and 59.1 ps, `rx_clk` 248.6 ps and 11.3 ps; SLVT 7.4% of the chip |
+| Cells after routing, with fill left out (flow report) | | 119,450 a partition, 54,713 top; SLVT 7.9% and 3.4% | the same layout |
+
+Every other item of runs 67 and 68 passes (lock, design, bench, gate-level
+simulation, equivalence, RTL match, structure, crossings, placement, grid,
+routing, macros, clocks, electrical, parasitics, corners, levels, goals and
+the constraints checks). The flat checks of `make flat-checks-1500` on runs
+67 and 68 pass except flat hold at FF, which misses by 1.85 ps on seven
+`axis0_tready` inputs that the top's own run meets by 5.8 ps: the flat check
+counts the port budgets from the chip's mean `core_clk` arrival, which it
+takes at a partition register that the clock reaches 63.7 ps before the
+capture flops at FF, while the
+top's sign-off and the integration notes count them from the top's own
+registers (run record 24; listed in `signoff/pending`). `make handoff` on the 2.2
+layout passed 24 of 24 items at the partition and 22 of 22 at the top; it read
+the flow's routed files, since the base grade's whole runs of the layout are
+not all there.
+`make netlist-checks` on the layout passed: both routed netlists are
+equivalent to the RTL, every scan chain shifts, and the reset simulations
+pass.
 
 ## Release 2.1
 
@@ -152,8 +217,26 @@ RTL freeze is declared at commit 43d5a5e: later RTL changes need a reason
 from a report, a review or a failing test. Release 2.1 made three: the two
 bugs below, each with a bench test that fails on release 2.0, and the load
 gate of the AXI output registers, which the new layout needed (run record
-22). At the base grade both levels read SIGNOFF PASS (runs 62 and 65);
-at the 1.5 GHz grade neither level is signed off.
+22). Release 2.2 made one, the output registers' load-or-hold multiplexer
+kept apart, which the partition's denser grid needed at the top (run record
+24). At the 1.5 GHz grade both levels of release 2.2 read SIGNOFF PASS (runs
+67 and 68). At the base grade the partition of
+release 2.2 reads SIGNOFF PASS (run 69), and the top has no whole run on
+that layout.
+
+Closed in release 2.2:
+- The partition's static drop at the 1.5 GHz grade: 0.383% on VDD and 0.349%
+  on VSS against 0.8% (run 67), with M5 at 2.16 um; 0.814% and 0.803% on
+  release 2.1 (run 61).
+- The top's `tready` paths on the new partition: one multiplexer from the
+  load net to each output register, so that hold padding no longer costs a
+  second branch its setup. The top routed at +6.5 ps of setup and +8.2 ps of
+  hold in the flow's view, and sign-off read +11.9 ps and +5.8 ps at the
+  1.5 GHz grade (run 68), its worst setup path behind `axis2_tready`.
+- `hdrf_top_1500` ran whole to its end for the first time since release
+  2.0 (run 68), and its levels item reads the partition's run 67 as PASS.
+- `make ci` passes on the 2.2 sources (clean checkout of 264b4d3, empty
+  HOME, 52 minutes).
 
 Closed in release 2.1:
 - EST takes effect at each partition's own start of frame F. It travels with
@@ -188,26 +271,20 @@ Closed in release 2.1:
 - The top's power and drop at the 1.5 GHz grade: 598.3 mW against 630 mW,
   1.41% and 1.23% against 1.7% (run 64).
 
-Open, each listed in `signoff/pending` with its figure:
-
-- The partition's static drop at the 1.5 GHz grade: 0.814% on VDD and 0.803%
-  on VSS against 0.8% (run 61), at the clock buffer of aligner RAM 0. The
-  core rows stop 2 um short of each macro, and that buffer sits at a row's
-  end 3.5 um from the nearest M5 strap that meets the rails. M5 at half the
-  pitch took the drop to 0.38% (run 59), but the top laid out against that
-  partition missed setup behind `axis0_tready` by 15.6 ps, so the release
-  keeps the old grid (run record 23).
-- The top's levels item at the 1.5 GHz grade, which reads the partition's
-  run at that grade (run 61, open on its drop).
-
-Also open:
-- Whole runs: `hdrf_top_1500` ran whole only as run 54, which did not finish
-  its DRC, levels, goals and record items. The flat checks and the summed
-  drop at the 1.5 GHz grade, `make signoff` and `make release` at one commit
-  and the release bars were not run on the 2.1 layout.
-- The bench's twelve runs take 49 to 54 s together in the bench reports of
-  both levels at both grades (50 s in run 62), over the 40 s that sign-off
-  asks for speed. Each new test runs inside an existing run
+Open:
+- The base grade on the 2.2 layout: the top's whole run
+  (`hdrf_top`) and the flat checks at that grade were not run. Release 2.1's
+  base-grade sign-off (runs 62 and 65) is of the 2.1 layout.
+- Flat hold at FF at the 1.5 GHz grade: -1.85 ps on seven `axis0_tready`
+  inputs (TNS -8.0 ps), which the top's run 68 meets by 5.8 ps, since the flat
+  check counts the port budgets from the chip's mean `core_clk` arrival
+  (listed in `signoff/pending` with its figure). More delay behind the pin
+  would mend it: the top's setup there is +11.9 ps at SS.
+- `make signoff` and `make release` at one commit, and the release bars,
+  were not run on the 2.2 layout.
+- The bench's twelve runs take 48 to 55 s together in the bench reports of
+  both levels (48 s in runs 67 and 68), over the 40 s that sign-off asks for
+  speed. Each new test runs inside an existing run
   (`+test=commit+est_frame`, `+test=frame_flood+dispatch_rate`,
   `+test=rx_reset+entry_pairs`), since sign-off takes at most twelve.
 - At a release only the top's own bench counts, and the partition's draw is
@@ -330,7 +407,7 @@ are not yet used by the stage, which places new cells.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: the grade files against their base files; lock, design and bench of both levels at both grades, with mutants and coverage at the base grade; the flow at full size through detailed routing at both levels, with the route stage's gates; the early sign-off of each placed level at both grades; the floorplan check; the scan shift and reset simulations and equivalence of both routed netlists; and the bad inputs of the ECO's netlist comparison, of the spare cells and of the route stage's gates |
-| `make place`, `make route`, `make gds` | the flow of both levels up to that stage, into `build/`, against the 1.5 GHz constraints: the layout of release 2.1 |
+| `make place`, `make route`, `make gds` | the flow of both levels up to that stage, into `build/`, against the 1.5 GHz constraints: the layout of release 2.2 |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs of the partition and the top at the 1.5 GHz grade and then at the base grade, and the project's checks at both grades |
 | `make release` | the same runs under the release bars (which also hold the figures to `runs/signoff.csv`), then the hand-off views and the project's checks |
 | `make handoff` | the hand-off views of each level in `build/LEVEL/handoff/`: GDS, DEF, netlists, SPEF a corner, stand-alone SDC for both modes and for the 1.5 GHz grade's func mode, the scan description, the port capture report, and the partition's LEF and Liberty at SS, TT and FF, all held against each other by `scripts/check_handoff.py` |
