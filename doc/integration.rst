@@ -15,8 +15,8 @@ Release 2.1 mends two design bugs and is laid out once more with the same
 ports, outline and views. Release 2.2 is laid out again with the same ports,
 outline and function: the partition's M5 straps stand at 2.16 um, and each
 AXI output register's load-or-hold multiplexer is kept apart in synthesis.
-Both levels of release 2.2 are signed off at the 1.5 GHz grade (runs 67 and
-68, run record 24). The static drop below is release 2.2's where a run gives
+Both levels of release 2.2 are signed off at both grades (runs 67 to 70,
+run record 24). The static drop below is release 2.2's where a run gives
 it; the other tables still give release 2.0's figures, which the README's
 tables of 2.1 and 2.2 supersede where they give one.
 
@@ -171,9 +171,10 @@ Level      Share of limit        VDD drop              VSS drop
 =========  ====================  ====================  ====================
 partition  1.0% base, 0.8% 1500  0.361% (run 69),      0.328% (run 69),
                                  0.383% (run 67)       0.349% (run 67)
-top        1.5% base, 1.7% 1500  not run on 2.2,       not run on 2.2,
+top        1.5% base, 1.7% 1500  1.35% (run 70),       1.18% (run 70),
                                  1.42% (run 68)        1.23% (run 68)
-sum        2.5%                  1.80% (runs 67, 68)   1.58% (runs 67, 68)
+sum        2.5%                  1.71% (runs 69, 70),  1.50% (runs 69, 70),
+                                 1.80% (runs 67, 68)   1.58% (runs 67, 68)
 =========  ====================  ====================  ====================
 
 The drop is static and rests on power from the typical SRAM views, so it is
@@ -181,7 +182,7 @@ an estimate. The partition's M5 straps stand at 2.16 um, so that every row
 end next to a macro lies within 2.2 um of a strap that meets the rails; at
 4.32 um a clock buffer at a row's end drew its current along the rails alone
 (run record 23). The sum is that of the summed check of ``make
-flat-checks-1500`` on the two runs, which adds the partition's drop per rail
+flat-checks`` and ``make flat-checks-1500`` on each grade's two runs, which adds the partition's drop per rail
 to the top's. The sign-off draws each partition's current along the
 partition's centre line, not over its area.
 
@@ -402,10 +403,9 @@ Open items
 =======================  ==================================================================
 Item                     Figure
 =======================  ==================================================================
-Base grade on 2.2        no whole run of the top and no flat checks at that grade
 Flat hold at FF,         -1.85 ps on seven ``axis0_tready`` inputs (TNS -8.0 ps), counted
-1.5 GHz grade            from the chip's mean ``core_clk`` arrival; the top's own run 68,
-                         which counts from the top's registers, meets them by 5.8 ps
+both grades              from the chip's mean ``core_clk`` arrival; the top's own runs 68
+                         and 70, which count from the top's registers, meet them by 5.8 ps
 Partition mutants at a   25 of 30 by the top's bench alone (bar 26), since mutant 9 shows
 release                  only at the partition's own ports; 26 of 30 with both benches
 =======================  ==================================================================

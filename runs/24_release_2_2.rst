@@ -90,6 +90,12 @@ Sign-off runs
   0.361% on VDD and 0.328% on VSS against 1.0%, DRC (76 windows) and LVS
   pass, mutants 26 of 30 and 17 of 20, lines 99.0% and branches 97.7%, bench
   44 s.
+* Run 70, ``hdrf_top`` whole with ``--record`` on 264b4d3: SIGNOFF PASS, 29
+  items. Setup +54.4 ps at SS (``axis2_tready``), hold +5.8 ps at FF
+  (``axis0_tready``), 570.1 mW at TT with each partition at run 69's
+  127.0 mW, drop 1.35% on VDD and 1.18% on VSS against 1.5%, DRC (448
+  windows) and LVS pass, mutants 27 of 30 and 16 of 20, lines 99.2% and
+  branches 98.2%, bench 47 s, and the levels item reads run 69 as PASS.
 The verdict lines and the partition's drop at the 1.5 GHz grade::
 
       SIGNOFF PASS hdrf_quad_1500: 28 passed; not applicable: frozen,
@@ -98,6 +104,8 @@ The verdict lines and the partition's drop at the 1.5 GHz grade::
         antenna, rebuilt, faults, record
       SIGNOFF PASS hdrf_quad: 28 passed; not applicable: frozen, antenna,
         rebuilt, levels, faults, record
+      SIGNOFF PASS hdrf_top: 29 passed; not applicable: frozen, antenna,
+        rebuilt, faults, record
       drop/VDD: 0.38329 % (at most 0.8), 2.68 mV at clkbuf_6_10__f_core_clk
         (107.028, 72.63)
       drop/VSS: 0.34886 % (at most 0.8), 2.44 mV at clkbuf_6_10__f_core_clk
@@ -143,3 +151,7 @@ was not traced. The miss stands in
 ``signoff/pending``. Mending it needs more delay behind ``axis0_tready``,
 which the top's setup there (+11.9 ps at SS) allows, and new whole runs of
 the top; neither was done.
+
+``make flat-checks`` on runs 69 and 70 (base grade) gave the same figures but
+flat setup (+51.0 ps at SS) and the summed drop (1.71% VDD, 1.50% VSS): six
+checks pass, and flat hold at FF misses on the same seven inputs by 1.85 ps.

@@ -22,7 +22,7 @@ and 65 the base grade's (record 23); runs 57 to 60 are a trial of a denser
 partition grid that was not merged, and the partial runs 63 and 64 read
 only power and drop. Run 66 was stopped before it judged an item, and runs
 67 on are the 2.2 layout (record 24): sign-off rows 67 and 68 are the 1.5 GHz
-grade's and 69 the base grade's. Runs 38 and 39 took
+grade's and 69 and 70 the base grade's. Runs 38 and 39 took
 run 37's placement (38) or its synthesis (39) through the later stages with
 the change of their record, and their state is the commit they started
 from.
@@ -157,6 +157,7 @@ Run    State     Level      Stage    Setup WNS (ps)    TNS (ps)      Hold (ps)  
 67     264b4d3   partition  signoff  8.6               0             9.2          --        0    --         119,450
 68     264b4d3   top        signoff  11.9              0             5.8          --        0    --         54,713
 69     264b4d3   partition  signoff  51.1              0             9.2          --        0    --         119,450
+70     264b4d3   top        signoff  54.4              0             5.8          --        0    --         54,713
 =====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:

@@ -11,11 +11,9 @@ outputs make up the block. It is built in ASAP7. Release 2.2 is release
 AXI output registers' load-or-hold multiplexer kept apart in synthesis. It is
 closed against a 1.50 GHz core clock and run through sign-off at two grades:
 the base grade at 1.41 GHz (709.2 ps) and the 1.5 GHz grade (666.7 ps). It
-carries spare cells for metal-only ECOs. Both levels are signed off at the
-1.5 GHz grade (runs 67 and 68). At the base grade the
-partition is signed off (run 69) and the top has no whole run on the 2.2
-layout; release 2.1's base-grade sign-off (runs 62 and 65) is of the 2.1
-layout.
+carries spare cells for metal-only ECOs. Both levels are signed off at both
+grades: runs 67 and 68 at the 1.5 GHz grade, runs 69 and 70 at the base
+grade.
 
 ![Top level of release 2.2 after routing: four partitions (the two on the east mirrored), the TSV keep-out on the south edge, the estimator RAMs above it and the north strip](doc/layout_top.png)
 
@@ -33,8 +31,8 @@ against the denser grid missed setup behind `tready` (run records 23 and 24).
 The function is unchanged.
 
 The figures come from the whole `signoff run`s of that layout, each with
-`--record`: run 67 (`hdrf_quad_1500`), run 68 (`hdrf_top_1500`) and
-run 69 (`hdrf_quad`), all on commit 264b4d3, whose later commits change only
+`--record`: run 67 (`hdrf_quad_1500`), run 68 (`hdrf_top_1500`), run 69
+(`hdrf_quad`) and run 70 (`hdrf_top`), all on commit 264b4d3, whose later commits change only
 documents, `runs/` and `signoff/pending`. The partition's GDS (`build/quad/final.gds`) has
 sha256 `0fec60e36ebfdf1d6cb5f6fcb1fae2df41637d8f8781ee0e35e431cf12a1463a`
 and the block's (`build/top/final.gds`, partitions merged)
@@ -46,28 +44,28 @@ drop, is an estimate.
 
 | Target | Limit | Base grade, 709.2 ps | 1.5 GHz grade, 666.7 ps |
 |---|---|---|---|
-| Verdict, partition | SIGNOFF PASS | partition SIGNOFF PASS (run 69) | SIGNOFF PASS (run 67) |
-| Verdict, top | SIGNOFF PASS | not run on the 2.2 layout | SIGNOFF PASS (run 68) |
-| Setup, func, SS | >= 0 | partition +51.1 ps, top not run | partition +8.6 ps, top +11.9 ps |
-| Hold, func and shift, FF | >= 0 | partition +9.2 ps, top not run | partition +9.2 ps, top +5.8 ps |
+| Verdict, partition | SIGNOFF PASS | SIGNOFF PASS (run 69) | SIGNOFF PASS (run 67) |
+| Verdict, top | SIGNOFF PASS | SIGNOFF PASS (run 70) | SIGNOFF PASS (run 68) |
+| Setup, func, SS | >= 0 | partition +51.1 ps, top +54.4 ps | partition +8.6 ps, top +11.9 ps |
+| Hold, func and shift, FF | >= 0 | partition +9.2 ps, top +5.8 ps | partition +9.2 ps, top +5.8 ps |
 | Routed slack in the flow's view, SS setup and FF hold | >= 0 | the same layout | partition +6.4 and +9.9 ps, top +6.5 and +8.2 ps |
 | Static IR drop, partition | 1.0% (base), 0.8% (1.5 GHz) | 0.361% VDD, 0.328% VSS | 0.383% VDD, 0.349% VSS |
-| Static IR drop, top | 1.5% (base), 1.7% (1.5 GHz) | not run | 1.42% VDD, 1.23% VSS |
-| Static IR drop, summed (flat check) | 2.5% | not run | 1.80% VDD, 1.58% VSS |
-| Power (workload, TT) | 630 mW budget at 1.5 GHz | 127.0 mW a partition | 133.4 mW a partition, 598.8 mW the block |
-| DRC, LVS | no class of error beyond a stock block's | pass at the partition | pass at both levels |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 17 of 20 | partition 26 of 30 and 18 of 20, top 28 of 30 and 17 of 20 |
-| Coverage, lines and branches | 90% | partition 99.0% and 97.7% | partition 99.0% and 97.7%, top 99.2% and 98.2% |
-| Bench time, twelve runs | 40 s (a guide) | 44 s partition | 48 s partition, 48 s top |
-| Flat timing (both levels' netlists and extraction) | >= 0 | not run | setup +8.5 ps at SS; hold -1.85 ps at FF on seven `axis0_tready` inputs: fails |
-| Port capture, clock trees, SLVT (flat checks) | slack > 0, spread 60 ps; 650/120 ps, 380/60 ps; 35% | not run | setup +69.4 ps, hold +101.4 ps, spread 2.0 ps; `core_clk` 617.4 ps and 59.1 ps, `rx_clk` 248.6 ps and 11.3 ps; SLVT 7.4% of the chip |
+| Static IR drop, top | 1.5% (base), 1.7% (1.5 GHz) | 1.35% VDD, 1.18% VSS | 1.42% VDD, 1.23% VSS |
+| Static IR drop, summed (flat check) | 2.5% | 1.71% VDD, 1.50% VSS | 1.80% VDD, 1.58% VSS |
+| Power (workload, TT) | 630 mW budget at 1.5 GHz | 127.0 mW a partition, 570.1 mW the block | 133.4 mW a partition, 598.8 mW the block |
+| DRC, LVS | no class of error beyond a stock block's | pass at both levels | pass at both levels |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 and 17 of 20, top 27 of 30 and 16 of 20 | partition 26 of 30 and 18 of 20, top 28 of 30 and 17 of 20 |
+| Coverage, lines and branches | 90% | partition 99.0% and 97.7%, top 99.2% and 98.2% | partition 99.0% and 97.7%, top 99.2% and 98.2% |
+| Bench time, twelve runs | 40 s (a guide) | 44 s partition, 47 s top | 48 s partition, 48 s top |
+| Flat timing (both levels' netlists and extraction) | >= 0 | setup +51.0 ps at SS; hold -1.85 ps at FF on the same seven inputs: fails | setup +8.5 ps at SS; hold -1.85 ps at FF on seven `axis0_tready` inputs: fails |
+| Port capture, clock trees, SLVT (flat checks) | slack > 0, spread 60 ps; 650/120 ps, 380/60 ps; 35% | as at the 1.5 GHz grade | setup +69.4 ps, hold +101.4 ps, spread 2.0 ps; `core_clk` 617.4 ps and 59.1 ps, `rx_clk` 248.6 ps and 11.3 ps; SLVT 7.4% of the chip |
 | Cells after routing, with fill left out (flow report) | | 119,450 a partition, 54,713 top; SLVT 7.9% and 3.4% | the same layout |
 
-Every other item of runs 67 and 68 passes (lock, design, bench, gate-level
+Every other item of runs 67 to 70 passes (lock, design, bench, gate-level
 simulation, equivalence, RTL match, structure, crossings, placement, grid,
 routing, macros, clocks, electrical, parasitics, corners, levels, goals and
-the constraints checks). The flat checks of `make flat-checks-1500` on runs
-67 and 68 pass except flat hold at FF, which misses by 1.85 ps on seven
+the constraints checks). The flat checks (`make flat-checks-1500` on runs 67
+and 68, `make flat-checks` on runs 69 and 70) pass except flat hold at FF, which misses by 1.85 ps on seven
 `axis0_tready` inputs that the top's own run meets by 5.8 ps: the flat check
 counts the port budgets from the chip's mean `core_clk` arrival, which it
 takes at a partition register that the clock reaches 63.7 ps before the
@@ -75,8 +73,8 @@ capture flops at FF, while the
 top's sign-off and the integration notes count them from the top's own
 registers (run record 24; listed in `signoff/pending`). `make handoff` on the 2.2
 layout passed 24 of 24 items at the partition and 22 of 22 at the top; it read
-the flow's routed files, since the base grade's whole runs of the layout are
-not all there.
+the flow's routed files, since the base grade's whole runs of the layout were
+not all there then.
 `make netlist-checks` on the layout passed: both routed netlists are
 equivalent to the RTL, every scan chain shifts, and the reset simulations
 pass.
@@ -219,10 +217,8 @@ bugs below, each with a bench test that fails on release 2.0, and the load
 gate of the AXI output registers, which the new layout needed (run record
 22). Release 2.2 made one, the output registers' load-or-hold multiplexer
 kept apart, which the partition's denser grid needed at the top (run record
-24). At the 1.5 GHz grade both levels of release 2.2 read SIGNOFF PASS (runs
-67 and 68). At the base grade the partition of
-release 2.2 reads SIGNOFF PASS (run 69), and the top has no whole run on
-that layout.
+24). Both levels of release 2.2 read SIGNOFF PASS at both grades (runs 67
+and 68 at the 1.5 GHz grade, 69 and 70 at the base grade).
 
 Closed in release 2.2:
 - The partition's static drop at the 1.5 GHz grade: 0.383% on VDD and 0.349%
@@ -235,6 +231,9 @@ Closed in release 2.2:
   1.5 GHz grade (run 68), its worst setup path behind `axis2_tready`.
 - `hdrf_top_1500` ran whole to its end for the first time since release
   2.0 (run 68), and its levels item reads the partition's run 67 as PASS.
+- The base grade on the 2.2 layout: the partition (run 69, setup +51.1 ps,
+  drop 0.361%) and the top (run 70, setup +54.4 ps, hold +5.8 ps, 570.1 mW,
+  drop 1.35%) read SIGNOFF PASS, the top's levels item reading run 69.
 - `make ci` passes on the 2.2 sources (clean checkout of 264b4d3, empty
   HOME, 52 minutes).
 
@@ -272,18 +271,16 @@ Closed in release 2.1:
   1.41% and 1.23% against 1.7% (run 64).
 
 Open:
-- The base grade on the 2.2 layout: the top's whole run
-  (`hdrf_top`) and the flat checks at that grade were not run. Release 2.1's
-  base-grade sign-off (runs 62 and 65) is of the 2.1 layout.
-- Flat hold at FF at the 1.5 GHz grade: -1.85 ps on seven `axis0_tready`
-  inputs (TNS -8.0 ps), which the top's run 68 meets by 5.8 ps, since the flat
+- Flat hold at FF at both grades: -1.85 ps on seven `axis0_tready`
+  inputs (TNS -8.0 ps), which the top's runs 68 and 70 meet by 5.8 ps, since the flat
   check counts the port budgets from the chip's mean `core_clk` arrival
   (listed in `signoff/pending` with its figure). More delay behind the pin
   would mend it: the top's setup there is +11.9 ps at SS.
-- `make signoff` and `make release` at one commit, and the release bars,
-  were not run on the 2.2 layout.
-- The bench's twelve runs take 48 to 55 s together in the bench reports of
-  both levels (48 s in runs 67 and 68), over the 40 s that sign-off asks for
+- The four whole runs share one commit, but were started one by one, not
+  by `make signoff`; `make release` and the release bars were not run on the
+  2.2 layout.
+- The bench's twelve runs take 44 to 55 s together in the bench reports of
+  both levels (44 to 48 s in runs 67 to 70), over the 40 s that sign-off asks for
   speed. Each new test runs inside an existing run
   (`+test=commit+est_frame`, `+test=frame_flood+dispatch_rate`,
   `+test=rx_reset+entry_pairs`), since sign-off takes at most twelve.
