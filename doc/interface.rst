@@ -327,7 +327,9 @@ Estimator RAM word, AHB against the engine
    AHB write therefore lands either before an engine update (which then
    starts from the written word) or after it (and stays); the order between
    the two is free. An AHB read returns the word as it was before or after
-   an engine update, never half updated.
+   an engine update, never half updated. A threshold read returns the word as
+   it was before or after an AHB write of it, and the order between the two
+   is free.
 
 Configuration against a running frame
    A snapshot applies only at a start of frame, so no frame mixes settings.

@@ -520,7 +520,8 @@ two newest requests of its partition: a request that arrives while two wait
 replaces the older one, since the partition has no set left for it.
 
 The engine serves, in this order of priority, the write of an update, the
-read of an update, threshold reads and AHB accesses. A read waits while its
+read of an update, threshold reads and AHB accesses. An AHB access can still
+take the one cycle between two threshold requests. A read waits while its
 word has an update in flight, and an AHB access waits until no update is in
 flight.
 
