@@ -105,6 +105,8 @@ SETTINGS_quad := flow/top/settings.tcl flow/quad/settings.tcl
 SETTINGS_top := flow/top/settings.tcl
 # scripts that one level's stage sources beyond its own
 STAGE_INPUTS_top_place := flow/top/port_registers.tcl
+STAGE_INPUTS_top_grt := flow/top/port_registers.tcl
+STAGE_INPUTS_top_route := flow/top/port_registers.tcl
 STAGE_INPUTS_top_cts := flow/top/clock_trunk.tcl
 
 # Synthesis

@@ -38,7 +38,7 @@ repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
 if {[info exists port_register_count]} {
   source $::env(FLOW_DIR)/$::env(LEVEL)/port_registers.tcl
   join_tready_branches $port_hold_margin
-  pad_tready_hold $port_hold_margin $port_hold_setup_floor $port_hold_buffer
+  pad_tready_hold $port_hold_margin $port_hold_setup_floor $port_hold_buffers
 }
 detailed_placement
 global_route -end_incremental

@@ -132,44 +132,118 @@ proc reference_offsets {} {
   return [list $setup $hold]
 }
 
-# Hold behind the tready pins, mended at each register's own pin in sign-off's reading,
-# where the register keeps the setup floor. The driver of the D pin first goes to RVT,
-# which gives a few ps and keeps its footprint, and a buffer follows where that is short.
-# The repair's own hold buffers went near the pin, where they delay every register of the
+# A buffer ahead of one load pin, kept only where every path through it keeps the setup
+# floor; otherwise the pin goes back to its net and the buffer and its net are removed.
+proc kept_buffer {pin buffer_cell name setup_offset setup_floor} {
+  insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -buffer_name $name -net_name $name
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {![string match ${name}* [$buffer getName]]} {
+    error "no buffer $name found ahead of [get_full_name $pin]"
+  }
+  set input [sta::sta_to_db_pin [get_pins [$buffer getName]/A]]
+  if {[get_property [get_pins [$buffer getName]/A] slack_max] + $setup_offset >= $setup_floor} {
+    return 1
+  }
+  set net [$input getNet]
+  set own [[$buffer findITerm Y] getNet]
+  set load [sta::sta_to_db_pin $pin]
+  $load disconnect
+  $load connect $net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $own
+  return 0
+}
+
+# Hold behind the tready pins, mended in sign-off's reading where each register keeps the
+# setup floor. Each change is timed at once and undone where a path through it then misses
+# the floor. The driver of the D pin first goes one threshold flavour slower (SLVT to LVT to
+# RVT), which keeps its footprint. A buffer at the D pin follows where that is short, the
+# slower cell first. Both delay every path into the register. Where the register's setup is
+# short too, the buffer goes on the short path itself, at the input pin nearest the register
+# where it keeps the floor, passing by the load gates that keep_tready_cones holds: the load
+# multiplexer reads the load net on one pin and its inverse on another, and the short path
+# at FF may run through one of them while the long one at SS runs through the other. The
+# repair's own hold buffers went near the tready pin, where they delay every register of the
 # port on its long branch too.
-proc pad_tready_hold {margin setup_floor buffer_cell} {
+proc pad_tready_hold {margin setup_floor buffer_cells} {
   lassign [reference_offsets] setup_offset hold_offset
   set swapped 0
   set added 0
+  set branched 0
   set left {}
-  foreach step {swap buffer} {
+  foreach step {swap swap buffer branch branch} {
     set left {}
+    # Each register's path is read again before its change, so that a change counts in the next.
+    set ends {}
     foreach path [find_timing_paths -from [get_ports axis*_tready] -path_delay min \
                     -group_path_count 2000 -endpoint_path_count 1 -slack_max [expr {$margin - $hold_offset}]] {
-      set pin [get_property $path endpoint]
-      set hold [expr {[get_property $pin slack_min] + $hold_offset}]
+      lappend ends [get_full_name [get_property $path endpoint]]
+    }
+    foreach name $ends {
+      set pin [get_pins $name]
+      set path [lindex [find_timing_paths -from [get_ports axis*_tready] -to $pin -path_delay min] 0]
+      set hold [expr {[get_property $path slack] + $hold_offset}]
       set setup [expr {[get_property $pin slack_max] + $setup_offset}]
       set need [expr {$margin - $hold}]
-      set name [get_full_name $pin]
       if {$need <= 0} {
         continue
       }
-      set driver [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]]
-      set master [get_property $driver ref_name]
-      if {$step eq "swap" && [regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem]
-          && $setup - 2.0 * $need >= $setup_floor} {
-        replace_cell $driver ${stem}R
-        incr swapped
-      } elseif {$step eq "buffer" && $setup - max(2.0 * $need, 20.0) >= $setup_floor} {
-        insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -buffer_name tready_hold \
-          -net_name tready_hold
-        incr added
-      } else {
+      set done 0
+      switch $step {
+        swap {
+          set driver [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $pin] \
+                                                        -filter "direction == output"] 0]]
+          set master [get_property $driver ref_name]
+          if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} {
+            replace_cell $driver ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]
+            if {[get_property $pin slack_max] + $setup_offset >= $setup_floor} {
+              incr swapped
+              set done 1
+            } else {
+              replace_cell $driver $master
+            }
+          }
+        }
+        buffer {
+          foreach cell $buffer_cells {
+            if {[kept_buffer $pin $cell tready_hold $setup_offset $setup_floor]} {
+              incr added
+              set done 1
+              break
+            }
+          }
+        }
+        branch {
+          foreach point [lreverse [get_property $path points]] {
+            set on [get_property $point pin]
+            # the port at the path's start belongs to no cell of the level
+            set gate [sta::sta_to_db_inst [get_cells -of_objects $on]]
+            if {$gate eq "NULL" || [get_full_name $on] eq $name || [get_property $on direction] ne "input"
+                || [get_property $on is_hierarchical] || [$gate isDoNotTouch]
+                || [get_property $on slack_max] + $setup_offset - $need < $setup_floor} {
+              continue
+            }
+            foreach cell $buffer_cells {
+              if {[kept_buffer $on $cell tready_branch_hold $setup_offset $setup_floor]} {
+                incr branched
+                set done 1
+                break
+              }
+            }
+            if {$done} {
+              break
+            }
+          }
+        }
+      }
+      if {!$done} {
         lappend left [format "%s hold %.1f setup %.1f" $name $hold $setup]
       }
     }
   }
-  puts "tready hold: $swapped drivers to RVT, $added buffers; [llength $left] pins left below $margin ps"
+  puts "tready hold: $swapped drivers one flavour slower, $added buffers at D pins, $branched on\
+    short paths; [llength $left] pins left below $margin ps"
   foreach item $left {
     puts "  $item"
   }

@@ -89,11 +89,16 @@ set trunk_rule_spacing {M4:M7 *2}
 set port_register_count 67
 set port_cluster_width 12.0
 # After each repair, hold behind the tready pins is brought to this margin at the registers'
-# own pins, as long as each register keeps the setup floor. Sign-off read the worst of them
-# about 5 ps below this session (+4.8 against -0.3 ps at FF) with a margin of 3 ps.
-set port_hold_margin 8
+# own pins, as long as each register keeps the setup floor. The flat check counts the port
+# budgets from the chip's mean core_clk arrival, which at FF comes before the top's own
+# registers' mean (362.7 against 367.1 ps late, run 68), and on the 2.2 layout it read the
+# tready paths 9.9 ps below this session: u_axis0.tdata[19] at -1.85 ps flat, +5.8 ps in
+# the top's sign-off and +8.1 ps here, with a margin of 8 ps. The margin therefore covers
+# that difference and leaves about 6 ps at the flat check.
+set port_hold_margin 16
 set port_hold_setup_floor 3
-set port_hold_buffer BUFx2_ASAP7_75t_R
+# hold buffers, the slower first
+set port_hold_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
 
 # Routing: detailed routing starts only from global routes without overflow and with
 # setup and hold nearly met, and stops after an hour. The routed stage repairs hold again
