@@ -15,10 +15,14 @@ Release 2.1 mends two design bugs and is laid out once more with the same
 ports, outline and views. Release 2.2 is laid out again with the same ports,
 outline and function: the partition's M5 straps stand at 2.16 um, and each
 AXI output register's load-or-hold multiplexer is kept apart in synthesis.
-Both levels of release 2.2 are signed off at both grades (runs 67 to 70,
-run record 24). The static drop below is release 2.2's where a run gives
-it; the other tables still give release 2.0's figures, which the README's
-tables of 2.1 and 2.2 supersede where they give one.
+Release 2.3 keeps release 2.2's partition byte for byte and lays the top
+out again with the same ports, outline and function, so that hold behind
+the ``tready`` inputs also holds against the chip's mean clock arrival.
+Both levels of release 2.3 are signed off at both grades (runs 67 and 69 of
+the partition, runs 71 and 72 of the top, run records 24 and 25). The static
+drop below is release 2.3's where a run gives it; the other tables still
+give release 2.0's figures, which the README's table of 2.3 and the earlier
+releases' tables supersede where they give one.
 
 Hand-off views
 --------------
@@ -171,10 +175,10 @@ Level      Share of limit        VDD drop              VSS drop
 =========  ====================  ====================  ====================
 partition  1.0% base, 0.8% 1500  0.361% (run 69),      0.328% (run 69),
                                  0.383% (run 67)       0.349% (run 67)
-top        1.5% base, 1.7% 1500  1.35% (run 70),       1.18% (run 70),
-                                 1.42% (run 68)        1.23% (run 68)
-sum        2.5%                  1.71% (runs 69, 70),  1.50% (runs 69, 70),
-                                 1.80% (runs 67, 68)   1.58% (runs 67, 68)
+top        1.5% base, 1.7% 1500  1.35% (run 72),       1.18% (run 72),
+                                 1.42% (run 71)        1.23% (run 71)
+sum        2.5%                  1.71% (runs 69, 72),  1.50% (runs 69, 72),
+                                 1.80% (runs 67, 71)   1.58% (runs 67, 71)
 =========  ====================  ====================  ====================
 
 The drop is static and rests on power from the typical SRAM views, so it is
@@ -403,9 +407,6 @@ Open items
 =======================  ==================================================================
 Item                     Figure
 =======================  ==================================================================
-Flat hold at FF,         -1.85 ps on seven ``axis0_tready`` inputs (TNS -8.0 ps), counted
-both grades              from the chip's mean ``core_clk`` arrival; the top's own runs 68
-                         and 70, which count from the top's registers, meet them by 5.8 ps
 Partition mutants at a   25 of 30 by the top's bench alone (bar 26), since mutant 9 shows
 release                  only at the partition's own ports; 26 of 30 with both benches
 =======================  ==================================================================

@@ -21,8 +21,10 @@ after its timing checks. Rows 59 and 61 are the 1.5 GHz grade's and 62
 and 65 the base grade's (record 23); runs 57 to 60 are a trial of a denser
 partition grid that was not merged, and the partial runs 63 and 64 read
 only power and drop. Run 66 was stopped before it judged an item, and runs
-67 on are the 2.2 layout (record 24): sign-off rows 67 and 68 are the 1.5 GHz
-grade's and 69 and 70 the base grade's. Runs 38 and 39 took
+67 to 70 are the 2.2 layout (record 24): sign-off rows 67 and 68 are the 1.5 GHz
+grade's and 69 and 70 the base grade's. Runs 71 and 72 are the 2.3 layout, the
+2.2 partition with the top laid out again (record 25): sign-off row 71 is the
+1.5 GHz grade's and 72 the base grade's. Runs 38 and 39 took
 run 37's placement (38) or its synthesis (39) through the later stages with
 the change of their record, and their state is the commit they started
 from.
@@ -158,6 +160,10 @@ Run    State     Level      Stage    Setup WNS (ps)    TNS (ps)      Hold (ps)  
 68     264b4d3   top        signoff  11.9              0             5.8          --        0    --         54,713
 69     264b4d3   partition  signoff  51.1              0             9.2          --        0    --         119,450
 70     264b4d3   top        signoff  54.4              0             5.8          --        0    --         54,713
+71     95f31e4   top        grt      -2.2              -11.0         3.6          0         --   163,094    54,513
+71     95f31e4   top        route    6.0               0             9.9          0         0    163,114    54,776
+71     95f31e4   top        signoff  6.0               0             9.8          --        0    --         54,776
+72     95f31e4   top        signoff  48.5              0             9.8          --        0    --         54,776
 =====  ========  =========  =======  ================  ============  ===========  ========  ===  =========  ===============
 
 Run 12 is the last run whose every stage was kept. Its stages at both levels:
@@ -222,6 +228,9 @@ The records of the runs that decided something:
   runs of the 2.1 layout (61, 62 and 65)
 * ``24_release_2_2.rst``: the partition's denser M5 grid and the AXI output's
   hold multiplexer, laid out as release 2.2 (run 67), and its sign-off runs
+* ``25_release_2_3.rst``: hold behind ``tready`` mended to the flat check's
+  reading, the top laid out again as release 2.3 (run 71), and its sign-off
+  runs (71 and 72)
 * ``19_eco1_frame_interrupt.rst``: ECO 1 on the routed top (release 1.1), the
   first whole run of the ECO'd top stopped on slew and parasitics (run 34),
   and the whole run, hand-off and flat checks of the ECO'd top (run 35)
@@ -230,4 +239,6 @@ Run 05 is ``make ci`` on a clean checkout. Its top lost setup between global
 and detailed routing, to -5.5 ps; the worst paths after routing were not read
 yet.
 
-The cell counts of the first synthesis, by unit, are in ``cells.rst``.
+The cell counts of the first synthesis, by unit, are in ``cells.rst``, and
+the releases before the current one, as the README gave them, in
+``earlier_releases.rst``.

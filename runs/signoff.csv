@@ -31,34 +31,34 @@ hdrf_quad_1500,timed_endpoints,103251
 hdrf_quad_1500,wire_length_um,566125
 hdrf_top,bench_flood_drops,0
 hdrf_top,bench_flood_rate,2
-hdrf_top,cell_area_um2,8693.72
+hdrf_top,cell_area_um2,8698.62
 hdrf_top,core_area_um2,216890
 hdrf_top,die_area_um2,221253
 hdrf_top,excepted_endpoints,917
 hdrf_top,exceptions,19
-hdrf_top,hold_slack_ns,0.005828
+hdrf_top,hold_slack_ns,0.009817
 hdrf_top,max_delays_ns,20.7184
 hdrf_top,period_ns,0.7092
-hdrf_top,power_mw,570.123
-hdrf_top,setup_slack_ns,0.054371
+hdrf_top,power_mw,570.118
+hdrf_top,setup_slack_ns,0.048456
 hdrf_top,synth_cells,44592
 hdrf_top,timed_endpoints,55048
-hdrf_top,wire_length_um,459700
+hdrf_top,wire_length_um,459544
 hdrf_top_1500,bench_flood_drops,0
 hdrf_top_1500,bench_flood_rate,2
-hdrf_top_1500,cell_area_um2,8693.72
+hdrf_top_1500,cell_area_um2,8698.62
 hdrf_top_1500,core_area_um2,216890
 hdrf_top_1500,die_area_um2,221253
 hdrf_top_1500,excepted_endpoints,917
 hdrf_top_1500,exceptions,19
-hdrf_top_1500,hold_slack_ns,0.005828
+hdrf_top_1500,hold_slack_ns,0.009817
 hdrf_top_1500,max_delays_ns,20.6334
 hdrf_top_1500,period_ns,0.6667
-hdrf_top_1500,power_mw,598.796
-hdrf_top_1500,setup_slack_ns,0.011871
+hdrf_top_1500,power_mw,598.791
+hdrf_top_1500,setup_slack_ns,0.005956
 hdrf_top_1500,synth_cells,44592
 hdrf_top_1500,timed_endpoints,55048
-hdrf_top_1500,wire_length_um,459700
+hdrf_top_1500,wire_length_um,459544
 hdrf_top_eco1,bench_flood_drops,0
 hdrf_top_eco1,bench_flood_rate,2
 hdrf_top_eco1,cell_area_um2,7854.3
